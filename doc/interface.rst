@@ -1,0 +1,606 @@
+Comino-ACQ interface
+====================
+
+This is the behaviour that you see at the ports and registers of ``comino_acq``.
+It is written to be verified from. Every number that a test needs is given here
+once. The internal structure is described in the plan (``doc/plan.rst``).
+
+``TAPS`` is the number of correlator taps, a parameter fixed at synthesis. The
+register ``ID`` reads it back. ``BINS_MAX`` is floor(512 / TAPS).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_pll``
+     - in
+     - 1
+     -
+     - fast source, 120 MHz
+   * - ``clk_tcxo``
+     - in
+     - 1
+     -
+     - slow source, 26 MHz, asynchronous to ``clk_pll``
+   * - ``clk_sel``
+     - in
+     - 1
+     - async
+     - 0 selects ``clk_pll``, 1 selects ``clk_tcxo`` for ``clk_core``
+   * - ``por_n``
+     - in
+     - 1
+     - async
+     - power-on reset of the clock switch, active low
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the core domain, active low
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - front-end sample clock, 16.368 MHz
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the capture domain, active low
+   * - ``fe_i``, ``fe_q``
+     - in
+     - 2, 2
+     - ``clk_adc``
+     - front-end sample, sign and magnitude
+   * - ``fe_strobe``
+     - in
+     - 1
+     - ``clk_adc``
+     - marks a cycle that carries a sample
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - ``clk_core``
+     - register request and write select
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``clk_core``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_core``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_core``
+     - acknowledge, high for one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_core``
+     - read data, valid with ``reg_ack``, zero otherwise
+   * - ``reg_irq``
+     - out
+     - 1
+     - ``clk_core``
+     - interrupt, level
+   * - ``peak_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a peak report is offered
+   * - ``peak_data``
+     - out
+     - 64
+     - ``clk_core``
+     - the report, zero while ``peak_valid`` is low
+   * - ``peak_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the channel allocator takes the report
+   * - ``clk_core_out``
+     - out
+     - 1
+     -
+     - ``clk_core``, forwarded to the register host and allocator
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - tester clock, 25 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test: clocks from ``scan_clk``, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``scan_clk``
+     - scan chains; ``scan_out`` is low in the RTL
+
+Clocks and the clock switch
+---------------------------
+
+``clk_core`` runs from ``clk_pll`` while ``clk_sel`` is 0 and from
+``clk_tcxo`` while it is 1. The switch is glitch-free. Each branch is enabled
+on a falling edge of its own source, only after the other branch has been
+seen off on falling edges of that source, so a change of ``clk_sel`` takes
+effect within about three falling edges of each source. ``STATUS.PLL_ACTIVE``
+and ``STATUS.TCXO_ACTIVE`` show which branch is enabled.
+
+You must observe these rules:
+
+* ``clk_sel`` must stay stable after every change, and after ``por_n`` rises,
+  until ``STATUS`` shows the selected source active and the other inactive.
+  A reversal before that can enable both branches at once. An assertion in
+  the clock switch flags both branches enabled together.
+* ``clk_pll`` may be stopped only while ``STATUS.TCXO_ACTIVE`` is 1 and
+  ``STATUS.PLL_ACTIVE`` is 0. ``clk_sel`` may return to 0 only after
+  ``clk_pll`` runs again.
+* ``por_n`` is a power-on reset. It must be low while the supplies come up,
+  together with ``rst_n``, and it must not be asserted while the neighbours
+  run on ``clk_core_out``, because it stops the clock at once.
+
+``por_n`` clears both branch enables. When it rises, the branch that
+``clk_sel`` selects starts from its own clock alone, so the block comes out of
+power-on reset on ``clk_tcxo`` while ``clk_pll`` is stopped. ``rst_n`` does
+not act on the switch, so ``clk_core`` and ``clk_core_out`` keep running
+through a core reset.
+
+With ``test_mode`` at 1, ``clk_core`` and the capture clock are taken from
+``scan_clk``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. With ``test_mode`` at 1 the synchronizers are
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``rst_n``
+     - Every core register returns to its reset value. A search stops, the
+       peak FIFO is emptied, ``SNAP_VALID`` is cleared, and the capture
+       request falls, which aborts a capture under way. ``reg_ack`` and
+       ``peak_valid`` stay low from the assertion until two ``clk_core``
+       cycles after the release. A request held across the release is served
+       after that. ``clk_core`` keeps running.
+   * - ``adc_rst_n``
+     - The capture domain stops: the sample counter returns to 0, a capture
+       under way is aborted without further writes to the snapshot, and its
+       acknowledge falls. The core sees the capture domain in reset and sets
+       ``IRQ_STATUS.SNAP_LOST``. The core registers, the register port and the
+       peak link go on working.
+   * - ``por_n``
+     - Both clock switch branches are disabled, so ``clk_core`` stops. The
+       core state is kept. Used at power-up only.
+
+After ``adc_rst_n``:
+
+* A capture that was under way is aborted, ``SNAP_VALID`` is cleared, and the
+  capture is requested again once the capture domain is out of reset.
+* A search block that still has a capture to take, or whose capture was under
+  way, restarts from its first snapshot once the capture domain is out of
+  reset, because the sample counter has lost its phase. The restart always
+  captures, whatever ``CTRL.USE_HELD`` said.
+* A search whose remaining passes all replay the held snapshot goes on
+  unchanged, because the snapshot memory is not written. Its reports equal
+  those of an undisturbed run.
+
+Front end and capture
+---------------------
+
+A sample is taken at each rising edge of ``clk_adc`` with ``fe_strobe`` high.
+The front end asserts it once every fourth cycle. The capture side accepts a
+strobe in every cycle, which the short test runs use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fe_i`` or ``fe_q``
+     - Value
+   * - ``2'b00``
+     - +1
+   * - ``2'b01``
+     - +3
+   * - ``2'b10``
+     - -1
+   * - ``2'b11``
+     - -3
+
+An ungated sample counter in the capture domain counts strobes modulo 16,368.
+It is 0 at the first strobe after ``adc_rst_n`` is released. Every capture
+starts at a strobe on which the counter is 0, so every snapshot starts at the
+same code phase of a periodic signal. A capture stores ``SNAP_LEN`` words of 8
+consecutive strobed samples. Sample ``n`` of the snapshot sits in word
+``n / 8``, at bits ``4 * (n mod 8) + 3`` down to ``4 * (n mod 8)``, as
+``{fe_i, fe_q}``.
+
+A capture takes ``8 * SNAP_LEN`` strobes after the start, plus up to 16,368
+strobes of wait for the counter to reach 0.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds them until ``reg_ack``. ``reg_ack`` is high for exactly one cycle,
+and ``reg_rdata`` carries the read data in that cycle and is zero in every
+other cycle. A register access is acknowledged in the second cycle after
+``reg_req`` is first sampled high. A ``MEM_DATA`` access is acknowledged within
+TAPS + 24 cycles. The port ignores ``reg_req`` in the cycle after ``reg_ack``,
+because the host sees the acknowledge only at that edge, so each request is
+served once. The host may raise the next request in that cycle.
+
+Reads of undefined addresses return zero. Writes to them and to read-only
+registers are acknowledged and have no effect.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xC0A1_01xx
+     - [31:16] 0xC0A1, [15:8] 0x01, [7:0] TAPS
+   * - 0x01
+     - ``CTRL``
+     - WO, reads 0
+     - 0
+     - [0] ``START``, [1] ``CAPTURE``, [3] ``USE_HELD`` (qualifies ``START``)
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - see fields
+     - [0] ``BUSY``, [1] ``CAPTURING``, [2] ``SNAP_VALID``, [3]
+       ``ADC_IN_RESET``, [4] ``PLL_ACTIVE``, [5] ``TCXO_ACTIVE``, [6]
+       ``CODE_BANK``, [7] ``PS_BANK``, [10:8] ``FIFO_LEVEL``, [15:12]
+       ``SNAPSHOT``, [21:16] ``BIN``, [26:24] ``CANDIDATES``
+   * - 0x03
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``DONE``, [1] ``CAPTURE_DONE``, [2] ``REPORT``, [3] ``SNAP_LOST``,
+       [4] ``CMD_ERROR``
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [4:0], one bit for each ``IRQ_STATUS`` bit
+   * - 0x05
+     - ``SNAP_LEN``
+     - RW, locked
+     - 2046
+     - [10:0] snapshot length in words of 8 samples, 1 to 2046
+   * - 0x06
+     - ``NC_COUNT``
+     - RW, locked
+     - 1
+     - [3:0] snapshots in a search block, 1 to 15
+   * - 0x07
+     - ``BIN_COUNT``
+     - RW, locked
+     - BINS_MAX
+     - [5:0] Doppler bins in a search block, 1 to BINS_MAX
+   * - 0x08
+     - ``DOPP_FIRST``
+     - RW, locked
+     - 0
+     - [31:0] carrier frequency word of bin 0
+   * - 0x09
+     - ``DOPP_STEP``
+     - RW, locked
+     - 0
+     - [31:0] frequency word step from one bin to the next
+   * - 0x0A
+     - ``WINDOW``
+     - RW, locked
+     - 0
+     - [13:0] code phase of tap 0 in a search pass, 0 to 16,367
+   * - 0x0B
+     - ``THRESHOLD``
+     - RW, locked
+     - 0xFFFF_FFFF
+     - [31:0] candidate threshold on the non-coherent sum
+   * - 0x0C
+     - ``RD_THRESHOLD``
+     - RW, locked
+     - 0xFFFF_FFFF
+     - [31:0] re-dwell threshold on the centre sum
+   * - 0x0D
+     - ``SHIFTS``
+     - RW, locked
+     - 0x10
+     - [1:0] ``DUMP_SHIFT``, [5:4] ``SIDE_SHIFT``
+   * - 0x0E
+     - ``PRN_TAG``
+     - RW, locked
+     - 0
+     - [5:0] tag copied into each report
+   * - 0x0F
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - [15:0] passes since the last ``START``, search and re-dwell
+   * - 0x10
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - [17:16] ``REGION``, [9:0] ``INDEX``
+   * - 0x11
+     - ``MEM_DATA``
+     - RW
+     - 
+     - the memory word at ``MEM_ADDR``; each access then adds 1 to ``INDEX``
+
+Registers marked locked ignore writes while ``STATUS.BUSY`` is 1. Such a
+write is acknowledged, has no effect and sets ``IRQ_STATUS.CMD_ERROR``.
+``reg_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``.
+
+``STATUS.CODE_BANK`` is the code bank that the search reads. The host loads
+the other bank. ``STATUS.PS_BANK`` is the partial-sum bank that the host
+reads. ``STATUS.SNAPSHOT`` and ``STATUS.BIN`` give the snapshot and bin of the
+pass under way, and ``STATUS.CANDIDATES`` the entries of the best-peak list.
+
+Commands
+~~~~~~~~
+
+A write to ``CTRL`` with ``START`` set starts a search block. With ``CAPTURE``
+set and ``START`` clear it starts a standalone capture. A command is refused,
+with ``IRQ_STATUS.CMD_ERROR`` set and nothing else changed, when:
+
+* ``BUSY`` or ``CAPTURING`` is 1 (a ``START`` during a search, or a capture
+  during replay),
+* ``SNAP_LEN`` is 0 or above 2046, ``NC_COUNT`` is 0, ``BIN_COUNT`` is 0 or
+  above BINS_MAX, or ``WINDOW`` is above 16,367,
+* ``USE_HELD`` is set and ``SNAP_VALID`` is 0.
+
+A standalone capture sets ``CAPTURING``, and when it ends it sets
+``SNAP_VALID`` and ``IRQ_STATUS.CAPTURE_DONE``.
+
+Memory access
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REGION``
+     - Memory
+     - ``INDEX``
+     - Data
+     - Access
+   * - 0
+     - code, the bank that the search does not read
+     - [7:0] word
+     - [15:0] chips 16w to 16w + 15, chip 16w in bit 0
+     - RW
+   * - 1
+     - partial sums, bank ``PS_BANK``
+     - [9:1] cell, [0] half
+     - half 0: ``{Qs, Is}``, half 1: ``{Qc, Ic}``
+     - RO
+   * - 2
+     - non-coherent sums
+     - [8:0] cell
+     - [31:0] sum
+     - RO
+   * - 3
+     - none
+     -
+     - reads 0
+     - RO
+
+Writes to a read-only region are acknowledged, have no effect and set
+``IRQ_STATUS.CMD_ERROR``. ``INDEX`` wraps at 1,024.
+
+Search
+------
+
+Code and replica
+~~~~~~~~~~~~~~~~
+
+The pilot code has 4,092 chips, in code words 0 to 255 of the bank; word 255
+holds chips 4,080 to 4,091 in bits 11:0. A chip bit of 0 is +1 and 1 is -1.
+There are 4 samples a chip. A code phase ``p`` counts quarter chips, from 0 to
+16,367. The replica at phase ``p`` is the chip ``p / 4`` times the
+sine-phased subcarrier (+1, +1, -1, -1 for ``p mod 4`` = 0 to 3), and, for the
+cosine-phased replica, times (+1, -1, -1, +1).
+
+In a pass with window ``W``, tap ``k`` (0 to TAPS - 1) correlates snapshot
+sample ``n`` with the replicas at phase ``(W + k + n) mod 16368``. A signal at
+code phase ``P`` therefore peaks at tap ``(P - W) mod 16368``.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+In a pass for bin ``b`` the frequency word is
+``F = (DOPP_FIRST + b * DOPP_STEP) mod 2^32``. The phase of sample ``n`` is
+``(n * F) mod 2^32``, and its top three bits ``j`` select
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``j``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``c``
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - ``s``
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+The wiped sample is ``I' = I * c + Q * s`` and ``Q' = Q * c - I * s``.
+
+Accumulation and dump
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tap sums ``I'`` and ``Q'`` times the sine replica into ``Is`` and ``Qs``,
+and times the cosine replica into ``Ic`` and ``Qc``, over the ``8 * SNAP_LEN``
+samples of the snapshot. The sums are exact. At the end of the pass each sum is
+shifted right arithmetically by ``DUMP_SHIFT`` (rounding toward minus
+infinity) and saturated to -32,768 to 32,767.
+
+The metric of a tap is ``Is^2 + Qs^2 + Ic^2 + Qc^2`` of these 16-bit values,
+saturated to 2^32 - 1.
+
+Search block
+~~~~~~~~~~~~
+
+``START`` swaps the code banks, so the bank that the host loaded is searched,
+clears the best-peak list and ``PASS_COUNT``, and sets ``BUSY``. For each
+snapshot ``s`` from 0 to ``NC_COUNT - 1``:
+
+1. A capture is taken, except for ``s = 0`` with ``USE_HELD`` set, which uses
+   the held snapshot.
+2. For each bin ``b`` from 0 to ``BIN_COUNT - 1`` a search pass runs with
+   window ``WINDOW``. The dump words go to cells ``b * TAPS + k`` of the
+   partial-sum bank that the host does not read. The metric goes to the same
+   cell of the non-coherent sums: written for ``s = 0``, added with 32-bit
+   saturation for later snapshots.
+3. After the last pass of the snapshot, the partial-sum banks swap, so the
+   host reads the sums of the snapshot just finished.
+
+In the passes of the last snapshot, the largest non-coherent sum of the pass
+(the lowest tap among equals) is a candidate when it is at least
+``THRESHOLD``. Its phase is ``(WINDOW + k) mod 16368``. The best-peak list
+keeps four candidates in falling order of their sum. A new candidate goes
+ahead of the first entry with a smaller sum, and one that is not larger than
+the last entry of a full list is dropped.
+
+Re-dwell and reports
+~~~~~~~~~~~~~~~~~~~~
+
+Each candidate is then re-dwelled over ``NC_COUNT`` snapshots: the held last
+snapshot, then ``NC_COUNT - 1`` new captures. In each snapshot every candidate,
+in list order, gets one re-dwell pass at its bin with window
+``(phase - TAPS / 2) mod 16368``, so the candidate sits at tap TAPS / 2. A
+re-dwell pass writes neither the partial sums nor the non-coherent sums. The
+metrics of taps TAPS / 2 - 2 to TAPS / 2 + 2 are added, with 32-bit
+saturation, into five sums ``S0`` to ``S4`` of the candidate.
+
+A candidate is reported when its centre sum ``S2``
+
+* is at least ``RD_THRESHOLD``,
+* is at least each of ``S0``, ``S1``, ``S3`` and ``S4``,
+* and ``S0`` and ``S4``, the cells half a chip either side, are each at most
+  ``S2 >> SIDE_SHIFT``.
+
+Reports leave in list order. Then ``BUSY`` falls and ``IRQ_STATUS.DONE`` is
+set, once every report is in the peak FIFO.
+
+Peak report link
+----------------
+
+A report moves in each cycle in which ``peak_valid`` and ``peak_ready`` are
+both high. ``peak_valid`` stays high and ``peak_data`` stable until then. The
+FIFO holds four reports. When it is full, reporting waits, and ``DONE`` waits
+with it. Each report pushed sets ``IRQ_STATUS.REPORT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [13:0]
+     - code phase of the candidate
+   * - [19:14]
+     - bin
+   * - [25:20]
+     - ``PRN_TAG``
+   * - [57:26]
+     - centre sum ``S2``
+   * - [59:58]
+     - rank in the best-peak list
+   * - [60]
+     - ``S2`` saturated
+   * - [63:61]
+     - zero
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host access to the code memory during a search
+     - Served at once. The host reaches only the bank that the search does not
+       read.
+   * - Host read of partial sums during a search
+     - Served at once, from bank ``PS_BANK``. The banks swap after the last
+       pass of each snapshot, and an access after the swap reads the newer
+       sums.
+   * - Host read of non-coherent sums during a dump
+     - The non-coherent read-modify-write goes first. The host read is served
+       in the first cycle that the dump leaves the memory free, within
+       TAPS + 24 cycles.
+   * - Peak FIFO full at a report
+     - The report waits, and ``DONE`` with it. No report is lost.
+   * - ``START`` during a search, ``CAPTURE`` during a capture or a search
+     - Refused, ``CMD_ERROR`` set.
+   * - Locked register written during a search
+     - Ignored, ``CMD_ERROR`` set.
+   * - Capture-domain reset during a search
+     - As in Resets above.
+   * - Two ``IRQ_STATUS`` events in one cycle, or an event and a clearing
+       write
+     - Each bit is set by its event; a clearing write clears only the bits it
+       names, and an event in the same cycle wins.
+
+Throughput
+----------
+
+A search pass takes at most 16,368 + TAPS + 24 core cycles at full snapshot
+length, from its first sample to the first sample of the next pass. The
+decision on a pass (its list insertion, or its re-dwell sums) is made at most
+TAPS + 16 core cycles after its last sample.

@@ -1,0 +1,253 @@
+Comino-ACQ units and their interfaces
+=====================================
+
+The design is one flat level, ``comino_acq``. The top instantiates the units
+below, the nine SRAM wrappers, the clock switch, the test muxes, the root clock
+gates and the synchronizers. Every signal in this document is on ``clk_core``
+unless it says otherwise. The gated branches have the phase of the root, so
+signals cross between them as ordinary synchronous paths.
+
+Clock branches
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate instance
+     - Enable flop
+     - Loads
+   * - ``clk_root``
+     - none
+     -
+     - ``acq_scheduler``, the port side of ``acq_regs``, ``acq_report``, the
+       enable flops, the capture handshake synchronizers
+   * - ``clk_corr``
+     - ``u_gate_corr``
+     - ``acq_scheduler.en_corr``
+     - ``acq_correlator``
+   * - ``clk_replay``
+     - ``u_gate_replay``
+     - ``acq_scheduler.en_replay``
+     - ``acq_replay``, ``acq_carrier``, ``acq_replica``, capture SRAM port B,
+       code SRAMs
+   * - ``clk_metric``
+     - ``u_gate_metric``
+     - ``acq_scheduler.en_metric``
+     - ``acq_metric``, ``acq_validate``, partial-sum and non-coherent SRAMs
+   * - ``clk_regfile``
+     - ``u_gate_regfile``
+     - ``acq_regs.en_regfile``
+     - the configuration registers in ``acq_regs``
+   * - ``clk_adc_root``
+     - none
+     -
+     - sample counter, capture handshake, capture gate enable
+   * - ``clk_capture``
+     - ``u_gate_capture``
+     - ``acq_capture.en_capture``
+     - sample packer, capture SRAM port A
+
+``clk_root`` is the output of the test mux behind the clock switch, and
+``clk_adc_root`` the output of the test mux on ``clk_adc``. The enable of a
+gate comes straight from its flop, with no logic between.
+
+The scheduler raises ``en_corr``, ``en_replay`` and ``en_metric`` when a search
+block starts, at least two cycles before its first ``pass_start``, and drops
+them when the block ends. It also raises ``en_replay`` while ``code_host_req``
+is high and ``en_metric`` while ``sums_host_req`` is high. ``acq_regs`` raises
+``en_regfile`` in the cycle after it samples a write to a configuration
+register, so that the register takes the data at the next edge, while the
+host still holds it.
+
+Pass command
+------------
+
+``acq_scheduler`` drives these to the datapath units. The fields are valid with
+``pass_start`` and held until the next ``pass_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pass_start``
+     - 1
+     - pulse: start a pass
+   * - ``pass_redwell``
+     - 1
+     - 0 search pass, 1 re-dwell pass
+   * - ``pass_bin``
+     - 6
+     - bin of the pass
+   * - ``pass_window``
+     - 14
+     - code phase of tap 0
+   * - ``pass_freq``
+     - 32
+     - carrier frequency word
+   * - ``pass_first``
+     - 1
+     - search pass of the first snapshot: the metric is written, not added
+   * - ``pass_last``
+     - 1
+     - search pass of the last snapshot: it feeds the best-peak list
+   * - ``pass_cand``
+     - 2
+     - re-dwell pass: index of the candidate
+   * - ``pass_rd_first``
+     - 1
+     - re-dwell pass of the first re-dwell snapshot: the sums are loaded
+   * - ``code_bank``
+     - 1
+     - code bank that the search reads
+   * - ``ps_bank``
+     - 1
+     - partial-sum bank that the host reads; the search writes the other
+   * - ``snap_len``
+     - 11
+     - snapshot length in words
+
+The datapath answers with two pulses:
+
+* ``pass_acc_free``: the last dump word of the pass has left the accumulators.
+  The scheduler may raise the next ``pass_start`` in the next cycle.
+* ``pass_decided``: ``acq_validate`` has taken the pass's last metric (list
+  insertion or re-dwell sums). It comes at most TAPS + 16 cycles after the
+  pass's last sample enters the accumulators, and an assertion in
+  ``acq_validate`` holds that bound, timed from ``pass_last_sample`` (a pulse
+  from ``acq_correlator``).
+
+Candidates and reports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (validate)
+     - Meaning
+   * - ``list_clear``
+     - in
+     - pulse at ``START``: empty the best-peak list
+   * - ``cand_count``
+     - out, 3
+     - entries in the list
+   * - ``cand_bins``
+     - out, 4 x 6
+     - bin of entry ``i`` in bits ``6i + 5`` down to ``6i``
+   * - ``cand_phases``
+     - out, 4 x 14
+     - phase of entry ``i`` in bits ``14i + 13`` down to ``14i``
+   * - ``judge_start``
+     - in
+     - pulse: judge the candidates and send the passing reports
+   * - ``judge_done``
+     - out
+     - pulse: the last report is in the FIFO
+   * - ``report_valid``, ``report_data``
+     - out, 1 + 64
+     - a report for ``acq_report``
+   * - ``report_ready``
+     - in
+     - the FIFO has room; a report moves when valid and ready are high
+
+Configuration
+-------------
+
+``acq_regs`` drives ``dump_shift`` (2), ``side_shift`` (2), ``threshold``
+(32), ``rd_threshold`` (32) and ``prn_tag`` (6) to the datapath, and the
+search settings (``snap_len``, ``nc_count``, ``bin_count``, ``dopp_first``,
+``dopp_step``, ``window``) to the scheduler. They cannot change during a
+search.
+
+Host memory port
+----------------
+
+``acq_regs`` turns ``MEM_DATA`` accesses into requests on one of two ports:
+``code_host_*`` to ``acq_replica`` for region 0, and ``sums_host_*`` to
+``acq_metric`` for regions 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``*_host_req``
+     - 1
+     - level, held until ``*_host_ack``
+   * - ``*_host_we``
+     - 1
+     - write (code only)
+   * - ``*_host_region``
+     - 1
+     - sums port only: 0 partial sums, 1 non-coherent sums
+   * - ``*_host_index``
+     - 10
+     - ``INDEX`` of ``MEM_ADDR``
+   * - ``*_host_wdata``
+     - 16
+     - code word to write
+   * - ``*_host_ack``
+     - 1
+     - pulse: done; read data valid in this cycle
+   * - ``*_host_rdata``
+     - 32
+     - read data
+
+The unit gives the SRAM to the host in any cycle that its own pass does not
+use it. ``acq_replica`` reaches only the bank that the search does not read,
+and ``acq_metric`` reads partial sums only from bank ``ps_bank``.
+
+Capture handshake
+-----------------
+
+``acq_scheduler`` drives ``cap_req`` (a level, from a flop) and ``snap_len``,
+which stays stable while ``cap_req`` is high. In the capture domain
+``acq_capture`` sees ``cap_req`` through a two-flop synchronizer, starts only
+on a request seen while idle, and waits for the sample counter to be 0. It
+raises ``cap_ack`` at the end of the snapshot and drops it when the request
+falls. A request that falls during a capture aborts it. The core sees
+``cap_ack`` and ``adc_in_reset`` (the capture domain's reset, asserted while
+its synchronized reset is low) through two-flop synchronizers.
+
+The scheduler acts on ``cap_ack`` only while ``cap_req`` is high. On seeing
+``adc_in_reset`` while ``cap_req`` is high it drops ``cap_req``, clears
+``SNAP_VALID``, and requests the capture again once ``adc_in_reset`` is low and
+``cap_ack`` has fallen.
+
+SRAM wrappers
+-------------
+
+Each wrapper ties the BIST inputs to 0, the bit masks to all ones and
+``A_DLY``/``B_DLY`` to 1, and registers every read data bit in a flop named
+``dout_q`` (``a_dout_q`` and ``b_dout_q`` for two read ports) with no logic
+between the macro pin and the flop. Read data is valid in the second cycle
+after the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Ports
+   * - ``acq_ram_cap``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``wr_clk``, ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]``;
+       ``rd_clk``, ``rd_en``, ``rd_addr[8:0]``, ``rd_data[31:0]``
+   * - ``acq_ram_nc``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - as ``acq_ram_cap``, both ports on one clock
+   * - ``acq_ram_code``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - ``clk``, ``en``, ``we``, ``addr[7:0]``, ``wr_data[15:0]``,
+       ``rd_data[15:0]``
+   * - ``acq_ram_ps``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``clk``, ``en``, ``we``, ``addr[8:0]``, ``wr_data[63:0]``,
+       ``rd_data[63:0]``
+
+``en`` with ``we`` low is a read; ``en`` with ``we`` high is a write. For the
+two-port macros port A writes and port B reads.
