@@ -3,7 +3,7 @@ Comino-ACQ interface
 
 This is the behaviour that you see at the ports and registers of ``comino_acq``.
 It is written to be verified from. Every number that a test needs is given here
-once. The internal structure is described in the plan (``doc/plan.rst``).
+once. The internal structure is described in the plan.
 
 ``TAPS`` is the number of correlator taps, a parameter fixed at synthesis. The
 register ``ID`` reads it back. ``BINS_MAX`` is floor(512 / TAPS).
@@ -600,7 +600,7 @@ Requests that meet
 Throughput
 ----------
 
-A search pass takes at most 16,368 + TAPS + 24 core cycles at full snapshot
+A search pass takes at most 16,368 + TAPS + 20 core cycles at full snapshot
 length, from its first sample to the first sample of the next pass. The
 decision on a pass (its list insertion, or its re-dwell sums) is made at most
 TAPS + 16 core cycles after its last sample.

@@ -1,0 +1,171 @@
+Comino-ACQ design review
+========================
+
+The plan was reviewed against the customer's requirements alone, by working
+concrete cases through it by hand from the kit's LEF and Liberty views. The
+review found eight faults (DR-1 to DR-8) and four lesser ones (L-1 to L-4), and
+a second reading of the plan found four more (S-1 to S-4). Every one is fixed
+in the specification, and no requirement was eased. No flow or simulation was
+run for the review. Each row names the bench run or project script that covers
+the case, and its result is kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The throughput figure ran from ``START`` to ``DONE`` and so included a
+       4 ms capture (480,000 cycles). At 32 taps it came to
+       (480,000 + 16 x 16,424) / 16 - 32 = 46,392 against the goal of
+       16,392.
+     - high
+     - Throughput is measured on a held snapshot over at least 8 passes, and
+       the capture time is a figure of its own. A search pass takes at most
+       16,368 + TAPS + 20 cycles, which leaves room for the start and end of
+       the block.
+     - workload (``dwell_cycles``, ``taps``, ``capture_cycles``) and the
+       throughput goal
+   * - DR-2
+     - A peak at tap 30 of bin 5 was re-dwelled with the window moved by 14
+       taps, but its dump went to the same cells 160 to 191. Cell 176 took
+       the metric of another phase, the peak's energy split over two cells,
+       and edge taps lost non-coherent detection. Re-dwells were unbounded.
+     - high
+     - A re-dwell pass writes neither the partial-sum nor the non-coherent
+       SRAM and adds its five centre metrics into sums of its own. Each
+       candidate gets one re-dwell pass per snapshot, and only the last
+       snapshot's search passes feed the best-peak list.
+     - peaks (taps 0, 1, TAPS - 2, TAPS - 1 and the centre, ``NC_COUNT`` of
+       4), reports and read-back sums equal to the model's
+   * - DR-3
+     - The capture crossing used toggles. ``adc_rst_n`` alone in pass 3
+       cleared the receiver's copy, which read as a new start, and a capture
+       overwrote the snapshot under the remaining 13 passes. ``rst_n`` alone
+       during a capture did the reverse.
+     - high
+     - A four-phase level handshake. The capture side starts only from idle,
+       the core acts on the acknowledge only while it requests, and on seeing
+       the capture domain in reset it invalidates the snapshot and requests
+       again.
+     - resets (``adc_rst_n`` alone in mid-replay with no port A write,
+       ``rst_n`` alone in mid-capture with no second capture, an access in
+       the first cycle after each)
+   * - DR-4
+     - Two 60 um pin-side halos covered a 70 um capture channel, so read
+       flops landed up to 740 um from their pins, about 128 fF against the
+       64 fF limit. The column with the code SRAMs was 1,469 to 1,569 um tall
+       in a 1,515 um core.
+     - high
+     - Capture channels of 110 um with 15 um pin-side halos (about 20 rows),
+       the code SRAMs moved to the south strip facing the replica, and a west
+       column of 1,120 um.
+     - floorplan check (free rows in each pin-facing gap) and the maximum
+       capacitance report after global placement
+   * - DR-5
+     - The head (pin buffer, switch, test mux, root gate) takes 0.71 to
+       1.2 ns at the slow corner against 0.6 ns planned, and a stock tree to
+       sinks 2.3 to 2.4 mm away adds 0.70 to 0.75 ns/mm, for 2.8 to 3.4 ns of
+       insertion against 2.7 ns.
+     - high
+     - A head budget of 0.9 ns with a NAND switch, 1.8 ns for distribution,
+       hand-placed Metal5 trunks of large buffers for each root branch, and
+       the tree builder on the leaves only.
+     - trial clock tree (insertion and skew at the slow corner in both
+       switch positions)
+   * - DR-6
+     - SRAM read data arrive 6.98 ns after the clock with 5% OCV, which left
+       0.81 ns, and a separate SRAM root gate took 0.6 ns of skew and 0.19 ns
+       of OCV from it. About 490 SRAM inputs needed 0.7 to 1.3 ns of hold
+       delay each.
+     - medium
+     - Each SRAM is clocked from its own logic's root gate, with its clock
+       pin tapped 0.3 to 0.5 ns early, and the offset is reported beside the
+       register skew.
+     - trial clock tree (SRAM clock offset), SRAM read and hold paths at the
+       slow and fast corners in the run record
+   * - DR-7
+     - In slow with the PLL stopped, ``rst_n`` cleared the switch or left its
+       enables unknown, so ``clk_core`` stopped or was X, the core reset never
+       released and the host could not read ``STATUS``.
+     - medium
+     - The switch has its own reset ``por_n``, and the selected branch starts
+       from its own clock when it is released. ``rst_n`` no longer reaches the
+       switch (S-3).
+     - four-state run (slow, ``clk_pll`` held low, ``rst_n`` pulsed
+       mid-dwell, ``clk_core`` never X, a status read acknowledged within
+       10 ``clk_tcxo`` cycles)
+   * - DR-8
+     - A re-dwell refilled the delay line with a 2-cycle code read and 31
+       shifts, so its first sample came 74 cycles after the last one, against
+       TAPS + 24 = 56.
+     - medium
+     - The delay line loads in parallel from two code words, and a re-dwell
+       pass starts at most 8 cycles after the decision. A search pass needs no
+       load, because a pass is one code period.
+     - redwell (gap before the re-dwell pass) and the assertion on the
+       decision bound
+   * - L-1
+     - The host still holds ``reg_req`` in the cycle after ``reg_ack``, so an
+       auto-increment access could be served twice.
+     - low
+     - The port ignores ``reg_req`` in the cycle after ``reg_ack``.
+     - collisions (back-to-back auto-increment reads and writes)
+   * - L-2
+     - The code is 255 words and 12 chips long, and every pass crosses the
+       wrap.
+     - low
+     - Chip counters wrap at 4,092 and window starts at 16,368.
+     - peaks (a window across the wrap)
+   * - L-3
+     - The decision was estimated at about 46 of its 48 cycles, and a
+       side-peak check that read sums back from an SRAM would miss it.
+     - low
+     - The side-peak check uses metrics held in registers as they stream
+       past, and an assertion holds the bound of TAPS + 16.
+     - redwell, and the assertion in every bench run
+   * - L-4
+     - The cell area may be 0.71 mm2 rather than 0.58 mm2, which grows the
+       core by about 7%.
+     - low
+     - The outline is recomputed from the first synthesis.
+     - floorplan check (utilization)
+   * - S-1
+     - Non-coherent sums added snapshots that started at unrelated code
+       phases, because a capture started whenever it was requested. A peak
+       at one tap of the first snapshot fell on another tap of the second.
+     - high
+     - An ungated sample counter in the capture domain counts modulo 16,368,
+       and every capture starts when it is 0. A capture-domain reset restarts
+       the block from its first snapshot.
+     - peaks (``NC_COUNT`` of 4) and resets (``adc_rst_n`` in mid-block)
+   * - S-2
+     - A re-dwell on one snapshot rejected signals that needed non-coherent
+       integration, for example one with a secondary-code sign flip inside
+       the re-dwelled snapshot.
+     - high
+     - Candidates are held until the end of the block and re-dwelled over
+       ``NC_COUNT`` snapshots (the held last one and ``NC_COUNT - 1`` new
+       captures). Five centre metrics are summed for each candidate and
+       judged.
+     - redwell (a sign flip in one snapshot, ``NC_COUNT`` above 1)
+   * - S-3
+     - Asserting ``rst_n`` cut a clock pulse short and stopped
+       ``clk_core_out``, on which the register host and the channel allocator
+       run.
+     - high
+     - A separate power-on reset ``por_n`` is the only reset of the switch.
+       ``rst_n`` leaves the clock running.
+     - resets (``clk_core_out`` running through ``rst_n``), four-state run
+   * - S-4
+     - Reversing ``clk_sel`` during a handover let each source domain act on
+       a different value, and both branches ended up enabled.
+     - medium
+     - ``clk_sel`` must stay stable after a change until ``STATUS`` shows the
+       selected source active and the other inactive. An assertion in the
+       switch flags both branches enabled.
+     - clock (one early reversal fires the assertion) and clock-switch run

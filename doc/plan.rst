@@ -1,0 +1,739 @@
+Comino-ACQ plan
+===============
+
+Comino-ACQ searches a 4 ms snapshot of the Galileo E1 signal for the pilot
+code of one satellite. The front end's samples (2-bit I and Q at 4.092 Msps on
+``clk_adc``) are captured once into four two-port SRAMs and then replayed on
+``clk_core``, once for each Doppler bin of a search block. In each replay pass
+(a dwell) the carrier of the bin under test is wiped off, and TAPS correlator
+taps correlate the 16,368 samples with a sine-phased and a cosine-phased
+BOC(1,1) replica at quarter-chip spacing. At the end of the pass the tap sums
+are dumped, one tap a cycle, into a partial-sum SRAM and into the metric
+pipeline. The metric adds the sine and cosine powers, which cancels the side
+peaks half a chip out, and accumulates it into a non-coherent sum for each
+code phase and bin. The strongest cells of the last snapshot become
+candidates. Each candidate is dwelled again with the window centred on it,
+and those that pass the threshold and side-peak checks leave as 64-bit
+reports on the peak link to the channel allocator. A host controls the block
+through a request and acknowledge register port.
+
+The design is one flat level, ``comino_acq``, of about 31,000 cells and nine
+SRAM macros in IHP SG13G2. It runs at 120 MHz from ``clk_pll`` at the slow
+corner (1.08 V, 125 C) in the fast mode, at 26 MHz from ``clk_tcxo`` with the
+PLL stopped in the slow mode, and from ``scan_clk`` in the shift mode, all on
+one layout. A flat layout of this size takes minutes, whereas a hardened
+correlator would add abstracts, boundary antenna work and an IR budget split
+between levels, for no gain.
+
+TAPS is 32 in this plan. After the first synthesis it is set, between 24 and
+48, to the value that brings the cell count nearest 31,000, and throughput
+scales with it. The behaviour at the ports and registers is specified in the
+Comino-ACQ interface, and the signals between units in Comino-ACQ units and
+their interfaces. Where this plan differs from those two documents, they are
+right.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 48 12
+
+   * - Module
+     - Clock branch
+     - Function
+     - Cells at 32 taps
+   * - ``acq_capture``
+     - ``clk_capture``, ``clk_adc_root``
+     - sample counter, capture handshake, packs 8 samples a word into port A
+       of the four capture SRAMs
+     - 500
+   * - ``acq_replay``
+     - ``clk_replay``
+     - reads port B, one word every 8 cycles, and presents one sample a cycle
+     - 400
+   * - ``acq_carrier``
+     - ``clk_replay``
+     - 32-bit carrier NCO for the bin under test, and the mixer
+     - 600
+   * - ``acq_replica``
+     - ``clk_replay``
+     - two code banks (ping-pong), chip and subcarrier generation, TAPS-stage
+       delay line with a parallel load
+     - 600
+   * - ``acq_correlator``, ``acq_tap``
+     - ``clk_corr``
+     - TAPS taps, each with a sine and a cosine complex accumulator,
+       registered sample broadcast, dump chain
+     - 20,000
+   * - ``acq_metric``
+     - ``clk_metric``
+     - partial-sum writes, four squarers, sine plus cosine power,
+       non-coherent read-modify-write
+     - 3,500
+   * - ``acq_validate``
+     - ``clk_metric``
+     - best-peak list with one-cycle insertion, re-dwell sums, threshold and
+       side-peak checks
+     - 2,000
+   * - ``acq_scheduler``
+     - ``clk_root``
+     - search sequencing, re-dwell, capture requests, root clock-gate enables
+     - 800
+   * - ``acq_regs``
+     - ``clk_root``, ``clk_regfile``
+     - register port, registers, host access to the code, partial-sum and
+       non-coherent SRAMs
+     - 2,000
+   * - ``acq_report``
+     - ``clk_root``
+     - peak-report link with a 4-entry FIFO
+     - 400
+   * - ``acq_clock_switch``, ``acq_reset_sync``, ``acq_sync``,
+       ``acq_clock_gate``, SRAM wrappers
+     - all
+     - clock switch, test muxes, resets, synchronizers, wrappers of kit cells
+       and macros
+     - 200
+
+Every SRAM, clock gate, clock mux and synchronizer is used through a wrapper
+that instantiates kit cells (``sg13g2_slgcp_1`` for the gates, plain
+``sg13g2_*`` gates for the switch), so that synthesis cannot restructure the
+clock logic.
+
+Datapath numbers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Format
+   * - Front-end sample
+     - 2-bit I and 2-bit Q, values +-1 and +-3, one every fourth ``clk_adc``
+       cycle, marked by ``fe_strobe``
+   * - Snapshot
+     - 16,368 samples (one code period), 8 to a 32-bit word, 2,046 words over
+       four 512x32 SRAMs
+   * - Carrier
+     - 32-bit phase accumulator stepped once a sample, top 3 phase bits to
+       levels +-1 and +-2
+   * - Wiped sample
+     - 5-bit signed I and Q, largest magnitude 9 (3 x 2 + 3 x 1)
+   * - Replica
+     - code chip times the sine-phased or cosine-phased subcarrier, 4 samples
+       a chip, delay line of TAPS stages one sample apart
+   * - Accumulator
+     - 19-bit signed, four a tap (sine I, sine Q, cosine I, cosine Q)
+   * - Dump word
+     - 64 bits a tap, four 16-bit values after a right shift of 0 to 3 with
+       saturation
+   * - Metric
+     - Is^2 + Qs^2 + Ic^2 + Qc^2 of the dump word, 32 bits, saturating
+   * - Non-coherent sum
+     - 32 bits, saturating, one per cell
+   * - Cell address
+     - ``bin * TAPS + tap``, so a block holds floor(512 / TAPS) bins (16 at
+       32 taps)
+
+The accumulator width follows from the longest snapshot. A sum of 16,368
+products of magnitude at most 9 stays within 147,312, which needs 18 bits of
+magnitude, so the sums are exact in 19 bits. The code is 255 words and 12
+chips long, so the chip counters wrap at 4,092 and window starts at 16,368,
+and every pass crosses the wrap.
+
+Dwell pipeline and decision timing
+----------------------------------
+
+A pass replays the snapshot one sample a cycle. The capture SRAMs give 8
+samples a read, so replay reads one word every 8 cycles. After the last sample
+the accumulators shift out through the dump chain, one tap a cycle, for TAPS
+cycles. Each dump word is written to the partial-sum bank that the host does
+not read and enters the metric pipeline (squarers in two stages, sum,
+non-coherent read-modify-write, at most 8 stages). The pass's maximum and the
+metrics two taps either side of it are held in registers as they stream past,
+so the side-peak check reads nothing back from an SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - Event
+     - Cycles after the pass's last sample
+     - At 32 taps
+   * - Last dump word leaves the accumulators (``pass_acc_free``)
+     - TAPS
+     - 32
+   * - Decision taken (``pass_decided``)
+     - at most TAPS + 16
+     - 48
+   * - First sample of the next search pass
+     - at most TAPS + 20
+     - 52
+   * - First sample of a re-dwell pass
+     - at most TAPS + 24
+     - 56
+
+The decision bound of TAPS + 16 cycles is held by an assertion in
+``acq_validate``. Because a full-length pass is exactly one code period, the
+delay line already holds the next window's first replica samples when a search
+pass ends, and the next pass needs no load. A re-dwell pass starts from a
+different window, so the delay line is loaded in parallel from two code words,
+and the pass starts at most 8 cycles after the decision. A pass therefore takes
+at most 16,368 + TAPS + 24 cycles from its first sample to the next pass's
+first sample, which is the bound in the Comino-ACQ interface (section
+Throughput).
+
+Throughput is measured on a held snapshot, because a capture cannot overlap
+the passes that read the same snapshot. A capture takes 8 x ``SNAP_LEN``
+strobes plus up to 16,368 strobes of wait for the sample counter, which at
+full length is 4 to 8 ms (480,000 to 960,000 core cycles at 120 MHz). The
+workload captures once, then runs a search block of at least 8 passes with
+``USE_HELD`` set and ``NC_COUNT`` at 1. It prints ``FIGURE dwell_cycles N``
+(core cycles from the acknowledge of ``START`` to the done interrupt, divided
+by the passes), ``FIGURE taps N`` and ``FIGURE capture_cycles N``. The goal
+is ``dwell_cycles - taps`` of at most 16,392, that is 16,368 + 24.
+
+At 32 taps a search pass takes at most 16,420 cycles, 4 under the 16,424 that
+the goal allows a pass on average. Those 4 cycles a search pass pay for the
+start of the block and for the judging and last reports at its end, while
+re-dwell passes may use their whole TAPS + 24. The workload must keep
+``peak_ready`` high, because a full peak FIFO holds back ``DONE``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 16 24
+
+   * - Instance
+     - Kit macro (size in um)
+     - Function
+     - Clock branch
+     - Ports
+   * - ``u_cap_ram0..3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77)
+     - snapshot
+     - ``clk_capture``, ``clk_replay``
+     - A writes on ``clk_adc``, B reads on ``clk_core``
+   * - ``u_code_ram0..1``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist (236.8 x 118.78)
+     - PRN code, ping-pong
+     - ``clk_replay``
+     - host write or replica read
+   * - ``u_ps_ram0..1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34)
+     - partial sums, ping-pong
+     - ``clk_metric``
+     - dump write or host read
+   * - ``u_nc_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77)
+     - non-coherent sums
+     - ``clk_metric``
+     - A writes, B reads, both on ``clk_core``
+
+At the slow corner the 512-word macros give read data 6.4 to 6.7 ns after the
+clock, and the 256x16 about 5.0 ns. The read margin at 120 MHz is derived
+below for the worst read pin (6.645 ns from the Liberty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period in the fast mode
+     - 8.333
+   * - Read data with 5% OCV (6.645 x 1.05)
+     - 6.98
+   * - Setup uncertainty (3%)
+     - 0.25
+   * - Flop setup
+     - 0.30
+   * - Margin with the SRAM clock pin at the register clock
+     - 0.81
+   * - Margin with the SRAM clock pin tapped 0.3 to 0.5 ns early
+     - 1.11 to 1.31
+
+So little is left that every read data bit is registered by a flop at the
+macro's pin edge, with no logic between. The read outputs allow only 64 fF,
+about 350 um of wire at 0.18 fF/um, which also keeps the flop at the pin. The
+SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner. Each SRAM is
+therefore clocked from the same root gate as its own logic, with its clock pin
+tapped 0.3 to 0.5 ns ahead of that logic's registers. The early tap widens
+the read margin and takes the same amount off the hold that delay cells must
+make up. The offset is reported beside the register skew.
+
+The wrappers tie the BIST inputs inactive, the bit masks to write all bits and
+``A_DLY`` and ``B_DLY`` to 1. All signal pins lie on the macro's bottom edge in
+Metal2, the supply pins are vertical Metal4 stripes, and the macros block
+Metal1 to Metal4.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - SDC name
+     - Source
+     - Period (ns)
+     - Modes
+   * - ``clk_pll``
+     - port ``clk_pll``
+     - 8.333
+     - fast, slow, shift
+   * - ``clk_tcxo``
+     - port ``clk_tcxo``
+     - 38.46
+     - fast, slow, shift
+   * - ``clk_core``
+     - generated behind the switch from ``clk_pll`` (fast) or ``clk_tcxo``
+       (slow), or behind the test mux from ``scan_clk`` (shift)
+     - 8.333, 38.46, 40
+     - fast, slow, shift
+   * - ``clk_core_out``
+     - generated on output port ``clk_core_out``
+     - as ``clk_core``
+     - fast, slow, shift
+   * - ``clk_adc``
+     - port ``clk_adc``
+     - 61.09
+     - fast, slow
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 40
+     - shift
+
+The modes are ``fast`` (``clk_core`` from ``clk_pll``, the main mode),
+``slow`` (``clk_core`` from ``clk_tcxo``, PLL stopped) and ``shift`` (scan
+shift). Each mode has its own SDC, arranged by clock and then by interface.
+Setup uncertainty is 3% of each clock's period and hold uncertainty 50 ps. In
+fast and slow, case analysis on the switch's branch enables leaves one source
+on ``clk_core``. In shift the SDC defines ``scan_clk`` and, for the switch's
+own flops, ``clk_pll`` and ``clk_tcxo``.
+
+Clock switch
+~~~~~~~~~~~~
+
+The clock switch is a glitch-free mux built from kit NAND gates. ``clk_sel``
+is synchronized into each source domain on the falling edge, and each branch
+is enabled only after the other has been seen off, so the narrowest pulse on
+``clk_core`` is half a ``clk_pll`` period (4.17 ns). An assertion in the
+switch flags both branches enabled together.
+
+The power-on reset ``por_n`` clears both branch enables and is seen by the
+switch alone. When it rises, the branch that ``clk_sel`` selects starts from
+its own clock, so the block comes out of power-on reset on ``clk_tcxo`` with
+the PLL stopped. ``rst_n`` does not act on the switch, so ``clk_core`` and
+``clk_core_out`` keep running through a core reset. The rules on holding
+``clk_sel`` stable and on stopping the PLL are stated in the Comino-ACQ
+interface (section Clocks and the clock switch), and the host must follow
+them.
+
+Test muxes and root gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind the switch a test mux selects ``scan_clk`` when ``test_mode`` is 1, and
+``clk_adc`` has its own test mux. Root clock gates sit right behind the test
+muxes, so the idle-power target is met by stopping whole branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 26 36
+
+   * - Branch
+     - Gate
+     - Enable flop
+     - Serves
+   * - ``clk_root``
+     - none
+     -
+     - ``acq_scheduler``, the port side of ``acq_regs``, ``acq_report``, the
+       enable flops, the capture handshake synchronizers, ``clk_core_out``
+   * - ``clk_corr``
+     - ``u_gate_corr``
+     - ``acq_scheduler.en_corr``
+     - ``acq_correlator``
+   * - ``clk_replay``
+     - ``u_gate_replay``
+     - ``acq_scheduler.en_replay``
+     - ``acq_replay``, ``acq_carrier``, ``acq_replica``, capture SRAM port B,
+       code SRAMs
+   * - ``clk_metric``
+     - ``u_gate_metric``
+     - ``acq_scheduler.en_metric``
+     - ``acq_metric``, ``acq_validate``, partial-sum and non-coherent SRAMs
+   * - ``clk_regfile``
+     - ``u_gate_regfile``
+     - ``acq_regs.en_regfile``
+     - configuration registers
+   * - ``clk_adc_root``
+     - none
+     -
+     - sample counter, capture handshake, capture gate enable
+   * - ``clk_capture``
+     - ``u_gate_capture``
+     - ``acq_capture.en_capture``
+     - sample packer, capture SRAM port A
+
+Each enable comes straight from its flop, with no logic between. The gate's
+clock arrives at the head of the tree, about 1.8 ns ahead of the launching
+flop's clock at the leaves, which leaves the enable path about 6.3 ns at
+120 MHz after setup uncertainty. Finer gates are inferred by synthesis for each
+register enable. ``clk_core_out`` is taken from ``clk_root`` and driven to the
+north edge, so the register host and the channel allocator can run on
+``clk_core``. Its latency at the pin is stated in the integration notes.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the ``clk_core`` tree, slow corner
+     - ns
+   * - Head (pin buffer, switch, test mux, root gate), from the Liberty
+     - 0.9
+   * - Distribution to the leaves
+     - 1.8
+   * - Insertion delay from the block pin, limit
+     - 2.7
+   * - Skew over the registers, limit
+     - 0.6
+
+Both limits hold in both switch positions and at every corner. The root sits
+at the south edge near x = 1,334 um, and the farthest registers (the west end
+of ``u_ps_ram0``'s read flops) are about 2.6 mm of Manhattan wire away. To
+cover 2.6 mm in 1.8 ns the distribution must run at 0.69 ns/mm or better,
+while a stock tree at fanout 8 costs 0.70 to 0.75 ns/mm before its leaves. Each
+root branch therefore gets a hand-placed trunk of large buffers on Metal5 to
+the centres of the regions that it serves, and the tree builder builds only
+the leaves on the listed trunk nets. Gated and ungated branches are balanced
+against each other, and the SRAM clock pins are tapped early as described
+under Memories.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Reset
+     - Domain
+     - Release
+     - Alone, in short
+   * - ``rst_n``
+     - core
+     - two-flop synchronizer on ``clk_core``
+     - core registers to reset values, search and capture request stop,
+       clock keeps running
+   * - ``adc_rst_n``
+     - capture
+     - two-flop synchronizer on ``clk_adc``
+     - capture aborted, sample counter to 0, core keeps working and sees
+       ``SNAP_LOST``
+   * - ``por_n``
+     - clock switch
+     - in the switch, on falling edges of the selected source
+     - both branches off, ``clk_core`` stops, core state kept, power-up only
+
+Each reset is asserted asynchronously. With ``test_mode`` at 1 the
+synchronizers are bypassed. While the core is in reset, ``reg_ack`` and
+``peak_valid`` stay low and the root gates are closed. The exact behaviour of
+each reset alone, in mid-capture and in mid-replay, is specified in the
+Comino-ACQ interface (section Resets), and the testbench checks it from there.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``cap_req``
+     - core, capture
+     - level, two-flop synchronizer
+   * - ``snap_len``
+     - core, capture
+     - qualified by ``cap_req``, held stable while it is high
+   * - ``cap_ack``
+     - capture, core
+     - level, two-flop synchronizer
+   * - ``adc_in_reset``
+     - capture, core
+     - two-flop synchronizer
+   * - snapshot data
+     - capture, core
+     - through the capture SRAMs, read only after ``cap_ack``
+   * - ``clk_sel`` and the switch's cross enables
+     - async, ``clk_pll`` and ``clk_tcxo``
+     - synchronizers on the falling edge in each source domain
+   * - branch enables to ``STATUS.PLL_ACTIVE`` and ``STATUS.TCXO_ACTIVE``
+     - ``clk_pll`` and ``clk_tcxo``, core
+     - two-flop synchronizers on ``clk_root``
+   * - ``rst_n``, ``adc_rst_n``
+     - async, own domain
+     - asynchronous assertion, synchronized release
+   * - ``por_n``
+     - async, clock switch
+     - asynchronous clear of the switch's flops
+
+The capture handshake uses levels in four phases, because toggles make false
+events when one side alone is reset. The capture side starts only on a request
+seen while it is idle, and the core acts on ``cap_ack`` only while its own
+request is high. When the core sees the capture domain in reset during a
+capture, it withdraws the request, clears ``SNAP_VALID`` and requests again
+once that domain is out of reset. A reset of either side alone therefore
+returns the handshake to idle and never starts a capture over a snapshot that
+is being replayed.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 1.4:1 rectangle, wider east to west, sized so that standard cells
+and macros fill 53% of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard-cell area, estimate before scan
+     - 0.58 to 0.71 mm2
+   * - Macro area (five 2P 512x32 at 0.1507, two 256x16 at 0.0281, two
+       512x64 at 0.1501)
+     - 1.110 mm2
+   * - Core area at 53%
+     - 3.19 to 3.43 mm2
+   * - Core width, sqrt(1.4 x area)
+     - 2,113 to 2,193 um
+   * - Core height, width / 1.4
+     - 1,509 to 1,566 um
+   * - Core, rounded up
+     - 2,120 to 2,200 um by 1,515 to 1,570 um
+
+.. note::
+
+   These outline figures are the pre-synthesis estimate. They are recomputed
+   from the cell area of the first synthesis, scan flops included, and the
+   macro coordinates below move with the core. Scan replacement adds 14.5 um2
+   a flop (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``), which the
+   estimate above leaves out.
+
+Macros
+~~~~~~
+
+Coordinates are from the core's lower-left corner at 2,120 by 1,515 um. Only
+R0 and MX are used. In R0 a macro's pins face south, and in MX north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 24 36
+
+   * - Macro
+     - Orientation
+     - Lower-left (um)
+     - Pins face
+   * - ``u_cap_ram0``
+     - MX
+     - (0, 0)
+     - north, into the lower capture channel
+   * - ``u_cap_ram1``
+     - R0
+     - (0, 330)
+     - south, into the lower capture channel
+   * - ``u_cap_ram2``
+     - MX
+     - (0, 570)
+     - north, into the upper capture channel
+   * - ``u_cap_ram3``
+     - R0
+     - (0, 900)
+     - south, into the upper capture channel
+   * - ``u_ps_ram0``
+     - R0
+     - (0, 1,323)
+     - south
+   * - ``u_ps_ram1``
+     - R0
+     - (1,335, 1,323)
+     - south
+   * - ``u_code_ram0``
+     - MX
+     - (740, 0)
+     - north, toward the replica
+   * - ``u_code_ram1``
+     - MX
+     - (997, 0)
+     - north, toward the replica
+   * - ``u_nc_ram``
+     - MX
+     - (1,434, 0)
+     - north
+
+The capture SRAMs form a west column 1,120 um tall (four macros of 219.77 um,
+two channels of 110 um and a 20 um gap between backs), which leaves 203 um
+below ``u_ps_ram0``'s pins for its read flops and logic. The partial-sum SRAMs
+top out at 1,514.3 um, and ``u_ps_ram1`` and ``u_nc_ram`` end 0.5 um inside
+the east edge. Replay and carrier sit east of the capture channels, and the
+replica above the code SRAMs. The correlator fills the centre as a row-major
+band, tap 0 at the west next to the replica, with the sample broadcast
+registered twice on the way (one copy for each group of 8 taps, kept apart in
+synthesis). The metric unit sits between the array's east end and
+``u_nc_ram``, and ``acq_regs``, ``acq_report`` and ``acq_validate`` sit below
+the north pins.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+Each capture channel is 110 um tall and holds the read flops of both macros at
+their pins, with the tie cells. A pin-side halo of 15 um on each macro leaves
+80 um, which is 21 rows of 3.78 um, so every read output carries only a short
+stub. Backs of macros keep 20 um and other pin edges 60 um. This layout answers
+DR-4 of the Comino-ACQ design review, in which two 60 um halos had filled a
+70 um channel.
+
+Pin edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Place
+   * - west
+     - ``fe_i``, ``fe_q``, ``fe_strobe``, ``clk_adc``, ``adc_rst_n``
+     - mouth of the lower capture channel (y 220 to 330 um)
+   * - north
+     - ``reg_*``, ``peak_*``, ``clk_core_out`` (143 pins)
+     - between the partial-sum SRAMs (x 785 to 1,335 um, about 3.8 um a pin)
+   * - south
+     - ``clk_pll``, ``clk_tcxo``, ``clk_sel``, ``por_n``, ``rst_n``,
+       ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+       (24 pins)
+     - between ``u_code_ram1`` and ``u_nc_ram`` (x 1,234 to 1,434 um), with
+       the clock switch, test muxes and root gates just inside
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Metal5 carries horizontal straps, and
+TopMetal1 carries vertical straps that are the block's supply pins. TopMetal2
+belongs to the chip. Signals may use Metal1 to Metal5, and over a macro only
+Metal5 is free, so the straps there leave tracks between them.
+
+The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are vertical Metal4
+stripes over the macro's height, but ``VDD!`` covers only the 38.8 um next to
+the pin edge (47.0 um on the two-port macros) and ``VDDARRAY!`` the rest.
+The Metal5 straps are therefore placed for each macro, so that a VDD and a VSS
+strap cross each of the two bands.
+
+The chip's TopMetal2 straps are assumed to cross the block every 150 um, and
+sign-off feeds the grid at those crossings only. The static drop must stay
+within 3% of the supply on each rail (36 mV at 1.2 V) from those feed points,
+at the workload's power.
+
+Scan
+----
+
+Full scan uses eight chains of near-equal length, stitched by location after
+the first global placement, with ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbp_1``
+as scan flops. In shift both clock test muxes select ``scan_clk``, and every
+clock gate takes ``scan_en`` on its test-enable pin, so all branches run while
+shifting.
+
+Two groups of flops stay off the chains:
+
+* The clock switch's flops run on the falling edges of ``clk_pll`` and
+  ``clk_tcxo`` and hold the branch enables. Shifting them would change the
+  clock that the chains shift on.
+* The reset synchronizers' flops are bypassed when ``test_mode`` is 1, so
+  nothing they hold is observed, and they are cleared asynchronously from the
+  reset pins.
+
+A chain that crosses from the ``clk_adc`` branch to the ``clk_core`` branch
+gets a lockup latch, because the two trees are not balanced against each
+other. No chain ends on the first stage of a synchronizer, so that
+``scan_out`` never comes from a flop that samples an asynchronous signal.
+
+Verification
+------------
+
+The specification and a bit-exact Python reference model come first. The
+model generates the test inputs (synthetic PRN codes and noisy snapshots with
+planted peaks) into ``tests/cases/``. The self-checking testbench
+``comino_acq_tb`` is written from the Comino-ACQ interface alone and compares
+the peak reports and the read-back sums with the model's. The workload runs at
+full snapshot length. The other runs use a short snapshot and a strobe in
+every ``clk_adc`` cycle, to stay within the run-time budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bench run
+     - What it covers
+   * - workload
+     - held snapshot, at least 8 passes, throughput figures, search and idle
+       windows marked for the power run
+   * - resets
+     - each reset alone in mid-capture and in mid-replay, with an access in
+       the first cycle after it ends, ``clk_core_out`` running through
+       ``rst_n``
+   * - peaks
+     - peaks planted at taps 0, 1, TAPS - 2, TAPS - 1 and the centre, a
+       window across the code wrap, ``NC_COUNT`` of 4
+   * - redwell
+     - the gap before a re-dwell pass, a secondary-code sign flip in one
+       snapshot with ``NC_COUNT`` above 1
+   * - collisions
+     - register and memory collisions, back-to-back auto-increment access,
+       link backpressure during a dump, a full peak FIFO
+   * - clock
+     - ``clk_sel`` switched both ways during one dwell, reports equal to an
+       unswitched run, one early reversal that must fire the switch's
+       assertion
+
+The project's own scripts cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - What it checks
+   * - floorplan check
+     - utilization, free rows in each pin-facing gap (fails on zero), halos,
+       pin sides, macro orientation, routing layers, scan chains (in CI)
+   * - trial clock tree
+     - insertion, skew and SRAM clock offset on the first placed database,
+       at the slow corner in both switch positions, before routing starts
+   * - four-state run
+     - no unknown control output after reset, in slow with ``clk_pll`` held
+       low and ``rst_n`` pulsed mid-dwell
+   * - clock-switch run
+     - the clock run in Icarus, no pulse on ``clk_core`` under 4.17 ns, and
+       reports equal to an unswitched run
+   * - idle power
+     - standard-cell power with no search queued and capture stopped, at most
+       15% of the workload's search power, fast mode, typical corner
+   * - scan shift
+     - a pattern shifted through every chain
