@@ -42,7 +42,8 @@ Clock branches
    * - ``clk_adc_root``
      - none
      -
-     - sample counter, capture handshake, capture gate enable
+     - front-end input registers, sample counter, capture handshake,
+       capture gate enable
    * - ``clk_capture``
      - ``u_gate_capture``
      - ``acq_capture.en_capture``
@@ -153,6 +154,113 @@ Candidates and reports
      - in
      - the FIFO has room; a report moves when valid and ready are high
 
+Datapath links
+--------------
+
+The datapath units pass each sample along a fixed pipeline. ``acq_replay``
+presents the first sample 5 cycles after ``pass_start``, ``acq_carrier`` adds
+3 cycles, and ``acq_correlator`` registers the sample twice more, so the first
+sample enters the accumulators 10 cycles after ``pass_start``. The correlator
+registers the replica once at each tap, and ``acq_replica`` shifts its delay
+line one cycle after ``mixed_valid`` to stay in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - ``sample_valid``, ``sample_last``
+     - 1, 1
+     - ``acq_replay``
+     - ``acq_carrier``
+     - a snapshot sample, and the last one of the pass
+   * - ``sample``
+     - 4
+     - ``acq_replay``
+     - ``acq_carrier``
+     - ``{fe_i, fe_q}`` as captured
+   * - ``mixed_valid``, ``mixed_last``
+     - 1, 1
+     - ``acq_carrier``
+     - ``acq_correlator``, ``acq_replica``
+     - a wiped sample, and the last one of the pass
+   * - ``mixed_i``, ``mixed_q``
+     - 5, 5
+     - ``acq_carrier``
+     - ``acq_correlator``
+     - ``I'`` and ``Q'``, two's complement
+   * - ``replica_sin``, ``replica_cos``
+     - TAPS, TAPS
+     - ``acq_replica``
+     - ``acq_correlator``
+     - replica of tap ``k`` in bit ``k``, 1 for -1
+   * - ``dump_valid``, ``dump_tap``
+     - 1, 6
+     - ``acq_correlator``
+     - ``acq_metric``
+     - a dump word and its tap, tap 0 first
+   * - ``dump_data``
+     - 64
+     - ``acq_correlator``
+     - ``acq_metric``
+     - ``{Qc, Ic, Qs, Is}``, 16 bits each, shifted and saturated
+   * - ``stream_valid``, ``stream_tap``
+     - 1, 6
+     - ``acq_metric``
+     - ``acq_validate``
+     - a metric and its tap
+   * - ``stream_metric``, ``stream_nc``
+     - 32, 32
+     - ``acq_metric``
+     - ``acq_validate``
+     - the metric and the non-coherent sum after the add
+   * - ``stream_redwell``, ``stream_last``, ``stream_cand``,
+       ``stream_rd_first``, ``stream_bin``, ``stream_window``
+     - 1, 1, 2, 1, 6, 14
+     - ``acq_metric``
+     - ``acq_validate``
+     - the pass fields of the words in the stream
+
+``pass_last_sample`` comes one cycle after the last sample enters the
+accumulators. The word of tap ``k`` is on ``dump_*`` ``k + 1`` cycles after
+``pass_last_sample``, and ``pass_acc_free`` comes TAPS - 1 cycles after it. The
+stream follows the dump by 5 cycles, and ``pass_decided`` comes TAPS + 8 cycles
+after ``pass_last_sample``. ``acq_metric`` takes the pass fields with the dump
+word of tap 0 and holds them for the stream, because the next ``pass_start``
+can come before a pass has left the metric pipeline.
+
+The units drive the SRAM wrappers from flops and take the read data straight
+from the wrapper's output flops. Several wrappers of one kind share a bus, with
+the wrapper with index ``r`` on its own slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Signals
+     - Slice of wrapper ``r``
+   * - ``acq_replay``
+     - ``cap_rd_en[3:0]``, ``cap_rd_addr[8:0]``, ``cap_rd_data[127:0]``
+     - ``rd_en`` bit ``r``, ``rd_data`` bits ``32r + 31`` down to ``32r``,
+       one shared address
+   * - ``acq_replica``
+     - ``code_en[1:0]``, ``code_we[1:0]``, ``code_addr[15:0]``,
+       ``code_wr_data[15:0]``, ``code_rd_data[31:0]``
+     - address bits ``8r + 7`` down to ``8r``, read data bits ``16r + 15``
+       down to ``16r``, shared write data
+   * - ``acq_metric``
+     - ``ps_en[1:0]``, ``ps_we[1:0]``, ``ps_addr[17:0]``,
+       ``ps_wr_data[63:0]``, ``ps_rd_data[127:0]``
+     - address bits ``9r + 8`` down to ``9r``, read data bits ``64r + 63``
+       down to ``64r``, shared write data
+   * - ``acq_metric``
+     - ``nc_rd_en``, ``nc_rd_addr[8:0]``, ``nc_rd_data[31:0]``, ``nc_wr_en``,
+       ``nc_wr_addr[8:0]``, ``nc_wr_data[31:0]``
+     - ports B and A of ``u_nc_ram``
+
 Configuration
 -------------
 
@@ -199,7 +307,12 @@ Host memory port
 
 The unit gives the SRAM to the host in any cycle that its own pass does not
 use it. ``acq_replica`` reaches only the bank that the search does not read,
-and ``acq_metric`` reads partial sums only from bank ``ps_bank``.
+and ``acq_metric`` reads partial sums only from bank ``ps_bank``. The code port
+uses ``INDEX[7:0]``, and the sums port has no write. A request is taken at the
+first edge at which it is high and the unit is free, and ``*_host_ack`` comes
+3 cycles later. A non-coherent read is taken only while no search word is in
+the metric pipeline ahead of its write, so it returns the sum after the
+read-modify-write.
 
 Capture handshake
 -----------------
@@ -209,9 +322,13 @@ which stays stable while ``cap_req`` is high. In the capture domain
 ``acq_capture`` sees ``cap_req`` through a two-flop synchronizer, starts only
 on a request seen while idle, and waits for the sample counter to be 0. It
 raises ``cap_ack`` at the end of the snapshot and drops it when the request
-falls. A request that falls during a capture aborts it. The core sees
-``cap_ack`` and ``adc_in_reset`` (the capture domain's reset, asserted while
-its synchronized reset is low) through two-flop synchronizers.
+falls. A request that falls during a capture aborts it. ``acq_capture`` also
+drives ``capture_ready``, a flop that the capture domain's synchronized reset
+clears and that is set one ``clk_adc`` cycle after that reset ends. The core
+sees ``cap_ack`` and ``capture_ready`` through two-flop synchronizers, and
+``adc_in_reset`` is the inverse of the synchronized ``capture_ready``. The
+synchronizer of ``capture_ready`` has no core reset, so ``STATUS`` is right at
+the first access after a core reset.
 
 The scheduler acts on ``cap_ack`` only while ``cap_req`` is high. On seeing
 ``adc_in_reset`` while ``cap_req`` is high it drops ``cap_req``, clears
