@@ -1,0 +1,165 @@
+// Snapshot capture
+
+module acq_capture (
+  input  logic        clk_adc_root,
+  input  logic        clk_capture,
+  input  logic        rst_n,
+  input  logic [1:0]  fe_i,
+  input  logic [1:0]  fe_q,
+  input  logic        fe_strobe,
+  input  logic        cap_req,
+  input  logic [10:0] snap_len,
+  output logic        cap_ack,
+  output logic        capture_ready,
+  output logic        en_capture,
+  output logic [3:0]  cap_wr_en,
+  output logic [8:0]  cap_wr_addr,
+  output logic [31:0] cap_wr_data
+);
+
+  localparam logic [13:0] SamplesPerCode = 14'd16368;
+
+  logic [3:0]  sample_q;
+  logic        strobe_q;
+  logic [13:0] sample_count_q;
+  logic        request_seen;
+  logic        armed_q;
+  logic        capturing_q;
+  logic        finishing_q;
+  logic        ack_q;
+  logic        ready_q;
+  logic        enable_q;
+  logic [10:0] last_word_q;
+
+  logic [2:0]  lane_q;
+  logic [10:0] word_q;
+  logic [27:0] shift_q;
+  logic [3:0]  wr_en_q;
+  logic [8:0]  wr_addr_q;
+  logic [31:0] wr_data_q;
+
+  logic        count_zero;
+  logic        take;
+  logic [2:0]  lane;
+  logic [10:0] word;
+  logic        word_full;
+  logic        last_sample;
+  logic        idle;
+  logic        armed_next;
+  logic        capturing_next;
+  logic        finishing_next;
+
+  // Register the front end
+  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= 4'd0;
+      strobe_q <= 1'b0;
+    end else begin
+      sample_q <= {fe_i, fe_q};
+      strobe_q <= fe_strobe;
+    end
+  end
+
+  // Show the core that this domain is out of reset
+  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  // Count strobes modulo one code period
+  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count_q <= 14'd0;
+    end else if (strobe_q) begin
+      if (sample_count_q == SamplesPerCode - 14'd1) begin
+        sample_count_q <= 14'd0;
+      end else begin
+        sample_count_q <= sample_count_q + 14'd1;
+      end
+    end
+  end
+
+  acq_sync u_request_sync (
+    .clk   (clk_adc_root),
+    .rst_n (rst_n),
+    .d     (cap_req),
+    .q     (request_seen)
+  );
+
+  // Decide which strobes are stored
+  assign count_zero  = sample_count_q == 14'd0;
+  assign take        = strobe_q & request_seen & (capturing_q | (armed_q & count_zero));
+  assign lane        = armed_q ? 3'd0 : lane_q;
+  assign word        = armed_q ? 11'd0 : word_q;
+  assign word_full   = lane == 3'd7;
+  assign last_sample = word_full & (word == last_word_q);
+
+  // Step the capture handshake
+  assign idle           = ~armed_q & ~capturing_q & ~finishing_q & ~ack_q;
+  assign armed_next     = request_seen & (idle | (armed_q & ~take));
+  assign capturing_next = (take & ~last_sample) | (request_seen & capturing_q & ~take);
+  assign finishing_next = take & last_sample;
+
+  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_q     <= 1'b0;
+      capturing_q <= 1'b0;
+      finishing_q <= 1'b0;
+      ack_q       <= 1'b0;
+      enable_q    <= 1'b0;
+    end else begin
+      armed_q     <= armed_next;
+      capturing_q <= capturing_next;
+      finishing_q <= finishing_next;
+      ack_q       <= request_seen & (finishing_q | ack_q);
+      enable_q    <= armed_next | capturing_next | finishing_next;
+    end
+  end
+
+  // Hold the last word index of the request
+  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word_q <= 11'd0;
+    end else if (idle & request_seen) begin
+      last_word_q <= snap_len - 11'd1;
+    end
+  end
+
+  // Pack eight samples a word
+  always_ff @(posedge clk_capture or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_q    <= 3'd0;
+      word_q    <= 11'd0;
+      shift_q   <= 28'd0;
+      wr_en_q   <= 4'd0;
+      wr_addr_q <= 9'd0;
+      wr_data_q <= 32'd0;
+    end else begin
+      wr_en_q <= 4'd0;
+      if (take) begin
+        shift_q <= {sample_q, shift_q[27:4]};
+        if (word_full) begin
+          lane_q    <= 3'd0;
+          word_q    <= word + 11'd1;
+          wr_en_q   <= 4'd1 << word[10:9];
+          wr_addr_q <= word[8:0];
+          wr_data_q <= {sample_q, shift_q};
+        end else begin
+          lane_q <= lane + 3'd1;
+          word_q <= word;
+        end
+      end
+    end
+  end
+
+  assign cap_ack       = ack_q;
+  assign capture_ready = ready_q;
+  assign en_capture    = enable_q;
+  assign cap_wr_en     = wr_en_q;
+  assign cap_wr_addr   = wr_addr_q;
+  assign cap_wr_data   = wr_data_q;
+
+endmodule

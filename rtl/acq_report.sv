@@ -1,0 +1,130 @@
+// Peak report link
+
+module acq_report (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        report_valid,
+  input  logic [63:0] report_data,
+  output logic        report_ready,
+
+  output logic        peak_valid,
+  output logic [63:0] peak_data,
+  input  logic        peak_ready,
+
+  output logic [2:0]  fifo_level,
+  output logic        report_event
+);
+
+  logic        head_valid_q;
+  logic [63:0] head_data_q;
+  logic [63:0] store_q [3];
+  logic [1:0]  store_count_q;
+  logic [1:0]  read_ptr_q;
+  logic [1:0]  write_ptr_q;
+  logic        ready_q;
+  logic        pushed_q;
+
+  logic        pop;
+  logic        push;
+  logic        head_free;
+  logic        head_from_store;
+  logic        store_write;
+  logic        store_read;
+  logic        head_valid_next;
+  logic [1:0]  store_count_next;
+  logic [1:0]  read_ptr_next;
+  logic [1:0]  write_ptr_next;
+  logic [63:0] store_head;
+
+  // Decide the moves of this cycle
+  // Reports always pass through the store, so that peak_ready reaches only
+  // the head register and the pointers, not the store's write enables.
+  assign pop             = head_valid_q & peak_ready;
+  assign push            = report_valid & ready_q;
+  assign head_free       = ~head_valid_q | pop;
+  assign head_from_store = head_free & (store_count_q != 2'd0);
+  assign store_write     = push;
+  assign store_read      = head_from_store;
+  assign head_valid_next = (head_valid_q & ~pop) | head_from_store;
+
+  // Step the storage pointers
+  always_comb begin
+    store_count_next = store_count_q;
+    read_ptr_next    = read_ptr_q;
+    write_ptr_next   = write_ptr_q;
+    if (store_write) begin
+      write_ptr_next = (write_ptr_q == 2'd2) ? 2'd0 : write_ptr_q + 2'd1;
+    end
+    if (store_read) begin
+      read_ptr_next = (read_ptr_q == 2'd2) ? 2'd0 : read_ptr_q + 2'd1;
+    end
+    if (store_write & ~store_read) begin
+      store_count_next = store_count_q + 2'd1;
+    end else if (~store_write & store_read) begin
+      store_count_next = store_count_q - 2'd1;
+    end
+  end
+
+  // Hold the queued reports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_count_q <= 2'd0;
+      read_ptr_q    <= 2'd0;
+      write_ptr_q   <= 2'd0;
+      store_q[0]    <= 64'd0;
+      store_q[1]    <= 64'd0;
+      store_q[2]    <= 64'd0;
+    end else begin
+      store_count_q <= store_count_next;
+      read_ptr_q    <= read_ptr_next;
+      write_ptr_q   <= write_ptr_next;
+      for (int i = 0; i < 3; i++) begin
+        if (store_write && write_ptr_q == 2'(i)) begin
+          store_q[i] <= report_data;
+        end
+      end
+    end
+  end
+
+  // Select the oldest queued report
+  always_comb begin
+    case (read_ptr_q)
+      2'd0:    store_head = store_q[0];
+      2'd1:    store_head = store_q[1];
+      default: store_head = store_q[2];
+    endcase
+  end
+
+  // Drive the link from the head register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_data_q  <= 64'd0;
+    end else if (head_from_store) begin
+      head_valid_q <= 1'b1;
+      head_data_q  <= store_head;
+    end else if (head_free) begin
+      head_valid_q <= 1'b0;
+      head_data_q  <= 64'd0;
+    end
+  end
+
+  // Accept a report while a slot stays free
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q  <= 1'b0;
+      pushed_q <= 1'b0;
+    end else begin
+      ready_q  <= ({1'b0, store_count_next} + {2'd0, head_valid_next}) != 3'd4;
+      pushed_q <= push;
+    end
+  end
+
+  assign report_ready = ready_q;
+  assign peak_valid   = head_valid_q;
+  assign peak_data    = head_data_q;
+  assign fifo_level   = {1'b0, store_count_q} + {2'd0, head_valid_q};
+  assign report_event = pushed_q;
+
+endmodule
