@@ -5,8 +5,8 @@ This is the behaviour that you see at the ports and registers of ``comino_acq``.
 It is written to be verified from. Every number that a test needs is given here
 once. The internal structure is described in the plan.
 
-``TAPS`` is the number of correlator taps, a parameter fixed at synthesis. The
-register ``ID`` reads it back. ``BINS_MAX`` is floor(512 / TAPS).
+``TAPS`` is the number of correlator taps, a parameter fixed at synthesis at
+26. The register ``ID`` reads it back. ``BINS_MAX`` is floor(512 / TAPS).
 
 Ports
 -----

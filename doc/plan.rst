@@ -25,9 +25,11 @@ one layout. A flat layout of this size takes minutes, whereas a hardened
 correlator would add abstracts, boundary antenna work and an IR budget split
 between levels, for no gain.
 
-TAPS is 32 in this plan. After the first synthesis it is set, between 24 and
-48, to the value that brings the cell count nearest 31,000, and throughput
-scales with it. The behaviour at the ports and registers is specified in the
+TAPS was planned at 32. The first synthesis gave 34,306 cells at 32 taps, and
+31,150 at 26 and 32,249 at 28 with every register kept, so TAPS is 26, the
+value in the accepted range of 24 to 48 that comes nearest 31,000 cells. A
+search block then covers floor(512 / 26) = 19 bins, and throughput scales
+with the tap count. The behaviour at the ports and registers is specified in the
 Comino-ACQ interface, and the signals between units in Comino-ACQ units and
 their interfaces. Where this plan differs from those two documents, they are
 right.

@@ -1,7 +1,7 @@
 // Correlator tap array
 
 module acq_correlator #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic            clk,
   input  logic            rst_n,

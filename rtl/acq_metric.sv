@@ -1,7 +1,7 @@
 // Metric and sum memories
 
 module acq_metric #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Register port and registers
 
 module acq_regs #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic        clk,
   input  logic        clk_regfile,

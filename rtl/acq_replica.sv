@@ -1,7 +1,7 @@
 // Code replica and delay line
 
 module acq_replica #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic            clk,
   input  logic            rst_n,

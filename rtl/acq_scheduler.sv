@@ -1,7 +1,7 @@
 // Search scheduler
 
 module acq_scheduler #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Peak validation
 
 module acq_validate #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic        clk,
   input  logic        rst_n,

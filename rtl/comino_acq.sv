@@ -1,7 +1,7 @@
 // Comino-ACQ acquisition engine
 
 module comino_acq #(
-  parameter int TAPS = 32
+  parameter int TAPS = 26
 ) (
   input  logic        clk_pll,
   input  logic        clk_tcxo,
