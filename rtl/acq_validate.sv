@@ -86,6 +86,7 @@ module acq_validate #(
   logic [14:0] phase_sum;
   logic [13:0] new_phase;
   logic        centre_word;
+  logic [4:0][31:0] ring_cand;
   logic [31:0] ring_head;
   logic [32:0] ring_add;
   logic [31:0] ring_next;
@@ -189,7 +190,8 @@ module acq_validate #(
   // The five sums of a candidate rotate through one adder, so after the
   // five centre taps each is back in its place.
   assign centre_word = stream_valid & stream_redwell & (stream_tap >= CentreFirst) & (stream_tap <= CentreLast);
-  assign ring_head   = ring_q[stream_cand][0];
+  assign ring_cand   = ring_q[stream_cand];
+  assign ring_head   = ring_cand[0];
   assign ring_add    = {1'b0, ring_head} + {1'b0, stream_metric};
   assign ring_next   = stream_rd_first ? stream_metric : (ring_add[32] ? 32'hFFFF_FFFF : ring_add[31:0]);
 
@@ -197,7 +199,11 @@ module acq_validate #(
     if (!rst_n) begin
       ring_q <= '0;
     end else if (centre_word) begin
-      ring_q[stream_cand] <= {ring_next, ring_q[stream_cand][4:1]};
+      for (int index = 0; index < 4; index++) begin
+        if (stream_cand == 2'(index)) begin
+          ring_q[index] <= {ring_next, ring_cand[4:1]};
+        end
+      end
     end
   end
 
@@ -227,7 +233,11 @@ module acq_validate #(
         JudgeIdle: begin
           if (judge_start) begin
             judge_index_q <= 2'd0;
-            judge_state_q <= count_q == 3'd0 ? JudgeFinish : JudgeCompare;
+            if (count_q == 3'd0) begin
+              judge_state_q <= JudgeFinish;
+            end else begin
+              judge_state_q <= JudgeCompare;
+            end
           end
         end
 
@@ -288,7 +298,6 @@ module acq_validate #(
     if (!rst_n) begin
       decision_wait_q <= 7'd0;
     end else begin
-      decision_bound: assert (decision_wait_q <= DecisionLimit);
       if (pass_last_sample) begin
         decision_wait_q <= 7'd1;
       end else if (decided_q) begin
@@ -298,5 +307,10 @@ module acq_validate #(
       end
     end
   end
+
+  // Hold the decision bound once out of reset
+  // The check is skipped while rst_n is low or unknown, so a counter that has
+  // not yet been reset at power-up does not fire it.
+  decision_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decision_wait_q <= DecisionLimit);
 
 endmodule
