@@ -1,0 +1,45 @@
+# Comino-ACQ build
+
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/comino_acq.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: all cases bench mutants early clock-switch four-state ci signoff clean
+
+all: place
+
+include tools/flow.mk
+
+# Regenerate the test inputs from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Testbench on the RTL, with the lock and design checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Mutants and coverage on the RTL
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+# Clock switch both ways during one dwell, in Icarus
+clock-switch:
+	tests/clock_switch/run.sh
+
+# No unknown control output after reset, in four states
+four-state:
+	tests/four_state/run.sh
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# What CI runs
+ci: bench flow-ci early
+
+# Every check of the sign-off command on the routed design
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/flow build/signoff
