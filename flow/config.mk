@@ -1,0 +1,59 @@
+# Comino-ACQ layout settings
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Design
+export DESIGN_NAME = comino_acq
+export DESIGN_NICKNAME = comino_acq
+export PLATFORM = ihp-sg13g2
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/comino_acq.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/fast.sdc
+export MODE_SDC_DIR = $(PROJECT_DIR)/constraints
+
+# Macros, all views from the kit
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+
+# Corners, macros included
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 0.53
+export CORE_ASPECT_WIDTH = 1.4
+export DIE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_insert.tcl
+export MACRO_PLACE_HALO = 0 0
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Clock tree trial: the stock builder, at most eight sinks a cluster as the
+# fanout limit asks, with skew held under the 0.6 ns target
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.5
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
