@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all cases bench mutants early clock-switch four-state ci signoff clean
+.PHONY: all cases bench mutants early clock-switch four-state scan-shift ci signoff clean
 
 all: place
 
@@ -29,6 +29,12 @@ clock-switch:
 # No unknown control output after reset, in four states
 four-state:
 	tests/four_state/run.sh
+
+# Shift patterns through every scan chain of a netlist or placed DEF
+SCAN_NETLIST ?= build/flow/final/comino_acq.v
+
+scan-shift:
+	$(PYTHON) tests/scan_shift/run.py $(SCAN_NETLIST)
 
 # Constraints and taps on the placed design
 early: place
