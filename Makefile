@@ -12,7 +12,7 @@ include tools/flow.mk
 
 # Regenerate the test inputs from the reference model
 cases:
-	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --taps 26 --out tests/cases
 
 # Testbench on the RTL, with the lock and design checks
 bench:

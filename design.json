@@ -74,7 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_adc",
+      "+test=reset_core",
+      "+test=peaks",
+      "+test=redwell",
+      "+test=list",
+      "+test=collisions",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=clock_switch",
+      "+test=slow_start",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/interface.rst",
