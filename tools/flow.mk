@@ -16,7 +16,8 @@ ORFS = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 
     OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts-trial flow-ci eqcheck check-floorplan flow-clean
+.PHONY: synth floorplan place cts-trial cts route finish final clock-check layout-image flow-ci eqcheck \
+    check-floorplan flow-from flow-clean
 
 # Synthesis with gatesyn
 synth: $(SYNTH_DIR)/comino_acq.v
@@ -44,11 +45,63 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 place: floorplan
 	$(ORFS) place
 
-# Trial clock tree on the placed design, timed in both switch positions
+# Clock tree, timed on placement estimates in both switch positions
 cts-trial: place
 	$(ORFS) cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_fast CLOCK_MODE=fast
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_slow CLOCK_MODE=slow
+
+# Clock tree, SRAM clock taps and repair against the tree
+cts: place
+	$(ORFS) cts
+
+# Global route, antenna repair, detailed route and fill
+route: cts
+	$(ORFS) route
+
+# Final database, reports and GDS
+finish: route
+	$(ORFS) finish
+
+# Hand-off files: DEF, GDS and netlists, and a picture of the layout
+FLOW_FINAL = $(FLOW_BUILD)/final
+# The DEF and the final netlist are those that the router's last session
+# wrote from its database. The scan netlist is the synthesized netlist with
+# the scan flops and chains, as global placement left it, before any repair.
+final: finish
+	@mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/comino_acq.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/comino_acq.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/comino_acq.v
+	NETLIST_DB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(FLOW_FINAL)/comino_acq_scan.v \
+	    $(FLOW_LAYPNR) -exit $(FLOW_PROJECT)/flow/write_netlist.tcl > $(FLOW_FINAL)/write_netlist.log 2>&1 \
+	    || { tail -20 $(FLOW_FINAL)/write_netlist.log; exit 1; }
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-image
+	@ls -l $(FLOW_FINAL)
+
+layout-image:
+	cd $(FLOW_FINAL) && QT_QPA_PLATFORM=offscreen FINAL_DIR=$(FLOW_FINAL) \
+	    openroad -no_init -exit $(FLOW_PROJECT)/flow/layout_image.tcl > layout_image.log 2>&1 \
+	    || { tail -20 layout_image.log; exit 1; }
+
+# Insertion, skew and SRAM clock offsets on the routed design, both switch
+# positions, slow and fast corners
+CLOCK_CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_CHECK_DIR = $(FLOW_BUILD)/clock_check
+clock-check: finish
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@status=0; \
+	for mode in fast slow; do for corner in slow fast; do \
+	    echo "clock-check: $$mode mode, $$corner corner, log in $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log"; \
+	    rm -f $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt; \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_SPEF=$(CLOCK_CHECK_SPEF) \
+	        CLOCK_REPORT=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt \
+	        $(FLOW_LAYPNR) -exit $(FLOW_PROJECT)/flow/clock_check.tcl > $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log 2>&1 \
+	        || { status=1; grep -E "^Error|ERROR" $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; }; \
+	    test -f $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt && cat $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "clock-check: FAILED"; else echo "clock-check: passed"; fi; exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
@@ -61,6 +114,15 @@ eqcheck: place
 # What CI runs: synthesis, placement and the checks on them
 flow-ci: check-floorplan eqcheck
 
+# Remove the results of one stage and of all later ones, so that make
+# restarts there (FROM=4_1 restarts at the clock tree, FROM=3_3 at global
+# placement)
+flow-from:
+	@test -n "$(FROM)" || { echo "flow-from: set FROM, such as FROM=4_1"; exit 1; }
+	cd $(FLOW_RESULTS) && for file in [1-6]_*; do \
+	    if [ "$$(expr "x$$file" \< "x$(FROM)")" = 0 ]; then rm -f "$$file"; fi; \
+	done; ls $(FLOW_RESULTS)
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
-	    $(SYNTH_DIR) $(FLOW_BUILD)/eqcheck
+	    $(SYNTH_DIR) $(FLOW_BUILD)/eqcheck $(FLOW_FINAL) $(CLOCK_CHECK_DIR)
