@@ -40,6 +40,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -49,11 +52,17 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# Clock tree trial: the stock builder, at most eight sinks a cluster as the
-# fanout limit asks, with skew held under the 0.6 ns target
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.5
+# Clock tree: the stock builder, at most eight sinks a cluster as the fanout
+# limit asks, with skew held under the 0.6 ns target. The hook then moves the
+# switch's flops and the SRAM clock pins and repairs against the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export REPAIR_SDC_FILE = $(FLOW_DIR)/repair.sdc
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Fill: plain fill cells only, since the decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

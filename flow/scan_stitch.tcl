@@ -179,6 +179,13 @@ for {set i 0} {$i < $chain_count} {incr i} {
         set members [concat {*}$adc_units $members]
     }
     set previous [port_net "scan_in\[$i\]"]
+    if {$previous eq [[$block findBTerm "scan_in\[$i\]"] getNet]} {
+        # Take the port through its own buffer, as every other port is
+        set buffer [new_inst sg13g2_buf_4 "scan_in_buf_$i" [location [lindex $members 0]]]
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_in_buf_${i}_net"]
+        [$buffer findITerm X] connect $previous
+    }
     set last_adc [expr {$i == 0 ? [flop_count $adc_units] - 1 : -1}]
     set position 0
     foreach inst $members {
@@ -200,6 +207,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
     # Replace the tie that holds scan_out low in the RTL
     set consumer [$block findBTerm "scan_out\[$i\]"]
+    set at_port 1
     while {1} {
         set net [$consumer getNet]
         set driver ""
@@ -210,12 +218,20 @@ for {set i 0} {$i < $chain_count} {incr i} {
         set master [[$driver getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
             set consumer [$driver findITerm A]
+            set at_port 0
             continue
         }
         if {$master ne "sg13g2_tielo"} {
             error "scan: scan_out\[$i\] is driven by $master, not by a tie"
         }
         $consumer disconnect
+        if {$at_port} {
+            # Drive the port through its own buffer, as every other port is
+            set buffer [new_inst sg13g2_buf_4 "scan_out_buf_$i" [location [lindex $members end]]]
+            [$buffer findITerm A] connect $previous
+            set previous [odb::dbNet_create $block "scan_out_buf_${i}_net"]
+            [$buffer findITerm X] connect $previous
+        }
         $consumer connect $previous
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
             odb::dbInst_destroy $driver
