@@ -6,6 +6,9 @@ foreach flop $::read_flops {
 }
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Tie the scan buffers to the supplies
+global_connect
+
 # Count load violations on the first placement
 # The SRAM read outputs allow 64 fF, so a read flop far from its macro shows here.
 estimate_parasitics -placement
