@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all cases bench mutants early clock-switch four-state scan-shift ci signoff clean
+.PHONY: all cases bench mutants early placed-check clock-switch four-state scan-shift ci signoff clean
 
 all: place
 
@@ -18,9 +18,9 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Mutants and coverage on the RTL
+# Coverage and mutants on the RTL
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 # Clock switch both ways during one dwell, in Icarus
 clock-switch:
@@ -39,6 +39,14 @@ scan-shift:
 # Constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Legal macros, placement and a connected grid on the placed design
+PLACED_DIR = build/flow/placed
+
+placed-check: place
+	mkdir -p $(PLACED_DIR)
+	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DIR)/comino_acq.def
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(PLACED_DIR) --only placement,macros,grid --out $(SIGNOFF_OUT)/placed
 
 # What CI runs
 ci: bench flow-ci early
