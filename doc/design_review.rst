@@ -168,4 +168,6 @@ the case, and its result is kept in the run records.
      - ``clk_sel`` must stay stable after a change until ``STATUS`` shows the
        selected source active and the other inactive. An assertion in the
        switch flags both branches enabled.
-     - clock (one early reversal fires the assertion) and clock-switch run
+     - clock-switch run: a sweep of the return of ``clk_sel`` over the
+       handover enables both branches at 77 of 155 return times when the
+       rule is broken, and at none when it is kept

@@ -87,4 +87,27 @@ if ! diff "$build/unswitched.reports" "$build/switched.reports"; then
 fi
 sed 's/^clock_switch: /clock-switch: /' "$build/switched.reports"
 echo "clock-switch: $count peak reports identical in both runs"
+
+# Sweep a return of clk_sel over the handover, with and without the rule
+# Returning clk_sel before STATUS shows the new source active can enable both
+# branches; the sweep must find that when the rule is broken, or it is blind,
+# and must never find it when the rule is kept.
+echo "clock-switch: reversal sweep"
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s reversal_tb -o "$build/reversal.vvp" \
+  "${models[0]}" "${models[1]}" "$rtl_dir/acq_clock_switch.sv" "$root/tests/clock_switch/reversal_tb.sv" \
+  > "$build/reversal_compile.log" 2>&1 || fail "reversal sweep did not compile"
+for obey in 1 0; do
+  timeout "$time_limit" vvp -n "$build/reversal.vvp" +obey=$obey > "$build/reversal_$obey.log" 2>&1 \
+    || fail "reversal sweep with obey=$obey ended with an error"
+  line=$(grep "^reversal: " "$build/reversal_$obey.log") || fail "reversal sweep with obey=$obey gave no result"
+  echo "clock-switch: $line"
+  both=$(echo "$line" | sed -n 's/.*: \([0-9]*\) of \([0-9]*\) changes.*/\1/p')
+  test -n "$both" || fail "cannot read the reversal result"
+  if [ "$obey" = 1 ] && [ "$both" -ne 0 ]; then
+    fail "both branches enabled with the clk_sel rule kept"
+  fi
+  if [ "$obey" = 0 ] && [ "$both" -eq 0 ]; then
+    fail "the sweep found no hazard with the rule broken, so it cannot see one"
+  fi
+done
 echo "clock-switch: PASS"
