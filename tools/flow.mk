@@ -126,3 +126,34 @@ flow-from:
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
 	    $(SYNTH_DIR) $(FLOW_BUILD)/eqcheck $(FLOW_FINAL) $(CLOCK_CHECK_DIR)
+
+# Hand-off views: abstract, a timing model per corner, parasitics, netlist,
+# layout and the three mode constraints
+VIEWS_DIR = $(FLOW_FINAL)/views
+VIEWS_LOGS = $(FLOW_FINAL)/views_logs
+VIEWS_CORNERS = slow typ fast
+# The kit's extraction rules hold one model, so one SPEF serves every corner.
+.PHONY: views
+views: finish
+	@rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	@echo "views: abstract, log in $(VIEWS_LOGS)/abstract.log"
+	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	    $(FLOW_LAYPNR) -exit $(FLOW_PROJECT)/flow/abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
+	@grep "^abstract:" $(VIEWS_LOGS)/abstract.log
+	grep -v -E '^\s*set_driving_cell' $(FLOW_PROJECT)/constraints/fast.sdc > $(VIEWS_LOGS)/fast_model.sdc
+	@for corner in $(VIEWS_CORNERS); do \
+	    echo "views: $$corner timing model, log in $(VIEWS_LOGS)/timing_model_$$corner.log"; \
+	    VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	        VIEWS_SDC=$(VIEWS_LOGS)/fast_model.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	        $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/timing_model.tcl \
+	        > $(VIEWS_LOGS)/timing_model_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_LOGS)/timing_model_$$corner.log; exit 1; }; \
+	    grep "^timing model:" $(VIEWS_LOGS)/timing_model_$$corner.log; \
+	done
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/comino_acq.spef
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/comino_acq.v
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
+	for mode in fast slow shift; do cp $(FLOW_PROJECT)/constraints/$$mode.sdc $(VIEWS_DIR)/comino_acq_$$mode.sdc; done
+	@ls -l $(VIEWS_DIR)
