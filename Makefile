@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all cases bench mutants early placed-check clock-switch four-state scan-shift ci signoff clean
+.PHONY: all cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: place
 
@@ -50,6 +50,10 @@ placed-check: place
 
 # What CI runs
 ci: bench flow-ci early
+
+# Feed points of the grid where the chip's TopMetal2 straps cross it
+sources:
+	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
 # Every check of the sign-off command on the routed design
 signoff:

@@ -1,4 +1,4 @@
-include = "signoff/comino_acq.limits.toml"
+include = ["signoff/comino_acq.limits.toml", "signoff/comino_acq.sources.toml"]
 design = "design.json"
 
 [vars]
