@@ -160,9 +160,11 @@ You must observe these rules:
 
 ``por_n`` clears both branch enables. When it rises, the branch that
 ``clk_sel`` selects starts from its own clock alone, so the block comes out of
-power-on reset on ``clk_tcxo`` while ``clk_pll`` is stopped. ``rst_n`` does
-not act on the switch, so ``clk_core`` and ``clk_core_out`` keep running
-through a core reset.
+power-on reset on ``clk_tcxo`` while ``clk_pll`` is stopped. The branch is
+enabled on the third falling edge of its source after ``por_n`` rises, and
+the first rising edge of ``clk_core`` is the next rising edge of that source.
+``rst_n`` does not act on the switch, so ``clk_core`` and ``clk_core_out``
+keep running through a core reset.
 
 With ``test_mode`` at 1, ``clk_core`` and the capture clock are taken from
 ``scan_clk``.
@@ -182,16 +184,19 @@ bypassed.
    * - ``rst_n``
      - Every core register returns to its reset value. A search stops, the
        peak FIFO is emptied, ``SNAP_VALID`` is cleared, and the capture
-       request falls, which aborts a capture under way. ``reg_ack`` and
-       ``peak_valid`` stay low from the assertion until two ``clk_core``
-       cycles after the release. A request held across the release is served
-       after that. ``clk_core`` keeps running.
+       request falls, which aborts a capture under way. The core leaves reset
+       at the second rising edge of ``clk_core`` after ``rst_n`` rises, and
+       ``reg_ack`` and ``peak_valid`` stay low from the assertion until then.
+       A request held across the release is first sampled at the third
+       rising edge, and ``reg_ack`` rises at the fourth. ``clk_core`` keeps
+       running.
    * - ``adc_rst_n``
      - The capture domain stops: the sample counter returns to 0, a capture
        under way is aborted without further writes to the snapshot, and its
-       acknowledge falls. The core sees the capture domain in reset and sets
-       ``IRQ_STATUS.SNAP_LOST``. The core registers, the register port and the
-       peak link go on working.
+       acknowledge falls. When the core first sees the capture domain in
+       reset, it sets ``IRQ_STATUS.SNAP_LOST`` once. Neither the rest of the
+       reset nor its release sets it again. The core registers, the register
+       port and the peak link go on working.
    * - ``por_n``
      - Both clock switch branches are disabled, so ``clk_core`` stops. The
        core state is kept. Used at power-up only.
@@ -202,8 +207,8 @@ After ``adc_rst_n``:
   capture is requested again once the capture domain is out of reset.
 * A search block that still has a capture to take, or whose capture was under
   way, restarts from its first snapshot once the capture domain is out of
-  reset, because the sample counter has lost its phase. The restart always
-  captures, whatever ``CTRL.USE_HELD`` said.
+  reset, because the sample counter has lost its phase. The restart empties
+  the best-peak list and always captures, whatever ``CTRL.USE_HELD`` said.
 * A search whose remaining passes all replay the held snapshot goes on
   unchanged, because the snapshot memory is not written. Its reports equal
   those of an undisturbed run.
@@ -600,7 +605,14 @@ Requests that meet
 Throughput
 ----------
 
-A search pass takes at most 16,368 + TAPS + 20 core cycles at full snapshot
-length, from its first sample to the first sample of the next pass. The
+A pass takes at most 8 * SNAP_LEN + TAPS + 20 core cycles from its first
+sample to the first sample of the next pass on the same snapshot, which is
+16,368 + TAPS + 20 at full snapshot length. The first re-dwell pass waits for
+the decision on the last search pass, and its first sample comes at most
+8 * SNAP_LEN + TAPS + 24 cycles after the first sample of that pass. The
 decision on a pass (its list insertion, or its re-dwell sums) is made at most
 TAPS + 16 core cycles after its last sample.
+
+``PASS_COUNT`` steps a fixed number of cycles before the first sample of each
+pass, so the time between two of its steps is the time between the first
+samples of the two passes.

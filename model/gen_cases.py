@@ -331,6 +331,50 @@ def case_tiny(engine, rng):
     return case
 
 
+def case_full(engine, rng):
+    taps = engine.taps
+    s = acq.Settings(snap_len=2046, nc_count=1, bin_count=1, dopp_first=bin_step(2046),
+                     dopp_step=0, window=14000, dump_shift=1, side_shift=1, prn_tag=12,
+                     use_held=True)
+    code = random_code(rng)
+    chips = acq.code_words_to_chips(code)
+    signal = Signal(s.window + 4, s.freq(0), 0.1)
+    captures = [synthesize(rng, s.snap_len, chips, [signal], 0)]
+    case = Case("full", taps, s, code, captures, [
+        "full-length snapshot, one bin, no candidate",
+        "8 * SNAP_LEN strobes fill a code period, so the sample counter is 0 again right after the capture"])
+    result = case.run(engine)
+    assert not result["candidates"]
+    assert acq.SAMPLES_PER_WORD * s.snap_len == acq.CODE_PHASES
+    return case
+
+
+def case_upper(engine, rng, name="upper", last_best=False):
+    taps = engine.taps
+    bins = engine.bins_max - 1 if last_best else engine.bins_max
+    s = acq.Settings(snap_len=16, nc_count=1, bin_count=bins, dopp_first=-9 * bin_step(16),
+                     dopp_step=bin_step(16), window=6000, dump_shift=0, side_shift=1,
+                     prn_tag=30, use_held=True)
+    code = random_code(rng)
+    chips = acq.code_words_to_chips(code)
+    strong = engine.bins_max - 2
+    weak = engine.bins_max - 3
+    signals = [Signal(s.window + 8, s.freq(strong), 1.4), Signal(s.window + 17, s.freq(weak), 1.0)]
+    captures = [synthesize(rng, s.snap_len, chips, signals, 0)]
+    case = Case(name, taps, s, code, captures, [
+        f"satellites in bins {strong} (stronger) and {weak}, among the highest bin numbers",
+        f"BIN_COUNT {bins}: the best candidate is found "
+        + ("in the last pass" if last_best else "before the last pass")])
+    settle_thresholds(case, engine, [strong, weak])
+    assert [c["bin"] for c in case.result["candidates"]] == [strong, weak]
+    assert (strong == bins - 1) == last_best
+    return case
+
+
+def case_upper_last(engine, rng):
+    return case_upper(engine, rng, "upper_last", last_best=True)
+
+
 CASES = [
     ("workload", case_workload, 101),
     ("basic", case_basic, 102),
@@ -342,6 +386,9 @@ CASES = [
     ("ties", case_ties, 108),
     ("saturate", case_saturate, 109),
     ("tiny", case_tiny, 110),
+    ("full", case_full, 111),
+    ("upper", case_upper, 112),
+    ("upper_last", case_upper_last, 112),
 ]
 
 

@@ -286,6 +286,35 @@ module comino_acq_tb;
     end
   end
 
+  // Count the selected source's falling edges from por_n to clk_core
+  bit por_watch = 1'b0;
+  int por_falls = 0;
+  int por_checks = 0;
+
+  always @(posedge por_n) begin
+    por_watch = test_mode !== 1'b1;
+    por_falls = 0;
+  end
+
+  always @(negedge clk_pll) begin
+    if (por_watch && clk_sel === 1'b0) por_falls++;
+  end
+
+  always @(negedge clk_tcxo) begin
+    if (por_watch && clk_sel === 1'b1) por_falls++;
+  end
+
+  always @(posedge clk_core_out) begin
+    if (por_watch && por_n === 1'b1) begin
+      por_watch = 1'b0;
+      por_checks++;
+      if (por_falls != 3 || (clk_sel ? clk_tcxo : clk_pll) !== 1'b1) begin
+        error($sformatf("clk_core_out started after %0d falling edges of %s, expected the rising edge after the third",
+                        por_falls, clk_sel ? "clk_tcxo" : "clk_pll"));
+      end
+    end
+  end
+
   // Watch the interrupt line
   bit irq_seen = 1'b0;
 
@@ -582,7 +611,7 @@ module comino_acq_tb;
   logic [3:0] fe_noise;
 
   // Strobe every cycle after the data while the request may still be high
-  localparam int FE_TRAILER_STROBES = 64;
+  int fe_trailer_strobes = 64;
 
   wire fe_clock = test_mode ? scan_clk : clk_adc;
 
@@ -642,7 +671,7 @@ module comino_acq_tb;
           fe_sample = 0;
         end else if (fe_left == 0 && fe_mode == FE_DATA) begin
           fe_mode = FE_TRAILER;
-          fe_left = FE_TRAILER_STROBES;
+          fe_left = fe_trailer_strobes;
           fe_phase = 0;
         end else if (fe_left == 0) begin
           fe_mode = FE_IDLE;
@@ -657,6 +686,20 @@ module comino_acq_tb;
         fe_finished = 1'b1;
         if (!fe_garbage_loop) adc_half = adc_idle_half;
       end
+    end
+  end
+
+  // Invert the front end just after each rising edge
+  // The capture side samples only on that edge, so the inputs are free for
+  // the rest of the cycle and a sample taken on the wrong edge is junk. The
+  // workload leaves this out, because its activity gives the power figures.
+  bit fe_invert = 1'b1;
+
+  always @(posedge fe_clock) begin
+    #0.2;
+    if (fe_invert) begin
+      fe_strobe <= ~fe_strobe;
+      {fe_i, fe_q} <= ~{fe_i, fe_q};
     end
   end
 
@@ -812,8 +855,9 @@ module comino_acq_tb;
     call(OP_SETTINGS, when, 0);
   endtask
 
-  task automatic adc_reset_pulse(input int junk);
-    call(OP_ADC_RESET, "", junk);
+  // A negative count also clears SNAP_LOST while the reset is held
+  task automatic adc_reset_pulse(input int junk, input bit clear_lost);
+    call(OP_ADC_RESET, "", clear_lost ? -junk : junk);
   endtask
 
   task automatic core_reset_pulse(input int cycles, input bit request_in_reset, output logic [31:0] read_value);
@@ -993,11 +1037,20 @@ module comino_acq_tb;
           adc_rst_n = 1'b0;
           fe_wait_idle();
           fe_finished = 1'b0;
-          fe_junk(op_number);
+          fe_junk(op_number < 0 ? -op_number : op_number);
           poll_status();
           if (!status_now[ST_ADC_IN_RESET]) error("STATUS.ADC_IN_RESET low while adc_rst_n is low");
           reg_read(ADDR_IRQ_STATUS, value);
           if (!value[3]) error("IRQ_STATUS.SNAP_LOST not set by adc_rst_n");
+
+          // Clear SNAP_LOST with the reset still held
+          if (op_number < 0) begin
+            reg_write(ADDR_IRQ_STATUS, IRQ_SNAP_LOST);
+            fe_junk(16);
+            idle_cycles(8);
+            reg_read(ADDR_IRQ_STATUS, value);
+            if (value[3]) error("IRQ_STATUS.SNAP_LOST set again while adc_rst_n stayed low");
+          end
           repeat (8) @(negedge clk_adc);
           adc_rst_n = 1'b1;
           @(negedge clk_core_out);
@@ -1010,6 +1063,10 @@ module comino_acq_tb;
           end
           if (status_now[ST_ADC_IN_RESET]) error("STATUS.ADC_IN_RESET stuck after adc_rst_n released");
           idle_cycles(64);
+          if (op_number < 0) begin
+            reg_read(ADDR_IRQ_STATUS, value);
+            if (value[3]) error("IRQ_STATUS.SNAP_LOST set by the release of adc_rst_n");
+          end
         end
 
         // Reset the core
@@ -1034,9 +1091,11 @@ module comino_acq_tb;
           rst_n = 1'b1;
           host_time = $realtime;
           reg_access(1'b0, ADDR_SNAP_LEN, 32'h0, op_result, LAT_ANY);
-          if (last_latency > 8) error($sformatf("first access after rst_n took %0d cycles", last_latency));
-          if (last_latency < 3 && !test_mode) begin
-            error($sformatf("access acknowledged %0d cycles after rst_n released", last_latency));
+
+          // Expect reg_ack at the fourth rising edge, or the second with the synchronizer bypassed
+          if (last_latency != (test_mode ? 2 : 4)) begin
+            error($sformatf("access held across the release of rst_n acknowledged at rising edge %0d, expected %0d",
+                            last_latency, test_mode ? 2 : 4));
           end
           progress($sformatf("rst_n released, SNAP_LEN %0d, acknowledged after %0d cycles", op_result, last_latency));
         end
@@ -1238,7 +1297,7 @@ module comino_acq_tb;
     wait (fe_active);
     repeat (200) @(negedge clk_adc);
     progress("adc_rst_n during a capture");
-    adc_reset_pulse(40);
+    adc_reset_pulse(40, 1'b1);
     reg_read(ADDR_STATUS, value);
     if (value[ST_SNAP_VALID]) error("SNAP_VALID set after an aborted capture");
     reg_read(ADDR_IRQ_STATUS, value);
@@ -1257,7 +1316,7 @@ module comino_acq_tb;
     capturing_allowed = 1'b0;
     wait_bin(3);
     progress("adc_rst_n during replay");
-    adc_reset_pulse(40);
+    adc_reset_pulse(40, 1'b0);
     reg_read(ADDR_STATUS, value);
     if (!value[ST_SNAP_VALID]) error("SNAP_VALID cleared by adc_rst_n during replay");
     if (!value[ST_BUSY]) error("search stopped by adc_rst_n");
@@ -1283,11 +1342,28 @@ module comino_acq_tb;
     end
     repeat (100) @(negedge clk_adc);
     progress("adc_rst_n during the second capture of a search block");
-    adc_reset_pulse(40);
+    adc_reset_pulse(40, 1'b0);
     reg_read(ADDR_STATUS, value);
     if (value[ST_SNAP_VALID]) error("SNAP_VALID set after the aborted capture");
 
     // Restart from the first snapshot
+    capture_next = 0;
+    capture_service = 1'b1;
+    wait_search();
+    finish_search(1'b0);
+    check_sums();
+
+    // Reset the capture domain with a candidate in the list
+    // Re-dwell captures are still to come, so the block restarts and must
+    // start again from an empty list.
+    prepare_case("restart", 1'b0);
+    start_search(32'h0);
+    wait_passes(c_nc_count * c_bin_count);
+    pause_cycles(8 * c_snap_len / 4);
+    reg_read(ADDR_STATUS, value);
+    if (bits(value, 26, 24) != c_candidates) fatal($sformatf("%0d candidates in the list before the reset", bits(value, 26, 24)));
+    progress("adc_rst_n during the last search snapshot, with a candidate in the list");
+    adc_reset_pulse(40, 1'b0);
     capture_next = 0;
     capture_service = 1'b1;
     wait_search();
@@ -1354,8 +1430,69 @@ module comino_acq_tb;
     run_case("wrap");
   endtask
 
+  // Time every pass of a held-snapshot search by PASS_COUNT
+  // Each read brackets the steps of PASS_COUNT, so an interval counts as too
+  // long only when even its shortest reading is over the limit.
+  task automatic timed_search();
+    logic [31:0] value;
+    logic [31:0] seen;
+    longint first_seen[int];
+    longint last_below[int];
+    int search_passes;
+    int interval;
+    int limit;
+    int longest;
+    real deadline;
+
+    if (!c_use_held || c_nc_count != 1) fatal($sformatf("case %s is not a one-snapshot held search", case_name));
+    search_passes = c_bin_count;
+    start_search(32'h0);
+    deadline = $realtime + search_limit_ns();
+    seen = 0;
+    while (seen < c_passes) begin
+      reg_read(ADDR_PASS_COUNT, value);
+      if (value > seen + 1 && seen > 0) error($sformatf("PASS_COUNT stepped from %0d to %0d between reads", seen, value));
+      for (int k = seen + 1; k <= value; k++) first_seen[k] = last_ack_cycle;
+      if (value < c_passes) last_below[value + 1] = last_ack_cycle;
+      seen = value;
+      if ($realtime > deadline) fatal($sformatf("search %s: PASS_COUNT stopped at %0d", case_name, seen));
+    end
+
+    // Hold each interval to its limit
+    longest = 0;
+    for (int k = 2; k <= c_passes; k++) begin
+      if (!first_seen.exists(k - 1) || !last_below.exists(k)) begin
+        error($sformatf("pass %0d was not bracketed by PASS_COUNT reads", k));
+      end else begin
+        interval = last_below[k] - first_seen[k - 1] + 1;
+        limit = 8 * c_snap_len + taps + (k == search_passes + 1 ? 24 : 20);
+        if (interval > limit) begin
+          error($sformatf("pass %0d starts at least %0d cycles after pass %0d, limit %0d", k, interval, k - 1, limit));
+        end
+        if (k == search_passes + 1) begin
+          progress($sformatf("first re-dwell pass at least %0d cycles after the last search pass, limit %0d",
+                             interval, limit));
+        end else if (interval > longest) begin
+          longest = interval;
+        end
+      end
+    end
+    progress($sformatf("longest other interval at least %0d cycles, limit %0d", longest, 8 * c_snap_len + taps + 20));
+    wait_search();
+    finish_search(1'b1);
+    check_sums();
+  endtask
+
   task automatic test_redwell();
     run_case("redwell");
+
+    // Time the first re-dwell after a best candidate in a high bin
+    prepare_case("upper", 1'b0);
+    capture_standalone(0);
+    timed_search();
+    prepare_case("upper_last", 1'b0);
+    capture_standalone(0);
+    timed_search();
   endtask
 
   task automatic test_list();
@@ -1705,13 +1842,37 @@ module comino_acq_tb;
 
   task automatic test_slow_start();
     logic [31:0] value;
+    real strobe_half;
     if (core_period_last < 2.0 * tcxo_half - 0.01 || core_period_last > 2.0 * tcxo_half + 0.01) begin
       error($sformatf("clk_core_out period %0.3f ns in slow", core_period_last));
     end
     run_case("basic");
 
+    // Capture a full code period with strobes running on after it
+    // The sample counter is 0 again at the first strobe after the capture, and
+    // the slow core leaves the request high for many strobes after it.
+    prepare_case("full", 1'b0);
+    fe_trailer_strobes = 4096;
+    capture_standalone(0);
+    fe_trailer_strobes = 64;
+
+    // Replay it while the front end strobes other data
+    capturing_allowed = 1'b0;
+    strobe_half = adc_fast_half;
+    adc_fast_half = adc_idle_half;
+    fe_garbage_loop = 1'b1;
+    start_search(32'h0);
+    wait_search();
+    fe_garbage_loop = 1'b0;
+    finish_search(1'b1);
+    fe_wait_idle();
+    fe_finished = 1'b0;
+    adc_fast_half = strobe_half;
+    capturing_allowed = 1'b1;
+    check_sums();
+
     // Reset the core mid-dwell
-    load_code(1'b0);
+    prepare_case("basic", 1'b0);
     capture_standalone(0);
     start_search(32'h0);
     wait_bin(2);
@@ -1727,7 +1888,9 @@ module comino_acq_tb;
     idle_cycles(2);
     progress("por_n pulse");
     por_n = 1'b0;
-    #(10.0 * tcxo_half);
+
+    // Release por_n between two edges of clk_tcxo, so that no edge meets it
+    #(10.5 * tcxo_half);
     por_n = 1'b1;
     host_time = -1.0;
     expect_reg("IRQ_ENABLE kept through por_n", ADDR_IRQ_ENABLE, 32'h15);
@@ -1786,6 +1949,7 @@ module comino_acq_tb;
         adc_fast_half = 61.09 / 2.0;
         adc_idle_half = 61.09 / 2.0;
         fe_div = 4;
+        fe_invert = 1'b0;
         watchdog_ns = 8.0e6;
       end
       "clock_switch": scan_run = 1'b1;
@@ -1820,6 +1984,8 @@ module comino_acq_tb;
       default: fatal({"unknown test ", test});
     endcase
     wait (test_finished);
+
+    if (test_mode !== 1'b1 && por_checks == 0) error("the start of clk_core after por_n was not seen");
 
     if (core_high_min < pll_half - 0.01 || core_low_min < pll_half - 0.01) begin
       error($sformatf("clk_core_out pulse of %0.3f ns high or %0.3f ns low, under half a clk_pll period",
