@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: all own-checks cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: place
 
@@ -55,9 +55,16 @@ ci: bench flow-ci early
 sources:
 	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
-# Every check of the sign-off command on the routed design
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# Every check of the sign-off command on the routed design, then the
+# project's own scripts on the same layout
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	$(MAKE) check-floorplan clock-check scan-shift clock-switch four-state
 
 clean:
 	rm -rf build/flow build/signoff
