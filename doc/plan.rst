@@ -266,7 +266,9 @@ SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner. Each SRAM is
 therefore clocked from the same root gate as its own logic, with its clock pin
 tapped 0.3 to 0.5 ns ahead of that logic's registers. The early tap widens
 the read margin and takes the same amount off the hold that delay cells must
-make up. The offset is reported beside the register skew.
+make up. The offset is reported beside the register skew. The window holds
+at the slow corner, where the read path binds. At the fast corner the same tap
+cells lead by about 0.15 to 0.19 ns, and the pins need only stay ahead there.
 
 The wrappers tie the BIST inputs inactive, the bit masks to write all bits and
 ``A_DLY`` and ``B_DLY`` to 1. All signal pins lie on the macro's bottom edge in
@@ -415,12 +417,15 @@ Both limits hold in both switch positions and at every corner. The root sits
 at the south edge near x = 1,334 um, and the farthest registers (the west end
 of ``u_ps_ram0``'s read flops) are about 2.6 mm of Manhattan wire away. To
 cover 2.6 mm in 1.8 ns the distribution must run at 0.69 ns/mm or better,
-while a stock tree at fanout 8 costs 0.70 to 0.75 ns/mm before its leaves. Each
-root branch therefore gets a hand-placed trunk of large buffers on Metal5 to
-the centres of the regions that it serves, and the tree builder builds only
-the leaves on the listed trunk nets. Gated and ungated branches are balanced
-against each other, and the SRAM clock pins are tapped early as described
-under Memories.
+which is about what a stock tree at fanout 8 gives. The plan therefore kept
+hand-placed Metal5 trunks of large buffers in reserve for each root branch.
+The tree builder, at clusters of eight sinks, met both limits after routing
+(1.56 to 2.03 ns of insertion and 0.18 ns of skew at the slow corner), so no
+trunk is built. Gated and ungated branches are balanced against each other,
+and the SRAM clock pins are tapped early as described under Memories. The
+clock switch's own flops get short drivers of their own from the source pins,
+because the tree builder would otherwise balance them against the whole
+``clk_pll`` tree.
 
 Resets
 ------
@@ -532,17 +537,38 @@ and macros fill 53% of it.
 
 .. note::
 
-   These outline figures are the pre-synthesis estimate. They are recomputed
-   from the cell area of the first synthesis, scan flops included, and the
-   macro coordinates below move with the core. Scan replacement adds 14.5 um2
-   a flop (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``), which the
-   estimate above leaves out.
+   These outline figures are the pre-synthesis estimate. The outline below is
+   recomputed from the first synthesis at 26 taps, scan flops included, and
+   is the one that the floorplan uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item, from the first synthesis at 26 taps
+     - Value
+   * - Standard cells
+     - 520,205 um2
+   * - Scan replacement, 5,378 flops
+     - 78,063 um2
+   * - Macros
+     - 1,109,710 um2
+   * - Cells and macros
+     - 1,707,977 um2
+   * - Core area at 53%
+     - 3,222,599 um2
+   * - Core, 1.4:1
+     - 2,127.84 by 1,519.56 um
+   * - Die, with a 10 um margin on each side, on the row grid
+     - 2,148.00 by 1,542.24 um
+
+``flow/core.tcl`` prints this derivation on every run.
 
 Macros
 ~~~~~~
 
-Coordinates are from the core's lower-left corner at 2,120 by 1,515 um. Only
-R0 and MX are used. In R0 a macro's pins face south, and in MX north.
+Coordinates are from the core's lower-left corner at 2,120 by 1,515 um. The
+floorplan script scales them to the derived core. Only R0 and MX are used. In R0 a macro's pins face south, and in MX north.
 
 .. list-table::
    :header-rows: 1
@@ -637,10 +663,18 @@ Pin edges
 Power grid
 ----------
 
-Standard-cell rails are on Metal1. Metal5 carries horizontal straps, and
-TopMetal1 carries vertical straps that are the block's supply pins. TopMetal2
-belongs to the chip. Signals may use Metal1 to Metal5, and over a macro only
-Metal5 is free, so the straps there leave tracks between them.
+Standard-cell rails are on Metal1 and join TopMetal1 straps 4 um wide, 75.6
+um apart, which run north to south and are the block's supply pins. TopMetal2
+belongs to the chip. Metal5 carries horizontal straps over the SRAMs, where
+they cross the macros' Metal4 supply pins and join the TopMetal1 straps.
+Signals may use Metal1 to Metal5, and over a macro only Metal5 is free, so the
+straps there leave tracks between them.
+
+The plan also had Metal5 straps across the standard-cell area. A trial with
+1.6 um straps every 75.6 um left the static drop where it was (0.04% of the
+supply, almost all of it in the Metal1 rails and their via stacks), took 4.6%
+of the Metal5 tracks and moved an SRAM clock tap out of its window, so the
+core grid has none.
 
 The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are vertical Metal4
 stripes over the macro's height, but ``VDD!`` covers only the 38.8 um next to
@@ -648,10 +682,12 @@ the pin edge (47.0 um on the two-port macros) and ``VDDARRAY!`` the rest.
 The Metal5 straps are therefore placed for each macro, so that a VDD and a VSS
 strap cross each of the two bands.
 
-The chip's TopMetal2 straps are assumed to cross the block every 150 um, and
-sign-off feeds the grid at those crossings only. The static drop must stay
-within 3% of the supply on each rail (36 mV at 1.2 V) from those feed points,
-at the workload's power.
+The chip's TopMetal2 straps are assumed to cross the block every 150 um, the
+first 75 um above the core's lower edge, and sign-off feeds the grid at those
+crossings only (281 points on each rail, written by
+``scripts/power_sources.py``). The static drop must stay within 3% of the
+supply on each rail (36 mV at 1.2 V) from those feed points, at the power of
+the workload's search window.
 
 Scan
 ----
@@ -696,23 +732,27 @@ every ``clk_adc`` cycle, to stay within the run-time budget.
    * - workload
      - held snapshot, at least 8 passes, throughput figures, search and idle
        windows marked for the power run
-   * - resets
+   * - reset_adc, reset_core
      - each reset alone in mid-capture and in mid-replay, with an access in
        the first cycle after it ends, ``clk_core_out`` running through
-       ``rst_n``
-   * - peaks
+       ``rst_n``, a restart of the block after a capture-domain reset
+   * - peaks, list
      - peaks planted at taps 0, 1, TAPS - 2, TAPS - 1 and the centre, a
-       window across the code wrap, ``NC_COUNT`` of 4
+       window across the code wrap, ``NC_COUNT`` of 4, list order and ties
    * - redwell
-     - the gap before a re-dwell pass, a secondary-code sign flip in one
-       snapshot with ``NC_COUNT`` above 1
-   * - collisions
+     - the time of every pass and of the first re-dwell, a secondary-code
+       sign flip in one snapshot with ``NC_COUNT`` above 1, a side peak that
+       the side-peak check rejects
+   * - collisions, backpressure, registers
      - register and memory collisions, back-to-back auto-increment access,
-       link backpressure during a dump, a full peak FIFO
-   * - clock
-     - ``clk_sel`` switched both ways during one dwell, reports equal to an
-       unswitched run, one early reversal that must fire the switch's
-       assertion
+       refused commands, link backpressure during a dump, a full peak FIFO
+   * - clock_switch, slow_start
+     - ``clk_sel`` switched both ways during a search with reports equal to
+       an unswitched run, a start in slow with ``clk_pll`` held low, the edge
+       on which ``clk_core`` starts after ``por_n``
+   * - scan_mode
+     - the functional logic clocked from ``scan_clk`` with the reset
+       synchronizers bypassed
 
 The project's own scripts cover what the sign-off command does not measure.
 
@@ -732,8 +772,12 @@ The project's own scripts cover what the sign-off command does not measure.
      - no unknown control output after reset, in slow with ``clk_pll`` held
        low and ``rst_n`` pulsed mid-dwell
    * - clock-switch run
-     - the clock run in Icarus, no pulse on ``clk_core`` under 4.17 ns, and
-       reports equal to an unswitched run
+     - the switch moved both ways inside one pass in Icarus, no pulse on
+       ``clk_core`` under 4.17 ns, reports equal to an unswitched run, and a
+       sweep of an early return of ``clk_sel``
+   * - clock check
+     - insertion, skew and SRAM clock offset on the routed design with
+       extracted parasitics, both switch positions, slow and fast corners
    * - idle power
      - standard-cell power with no search queued and capture stopped, at most
        15% of the workload's search power, fast mode, typical corner
