@@ -72,11 +72,13 @@ the case, and its result is kept in the run records.
        sinks 2.3 to 2.4 mm away adds 0.70 to 0.75 ns/mm, for 2.8 to 3.4 ns of
        insertion against 2.7 ns.
      - high
-     - A head budget of 0.9 ns with a NAND switch, 1.8 ns for distribution,
-       hand-placed Metal5 trunks of large buffers for each root branch, and
-       the tree builder on the leaves only.
-     - trial clock tree (insertion and skew at the slow corner in both
-       switch positions)
+     - A head budget of 0.9 ns with a NAND switch and 1.8 ns for
+       distribution, with hand-placed Metal5 trunks in reserve. The tree
+       builder at clusters of eight met the budget after routing, so the
+       trunks were not built.
+     - trial clock tree on the placed design, then the clock check on the
+       routed design (insertion and skew at both corners in both switch
+       positions)
    * - DR-6
      - SRAM read data arrive 6.98 ns after the clock with 5% OCV, which left
        0.81 ns, and a separate SRAM root gate took 0.6 ns of skew and 0.19 ns
@@ -86,8 +88,8 @@ the case, and its result is kept in the run records.
      - Each SRAM is clocked from its own logic's root gate, with its clock
        pin tapped 0.3 to 0.5 ns early, and the offset is reported beside the
        register skew.
-     - trial clock tree (SRAM clock offset), SRAM read and hold paths at the
-       slow and fast corners in the run record
+     - clock check on the routed design (SRAM clock offset), and the
+       sign-off timing of the SRAM read and hold paths at both corners
    * - DR-7
      - In slow with the PLL stopped, ``rst_n`` cleared the switch or left its
        enables unknown, so ``clk_core`` stopped or was X, the core reset never
