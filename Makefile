@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all own-checks cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: all own-checks check-size cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: place
 
@@ -64,7 +64,11 @@ signoff: final
 	exit $$status
 
 own-checks: final
-	$(MAKE) check-floorplan clock-check scan-shift clock-switch four-state
+	$(MAKE) check-size check-floorplan clock-check scan-shift clock-switch four-state
+
+# Synthesized cell count against the planned 31,000
+check-size: synth
+	$(PYTHON) scripts/check_size.py build/flow/synth/comino_acq.v
 
 clean:
 	rm -rf build/flow build/signoff
