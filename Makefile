@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all own-checks check-size cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: place
 
@@ -55,6 +55,10 @@ ci: bench flow-ci early
 sources:
 	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
+# Small layout picture for the README, from the flow's picture
+picture: final
+	convert build/flow/final/layout.png -resize 600x -colors 64 doc/layout.png
+
 # Every check of the sign-off command on the routed design, then the
 # project's own scripts on the same layout
 signoff: final
@@ -64,7 +68,14 @@ signoff: final
 	exit $$status
 
 own-checks: final
-	$(MAKE) check-size check-floorplan clock-check scan-shift clock-switch four-state
+	$(MAKE) check-size check-floorplan clock-check scan-shift clock-switch four-state idle-power
+
+# Idle against search power on the routed netlist, typical corner
+IDLE_POWER_SPEF ?=
+
+idle-power: final
+	$(PYTHON) scripts/idle_power.py --netlist build/flow/final/comino_acq.v --def build/flow/final/comino_acq.def \
+	    $(if $(IDLE_POWER_SPEF),--spef $(IDLE_POWER_SPEF))
 
 # Synthesized cell count against the planned 31,000
 check-size: synth
