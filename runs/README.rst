@@ -1,0 +1,118 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner in the
+fast mode unless a row says otherwise: placement rows with ideal clocks and
+the router's estimates, later rows with extracted parasitics. Hold is the worst
+over every mode and corner where it was measured. Area is standard-cell area
+without fill. The records beside this table give the paths and reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - A, 32 taps
+     - 48357db
+     - placement
+     - -2.30
+     -
+     -
+     -
+     -
+     -
+     - placement
+   * - B, 32 taps
+     - 48357db
+     - placement
+     - -0.380
+     - -0.56
+     -
+     -
+     -
+     -
+     - placement
+   * - C, timing-driven
+     - 48357db
+     - placement
+     - +0.193
+     - 0
+     -
+     -
+     -
+     -
+     - placement
+   * - D, 26 taps
+     - dc35e65
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement
+   * - E, read flops held
+     - dc35e65
+     - trial clock tree
+     - +0.810
+     - 0
+     - -0.31
+     -
+     -
+     - 639,264
+     - placement
+   * - R2
+     - dc35e65
+     - GDS
+     - +1.089
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 652,750
+     - clock_route
+   * - R5
+     - dc35e65
+     - GDS
+     - +1.116
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 655,064
+     - clock_route
+   * - S1, sign-off
+     - 0e19b7e
+     - sign-off
+     - +0.762
+     - 0
+     - -0.010
+     - 0
+     - 0
+     - 654,574
+     - signoff
+   * - S3, sign-off
+     - a312c85
+     - sign-off
+     - +1.115
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 655,617
+     - signoff
+
+Overflow is the global router's, and DRC is the router's own count after
+detailed routing; the sign-off runs add the kit's KLayout deck, which found
+nothing (``drc_violations`` 0). Run D stopped at global placement on 78
+maximum-capacitance violations. ``signoff.csv`` holds the figures of run S3,
+which later runs are compared with.
