@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
-all: place
+all: final views
 
 include tools/flow.mk
 
