@@ -15,6 +15,7 @@ CHAINS = 8
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
 
 TOKEN = re.compile(
@@ -268,29 +269,30 @@ class Netlist:
 
 
 def trace_chain(netlist, chain, owner):
-    """Walk chain from scan_out back to scan_in; return its flops, latches and faults."""
+    """Walk chain from scan_out back to scan_in; return its flops, latches, inverters and faults."""
     flops = []
     latches = []
+    inverters = []
     net = f"scan_out[{chain}]"
     if net not in netlist.outputs:
-        return flops, latches, [f"the netlist has no output {net}"]
+        return flops, latches, inverters, [f"the netlist has no output {net}"]
     seen_nets = set()
     while True:
         if net is None:
-            return flops, latches, [f"broken after {len(flops)} flops from scan_out: tied to a constant"]
+            return flops, latches, inverters, [f"broken after {len(flops)} flops from scan_out: tied to a constant"]
         if net in seen_nets:
-            return flops, latches, [f"loops back on net {net}"]
+            return flops, latches, inverters, [f"loops back on net {net}"]
         seen_nets.add(net)
         driver = netlist.drivers.get(net)
         if driver is None:
-            return flops, latches, [f"broken after {len(flops)} flops from scan_out: net {net} has no driver"]
+            return flops, latches, inverters, [f"broken after {len(flops)} flops from scan_out: net {net} has no driver"]
         if driver[0] == "port":
             if net != f"scan_in[{chain}]":
-                return flops, latches, [f"starts at input {net}, not at scan_in[{chain}]"]
+                return flops, latches, inverters, [f"starts at input {net}, not at scan_in[{chain}]"]
             if not flops:
-                return flops, latches, ["holds no scan flop"]
+                return flops, latches, inverters, ["holds no scan flop"]
             flops.reverse()
-            return flops, latches, []
+            return flops, latches, inverters, []
         if driver[0] == "assign":
             net = driver[1]
             continue
@@ -298,19 +300,22 @@ def trace_chain(netlist, chain, owner):
         master, connections = netlist.instances[name]
         if BUFFER.match(master) and pin == "X":
             net = connections.get("A")
+        elif INVERTER.match(master) and pin == "Y":
+            inverters.append(name)
+            net = connections.get("A")
         elif LOCKUP.match(master) and pin == "Q":
             latches.append(name)
             net = connections.get("D")
         elif SCAN_FLOP.match(master) and pin == "Q":
             if name in owner:
-                return flops, latches, [f"reaches {name}, which chain {owner[name]} holds already"]
+                return flops, latches, inverters, [f"reaches {name}, which chain {owner[name]} holds already"]
             owner[name] = chain
             flops.append(name)
             net = connections.get("SCD")
             if net is None:
-                return flops, latches, [f"broken after {len(flops)} flops from scan_out: SCD of {name} is unconnected"]
+                return flops, latches, inverters, [f"broken after {len(flops)} flops from scan_out: SCD of {name} is unconnected"]
         else:
-            return flops, latches, [f"passes through {master} {name} pin {pin}, which is not a buffer, lockup latch or scan flop Q"]
+            return flops, latches, inverters, [f"passes through {master} {name} pin {pin}, which is not a buffer, lockup latch or scan flop Q"]
 
 
 def kit_models(kit):
@@ -387,10 +392,14 @@ def main():
     faults = []
     owner = {}
     lengths = []
+    inversions = []
     for chain in range(CHAINS):
-        flops, latches, problems = trace_chain(netlist, chain, owner)
+        flops, latches, inverters, problems = trace_chain(netlist, chain, owner)
         lengths.append(len(flops))
+        inversions.append(len(inverters) % 2)
         latch_text = f", lockup latch {', '.join(latches)}" if latches else ""
+        if inverters:
+            latch_text += f", {len(inverters)} inverters ({'inverting' if len(inverters) % 2 else 'not inverting'})"
         if problems:
             faults.extend(f"chain {chain} {problem}" for problem in problems)
             say(f"chain {chain}: {problems[0]}")
@@ -407,6 +416,7 @@ def main():
     sources.write_text("".join(f"{path}\n" for path in [*models, netlist_path, BENCH]))
     log = build / "simulation.log"
     plusargs = [f"+chain_length_{chain}={max(length, 1)}" for chain, length in enumerate(lengths)]
+    plusargs += [f"+chain_invert_{chain}={invert}" for chain, invert in enumerate(inversions)]
 
     # Shift through every chain in simulation
     say(f"simulating with {simulator.name}, at most {time_limit} s, log in {log}")

@@ -73,6 +73,7 @@ module scan_shift_tb;
   always #(ScanPeriod / 2.0) scan_clk = ~scan_clk;
 
   int length [Chains];
+  bit invert [Chains];
   int longest;
   int pattern_bits;
   bit stream [];
@@ -105,6 +106,10 @@ module scan_shift_tb;
         $fatal(1, "scan_shift: no length for chain %0d", i);
       end
       length[i] = traced;
+      invert[i] = 1'b0;
+      if ($value$plusargs($sformatf("chain_invert_%0d=%%d", i), traced)) begin
+        invert[i] = traced[0];
+      end
       if (length[i] > longest) begin
         longest = length[i];
       end
@@ -143,7 +148,7 @@ module scan_shift_tb;
     for (int t = 1; t <= cycles; t++) begin
       @(negedge scan_clk);
       for (int i = 0; i < Chains; i++) begin
-        if (walk_seen[i] < 0 && t > 1 + WalkSpacing * i && scan_out[i] === 1'b1) begin
+        if (walk_seen[i] < 0 && t > 1 + WalkSpacing * i && (scan_out[i] ^ invert[i]) === 1'b1) begin
           walk_seen[i] = t - (1 + WalkSpacing * i);
         end
         if (t >= length[i]) begin
@@ -151,12 +156,12 @@ module scan_shift_tb;
           if ($isunknown(scan_out[i])) begin
             unknowns[i]++;
           end
-          if (scan_out[i] !== stream_bit(i, t - length[i])) begin
+          if (scan_out[i] !== (stream_bit(i, t - length[i]) ^ invert[i])) begin
             mismatches[i]++;
             if (first_failure[i] < 0) begin
               first_failure[i] = t;
               $display("scan_shift: chain %0d shows %b after %0d edges, expected %b",
-                       i, scan_out[i], t, stream_bit(i, t - length[i]));
+                       i, scan_out[i], t, stream_bit(i, t - length[i]) ^ invert[i]);
             end
           end
         end
