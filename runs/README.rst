@@ -110,6 +110,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 655,617
      - signoff
+   * - S4, sign-off
+     - 2bddf4b
+     - sign-off
+     - +1.115
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 655,617
+     - signoff
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found

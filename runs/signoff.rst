@@ -73,6 +73,21 @@ holds its output.
      - 94.8% / 91.8% (workload run only)
      - 99.2% / 98.4%
 
+Run S4: SIGNOFF PASS with the record compared
+---------------------------------------------
+
+On commit 2bddf4b, whose RTL, constraints, flow and configuration differ from
+a312c85 only by the ``clock_gating`` row in ``signoff/pending``, with the same
+layout, the whole run without ``--record`` compared its figures with
+``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1719 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not checked by these runs: the density rules of the DRC deck (not enabled),
 the inside of the SRAM macros (the kit's black boxes), and glitch power
 (activity comes from a run without delays).
