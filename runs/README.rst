@@ -120,9 +120,19 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 655,617
      - signoff
+   * - S5, sign-off
+     - 97a03f0
+     - sign-off
+     - +1.112
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 656,368
+     - signoff
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
 nothing (``drc_violations`` 0). Run D stopped at global placement on 78
-maximum-capacitance violations. ``signoff.csv`` holds the figures of run S3,
+maximum-capacitance violations. ``signoff.csv`` holds the figures of run S5,
 which later runs are compared with.

@@ -45,13 +45,12 @@ without the constraints also no longer sees the port budgets and the fanout
 limit. The trial therefore stays out of the design, and clock gating stays
 open in ``signoff/pending``.
 
-The trial found two faults of the flow that the landed layout does not show
-but could:
+The trial found two faults of the flow, both since mended:
 
 * The repair constraints define ``clk_core`` on the core test mux, which stops
   ``scan_clk`` there, so hold repair never sees the shift-mode path from
   ``u_capture.ready_q`` to ``u_scheduler.u_ready_sync.meta_q``. In the trial
-  that path missed hold by 0.133 ns; in run S3 it has +0.040 ns. A
-  ``clk_core_shift`` clock added on the same pin exposes it.
+  that path missed hold by 0.133 ns; in run S3 it had +0.040 ns. A
+  ``clk_core_shift`` clock added on the same pin now exposes it (run S5).
 * Timing repair hangs some scan inputs behind inverter pairs. The scan trace
   now follows inverters, so this is no longer reported as a broken chain.

@@ -88,6 +88,45 @@ layout, the whole run without ``--record`` compared its figures with
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Run S5: hold repair sees the shift-mode crossing
+------------------------------------------------
+
+The clock-gating trial showed that the repair constraints hid the shift-mode
+path from ``u_capture.ready_q`` to ``u_scheduler.u_ready_sync.meta_q`` from
+hold repair (``runs/clock_gating.rst``). With a ``clk_core_shift`` clock on
+the core test mux in the repair constraints (commit 97a03f0), the rebuilt
+layout passed the whole run with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 131 s
+   PASS  drc          3 of 3 items passed, 1514 s
+   SIGNOFF PASS comino_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3
+     - S5
+   * - Setup slack, fast mode, slow corner
+     - +1.115 ns
+     - +1.112 ns
+   * - Worst hold (shift, fast corner)
+     - +0.040 ns
+     - +0.088 ns
+   * - Clock latency, worst mode (shift), slow corner
+     - 2.443 ns
+     - 2.469 ns
+   * - Cell area
+     - 655,617 um2
+     - 656,368 um2
+   * - Static drop
+     - 0.067%
+     - 0.067%
+
+``runs/signoff.csv`` now holds the figures of S5.
+
 Not checked by these runs: the density rules of the DRC deck (not enabled),
 the inside of the SRAM macros (the kit's black boxes), and glitch power
 (activity comes from a run without delays).
