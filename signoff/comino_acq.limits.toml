@@ -111,3 +111,10 @@ max = 16392
 figure = "bench_taps"
 min = 24
 max = 48
+
+# outline at RTL freeze: 1.4:1 core at 53% starting utilization of the first synthesis
+# at 26 taps with scan (core 2,127.84 x 1,519.56 um, die 2,148.00 x 1,542.24 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3312000
+max = 3313500
