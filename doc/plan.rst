@@ -562,7 +562,12 @@ and macros fill 53% of it.
    * - Die, with a 10 um margin on each side, on the row grid
      - 2,148.00 by 1,542.24 um
 
-``flow/core.tcl`` prints this derivation on every run.
+This outline was frozen with the RTL and is held since, as ``CORE_OUTLINE``
+in ``flow/config.mk``. A later netlist changes the utilization, not the
+outline. On every run, ``flow/core.tcl`` prints the derivation for the
+netlist that it is given, then the frozen outline and the starting
+utilization that results, and the floorplan check fails if the placed core
+differs from the frozen outline.
 
 Macros
 ~~~~~~

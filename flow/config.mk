@@ -25,7 +25,9 @@ export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_
 export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
-# Floorplan
+# Floorplan: the outline frozen at RTL freeze (core width and height in um),
+# derived in the plan from the first synthesis at 53% and 1.4:1
+export CORE_OUTLINE = 2127.84 1519.56
 export CORE_UTILIZATION_TARGET = 0.53
 export CORE_ASPECT_WIDTH = 1.4
 export DIE_MARGIN = 10

@@ -1,4 +1,4 @@
-# Core size from the synthesized area
+# Core outline
 
 source $::env(FLOW_DIR)/scan_rules.tcl
 set block [ord::get_db_block]
@@ -28,7 +28,7 @@ foreach inst [scan_candidates $block] {
     incr scan_count
 }
 
-# Size the core at the target utilization and aspect
+# Show what the starting utilization and aspect would give for this netlist
 set utilization $::env(CORE_UTILIZATION_TARGET)
 set aspect $::env(CORE_ASPECT_WIDTH)
 set total_area [expr {$cell_area + $scan_area + $macro_area}]
@@ -39,15 +39,25 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set width [expr {ceil($height * $aspect / $site_width) * $site_width}]
+set derived_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set derived_width [expr {ceil($derived_height * $aspect / $site_width) * $site_width}]
 
 puts "core: standard cells      [format %10.0f $cell_area] um2"
 puts "core: scan replacement  + [format %10.0f $scan_area] um2 ($scan_count flops)"
 puts "core: macros            + [format %10.0f $macro_area] um2"
 puts "core: total             = [format %10.0f $total_area] um2"
-puts "core: at [expr {100 * $utilization}]% utilization [format %.0f $core_area] um2"
-puts "core: [format %.2f $width] um by [format %.2f $height] um (aspect [format %.3f [expr {$width / $height}]])"
+puts "core: at [expr {100 * $utilization}]% this netlist would take [format %.2f $derived_width] um by [format %.2f $derived_height] um"
+
+# Hold the outline frozen at RTL freeze
+# The outline was derived from the first synthesis at 26 taps and is part of
+# the block's interface, so a later netlist changes the utilization instead.
+lassign $::env(CORE_OUTLINE) width height
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "core: the frozen outline $width by $height um is off the site grid"
+}
+set start_utilization [expr {$total_area / ($width * $height)}]
+puts "core: frozen outline [format %.2f $width] um by [format %.2f $height] um (aspect [format %.3f [expr {$width / $height}]])"
+puts "core: starting utilization with this netlist [format %.1f [expr {100 * $start_utilization}]]%"
 
 # Refuse a core too low for the west column of macros
 # Four capture macros with two 110 um channels and a 20 um gap between backs,

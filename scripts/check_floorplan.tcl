@@ -72,10 +72,20 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {$utilization < 0.52 || $utilization > 0.70} {
-    fail [format "utilization %.1f%% lies outside 52%% to 70%%" [expr {100 * $utilization}]]
+if {$utilization > 0.70} {
+    fail [format "utilization %.1f%% lies above 70%%" [expr {100 * $utilization}]]
 } else {
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+}
+if {![dict exists $settings CORE_OUTLINE]} {
+    fail "flow/config.mk sets no CORE_OUTLINE"
+} else {
+    lassign [dict get $settings CORE_OUTLINE] frozen_width frozen_height
+    if {abs([um [$core dx]] - $frozen_width) > 0.001 || abs([um [$core dy]] - $frozen_height) > 0.001} {
+        fail [format "core %.2f by %.2f um differs from the frozen outline %s by %s um" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
+    } else {
+        pass "core held at the frozen outline $frozen_width by $frozen_height um"
+    }
 }
 if {abs($aspect - 1.4) > 0.01} {
     fail [format "core aspect %.3f is not 1.4" $aspect]
