@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: scan-shift-placed all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: final views
 
@@ -48,8 +48,27 @@ placed-check: place
 	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DIR)/comino_acq.def
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(PLACED_DIR) --only placement,macros,grid --out $(SIGNOFF_OUT)/placed
 
-# What CI runs
-ci: bench flow-ci early
+# Scan shift on the placed design, ahead of any layout stage that CI skips
+scan-shift-placed: place
+	$(PYTHON) tests/scan_shift/run.py $(FLOW_RESULTS)/3_place.def
+
+# The test command: every CI step in turn, counted, so that one failure
+# does not hide the next
+CI_STEPS = mutants flow-ci check-size early placed-check scan-shift-placed clock-switch four-state
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "ci: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Feed points of the grid where the chip's TopMetal2 straps cross it
 sources:
