@@ -19,8 +19,8 @@ proc is_clock_inverter {inst} {
 }
 
 # Name the branch that clocks a net
-# Walk up through buffers and inverters to a root clock gate or to one of the
-# test muxes. The branch names are those of the clock plan (clk_corr behind
+# Walk up through buffers, inverters and leaf gates to a root clock gate or to
+# one of the test muxes. The branch names are those of the clock plan (clk_corr behind
 # u_gate_corr, and so on).
 proc clock_branch {net} {
     for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -29,9 +29,14 @@ proc clock_branch {net} {
             return unknown
         }
         # The tree builder may copy a gate or a mux, and names the copy after it
+        # A leaf gate inside a unit is passed through to its root gate.
         set name [$driver getName]
-        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && [regexp {u_gate_([a-z]+)} $name -> unit]} {
-            return "clk_$unit"
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+            if {[regexp {^u_gate_([a-z]+)\.} $name -> unit]} {
+                return "clk_$unit"
+            }
+            set net [[$driver findITerm CLK] getNet]
+            continue
         }
         if {[string match *u_core_test_mux?u_mux* $name]} {
             return clk_root

@@ -169,6 +169,43 @@ foreach entry [sram_clock_pins] {
 if {$srams != 14} {
     error "clock check: found $srams SRAM clock pins, not 14"
 }
+
+# Read-data setup slack and input hold slack of each SRAM
+# Read data leaves on the DOUT pins. Hold is judged at the functional inputs,
+# since the BIST inputs are tied.
+proc worst_pin_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e3} {
+            set worst [expr {min($worst, $value)}]
+        }
+    }
+    return $worst
+}
+note [format "  %-20s %10s %10s" "SRAM" "read setup" "input hold"]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set outputs [get_pins -quiet "$name/*_DOUT*"]
+    set inputs {}
+    foreach pattern {*_ADDR* *_DIN* *_BM* *_MEN *_WEN *_REN} {
+        foreach pin [get_pins -quiet "$name/$pattern"] {
+            if {![string match *BIST* [get_full_name $pin]]} {
+                lappend inputs $pin
+            }
+        }
+    }
+    if {![llength $outputs] || ![llength $inputs]} {
+        error "clock check: no data pins found on $name"
+    }
+    set setup [worst_pin_slack $outputs slack_max]
+    set hold [worst_pin_slack $inputs slack_min]
+    if {$setup == 1e9 || $hold == 1e9} {
+        error "clock check: no timed path at the data pins of $name"
+    }
+    note [format "  %-20s %10.3f %10.3f" [lindex [split $name .] 0] $setup $hold]
+}
 note "clock check: $mode mode, $corner corner: $failures figures over their limits"
 close $report
 if {$failures} {

@@ -32,7 +32,11 @@ proc branch {iterm} {
         }
         if {$driver eq ""} break
         if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
-            return [lindex [split [$driver getName] .] 0]
+            if {[regexp {^u_gate_[a-z]+\.} [$driver getName]]} {
+                return [lindex [split [$driver getName] .] 0]
+            }
+            set net [[$driver findITerm CLK] getNet]
+            continue
         }
         if {[string match u_core_test_mux.* [$driver getName]]} {
             return root
