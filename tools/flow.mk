@@ -16,7 +16,7 @@ ORFS = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 
     OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts-trial cts route finish final clock-check layout-image flow-ci eqcheck \
+.PHONY: synth floorplan place cts-trial cts route eco finish final clock-check layout-image flow-ci eqcheck \
     check-floorplan flow-from flow-clean
 
 # Synthesis with gatesyn
@@ -59,8 +59,32 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# ECO on the routed database, always run: the SRAM clock taps trimmed on
+# extracted wires, timing repair in each mode's constraints, and fill again.
+# Each step is a session of its own and writes its database; the record of
+# what changed goes to 5_4_eco.txt among the reports.
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/comino_acq/base
+ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco_taps.tcl eco_repair.tcl eco_fill.tcl)
+eco: route $(FLOW_RESULTS)/6_1_fill.odb
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS)
+	@mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_taps.tcl RUN_LOG_NAME_STEM=5_4_eco_taps \
+	    ECO_IN=$(FLOW_RESULTS)/5_route.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_taps.odb > /dev/null
+	previous=5_4_eco_taps; for mode in fast slow shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode \
+	        ECO_IN=$(FLOW_RESULTS)/$$previous.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_$$mode.odb > /dev/null || exit 1; \
+	    previous=5_4_eco_$$mode; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_4_eco_fill \
+	    ECO_IN=$(FLOW_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb.tmp > /dev/null
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	mv $(FLOW_RESULTS)/6_1_fill.odb.tmp $@
+	@cat $(FLOW_REPORTS)/5_4_eco.txt
+
 # Final database, reports and GDS
-finish: route
+finish: eco
 	$(ORFS) finish
 
 # Hand-off files: DEF, GDS and netlists, and a picture of the layout
@@ -73,6 +97,7 @@ final: finish
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/comino_acq.def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/comino_acq.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/comino_acq.v
+	cp $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_FINAL)/eco.txt
 	NETLIST_DB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(FLOW_FINAL)/comino_acq_scan.v \
 	    $(FLOW_LAYPNR) -exit $(FLOW_PROJECT)/flow/write_netlist.tcl > $(FLOW_FINAL)/write_netlist.log 2>&1 \
 	    || { tail -20 $(FLOW_FINAL)/write_netlist.log; exit 1; }
