@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: scan-shift-placed all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: final views
 
@@ -83,8 +83,20 @@ picture: final
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) signoff-excerpt || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Worst paths of each mode and the router's congestion, for the run record
+signoff-excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/full $(FLOW_BUILD)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
+	    $(SIGNOFF_OUT)/excerpt.txt
+
+# Placement coloured by unit, with each unit's cell count and centre
+unit-picture: place
+	@mkdir -p $(FLOW_BUILD)/final
+	$(PYTHON) scripts/unit_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/final/units.png \
+	    --table $(FLOW_BUILD)/final/units.txt
 
 own-checks: final
 	$(MAKE) check-size check-floorplan clock-check scan-shift clock-switch four-state idle-power
