@@ -79,10 +79,12 @@ picture: final
 	convert build/flow/final/layout.png -resize 600x -colors 64 doc/layout.png
 
 # Every check of the sign-off command on the routed design, then the
-# project's own scripts on the same layout
+# project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"
+# for a release run)
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-excerpt || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
