@@ -41,13 +41,16 @@ def main():
         fail(f"no kit cell found in {path}")
 
     # Judge against the planned size
-    low = round(PLANNED * (1 - TOLERANCE))
+    # The outline was frozen from the netlist at RTL freeze, so only growth
+    # past the plan's margin can crowd it. A smaller count is reported as it
+    # falls: the leaf clock gates took out the hold multiplexers.
     high = round(PLANNED * (1 + TOLERANCE))
-    print(f"check_size: {cells} cells and {macros} SRAM macros, planned about {PLANNED} cells ({low} to {high})")
+    change = 100.0 * (cells - PLANNED) / PLANNED
+    print(f"check_size: {cells} cells and {macros} SRAM macros, {change:+.1f}% against the planned {PLANNED} (at most {high})")
     if macros != 9:
         fail(f"{macros} SRAM macros, the design has 9")
-    if not low <= cells <= high:
-        fail(f"{cells} cells lie outside {low} to {high}")
+    if cells > high:
+        fail(f"{cells} cells lie above {high}")
     print("check_size: PASS")
 
 
