@@ -284,19 +284,26 @@ foreach name {VDD VSS} {
 }
 
 # Scan chains from scan_in to scan_out
-proc loads_through_buffers {net} {
+# Repair may drive a load through an inverter pair, so inverters are
+# followed too and only loads of the net's own polarity are returned.
+proc loads_through_buffers {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
-        } else {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet] $inverted]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {!$inverted} {
             lappend found $iterm
         }
     }
-    foreach bterm [$net getBTerms] {
-        lappend found $bterm
+    if {!$inverted} {
+        foreach bterm [$net getBTerms] {
+            lappend found $bterm
+        }
     }
     return $found
 }
