@@ -4,6 +4,7 @@ module acq_capture (
   input  logic        clk_adc_root,
   input  logic        clk_capture,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  fe_i,
   input  logic [1:0]  fe_q,
   input  logic        fe_strobe,
@@ -48,6 +49,11 @@ module acq_capture (
   logic        armed_next;
   logic        capturing_next;
   logic        finishing_next;
+  logic        word_store;
+  logic        clk_count;
+  logic        clk_last_word;
+  logic        clk_pack;
+  logic        clk_store;
 
   // Register the front end
   always_ff @(posedge clk_adc_root or negedge rst_n) begin
@@ -70,15 +76,20 @@ module acq_capture (
   end
 
   // Count strobes modulo one code period
-  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+  acq_clock_gate u_count_gate (
+    .clk         (clk_adc_root),
+    .enable      (strobe_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       sample_count_q <= 14'd0;
-    end else if (strobe_q) begin
-      if (sample_count_q == SamplesPerCode - 14'd1) begin
-        sample_count_q <= 14'd0;
-      end else begin
-        sample_count_q <= sample_count_q + 14'd1;
-      end
+    end else if (sample_count_q == SamplesPerCode - 14'd1) begin
+      sample_count_q <= 14'd0;
+    end else begin
+      sample_count_q <= sample_count_q + 14'd1;
     end
   end
 
@@ -120,38 +131,73 @@ module acq_capture (
   end
 
   // Hold the last word index of the request
-  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+  acq_clock_gate u_last_word_gate (
+    .clk         (clk_adc_root),
+    .enable      (idle & request_seen),
+    .test_enable (scan_en),
+    .gated_clk   (clk_last_word)
+  );
+
+  always_ff @(posedge clk_last_word or negedge rst_n) begin
     if (!rst_n) begin
       last_word_q <= 11'd0;
-    end else if (idle & request_seen) begin
+    end else begin
       last_word_q <= snap_len - 11'd1;
     end
   end
 
   // Pack eight samples a word
+  // take and word_full decode the sample count and the handshake state in
+  // a few gates, which the 61 ns capture clock leaves ample time for.
+  assign word_store = take & word_full;
+
+  acq_clock_gate u_pack_gate (
+    .clk         (clk_capture),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pack)
+  );
+
+  always_ff @(posedge clk_pack or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_q  <= 3'd0;
+      word_q  <= 11'd0;
+      shift_q <= 28'd0;
+    end else begin
+      shift_q <= {sample_q, shift_q[27:4]};
+      if (word_full) begin
+        lane_q <= 3'd0;
+        word_q <= word + 11'd1;
+      end else begin
+        lane_q <= lane + 3'd1;
+        word_q <= word;
+      end
+    end
+  end
+
+  // Write each full word
   always_ff @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
-      lane_q    <= 3'd0;
-      word_q    <= 11'd0;
-      shift_q   <= 28'd0;
-      wr_en_q   <= 4'd0;
+      wr_en_q <= 4'd0;
+    end else begin
+      wr_en_q <= word_store ? 4'd1 << word[10:9] : 4'd0;
+    end
+  end
+
+  acq_clock_gate u_store_gate (
+    .clk         (clk_capture),
+    .enable      (word_store),
+    .test_enable (scan_en),
+    .gated_clk   (clk_store)
+  );
+
+  always_ff @(posedge clk_store or negedge rst_n) begin
+    if (!rst_n) begin
       wr_addr_q <= 9'd0;
       wr_data_q <= 32'd0;
     end else begin
-      wr_en_q <= 4'd0;
-      if (take) begin
-        shift_q <= {sample_q, shift_q[27:4]};
-        if (word_full) begin
-          lane_q    <= 3'd0;
-          word_q    <= word + 11'd1;
-          wr_en_q   <= 4'd1 << word[10:9];
-          wr_addr_q <= word[8:0];
-          wr_data_q <= {sample_q, shift_q};
-        end else begin
-          lane_q <= lane + 3'd1;
-          word_q <= word;
-        end
-      end
+      wr_addr_q <= word[8:0];
+      wr_data_q <= {sample_q, shift_q};
     end
   end
 

@@ -1,4 +1,4 @@
-// Root clock gate
+// Root and leaf clock gate
 
 module acq_clock_gate (
   input  logic clk,

@@ -5,6 +5,7 @@ module acq_correlator #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            mixed_valid,
   input  logic            mixed_last,
@@ -43,6 +44,7 @@ module acq_correlator #(
 
   logic [75:0] tap_sums [TAPS+1];
   logic [63:0] dump_word;
+  logic        clk_dump;
 
   // Register the sample broadcast, first level
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,14 +148,25 @@ module acq_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid_q <= 1'b0;
-      dump_tap_q   <= 6'd0;
-      dump_data_q  <= 64'd0;
     end else begin
       dump_valid_q <= dump_take_q;
-      if (dump_take_q) begin
-        dump_tap_q  <= dump_index_q;
-        dump_data_q <= dump_word;
-      end
+    end
+  end
+
+  acq_clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump_take_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_dump)
+  );
+
+  always_ff @(posedge clk_dump or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_tap_q  <= 6'd0;
+      dump_data_q <= 64'd0;
+    end else begin
+      dump_tap_q  <= dump_index_q;
+      dump_data_q <= dump_word;
     end
   end
 

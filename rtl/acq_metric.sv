@@ -5,6 +5,7 @@ module acq_metric #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pass_redwell,
   input  logic [5:0]   pass_bin,
@@ -39,6 +40,7 @@ module acq_metric #(
   output logic [31:0]  sums_host_rdata,
 
   output logic         stream_valid,
+  output logic         stream_centre,
   output logic [5:0]   stream_tap,
   output logic [31:0]  stream_metric,
   output logic [31:0]  stream_nc,
@@ -51,6 +53,8 @@ module acq_metric #(
 );
 
   localparam logic [8:0] CellsPerBin = 9'(TAPS);
+  localparam logic [5:0] CentreFirst = 6'(TAPS / 2 - 2);
+  localparam logic [5:0] CentreLast  = 6'(TAPS / 2 + 2);
 
   logic        ctx_redwell_q;
   logic        ctx_first_q;
@@ -84,6 +88,7 @@ module acq_metric #(
   logic [31:0] metric_4_q;
 
   logic        valid_5_q;
+  logic        centre_5_q;
   logic [5:0]  tap_5_q;
   logic [31:0] metric_5_q;
   logic [31:0] nc_5_q;
@@ -120,6 +125,9 @@ module acq_metric #(
   logic [3:0][16:0] high_low;
   logic [3:0][15:0] low_low;
   logic [3:0][30:0] squares;
+  logic        clk_context;
+  logic        clk_stream;
+  logic        clk_ps_data;
 
   // Take the pass context with the first dump word
   // The scheduler may start the next pass before this one has left the
@@ -130,7 +138,14 @@ module acq_metric #(
   assign word_cell    = first_word ? {3'd0, pass_bin} * CellsPerBin : cell_1_q + 9'd1;
   assign search_write = dump_valid & ~word_redwell;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (first_word),
+    .test_enable (scan_en),
+    .gated_clk   (clk_context)
+  );
+
+  always_ff @(posedge clk_context or negedge rst_n) begin
     if (!rst_n) begin
       ctx_redwell_q  <= 1'b0;
       ctx_first_q    <= 1'b0;
@@ -140,7 +155,7 @@ module acq_metric #(
       ctx_bin_q      <= 6'd0;
       ctx_window_q   <= 14'd0;
       ctx_bank_q     <= 1'b0;
-    end else if (first_word) begin
+    end else begin
       ctx_redwell_q  <= pass_redwell;
       ctx_first_q    <= pass_first;
       ctx_last_q     <= pass_last;
@@ -236,23 +251,40 @@ module acq_metric #(
   assign nc_add  = {1'b0, metric_4_q} + {1'b0, nc_rd_data};
   assign nc_next = (ctx_first_q | ctx_redwell_q) ? metric_4_q : (nc_add[32] ? 32'hFFFF_FFFF : nc_add[31:0]);
 
+  // Flag the centre words of a re-dwell with the stream
+  // The flag is decoded here, a stage ahead, so that the validator's sum
+  // gates take their enable from a flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_5_q    <= 1'b0;
+      valid_5_q  <= 1'b0;
+      centre_5_q <= 1'b0;
+      nc_wr_en_q <= 1'b0;
+    end else begin
+      valid_5_q  <= valid_4_q;
+      centre_5_q <= valid_4_q & ctx_redwell_q & (tap_4_q >= CentreFirst) & (tap_4_q <= CentreLast);
+      nc_wr_en_q <= valid_4_q & ~ctx_redwell_q;
+    end
+  end
+
+  // Clock the stream word only when a word arrives
+  acq_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (valid_4_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stream)
+  );
+
+  always_ff @(posedge clk_stream or negedge rst_n) begin
+    if (!rst_n) begin
       tap_5_q      <= 6'd0;
       metric_5_q   <= 32'd0;
       nc_5_q       <= 32'd0;
-      nc_wr_en_q   <= 1'b0;
       nc_wr_addr_q <= 9'd0;
     end else begin
-      valid_5_q  <= valid_4_q;
-      nc_wr_en_q <= valid_4_q & ~ctx_redwell_q;
-      if (valid_4_q) begin
-        tap_5_q      <= tap_4_q;
-        metric_5_q   <= metric_4_q;
-        nc_5_q       <= nc_next;
-        nc_wr_addr_q <= cell_4_q;
-      end
+      tap_5_q      <= tap_4_q;
+      metric_5_q   <= metric_4_q;
+      nc_5_q       <= nc_next;
+      nc_wr_addr_q <= cell_4_q;
     end
   end
 
@@ -292,10 +324,9 @@ module acq_metric #(
   // Drive the partial-sum RAMs from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ps_en_q      <= 2'd0;
-      ps_we_q      <= 2'd0;
-      ps_addr_q    <= '0;
-      ps_wr_data_q <= 64'd0;
+      ps_en_q   <= 2'd0;
+      ps_we_q   <= 2'd0;
+      ps_addr_q <= '0;
     end else begin
       ps_en_q <= 2'd0;
       ps_we_q <= 2'd0;
@@ -303,12 +334,30 @@ module acq_metric #(
         ps_en_q[word_bank]   <= 1'b1;
         ps_we_q[word_bank]   <= 1'b1;
         ps_addr_q[word_bank] <= word_cell;
-        ps_wr_data_q         <= dump_data;
       end
       if (host_ps_launch) begin
         ps_en_q[ps_bank]   <= 1'b1;
         ps_addr_q[ps_bank] <= sums_host_index[9:1];
       end
+    end
+  end
+
+  // Take every dump word as write data
+  // The RAMs read the write data only with ps_we_q, which a re-dwell word
+  // never raises, so the data flops may also take re-dwell words and the
+  // gate needs only dump_valid.
+  acq_clock_gate u_ps_data_gate (
+    .clk         (clk),
+    .enable      (dump_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ps_data)
+  );
+
+  always_ff @(posedge clk_ps_data or negedge rst_n) begin
+    if (!rst_n) begin
+      ps_wr_data_q <= 64'd0;
+    end else begin
+      ps_wr_data_q <= dump_data;
     end
   end
 
@@ -336,6 +385,7 @@ module acq_metric #(
   assign nc_rd_addr = nc_rd_addr_q;
 
   assign stream_valid    = valid_5_q;
+  assign stream_centre   = centre_5_q;
   assign stream_tap      = tap_5_q;
   assign stream_metric   = metric_5_q;
   assign stream_nc       = nc_5_q;

@@ -6,6 +6,7 @@ module acq_regs #(
   input  logic        clk,
   input  logic        clk_regfile,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -140,6 +141,9 @@ module acq_regs #(
   logic [4:0]  irq_events;
   logic [31:0] status_word;
   logic [31:0] read_word;
+  logic        rdata_load;
+  logic        clk_rdata;
+  logic [10:0] clk_word;
 
   // Sample the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,24 +257,38 @@ module acq_regs #(
     endcase
   end
 
-  // Acknowledge and return data
+  // Acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q      <= 1'b0;
       ack_prev_q <= 1'b0;
-      rdata_q    <= 32'd0;
     end else begin
       ack_prev_q <= ack_q;
-      if (host_ack) begin
-        ack_q   <= 1'b1;
-        rdata_q <= code_req_q ? (code_we_q ? 32'd0 : code_host_rdata) : sums_host_rdata;
-      end else if (accept & ~mem_to_unit) begin
-        ack_q   <= 1'b1;
-        rdata_q <= we_q ? 32'd0 : read_word;
-      end else begin
-        ack_q   <= 1'b0;
-        rdata_q <= 32'd0;
-      end
+      ack_q      <= host_ack | (accept & ~mem_to_unit);
+    end
+  end
+
+  // Clock the read data only around an access
+  // The read data is zero whenever reg_ack is low, so a cycle with no
+  // request, acknowledge or memory access in flight needs no clock.
+  assign rdata_load = req_q | ack_q | mem_wait_q;
+
+  acq_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= 32'd0;
+    end else if (host_ack) begin
+      rdata_q <= code_req_q ? (code_we_q ? 32'd0 : code_host_rdata) : sums_host_rdata;
+    end else if (accept & ~mem_to_unit) begin
+      rdata_q <= we_q ? 32'd0 : read_word;
+    end else begin
+      rdata_q <= 32'd0;
     end
   end
 
@@ -315,40 +333,110 @@ module acq_regs #(
     end
   end
 
-  // Write the settings on the gated clock
-  always_ff @(posedge clk_regfile or negedge rst_n) begin
+  // Clock each setting only when its own address is written
+  // The register file branch runs only in the cycle of a write, so the
+  // address alone picks the word.
+  localparam logic [10:0][7:0] WordAddr = {AddrPrnTag, AddrShifts, AddrRdThreshold, AddrThreshold, AddrWindow,
+                                           AddrDoppStep, AddrDoppFirst, AddrBinCount, AddrNcCount, AddrSnapLen,
+                                           AddrIrqEnable};
+
+  for (genvar w = 0; w < 11; w++) begin : g_word
+    acq_clock_gate u_word_gate (
+      .clk         (clk_regfile),
+      .enable      (addr_q == WordAddr[w]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_word[w])
+    );
+  end
+
+  // Write the settings
+  always_ff @(posedge clk_word[0] or negedge rst_n) begin
     if (!rst_n) begin
-      irq_enable_q   <= 5'd0;
-      snap_len_q     <= 11'd2046;
-      nc_count_q     <= 4'd1;
-      bin_count_q    <= 6'(BinsMax);
-      dopp_first_q   <= 32'd0;
-      dopp_step_q    <= 32'd0;
-      window_q       <= 14'd0;
-      threshold_q    <= 32'hFFFF_FFFF;
-      rd_threshold_q <= 32'hFFFF_FFFF;
-      dump_shift_q   <= 2'd0;
-      side_shift_q   <= 2'd1;
-      prn_tag_q      <= 6'd0;
+      irq_enable_q <= 5'd0;
     end else begin
-      case (addr_q)
-        AddrIrqEnable:   irq_enable_q   <= wdata_q[4:0];
-        AddrSnapLen:     snap_len_q     <= wdata_q[10:0];
-        AddrNcCount:     nc_count_q     <= wdata_q[3:0];
-        AddrBinCount:    bin_count_q    <= wdata_q[5:0];
-        AddrDoppFirst:   dopp_first_q   <= wdata_q;
-        AddrDoppStep:    dopp_step_q    <= wdata_q;
-        AddrWindow:      window_q       <= wdata_q[13:0];
-        AddrThreshold:   threshold_q    <= wdata_q;
-        AddrRdThreshold: rd_threshold_q <= wdata_q;
-        AddrShifts: begin
-          dump_shift_q <= wdata_q[1:0];
-          side_shift_q <= wdata_q[5:4];
-        end
-        AddrPrnTag:      prn_tag_q      <= wdata_q[5:0];
-        default: begin
-        end
-      endcase
+      irq_enable_q <= wdata_q[4:0];
+    end
+  end
+
+  always_ff @(posedge clk_word[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_len_q <= 11'd2046;
+    end else begin
+      snap_len_q <= wdata_q[10:0];
+    end
+  end
+
+  always_ff @(posedge clk_word[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      nc_count_q <= 4'd1;
+    end else begin
+      nc_count_q <= wdata_q[3:0];
+    end
+  end
+
+  always_ff @(posedge clk_word[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_count_q <= 6'(BinsMax);
+    end else begin
+      bin_count_q <= wdata_q[5:0];
+    end
+  end
+
+  always_ff @(posedge clk_word[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      dopp_first_q <= 32'd0;
+    end else begin
+      dopp_first_q <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_word[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      dopp_step_q <= 32'd0;
+    end else begin
+      dopp_step_q <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_word[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      window_q <= 14'd0;
+    end else begin
+      window_q <= wdata_q[13:0];
+    end
+  end
+
+  always_ff @(posedge clk_word[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_q <= 32'hFFFF_FFFF;
+    end else begin
+      threshold_q <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_word[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_threshold_q <= 32'hFFFF_FFFF;
+    end else begin
+      rd_threshold_q <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_word[9] or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_shift_q <= 2'd0;
+      side_shift_q <= 2'd1;
+    end else begin
+      dump_shift_q <= wdata_q[1:0];
+      side_shift_q <= wdata_q[5:4];
+    end
+  end
+
+  always_ff @(posedge clk_word[10] or negedge rst_n) begin
+    if (!rst_n) begin
+      prn_tag_q <= 6'd0;
+    end else begin
+      prn_tag_q <= wdata_q[5:0];
     end
   end
 

@@ -3,6 +3,7 @@
 module acq_replay (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pass_start,
   input  logic [10:0]  snap_len,
@@ -33,24 +34,24 @@ module acq_replay (
   logic [10:0] next_word;
   logic        final_word;
   logic [31:0] rd_word;
+  logic        read_slot;
+  logic        clk_word;
+  logic        clk_read;
 
   assign next_word  = word_q + 11'd1;
   assign final_word = next_word == snap_len;
 
   // Read one word every eight cycles
+  assign read_slot = reading_q & (slot_q == 3'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
       slot_q    <= 3'd0;
-      word_q    <= 11'd0;
       rd_en_q   <= 4'd0;
-      rd_addr_q <= 9'd0;
-      rd_ram_q  <= 2'd0;
-      rd_last_q <= 1'b0;
     end else if (pass_start) begin
       reading_q <= 1'b1;
       slot_q    <= 3'd0;
-      word_q    <= 11'd0;
       rd_en_q   <= 4'd0;
     end else begin
       rd_en_q <= 4'd0;
@@ -58,13 +59,47 @@ module acq_replay (
         slot_q <= slot_q + 3'd1;
         if (slot_q == 3'd0) begin
           rd_en_q   <= 4'd1 << word_q[10:9];
-          rd_addr_q <= word_q[8:0];
-          rd_ram_q  <= word_q[10:9];
-          rd_last_q <= final_word;
-          word_q    <= next_word;
           reading_q <= ~final_word;
         end
       end
+    end
+  end
+
+  // Step the word count at the pass start and at each read
+  acq_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (pass_start | read_slot),
+    .test_enable (scan_en),
+    .gated_clk   (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q <= 11'd0;
+    end else if (pass_start) begin
+      word_q <= 11'd0;
+    end else begin
+      word_q <= next_word;
+    end
+  end
+
+  // Take the address of each read
+  acq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (~pass_start & read_slot),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr_q <= 9'd0;
+      rd_ram_q  <= 2'd0;
+      rd_last_q <= 1'b0;
+    end else begin
+      rd_addr_q <= word_q[8:0];
+      rd_ram_q  <= word_q[10:9];
+      rd_last_q <= final_word;
     end
   end
 

@@ -5,6 +5,7 @@ module acq_replica #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            pass_start,
   input  logic [13:0]     pass_window,
@@ -86,6 +87,11 @@ module acq_replica #(
   logic [TAPS-1:0] load_cos;
   logic            host_launch;
   logic            host_bank;
+  logic            chip_load;
+  logic            clk_chip;
+  logic            clk_word_low;
+  logic            clk_gen_next;
+  logic            clk_host_data;
 
   assign start_word = pass_window[13:6];
 
@@ -108,22 +114,37 @@ module acq_replica #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gen_chip_q    <= 12'd0;
       gen_quarter_q <= 2'd0;
       gen_word_q    <= 16'd0;
     end else if (pass_start) begin
-      gen_chip_q    <= gen_start[13:2];
       gen_quarter_q <= gen_start[1:0];
     end else if (line_shift) begin
       gen_quarter_q <= gen_quarter_q + 2'd1;
-      if (chip_end) begin
-        gen_chip_q <= next_chip;
-      end
       if (word_end) begin
         gen_word_q <= gen_next_q;
       end
     end else if (fetch_3_q == FetchCurrent) begin
       gen_word_q <= search_data;
+    end
+  end
+
+  // Clock the chip count at the pass start and at each chip end
+  assign chip_load = pass_start | (line_shift & chip_end);
+
+  acq_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (chip_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_chip)
+  );
+
+  always_ff @(posedge clk_chip or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_chip_q <= 12'd0;
+    end else if (pass_start) begin
+      gen_chip_q <= gen_start[13:2];
+    end else begin
+      gen_chip_q <= next_chip;
     end
   end
 
@@ -181,17 +202,34 @@ module acq_replica #(
 
   assign search_data = fetch_bank_q[2] ? code_rd_data[31:16] : code_rd_data[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Keep the first window word and the next generator word
+  acq_clock_gate u_word_low_gate (
+    .clk         (clk),
+    .enable      (fetch_3_q == FetchLow),
+    .test_enable (scan_en),
+    .gated_clk   (clk_word_low)
+  );
+
+  always_ff @(posedge clk_word_low or negedge rst_n) begin
     if (!rst_n) begin
       word_low_q <= 16'd0;
+    end else begin
+      word_low_q <= search_data;
+    end
+  end
+
+  acq_clock_gate u_gen_next_gate (
+    .clk         (clk),
+    .enable      (fetch_3_q == FetchFollowing),
+    .test_enable (scan_en),
+    .gated_clk   (clk_gen_next)
+  );
+
+  always_ff @(posedge clk_gen_next or negedge rst_n) begin
+    if (!rst_n) begin
       gen_next_q <= 16'd0;
     end else begin
-      if (fetch_3_q == FetchLow) begin
-        word_low_q <= search_data;
-      end
-      if (fetch_3_q == FetchFollowing) begin
-        gen_next_q <= search_data;
-      end
+      gen_next_q <= search_data;
     end
   end
 
@@ -257,7 +295,6 @@ module acq_replica #(
       code_we_q      <= 2'd0;
       code_addr_q[0] <= 8'd0;
       code_addr_q[1] <= 8'd0;
-      code_wr_data_q <= 16'd0;
     end else begin
       code_en_q <= 2'd0;
       code_we_q <= 2'd0;
@@ -269,8 +306,22 @@ module acq_replica #(
         code_en_q[host_bank]   <= 1'b1;
         code_we_q[host_bank]   <= code_host_we;
         code_addr_q[host_bank] <= code_host_index[7:0];
-        code_wr_data_q         <= code_host_wdata;
       end
+    end
+  end
+
+  acq_clock_gate u_host_data_gate (
+    .clk         (clk),
+    .enable      (host_launch),
+    .test_enable (scan_en),
+    .gated_clk   (clk_host_data)
+  );
+
+  always_ff @(posedge clk_host_data or negedge rst_n) begin
+    if (!rst_n) begin
+      code_wr_data_q <= 16'd0;
+    end else begin
+      code_wr_data_q <= code_host_wdata;
     end
   end
 

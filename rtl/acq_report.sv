@@ -3,6 +3,7 @@
 module acq_report (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        report_valid,
   input  logic [63:0] report_data,
@@ -18,7 +19,7 @@ module acq_report (
 
   logic        head_valid_q;
   logic [63:0] head_data_q;
-  logic [63:0] store_q [3];
+  logic [2:0][63:0] store_q;
   logic [1:0]  store_count_q;
   logic [1:0]  read_ptr_q;
   logic [1:0]  write_ptr_q;
@@ -36,6 +37,9 @@ module acq_report (
   logic [1:0]  read_ptr_next;
   logic [1:0]  write_ptr_next;
   logic [63:0] store_head;
+  logic        head_load;
+  logic        clk_head;
+  logic [2:0]  clk_store;
 
   // Decide the moves of this cycle
   // Reports always pass through the store, so that peak_ready reaches only
@@ -66,23 +70,33 @@ module acq_report (
     end
   end
 
-  // Hold the queued reports
+  // Keep the pointers and the count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_count_q <= 2'd0;
       read_ptr_q    <= 2'd0;
       write_ptr_q   <= 2'd0;
-      store_q[0]    <= 64'd0;
-      store_q[1]    <= 64'd0;
-      store_q[2]    <= 64'd0;
     end else begin
       store_count_q <= store_count_next;
       read_ptr_q    <= read_ptr_next;
       write_ptr_q   <= write_ptr_next;
-      for (int i = 0; i < 3; i++) begin
-        if (store_write && write_ptr_q == 2'(i)) begin
-          store_q[i] <= report_data;
-        end
+    end
+  end
+
+  // Clock each storage entry only when it is written
+  for (genvar i = 0; i < 3; i++) begin : g_store
+    acq_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_write & (write_ptr_q == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_store[i])
+    );
+
+    always_ff @(posedge clk_store[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        store_q[i] <= 64'd0;
+      end else begin
+        store_q[i] <= report_data;
       end
     end
   end
@@ -100,13 +114,29 @@ module acq_report (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
-      head_data_q  <= 64'd0;
-    end else if (head_from_store) begin
-      head_valid_q <= 1'b1;
-      head_data_q  <= store_head;
-    end else if (head_free) begin
-      head_valid_q <= 1'b0;
-      head_data_q  <= 64'd0;
+    end else begin
+      head_valid_q <= head_valid_next;
+    end
+  end
+
+  // Clock the head data only when it takes a report or drops one
+  // The head data is zero whenever the head is not valid, so an empty head
+  // over an empty store needs no clock, and peak_ready matters only while
+  // the head is valid.
+  assign head_load = head_valid_q ? peak_ready : (store_count_q != 2'd0);
+
+  acq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_head)
+  );
+
+  always_ff @(posedge clk_head or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data_q <= 64'd0;
+    end else begin
+      head_data_q <= head_from_store ? store_head : 64'd0;
     end
   end
 

@@ -5,6 +5,7 @@ module acq_scheduler #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start_cmd,
   input  logic        capture_cmd,
@@ -145,6 +146,12 @@ module acq_scheduler #(
   logic        adc_lost;
   logic        capture_ahead;
   logic        block_next;
+  logic        calc_open;
+  logic        clk_snap_len;
+  logic        clk_plan;
+  logic        clk_calc;
+  logic        clk_pass;
+  logic        clk_pass_count;
 
   // Synchronize the capture side
   acq_sync u_ack_sync (
@@ -176,7 +183,6 @@ module acq_scheduler #(
       cap_want_q          <= 1'b0;
       standalone_q        <= 1'b0;
       snap_valid_q        <= 1'b0;
-      snap_len_q          <= 11'd0;
       adc_in_reset_prev_q <= 1'b1;
       capture_done_q      <= 1'b0;
       snap_lost_q         <= 1'b0;
@@ -202,10 +208,22 @@ module acq_scheduler #(
       end else if (state_q == Snapshot && need_capture_q && !restart_q) begin
         cap_want_q <= 1'b1;
       end
+    end
+  end
 
-      if (start_cmd | capture_cmd) begin
-        snap_len_q <= snap_len_cfg;
-      end
+  // Take the snapshot length with each command
+  acq_clock_gate u_snap_len_gate (
+    .clk         (clk),
+    .enable      (start_cmd | capture_cmd),
+    .test_enable (scan_en),
+    .gated_clk   (clk_snap_len)
+  );
+
+  always_ff @(posedge clk_snap_len or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_len_q <= 11'd0;
+    end else begin
+      snap_len_q <= snap_len_cfg;
     end
   end
 
@@ -364,13 +382,20 @@ module acq_scheduler #(
   assign plan_load = state_q == Plan;
   assign plan_bin  = redwell_q ? cand_bin : item_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_plan)
+  );
+
+  always_ff @(posedge clk_plan or negedge rst_n) begin
     if (!rst_n) begin
       plan_bin_q    <= 6'd0;
       plan_window_q <= 14'd0;
       plan_first_q  <= 1'b0;
       plan_last_q   <= 1'b0;
-    end else if (plan_load) begin
+    end else begin
       plan_bin_q    <= plan_bin;
       plan_window_q <= redwell_q ? centred_window : window;
       plan_first_q  <= snap_index_q == 4'd0;
@@ -390,7 +415,21 @@ module acq_scheduler #(
   assign calc_low_sum  = {1'b0, calc_sum_q[15:0]} + {1'b0, calc_step_q[15:0]};
   assign calc_high_sum = calc_sum_q[31:16] + calc_step_q[31:16] + {15'd0, calc_carry_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Stop the multiplier's clock outside a search
+  // Its loads are long decodes in the cycle of a plan, which cannot move a
+  // cycle earlier, so it keeps its own holds and the gate opens for the
+  // whole search. Outside a search the state is Idle and every bit is
+  // zero, so nothing would load.
+  assign calc_open = busy_q | start_cmd;
+
+  acq_clock_gate u_calc_gate (
+    .clk         (clk),
+    .enable      (calc_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_calc)
+  );
+
+  always_ff @(posedge clk_calc or negedge rst_n) begin
     if (!rst_n) begin
       calc_sum_q   <= 32'd0;
       calc_step_q  <= 32'd0;
@@ -440,7 +479,28 @@ module acq_scheduler #(
   // Issue the pass command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_start_q    <= 1'b0;
+      pass_start_q <= 1'b0;
+      pass_valid_q <= 1'b0;
+    end else begin
+      pass_start_q <= launch;
+      if (start_cmd) begin
+        pass_valid_q <= 1'b0;
+      end else if (launch) begin
+        pass_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  // Hold the command fields for the whole pass
+  acq_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pass)
+  );
+
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
       pass_redwell_q  <= 1'b0;
       pass_bin_q      <= 6'd0;
       pass_window_q   <= 14'd0;
@@ -449,30 +509,33 @@ module acq_scheduler #(
       pass_last_q     <= 1'b0;
       pass_cand_q     <= 2'd0;
       pass_rd_first_q <= 1'b0;
-      pass_count_q    <= 16'd0;
-      pass_valid_q    <= 1'b0;
     end else begin
-      pass_start_q <= launch;
-      if (start_cmd) begin
-        pass_valid_q <= 1'b0;
-      end else if (launch) begin
-        pass_valid_q <= 1'b1;
-      end
-      if (start_cmd) begin
-        pass_count_q <= 16'd0;
-      end else if (launch) begin
-        pass_count_q <= pass_count_q + 16'd1;
-      end
-      if (launch) begin
-        pass_redwell_q  <= redwell_q;
-        pass_bin_q      <= plan_bin_q;
-        pass_window_q   <= plan_window_q;
-        pass_freq_q     <= calc_sum_q;
-        pass_first_q    <= ~redwell_q & plan_first_q;
-        pass_last_q     <= ~redwell_q & plan_last_q;
-        pass_cand_q     <= redwell_q ? cand_index : 2'd0;
-        pass_rd_first_q <= redwell_q & plan_first_q;
-      end
+      pass_redwell_q  <= redwell_q;
+      pass_bin_q      <= plan_bin_q;
+      pass_window_q   <= plan_window_q;
+      pass_freq_q     <= calc_sum_q;
+      pass_first_q    <= ~redwell_q & plan_first_q;
+      pass_last_q     <= ~redwell_q & plan_last_q;
+      pass_cand_q     <= redwell_q ? cand_index : 2'd0;
+      pass_rd_first_q <= redwell_q & plan_first_q;
+    end
+  end
+
+  // Count the passes of the search
+  acq_clock_gate u_pass_count_gate (
+    .clk         (clk),
+    .enable      (start_cmd | launch),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pass_count)
+  );
+
+  always_ff @(posedge clk_pass_count or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count_q <= 16'd0;
+    end else if (start_cmd) begin
+      pass_count_q <= 16'd0;
+    end else begin
+      pass_count_q <= pass_count_q + 16'd1;
     end
   end
 

@@ -5,8 +5,10 @@ module acq_validate #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        stream_valid,
+  input  logic        stream_centre,
   input  logic [5:0]  stream_tap,
   input  logic [31:0] stream_metric,
   input  logic [31:0] stream_nc,
@@ -38,8 +40,6 @@ module acq_validate #(
 );
 
   localparam logic [5:0]  LastTap       = 6'(TAPS - 1);
-  localparam logic [5:0]  CentreFirst   = 6'(TAPS / 2 - 2);
-  localparam logic [5:0]  CentreLast    = 6'(TAPS / 2 + 2);
   localparam logic [14:0] CodePhases    = 15'd16368;
   localparam logic [6:0]  DecisionLimit = 7'(TAPS + 16);
 
@@ -94,6 +94,13 @@ module acq_validate #(
   logic [31:0] side_limit;
   logic [6:0]  checks;
   logic        judge_last;
+  logic        send;
+  logic        wait_open;
+  logic [3:0]  clk_entry;
+  logic [3:0]  clk_ring;
+  logic        clk_checks;
+  logic        clk_report;
+  logic        clk_wait;
 
   // Track the maximum of the pass, lowest tap among equals
   assign search_word = stream_valid & ~stream_redwell & stream_last;
@@ -153,18 +160,35 @@ module acq_validate #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid_q[i] <= 1'b0;
-        entry_sum_q[i]   <= 32'd0;
-        entry_bin_q[i]   <= 6'd0;
-        entry_phase_q[i] <= 14'd0;
       end else if (list_clear) begin
         entry_valid_q[i] <= 1'b0;
       end else if (insert_q & moves[i]) begin
         entry_valid_q[i] <= entry_valid_q[Above];
+      end else if (insert_q & beats_q[i]) begin
+        entry_valid_q[i] <= 1'b1;
+      end
+    end
+
+    // Clock an entry's fields only when it moves down or takes the new one
+    // beats_q is also set for every entry that moves down, so it alone marks
+    // every entry that changes.
+    acq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (~list_clear & insert_q & beats_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry[i])
+    );
+
+    always_ff @(posedge clk_entry[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_sum_q[i]   <= 32'd0;
+        entry_bin_q[i]   <= 6'd0;
+        entry_phase_q[i] <= 14'd0;
+      end else if (moves[i]) begin
         entry_sum_q[i]   <= entry_sum_q[Above];
         entry_bin_q[i]   <= entry_bin_q[Above];
         entry_phase_q[i] <= entry_phase_q[Above];
-      end else if (insert_q & beats_q[i]) begin
-        entry_valid_q[i] <= 1'b1;
+      end else begin
         entry_sum_q[i]   <= best_nc_q;
         entry_bin_q[i]   <= stream_bin;
         entry_phase_q[i] <= new_phase_q;
@@ -189,20 +213,26 @@ module acq_validate #(
   // Add the centre metrics of a re-dwell into the candidate's sums
   // The five sums of a candidate rotate through one adder, so after the
   // five centre taps each is back in its place.
-  assign centre_word = stream_valid & stream_redwell & (stream_tap >= CentreFirst) & (stream_tap <= CentreLast);
+  assign centre_word = stream_centre;
   assign ring_cand   = ring_q[stream_cand];
   assign ring_head   = ring_cand[0];
   assign ring_add    = {1'b0, ring_head} + {1'b0, stream_metric};
   assign ring_next   = stream_rd_first ? stream_metric : (ring_add[32] ? 32'hFFFF_FFFF : ring_add[31:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_q <= '0;
-    end else if (centre_word) begin
-      for (int index = 0; index < 4; index++) begin
-        if (stream_cand == 2'(index)) begin
-          ring_q[index] <= {ring_next, ring_cand[4:1]};
-        end
+  // Clock each candidate's sums only for its own centre words
+  for (genvar c = 0; c < 4; c++) begin : g_ring
+    acq_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (centre_word & (stream_cand == 2'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_ring[c])
+    );
+
+    always_ff @(posedge clk_ring[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_q[c] <= '0;
+      end else begin
+        ring_q[c] <= {ring_next, ring_cand[4:1]};
       end
     end
   end
@@ -218,15 +248,52 @@ module acq_validate #(
                        judged[0] <= side_limit,
                        judged[4] <= side_limit};
   assign judge_last = {1'b0, judge_index_q} == count_q - 3'd1;
+  assign send       = (judge_state_q == JudgeDecide) & (&checks_q);
+
+  // Take the checks of the judged candidate
+  acq_clock_gate u_checks_gate (
+    .clk         (clk),
+    .enable      (judge_state_q == JudgeCompare),
+    .test_enable (scan_en),
+    .gated_clk   (clk_checks)
+  );
+
+  always_ff @(posedge clk_checks or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_q <= 7'd0;
+    end else begin
+      checks_q <= checks;
+    end
+  end
+
+  // Form the report of a passing candidate
+  acq_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (clk_report)
+  );
+
+  always_ff @(posedge clk_report or negedge rst_n) begin
+    if (!rst_n) begin
+      report_data_q <= 64'd0;
+    end else begin
+      report_data_q <= {3'd0,
+                        judged[2] == 32'hFFFF_FFFF,
+                        judge_index_q,
+                        judged[2],
+                        prn_tag,
+                        entry_bin_q[judge_index_q],
+                        entry_phase_q[judge_index_q]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       judge_state_q  <= JudgeIdle;
       judge_index_q  <= 2'd0;
-      checks_q       <= 7'd0;
       judge_done_q   <= 1'b0;
       report_valid_q <= 1'b0;
-      report_data_q  <= 64'd0;
     end else begin
       judge_done_q <= 1'b0;
       case (judge_state_q)
@@ -242,20 +309,12 @@ module acq_validate #(
         end
 
         JudgeCompare: begin
-          checks_q      <= checks;
           judge_state_q <= JudgeDecide;
         end
 
         JudgeDecide: begin
-          if (&checks_q) begin
+          if (send) begin
             report_valid_q <= 1'b1;
-            report_data_q  <= {3'd0,
-                               judged[2] == 32'hFFFF_FFFF,
-                               judge_index_q,
-                               judged[2],
-                               prn_tag,
-                               entry_bin_q[judge_index_q],
-                               entry_phase_q[judge_index_q]};
             judge_state_q  <= JudgeSend;
           end else if (judge_last) begin
             judge_state_q <= JudgeFinish;
@@ -294,17 +353,24 @@ module acq_validate #(
   assign report_data  = report_data_q;
 
   // Count the cycles from the last sample to the decision
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign wait_open = pass_last_sample | (decision_wait_q != 7'd0);
+
+  acq_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (wait_open),
+    .test_enable (scan_en),
+    .gated_clk   (clk_wait)
+  );
+
+  always_ff @(posedge clk_wait or negedge rst_n) begin
     if (!rst_n) begin
       decision_wait_q <= 7'd0;
+    end else if (pass_last_sample) begin
+      decision_wait_q <= 7'd1;
+    end else if (decided_q) begin
+      decision_wait_q <= 7'd0;
     end else begin
-      if (pass_last_sample) begin
-        decision_wait_q <= 7'd1;
-      end else if (decided_q) begin
-        decision_wait_q <= 7'd0;
-      end else if (decision_wait_q != 7'd0) begin
-        decision_wait_q <= decision_wait_q + 7'd1;
-      end
+      decision_wait_q <= decision_wait_q + 7'd1;
     end
   end
 

@@ -144,6 +144,7 @@ module comino_acq #(
   logic [8:0]   nc_wr_addr;
   logic [31:0]  nc_wr_data;
   logic         stream_valid;
+  logic         stream_centre;
   logic [5:0]   stream_tap;
   logic [31:0]  stream_metric;
   logic [31:0]  stream_nc;
@@ -263,6 +264,7 @@ module comino_acq #(
     .clk_adc_root  (clk_adc_root),
     .clk_capture   (clk_capture),
     .rst_n         (adc_sync_rst_n),
+    .scan_en       (scan_en),
     .fe_i          (fe_i),
     .fe_q          (fe_q),
     .fe_strobe     (fe_strobe),
@@ -324,6 +326,7 @@ module comino_acq #(
   acq_replay u_replay (
     .clk          (clk_replay),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .pass_start   (pass_start),
     .snap_len     (snap_len),
     .cap_rd_en    (cap_rd_en),
@@ -354,6 +357,7 @@ module comino_acq #(
   ) u_replica (
     .clk             (clk_replay),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .pass_start      (pass_start),
     .pass_window     (pass_window),
     .code_bank       (code_bank),
@@ -397,6 +401,7 @@ module comino_acq #(
   ) u_correlator (
     .clk              (clk_corr),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .mixed_valid      (mixed_valid),
     .mixed_last       (mixed_last),
     .mixed_i          (mixed_i),
@@ -417,6 +422,7 @@ module comino_acq #(
   ) u_metric (
     .clk              (clk_metric),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .pass_redwell     (pass_redwell),
     .pass_bin         (pass_bin),
     .pass_window      (pass_window),
@@ -445,6 +451,7 @@ module comino_acq #(
     .sums_host_ack    (sums_host_ack),
     .sums_host_rdata  (sums_host_rdata),
     .stream_valid     (stream_valid),
+    .stream_centre    (stream_centre),
     .stream_tap       (stream_tap),
     .stream_metric    (stream_metric),
     .stream_nc        (stream_nc),
@@ -491,7 +498,9 @@ module comino_acq #(
   ) u_validate (
     .clk              (clk_metric),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .stream_valid     (stream_valid),
+    .stream_centre    (stream_centre),
     .stream_tap       (stream_tap),
     .stream_metric    (stream_metric),
     .stream_nc        (stream_nc),
@@ -524,6 +533,7 @@ module comino_acq #(
   ) u_scheduler (
     .clk                (clk_root),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .start_cmd          (start_cmd),
     .capture_cmd        (capture_cmd),
     .use_held           (use_held),
@@ -579,6 +589,7 @@ module comino_acq #(
     .clk                (clk_root),
     .clk_regfile        (clk_regfile),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
@@ -635,6 +646,7 @@ module comino_acq #(
   acq_report u_report (
     .clk          (clk_root),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .report_valid (report_valid),
     .report_data  (report_data),
     .report_ready (report_ready),
