@@ -335,15 +335,12 @@ module acq_regs #(
 
   // Clock each setting only when its own address is written
   // The register file branch runs only in the cycle of a write, so the
-  // address alone picks the word.
-  localparam logic [10:0][7:0] WordAddr = {AddrPrnTag, AddrShifts, AddrRdThreshold, AddrThreshold, AddrWindow,
-                                           AddrDoppStep, AddrDoppFirst, AddrBinCount, AddrNcCount, AddrSnapLen,
-                                           AddrIrqEnable};
-
+  // address alone picks the word. The settings lie at consecutive addresses
+  // from IRQ_ENABLE to PRN_TAG, and gate w serves IRQ_ENABLE + w.
   for (genvar w = 0; w < 11; w++) begin : g_word
     acq_clock_gate u_word_gate (
       .clk         (clk_regfile),
-      .enable      (addr_q == WordAddr[w]),
+      .enable      (addr_q == AddrIrqEnable + 8'(w)),
       .test_enable (scan_en),
       .gated_clk   (clk_word[w])
     );
