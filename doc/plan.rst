@@ -390,10 +390,157 @@ muxes, so the idle-power target is met by stopping whole branches.
 Each enable comes straight from its flop, with no logic between. The gate's
 clock arrives at the head of the tree, about 1.8 ns ahead of the launching
 flop's clock at the leaves, which leaves the enable path about 6.3 ns at
-120 MHz after setup uncertainty. Finer gates are inferred by synthesis for each
-register enable. ``clk_core_out`` is taken from ``clk_root`` and driven to the
-north edge, so the register host and the channel allocator can run on
-``clk_core``. Its latency at the pin is stated in the integration notes.
+120 MHz after setup uncertainty. ``clk_core_out`` is taken from ``clk_root``
+and driven to the north edge, so the register host and the channel allocator
+can run on ``clk_core``. Its latency at the pin is stated in the integration
+notes.
+
+Leaf clock gates
+~~~~~~~~~~~~~~~~
+
+Inside the units, every register group of four bits or more that loads on a
+shared enable, and does not load in every cycle, has a leaf gate of its own.
+The leaf gates are ``acq_clock_gate`` instances like the root gates, with
+``scan_en`` on the test-enable pin, and sit behind the unit's root gate or on
+``clk_root`` and ``clk_adc_root``. A gated group is written without a hold
+branch, so its flops take D in every cycle in which the gate opens. Where a
+group also has a synchronous clear, the clear is part of the enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 10 38
+
+   * - Unit
+     - Group (gates)
+     - Bits
+     - Enable
+   * - ``acq_regs``
+     - each configuration word from ``IRQ_ENABLE`` to ``PRN_TAG`` (11)
+     - 4 to 32
+     - ``addr_q`` equal to the word's address, behind ``u_gate_regfile``
+   * - ``acq_regs``
+     - read data
+     - 32
+     - ``req_q``, ``ack_q`` or ``mem_wait_q``
+   * - ``acq_report``
+     - each FIFO entry (3)
+     - 64
+     - a push with the write pointer on the entry
+   * - ``acq_report``
+     - head data
+     - 64
+     - ``peak_ready`` while the head is valid, else a non-empty store
+   * - ``acq_scheduler``
+     - plan, pass command, pass count, snapshot length
+     - 22, 58, 16, 11
+     - state Plan, ``launch``, START or ``launch``, START or CAPTURE
+   * - ``acq_scheduler``
+     - Doppler multiplier
+     - 79
+     - ``busy_q`` or START; the multiplier keeps its holds
+   * - ``acq_validate``
+     - fields of each list entry (4)
+     - 52
+     - ``insert_q`` with ``beats_q`` of the entry, no ``list_clear``
+   * - ``acq_validate``
+     - re-dwell sums of each candidate (4)
+     - 160
+     - ``stream_centre`` with the candidate's index
+   * - ``acq_validate``
+     - judge checks, report
+     - 7, 64
+     - state Compare, state Decide with every check passed
+   * - ``acq_metric``
+     - pass context, stream word, partial-sum write data
+     - 27, 79, 64
+     - first dump word, ``valid_4_q``, ``dump_valid``
+   * - ``acq_replica``
+     - chip count, first window word, next code word, host write data
+     - 12, 16, 16, 16
+     - pass start or a chip end, fetch stage 3 of each word, a host launch
+   * - ``acq_replay``
+     - word count, read address
+     - 11, 12
+     - pass start or a read slot, a read slot outside the pass start
+   * - ``acq_correlator``
+     - dump word
+     - 70
+     - ``dump_take_q``
+   * - ``acq_capture``
+     - sample count, last word index (on ``clk_adc_root``)
+     - 14, 11
+     - ``strobe_q``, a request seen while idle
+   * - ``acq_capture``
+     - packer, write word (behind ``u_gate_capture``)
+     - 42, 41
+     - ``take``, ``take`` with a full word
+
+The narrowest gated groups are the 4-bit ``NC_COUNT`` and ``SHIFTS`` words.
+``acq_validate`` also gates the 7-bit counter behind its decision-bound
+assertion, which synthesis removes with the assertion.
+
+A leaf gate's clock pin is earlier in the tree than its flops, and sign-off
+times the gating check, so each enable comes from a flop or from a flop
+through one or two gates. Three enables are longer. ``launch`` decodes the
+scheduler state, the multiplier's zero test and ``pass_acc_free`` in three
+levels, because the pass command must load in the cycle in which the pass
+starts. The capture packer's ``take`` decodes the handshake state and the
+sample count in about four levels on the 61 ns ``clk_adc``. Where a decode
+could move a cycle earlier it was moved: ``acq_metric`` decodes the re-dwell
+centre taps a stage ahead into ``stream_centre``, and the configuration words
+decode only the address, because ``u_gate_regfile`` already opens for one
+cycle on the registered ``en_regfile``.
+
+Three enables rest on what a group holds while its gate stays shut. The head
+data of the report link is zero whenever the head is not valid, the read data
+of the register port is zero whenever ``reg_ack`` is low, and the multiplier
+has nothing to load while the scheduler is idle. The partial-sum write data
+also takes re-dwell words, which the RAMs never write.
+
+Groups that are not gated keep their hold muxes or run on an ungated clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Group
+     - Reason
+   * - accumulators, carrier phase, replay sample shifter, replica delay line
+     - load in every cycle of a pass, and hold only between passes behind
+       their root gate
+   * - pipeline stages, sample broadcast, SRAM read flops, register port
+       sampling, front-end registers
+     - load in every cycle
+   * - running maximum (``best_nc_q``, ``best_tap_q``)
+     - the enable is its own 32-bit compare, with a new metric in every cycle
+       of a dump
+   * - SRAM address flops
+     - each bank's address loads from the dump, the search or the host as the
+       arbiter decides in the same cycle
+   * - replica code word (``gen_word_q``)
+     - the load decodes the 12-bit chip count in the cycle of the line shift
+   * - ``MEM_ADDR`` pointer
+     - loads on a write of ``MEM_ADDR`` and steps on each ``MEM_DATA`` access,
+       a decode of the sampled port fields
+   * - interrupt status
+     - each bit sets on a one-cycle event and must see every cycle
+   * - scheduler state, capture handshake, register port and report link
+       control, root gate enables
+     - run on ``clk_root`` or ``clk_adc_root`` while every branch is stopped
+   * - synchronizers, reset synchronizers
+     - sample an asynchronous level in every cycle
+   * - clock switch flops
+     - run on the source clocks, ahead of every gate
+   * - control groups of three bits or fewer
+     - a gate costs more than the hold it replaces
+
+``scripts/check_gating.py`` holds a gate-level netlist to this rule. It
+follows each flop's clock through buffers and inverters to the first gate,
+finds the flops whose D passes their own Q through a mux or an and-or, and
+fails on such a flop, or on a flop of an ungated clock, outside the groups
+that ``scripts/check_gating.toml`` allows with their reasons, and on a leaf
+gate with fewer than four flops. The figures of the synthesized netlist are
+in the clock gating run record.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -783,3 +930,7 @@ The project's own scripts cover what the sign-off command does not measure.
        15% of the workload's search power, fast mode, typical corner
    * - scan shift
      - a pattern shifted through every chain
+   * - clock gating check
+     - every register group that loads on a shared enable behind a leaf gate,
+       with the allowed exceptions, on a synthesized, placed or routed
+       netlist

@@ -51,7 +51,16 @@ Clock branches
 
 ``clk_root`` is the output of the test mux behind the clock switch, and
 ``clk_adc_root`` the output of the test mux on ``clk_adc``. The enable of a
-gate comes straight from its flop, with no logic between.
+root gate comes straight from its flop, with no logic between.
+
+Inside the units, each register group that loads on a shared enable has a
+leaf gate of its own, an ``acq_clock_gate`` instance named after the group
+(such as ``u_report.g_store[0].u_store_gate``), clocked from the unit's branch
+and with ``scan_en`` on its test-enable pin. The groups, their enables and
+the groups left ungated are listed in the Comino-ACQ plan (section Leaf clock
+gates). A leaf-gated group has the phase of its branch, so the units exchange
+signals with it as ordinary synchronous paths. Every unit that holds a leaf
+gate takes ``scan_en`` as an input.
 
 The scheduler raises ``en_corr``, ``en_replay`` and ``en_metric`` when a search
 block starts, at least two cycles before its first ``pass_start``, and drops
@@ -59,7 +68,8 @@ them when the block ends. It also raises ``en_replay`` while ``code_host_req``
 is high and ``en_metric`` while ``sums_host_req`` is high. ``acq_regs`` raises
 ``en_regfile`` in the cycle after it samples a write to a configuration
 register, so that the register takes the data at the next edge, while the
-host still holds it.
+host still holds it. Behind ``u_gate_regfile`` only the leaf gate of the
+addressed word opens.
 
 Pass command
 ------------
@@ -217,6 +227,12 @@ line one cycle after ``mixed_valid`` to stay in step.
      - ``acq_metric``
      - ``acq_validate``
      - the metric and the non-coherent sum after the add
+   * - ``stream_centre``
+     - 1
+     - ``acq_metric``
+     - ``acq_validate``
+     - a metric of a re-dwell pass from one of the five centre taps
+       (TAPS / 2 - 2 to TAPS / 2 + 2)
    * - ``stream_redwell``, ``stream_last``, ``stream_cand``,
        ``stream_rd_first``, ``stream_bin``, ``stream_window``
      - 1, 1, 2, 1, 6, 14

@@ -1,17 +1,23 @@
-Inferred clock gating (trial, not landed)
-=========================================
+Clock gating
+============
 
-The requirements ask for clock gating throughout, and the plan for finer gates
-inferred per register enable. Synthesis bars the kit's gate cells, so only the
-five root gates of the RTL exist. A trial on commit 8a50e92, in a build folder
-of its own, let synthesis infer gates.
+The requirements ask for clock gating throughout. Up to commit d19e20e the
+RTL had only the five root gates behind the test muxes, and every other
+register that loads on an enable held its value by a recirculating mux. The
+report FIFO's storage, the largest idle load (idle power record), sat on the
+ungated ``clk_root``. The gating now lives in the RTL as leaf gates, and
+``scripts/check_gating.py`` holds a netlist to the rule of the plan (section
+Leaf clock gates).
 
-Synthesis inferred no gate while it read the mode constraints: with the test
-mux in the clock path it took no register enable, whichever way the clocks
-were declared. Without the constraints, at a plain 8.333 ns period, it
+Before: inferred gates (trial, not landed)
+------------------------------------------
+
+A trial on commit 8a50e92, in a build folder of its own, let synthesis infer
+gates. With the mode constraints read, synthesis inferred none, because the
+test mux sits in the clock path. Without them, at a plain 8.333 ns period, it
 inferred 724 ``sg13g2_slgcp_1`` gates over 4,193 register bits (3 to 6 flops
-each). Their test enables came tied low and were moved onto ``scan_en``
-before the scan-enable tree was built.
+each), whose test enables came tied low and were moved onto ``scan_en`` before
+the scan-enable tree was built.
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +45,140 @@ before the scan-enable tree was built.
      - no answer (exit 2) in every job tried, up to 900 s
 
 The sign-off command's own equivalence check passed on the trial's netlist,
-but the project's equivalence step in CI ended without an answer in each of
-five job settings, and an undecided proof counts as a failure. Synthesis
-without the constraints also no longer sees the port budgets and the fanout
-limit. The trial therefore stays out of the design, and clock gating stays
-open in ``signoff/pending``.
+but the project's equivalence step ended without an answer in each of five
+job settings, and an undecided proof counts as a failure. Synthesis without
+the constraints also lost the port budgets and the fanout limit, so the trial
+stayed out of the design.
 
-The trial found two faults of the flow, both since mended:
+The trial found two faults of the flow, both since mended. The repair
+constraints hid the shift-mode hold path from ``u_capture.ready_q`` to
+``u_scheduler.u_ready_sync.meta_q`` (a ``clk_core_shift`` clock now exposes it,
+run S5), and the scan trace now follows the inverter pairs that timing repair
+puts on some scan paths.
 
-* The repair constraints define ``clk_core`` on the core test mux, which stops
-  ``scan_clk`` there, so hold repair never sees the shift-mode path from
-  ``u_capture.ready_q`` to ``u_scheduler.u_ready_sync.meta_q``. In the trial
-  that path missed hold by 0.133 ns; in run S3 it had +0.040 ns. A
-  ``clk_core_shift`` clock added on the same pin now exposes it (run S5).
-* Timing repair hangs some scan inputs behind inverter pairs. The scan trace
-  now follows inverters, so this is no longer reported as a broken chain.
+After: leaf gates in the RTL
+----------------------------
+
+Commit a3b3793 put 46 leaf gates into the RTL through ``acq_clock_gate``, one
+for each group of four bits or more that loads on a shared enable, and wrote
+each gated group without a hold branch. Commit 9ada73e decodes the
+configuration word gates from consecutive addresses, because Icarus rejected
+the packed table of addresses. Synthesis keeps 45 of the gates: the 7-bit
+counter behind the decision-bound assertion feeds nothing else, so synthesis
+removes it and its gate. Because the gates are instantiated cells in both the
+reference and the netlist, the equivalence step compares them as they stand
+and needs no hints of inferred gates.
+
+The gating check on the synthesized netlist of commit 9ada73e:
+
+.. code-block:: text
+
+   flops                                  count   share
+   behind a leaf gate                      2002   37.1%
+   behind a root gate only                 3239   60.0%
+   on an ungated clock                      156    2.9%
+   holding by a recirculating mux          2280   42.2%
+   all                                     5397  100.0%
+
+   clock gates: 5 root, 45 leaf
+     root u_gate_regfile.u_icg                         0 flops direct,   178 in all
+     leaf gates drive 4 to 160 flops, 2002 in all
+   check_gating: PASS
+
+Of the 2,280 flops that still hold by a mux, 1,967 are the correlator's
+accumulators, which load in every cycle of a pass. The rest are the groups
+that the rule allows with a reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Root gates only (commit d19e20e)
+     - Leaf gates (commit 9ada73e)
+   * - Synthesized cells, without the 9 macros
+     - 31,141
+     - 27,687
+   * - Registers
+     - 5,396
+     - 5,397
+   * - Clock gates, root and leaf
+     - 5 and 0
+     - 5 and 45
+   * - Flops behind a leaf gate
+     - 0 (0%)
+     - 2,002 (37.1%)
+   * - Flops behind a root gate only
+     - 4,741 (87.9%)
+     - 3,239 (60.0%)
+   * - Flops on an ungated clock
+     - 655 (12.1%)
+     - 156 (2.9%)
+   * - Flops holding by a recirculating mux
+     - 4,122 (76.4%)
+     - 2,280 (42.2%)
+   * - Placed WNS, slow corner, fast, ideal clocks
+     - +0.81 ns (run S3)
+     - +0.815 ns
+   * - Equivalence of the placed netlist with the RTL
+     - proved
+     - proved (exit 0)
+   * - Bench runs passed
+     - 18 of 18
+     - 18 of 18
+   * - Coverage, lines / branches
+     - 99.2% / 98.4%
+     - 99.32% / 98.70%
+   * - Mutants, all / control
+     - 96.7% / 95%
+     - 96.7% (29 of 30) / 100% (20 of 20)
+
+The one added register is the re-dwell centre flag, which ``acq_metric`` now
+decodes a stage ahead so that the validator's sum gates take a flop as
+enable. The cell count fell by 3,454, the hold muxes that the gates replace
+less the 45 gates. It now lies below the planned
+31,000 by 10.7%, and the size check's band of 27,900 to 34,100 no longer
+holds it.
+
+The surviving mutant is ``u_clock_switch.pll_por_meta_q`` stuck at 1 (the
+first power-on synchronizer stage of the PLL branch), outside the gating.
+Mutant 23 (bit 62 of ``u_report.head_data_q`` stuck at 0) was proved
+equivalent, since that bit is always 0. Two were set aside by the sign-off
+command's rule, one of them a clock gate's test enable stuck at 0, which acts
+only in scan mode.
+
+Seen to fail
+------------
+
+The check was run on the netlists of commit d19e20e, which have the five root
+gates only. On the synthesized netlist it failed with 88 breaks, such as:
+
+.. code-block:: text
+
+   check_gating: u_report.store_q: 192 flops hold by a recirculating mux outside the allowed groups
+   check_gating: u_validate.ring_q: 640 flops hold by a recirculating mux outside the allowed groups
+   check_gating: u_report.store_q: 192 flops on an ungated clock outside the allowed groups
+   check_gating: 88 breaks of the gating rule
+   check_gating: FAIL
+
+On the routed netlist of run S5, with its clock buffers, inverters, hold
+buffers and scan flops, it gave the same counts and the same 88 breaks. It
+passed on the synthesized netlist of commit 9ada73e and on that commit's
+placed netlist, with scan flops, stitched chains and repair buffers, with
+the same counts as after synthesis.
+
+Not run here
+------------
+
+The layout was taken through placement only. Idle power, clock insertion and
+skew, and slack after the clock tree and routing were not measured on the
+gated design, and the sign-off command's gate-level, equivalence, crossing
+and timing checks were not run on it. The gating check has not yet seen a
+routed netlist of the gated design, where the tree builder may copy a leaf
+gate.
+
+Two checks of the flow fail on the gated design. The size check fails on
+27,687 cells against its band of 27,900 to 34,100. The floorplan check counts
+5,379 of 5,429 scan enables, because placement repair drives the 50 gates'
+test enables from the scan-enable tree through inverter pairs, which the
+check does not follow. The equivalence proof holds ``scan_en`` at 0 and
+passed, so the inverters keep the polarity.
