@@ -166,13 +166,32 @@ passed on the synthesized netlist of commit 9ada73e and on that commit's
 placed netlist, with scan flops, stitched chains and repair buffers, with
 the same counts as after synthesis.
 
+A trial clock tree (``make cts-trial``) on the placed database, timed on
+placement estimates at the slow corner, gave these lines. They are estimates
+and stand in for no routed figure.
+
+.. code-block:: text
+
+   clock: fast mode, slow corner, clk_core from the block pin
+   clock: insertion 1.900 to 2.420 ns at 5256 registers, skew 0.520 ns (late less early, derates in)
+   clock: worst setup slack 1.084 ns, worst hold slack 0.315 ns at the slow corner
+   clock: slow mode, slow corner, clk_core from the block pin
+   clock: insertion 1.920 to 2.440 ns at 5256 registers, skew 0.520 ns (late less early, derates in)
+
+The tree builder put the ``clk_core`` registers 493.1 ps apart by its own
+timer, against 424.8 ps in the clock tree of run S5, so the leaf gates take
+about 70 ps of the 0.6 ns skew limit. The trial's report names each leaf
+gate's registers after the unit that holds the gate, because its branch
+lookup stops at the first gate.
+
 Not run here
 ------------
 
-The layout was taken through placement only. Idle power, clock insertion and
-skew, and slack after the clock tree and routing were not measured on the
-gated design, and the sign-off command's gate-level, equivalence, crossing
-and timing checks were not run on it. The gating check has not yet seen a
+The layout was taken through placement and a trial clock tree only. Idle
+power, and clock insertion, skew and slack after routing, were not measured
+on the gated design, and the sign-off command's gate-level, equivalence,
+crossing and timing checks were not run on it. Its early run on the placed
+design passed (``constrained``, ``exceptions``, ``sdc``). The gating check has not yet seen a
 routed netlist of the gated design, where the tree builder may copy a leaf
 gate.
 
