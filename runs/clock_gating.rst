@@ -179,8 +179,8 @@ and stand in for no routed figure.
    clock: insertion 1.920 to 2.440 ns at 5256 registers, skew 0.520 ns (late less early, derates in)
 
 The tree builder put the ``clk_core`` registers 493.1 ps apart by its own
-timer, against 424.8 ps in the clock tree of run S5, so the leaf gates take
-about 70 ps of the 0.6 ns skew limit. The trial's report names each leaf
+timer, against 424.8 ps in the clock tree of run S5, so the spread grew by
+about 70 ps with the leaf gates. The trial's report names each leaf
 gate's registers after the unit that holds the gate, because its branch
 lookup stops at the first gate.
 
@@ -190,8 +190,8 @@ Not run here
 The layout was taken through placement and a trial clock tree only. Idle
 power, and clock insertion, skew and slack after routing, were not measured
 on the gated design, and the sign-off command's gate-level, equivalence,
-crossing and timing checks were not run on it. Its early run on the placed
-design passed (``constrained``, ``exceptions``, ``sdc``). The gating check has not yet seen a
+crossing and timing checks were not run on it. The command's early run on
+the placed design passed (``constrained``, ``exceptions``, ``sdc``). The gating check has not yet seen a
 routed netlist of the gated design, where the tree builder may copy a leaf
 gate.
 
