@@ -286,33 +286,66 @@ module comino_acq_tb;
     end
   end
 
-  // Count the selected source's falling edges from por_n to clk_core
+  // Count clk_core edges against the selected source after por_n
+  // The branch is enabled on the third falling edge of its source, so
+  // clk_core first rises at the source's next rising edge and then at every
+  // one, which gives 9 rising edges by the twelfth falling edge.
+  localparam int POR_START_FALLS = 3;
+  localparam int POR_WINDOW_FALLS = 12;
+
   bit por_watch = 1'b0;
+  bit por_on_tcxo = 1'b0;
   int por_falls = 0;
+  int por_rises = 0;
+  int por_start_falls = -1;
   int por_checks = 0;
 
   always @(posedge por_n) begin
     por_watch = test_mode !== 1'b1;
+    por_on_tcxo = clk_sel;
     por_falls = 0;
+    por_rises = 0;
+    por_start_falls = -1;
   end
 
-  always @(negedge clk_pll) begin
-    if (por_watch && clk_sel === 1'b0) por_falls++;
-  end
-
-  always @(negedge clk_tcxo) begin
-    if (por_watch && clk_sel === 1'b1) por_falls++;
+  always @(negedge por_n) begin
+    por_watch = 1'b0;
   end
 
   always @(posedge clk_core_out) begin
     if (por_watch && por_n === 1'b1) begin
-      por_watch = 1'b0;
-      por_checks++;
-      if (por_falls != 3 || (clk_sel ? clk_tcxo : clk_pll) !== 1'b1) begin
-        error($sformatf("clk_core_out started after %0d falling edges of %s, expected the rising edge after the third",
-                        por_falls, clk_sel ? "clk_tcxo" : "clk_pll"));
+      if (por_rises == 0) begin
+        por_start_falls = (por_on_tcxo ? clk_tcxo : clk_pll) === 1'b1 ? por_falls : -1;
       end
+      por_rises++;
     end
+  end
+
+  task automatic por_source_fall();
+    string source;
+    if (!por_watch) return;
+    por_falls++;
+    if (por_falls < POR_WINDOW_FALLS) return;
+    por_watch = 1'b0;
+    por_checks++;
+    source = por_on_tcxo ? "clk_tcxo" : "clk_pll";
+    if (por_start_falls != POR_START_FALLS || por_rises != POR_WINDOW_FALLS - POR_START_FALLS) begin
+      error($sformatf("after por_n clk_core_out started %s and rose %0d times by the falling edge %0d of %s, expected the rising edge after the falling edge %0d and %0d times",
+                      por_start_falls < 0 ? "off an edge of its source or not at all"
+                                          : $sformatf("after falling edge %0d", por_start_falls),
+                      por_rises, POR_WINDOW_FALLS, source, POR_START_FALLS, POR_WINDOW_FALLS - POR_START_FALLS));
+    end else begin
+      progress($sformatf("por_n released on %s: clk_core_out started after falling edge %0d and rose %0d times by edge %0d",
+                         source, por_start_falls, por_rises, POR_WINDOW_FALLS));
+    end
+  endtask
+
+  always @(negedge clk_pll) begin
+    if (!por_on_tcxo) por_source_fall();
+  end
+
+  always @(negedge clk_tcxo) begin
+    if (por_on_tcxo) por_source_fall();
   end
 
   // Watch the interrupt line
@@ -1799,7 +1832,9 @@ module comino_acq_tb;
   endtask
 
   task automatic test_clock_switch();
+    logic [31:0] value;
     real deadline;
+    int checks_before;
 
     prepare_case("basic", 1'b1);
     capture_standalone(0);
@@ -1838,11 +1873,31 @@ module comino_acq_tb;
     wait_search();
     finish_search(1'b1);
     check_sums();
+
+    // Pulse por_n with clk_pll selected
+    reg_write(ADDR_IRQ_ENABLE, 32'h0A);
+    reg_write(ADDR_WINDOW, 32'd4321);
+    idle_cycles(2);
+    checks_before = por_checks;
+    progress("por_n pulse on clk_pll");
+    por_n = 1'b0;
+
+    // Release por_n between two edges of clk_pll, so that no edge meets it
+    #(10.5 * pll_half);
+    por_n = 1'b1;
+    host_time = -1.0;
+    expect_reg("IRQ_ENABLE kept through por_n", ADDR_IRQ_ENABLE, 32'h0A);
+    expect_reg("WINDOW kept through por_n", ADDR_WINDOW, 32'd4321);
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_PLL_ACTIVE] || value[ST_TCXO_ACTIVE]) error($sformatf("STATUS %h after por_n on clk_pll", value));
+    idle_cycles(POR_WINDOW_FALLS);
+    if (por_checks != checks_before + 1) error("clk_core_out edges after the por_n pulse on clk_pll were not counted");
   endtask
 
   task automatic test_slow_start();
     logic [31:0] value;
     real strobe_half;
+    int checks_before;
     if (core_period_last < 2.0 * tcxo_half - 0.01 || core_period_last > 2.0 * tcxo_half + 0.01) begin
       error($sformatf("clk_core_out period %0.3f ns in slow", core_period_last));
     end
@@ -1886,6 +1941,7 @@ module comino_acq_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h15);
     reg_write(ADDR_WINDOW, 32'd1234);
     idle_cycles(2);
+    checks_before = por_checks;
     progress("por_n pulse");
     por_n = 1'b0;
 
@@ -1897,6 +1953,8 @@ module comino_acq_tb;
     expect_reg("WINDOW kept through por_n", ADDR_WINDOW, 32'd1234);
     reg_read(ADDR_STATUS, value);
     if (!value[ST_TCXO_ACTIVE] || value[ST_PLL_ACTIVE]) error($sformatf("STATUS %h after por_n in slow", value));
+    idle_cycles(POR_WINDOW_FALLS);
+    if (por_checks != checks_before + 1) error("clk_core_out edges after the por_n pulse on clk_tcxo were not counted");
   endtask
 
   task automatic test_scan_mode();
