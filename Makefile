@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 all: final views
 
@@ -54,7 +54,7 @@ scan-shift-placed: place
 
 # The test command: every CI step in turn, counted, so that one failure
 # does not hide the next
-CI_STEPS = mutants flow-ci check-size early placed-check scan-shift-placed clock-switch four-state
+CI_STEPS = mutants flow-ci check-size check-gating early placed-check scan-shift-placed clock-switch four-state
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -101,7 +101,7 @@ unit-picture: place
 	    --table $(FLOW_BUILD)/final/units.txt
 
 own-checks: final
-	$(MAKE) check-size check-floorplan clock-check scan-shift clock-switch four-state idle-power
+	$(MAKE) check-size check-gating-final check-floorplan clock-check scan-shift clock-switch four-state idle-power
 
 # Idle against search power on the routed netlist, typical corner
 IDLE_POWER_SPEF ?=
@@ -109,6 +109,15 @@ IDLE_POWER_SPEF ?=
 idle-power: final
 	$(PYTHON) scripts/idle_power.py --netlist build/flow/final/comino_acq.v --def build/flow/final/comino_acq.def \
 	    $(if $(IDLE_POWER_SPEF),--spef $(IDLE_POWER_SPEF))
+
+# Flops behind clock gates and flops that still hold by a multiplexer
+GATING_NETLIST ?= build/flow/synth/comino_acq.v
+
+check-gating: synth
+	$(PYTHON) scripts/check_gating.py $(GATING_NETLIST)
+
+check-gating-final: final
+	$(PYTHON) scripts/check_gating.py build/flow/final/comino_acq.v
 
 # Synthesized cell count against the planned 31,000
 check-size: synth
