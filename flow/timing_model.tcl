@@ -1,33 +1,25 @@
 # Block timing model
 
-# Write the Liberty model of one corner (VIEWS_CORNER) to VIEWS_DIR. Only
-# that corner's libraries are loaded: with several corners in one session the
-# fast model takes the slow clock-to-output times.
+# Read the settings
+# The model of VIEWS_CORNER goes to VIEWS_DIR. Only that corner's libraries
+# are loaded, since with several corners in one session the fast model takes
+# the slow clock-to-output times.
+foreach name {VIEWS_CORNER VIEWS_DB VIEWS_PARASITICS VIEWS_SDC VIEWS_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "timing model: $name is not set"
+    }
+}
 set corner $::env(VIEWS_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set suffixes {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $suffixes $corner]} {
-    puts "timing model: FAIL: no corner $corner, only [dict keys $suffixes]"
-    exit 1
-}
-lassign [dict get $suffixes $corner] cell_suffix macro_suffix
+source [file dirname [info script]]/view_corners.tcl
 
-# Read the corner's libraries and the routed block
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
-}
+# Read the corner's libraries, the routed block and its parasitics
+read_corner_libraries $corner
 read_db $::env(VIEWS_DB)
-read_spef $::env(VIEWS_SPEF)
+read_spef [corner_parasitics $::env(VIEWS_PARASITICS) $corner]
 
 # Time the fast mode behind the built tree
 # The constraints have no driving cells, because the model would otherwise
 # count the input driver into every arc from a port.
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
@@ -35,11 +27,11 @@ set_propagated_clock [all_clocks]
 set lib $::env(VIEWS_DIR)/comino_acq_$corner.lib
 write_timing_model -library_name comino_acq_$corner -cell_name comino_acq $lib
 puts "timing model: wrote $lib"
-
-# Check that every port is in the model
 set stream [open $lib]
 set text [read $stream]
 close $stream
+
+# Check that every port is in the model
 set modelled {}
 foreach {- name} [regexp -all -inline {(?:pin|bus|pg_pin)\("([^"]+)"\)} $text] {
     dict set modelled $name 1
@@ -56,3 +48,47 @@ if {[llength $missing]} {
     exit 1
 }
 puts "timing model: [llength [get_ports *]] ports, [regexp -all {timing\(\)} $text] arcs"
+
+# Read the first rising delay of an arc at a load, from the least input slew
+proc model_delay {text port related load} {
+    set start [string first "pin(\"$port\")" $text]
+    if {$start < 0} { return "" }
+    set end [string first "pin(\"" $text [expr {$start + 1}]]
+    set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set arc [string first "related_pin : \"$related\";" $group]
+    if {$arc < 0} { return "" }
+    if {![regexp -start $arc {cell_rise\((\w+)\)[^"]*values\("([^"]+)"} $group -> template row]} { return "" }
+    set table [string first "lu_table_template($template)" $text]
+    if {$table < 0 || ![regexp -start $table {index_2\("([^"]+)"} $text -> loads]} { return "" }
+    set loads [split $loads ,]
+    set row [split $row ,]
+    for {set i 1} {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {incr i} {}
+    set low [lindex $loads [expr {$i - 1}]]
+    set high [lindex $loads $i]
+    set share [expr {($load - $low) / ($high - $low)}]
+    expr {[lindex $row [expr {$i - 1}]] + $share * ([lindex $row $i] - [lindex $row [expr {$i - 1}]])}
+}
+
+# Check the model's clock arcs against this session's timing
+# The forwarded clock and one clock-to-output arc, both from clk_pll in the
+# fast mode, must lie near the session's early and late arrival at the port,
+# which tells a model of another corner apart.
+set source_clock clk_pll
+foreach port {clk_core_out reg_ack} {
+    with_output_to_variable arrival { report_arrival -digits 6 [get_ports $port] }
+    if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $arrival -> early late]} {
+        puts "timing model: FAIL: no rising arrival at $port in this session"
+        exit 1
+    }
+    set delay [model_delay $text $port $source_clock 0.010]
+    if {$delay eq ""} {
+        puts "timing model: FAIL: no arc from $source_clock to $port in the model"
+        exit 1
+    }
+    if {$delay < 0.75 * $early || $delay > 1.25 * $late} {
+        puts [format "timing model: FAIL: %s to %s is %.3f ns in the model, against %.3f to %.3f ns in this %s session" \
+            $source_clock $port $delay $early $late $corner]
+        exit 1
+    }
+    puts [format "timing model: %s to %s %.3f ns at 10 fF, session %.3f to %.3f ns" $source_clock $port $delay $early $late]
+}
