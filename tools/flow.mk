@@ -127,33 +127,98 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
 	    $(SYNTH_DIR) $(FLOW_BUILD)/eqcheck $(FLOW_FINAL) $(CLOCK_CHECK_DIR)
 
-# Hand-off views: abstract, a timing model per corner, parasitics, netlist,
-# layout and the three mode constraints
+# Hand-off views of the routed block, written by laypnr sessions on its
+# database: GDS, netlists with the scan chains, abstract, a timing model per
+# corner, the sign-off parasitics and constraints for the three modes.
 VIEWS_DIR = $(FLOW_FINAL)/views
 VIEWS_LOGS = $(FLOW_FINAL)/views_logs
 VIEWS_CORNERS = slow typ fast
-# The kit's extraction rules hold one model, so one SPEF serves every corner.
+VIEWS_MODES = fast slow shift
+PYTHON ?= python3
+
+# The parasitics are those that sign-off extracted on this layout, one file
+# per corner; VIEWS_SIGNOFF names that run's folder.
+VIEWS_SIGNOFF ?= $(FLOW_PROJECT)/build/signoff/full
+VIEWS_SPEF_slow = slow_1p08V_125C
+VIEWS_SPEF_typ = typ_1p20V_25C
+VIEWS_SPEF_fast = fast_1p32V_m40C
+
+# The files name the layout that they come from
+VIEWS_LABEL ?= with DEF sha256 $(shell sha256sum $(FLOW_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)
+
+VIEWS_SESSION = $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit
+
+# The final netlist keeps the antenna diodes, which the parasitics name, and
+# leaves out only fill; the stock 6_final.v drops the diodes too. The scan
+# chains of the scan netlist must stand in the final layout in the same
+# order, and each constraint file is read in a fresh OpenSTA session on the
+# hand-off netlist and parasitics at every corner.
 .PHONY: views
 views: finish
 	@rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	@echo "views: from $(FLOW_RESULTS), layout $(VIEWS_LABEL)"
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(FLOW_RESULTS)/6_final.def
+	@echo "views: layout and netlists, logs in $(VIEWS_LOGS)"
+	@cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
+	@NETLIST_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq.v \
+	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/netlist.log; exit 1; }
+	@NETLIST_DB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq_scan.v \
+	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/scan_netlist.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/scan_netlist.log; exit 1; }
+	@echo "views: scan chains of the scan netlist, compared with the final layout's"
+	@VIEWS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb VIEWS_CHAINS=$(VIEWS_DIR)/comino_acq_scan_chains.txt \
+	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/scan_chains.log; exit 1; }
+	@grep "^scan chains:" $(VIEWS_LOGS)/scan_chains.log
+	@VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_CHAINS=$(VIEWS_LOGS)/scan_chains_final.txt \
+	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains_final.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/scan_chains_final.log; exit 1; }
+	@for file in $(VIEWS_DIR)/comino_acq_scan_chains.txt $(VIEWS_LOGS)/scan_chains_final.txt; do \
+	    awk '!/^#/ && NF { if ($$1 != "chain") NF--; print }' $$file > $$file.order; done
+	@cmp -s $(VIEWS_DIR)/comino_acq_scan_chains.txt.order $(VIEWS_LOGS)/scan_chains_final.txt.order \
+	    || { echo "views: FAIL: the final layout's chains differ from the scan netlist's"; \
+	         diff $(VIEWS_DIR)/comino_acq_scan_chains.txt.order $(VIEWS_LOGS)/scan_chains_final.txt.order | head; exit 1; }
+	@mv $(VIEWS_DIR)/comino_acq_scan_chains.txt.order $(VIEWS_LOGS)/scan_chains.txt.order
+	@echo "views: the final layout holds the same chains in the same order"
+	@echo "views: parasitics of each corner from $(VIEWS_SIGNOFF)/parasitics"
+	@for corner in $(VIEWS_CORNERS); do \
+	    case $$corner in slow) file=$(VIEWS_SPEF_slow);; typ) file=$(VIEWS_SPEF_typ);; fast) file=$(VIEWS_SPEF_fast);; esac; \
+	    cp $(VIEWS_SIGNOFF)/parasitics/$$file.spef $(VIEWS_DIR)/comino_acq_$$corner.spef || exit 1; \
+	done
+	@for mode in $(VIEWS_MODES); do \
+	    echo "views: $$mode constraints, log in $(VIEWS_LOGS)/sdc_$$mode.log"; \
+	    VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	        VIEWS_PARASITICS=$(VIEWS_SIGNOFF)/parasitics VIEWS_OUT=$(VIEWS_DIR)/comino_acq_$$mode.sdc \
+	        VIEWS_REPORT=$(VIEWS_LOGS)/clocks_$$mode.txt VIEWS_LAYOUT="$(VIEWS_LABEL)" \
+	        $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
+	    grep "^hand-off sdc:" $(VIEWS_LOGS)/sdc_$$mode.log; \
+	done
 	@echo "views: abstract, log in $(VIEWS_LOGS)/abstract.log"
-	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
-	    $(FLOW_LAYPNR) -exit $(FLOW_PROJECT)/flow/abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
+	@VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
 	@grep "^abstract:" $(VIEWS_LOGS)/abstract.log
-	grep -v -E '^\s*set_driving_cell' $(FLOW_PROJECT)/constraints/fast.sdc > $(VIEWS_LOGS)/fast_model.sdc
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/pin_table.py $(VIEWS_DIR)/comino_acq.lef --source "the layout $(VIEWS_LABEL)" \
+	    > $(VIEWS_DIR)/comino_acq_pins.rst
+	@grep -v -E '^\s*set_driving_cell' $(VIEWS_DIR)/comino_acq_fast.sdc > $(VIEWS_LOGS)/fast_model.sdc
 	@for corner in $(VIEWS_CORNERS); do \
 	    echo "views: $$corner timing model, log in $(VIEWS_LOGS)/timing_model_$$corner.log"; \
-	    VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_PARASITICS=$(VIEWS_SIGNOFF)/parasitics \
 	        VIEWS_SDC=$(VIEWS_LOGS)/fast_model.sdc VIEWS_DIR=$(VIEWS_DIR) \
-	        $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/timing_model.tcl \
-	        > $(VIEWS_LOGS)/timing_model_$$corner.log 2>&1 \
+	        $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/timing_model.tcl > $(VIEWS_LOGS)/timing_model_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_LOGS)/timing_model_$$corner.log; exit 1; }; \
 	    grep "^timing model:" $(VIEWS_LOGS)/timing_model_$$corner.log; \
 	done
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/comino_acq.spef
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/comino_acq.v
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
-	for mode in fast slow shift; do cp $(FLOW_PROJECT)/constraints/$$mode.sdc $(VIEWS_DIR)/comino_acq_$$mode.sdc; done
-	@ls -l $(VIEWS_DIR)
+	@echo "views: each constraint file in a fresh session on the hand-off netlist and parasitics, one corner a session"
+	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    CHECK_SDC=$(VIEWS_DIR)/comino_acq_$$mode.sdc CHECK_CORNER=$$corner CHECK_NETLIST=$(VIEWS_DIR)/comino_acq.v \
+	        CHECK_PARASITICS=$(VIEWS_DIR) sta -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_handoff_sdc.tcl \
+	        > $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^check-sdc: .*(PASS|FAIL|worst)" $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log \
+	        || { echo "views: FAIL: no verdict in $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
+	@echo "views: wrote"
+	@cd $(VIEWS_DIR) && for file in *; do printf 'views:   %-30s %12s bytes\n' $$file $$(stat -c %s $$file); done
