@@ -1,0 +1,567 @@
+Comino-ACQ integration notes
+============================
+
+Comino-ACQ is delivered as one hard block, ``comino_acq``, in IHP SG13G2. The
+die is 2,148.00 by 1,542.24 um, with the standard cells and nine SRAM macros
+inside it on Metal1 to Metal5 and the supply grid on TopMetal1. TopMetal2 is
+left entirely to the chip. The block runs its core at 120 MHz from
+``clk_pll`` (fast mode) or at 26 MHz from ``clk_tcxo`` with the PLL stopped
+(slow mode), and is tested through eight scan chains on ``scan_clk`` (shift
+mode). What the block does at its ports is specified in the Comino-ACQ
+interface. These notes tell you how to place it, feed it, clock it, constrain
+it and test it on the chip.
+
+Every figure below comes from run S5 on commit 97a03f0, the layout that passed
+the whole sign-off run, unless it says otherwise. The views are rebuilt from
+whatever layout the flow holds, so a later layout comes with its own views.
+
+Hand-off files
+--------------
+
+``make views`` writes the files below to ``build/flow/final/views`` from the
+routed database, and prints their sizes. It needs the sign-off run on the same
+layout (``build/signoff/full`` by default, or ``VIEWS_SIGNOFF``), and it stops
+if that run read another DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``comino_acq.gds``
+     - layout with the cell fill, SRAMs merged from the kit
+   * - ``comino_acq.lef``
+     - abstract: size, pins, obstructions, antenna data
+   * - ``comino_acq.v``
+     - final netlist, with the antenna diodes and without fill
+   * - ``comino_acq_scan.v``
+     - scan-inserted netlist as stitched at global placement, before repair
+   * - ``comino_acq_scan_chains.txt``
+     - chain description, traced from the layout database
+   * - ``comino_acq_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the sign-off run at each corner
+   * - ``comino_acq_slow.lib``, ``_typ``, ``_fast``
+     - timing model of the fast mode at each corner
+   * - ``comino_acq_fast.sdc``, ``_slow``, ``_shift``
+     - constraints of each mode, standing alone
+   * - ``comino_acq_pins.rst``
+     - the pin and strap tables of the Pins section, for that layout
+
+The scan netlist and the final netlist hold the same chains in the same order.
+``make views`` traces both databases and stops if they differ. Repair after
+scan stitching changed drive strengths and added buffers, so use the final
+netlist for timing and layout checks and the scan netlist with its description
+for test generation.
+
+The three SPEF files are the sign-off command's own extraction of the routed
+layout. The kit's extraction rules are nominal only, so sign-off takes the
+slow corner's capacitance as nominal times 1.12 and the fast corner's as
+nominal times 0.88, which the SPEF headers state as their capacitance unit.
+
+Placement and pins
+------------------
+
+The pin edges follow the block's neighbours. The front end enters from the
+west, the register host and the channel allocator sit to the north, and the
+clocks, resets, mode pins and scan come from the south. Place the block so
+that these edges face them. A mirrored placement swaps the edges, and the
+east edge has no pins. Every signal pin is 0.20 um wide and reaches 0.72 um into the block.
+The west pins are on Metal3 and the others on Metal4.
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so you
+route over the block on TopMetal2 only. It has no shape on TopMetal2 or
+TopVia2. Each signal pin carries its antenna areas, so your antenna check sees
+the gate area behind it.
+
+The table below is generated from the abstract by ``scripts/pin_table.py``.
+Positions are the pin centres along their edge, from the die's lower-left
+corner.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block's supply pins are the TopMetal1 straps in the second table above,
+4 um wide and 75.6 um apart, running the full height of the core. Connect
+them from your TopMetal2 straps with TopVia2 wherever they cross. Inside, the
+straps reach the Metal1 rails of the cells and, through Metal5 straps, the
+SRAMs' Metal4 supply pins.
+
+Sign-off assumed that your TopMetal2 straps cross the block every 150 um, the
+first 75 um above the core's lower edge (y = 86.34 um in die coordinates), and
+fed the grid at those crossings only. That gives 281 feed points on each rail,
+listed in ``signoff/comino_acq.sources.toml`` and written by
+``scripts/power_sources.py``. If your straps are farther apart, the block's
+drop grows and must be measured again with your pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static drop at search power, typical corner (42.4 mW)
+     - VDD
+     - VSS
+     - Limit
+   * - Block, from the TopMetal2 crossings (sign-off S5)
+     - 0.65 mV (0.054%)
+     - 0.81 mV (0.067%)
+     - 36 mV (3%)
+   * - Left to the chip, down to the crossings
+     - 35.35 mV (2.946%)
+     - 35.19 mV (2.933%)
+     -
+
+The block's drop and yours add, so your grid must hold its own drop at the
+crossing points within the second row for the sum to stay within 3% of
+1.2 V.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Port
+     - Source on the chip
+     - Frequency
+     - Notes
+   * - ``clk_pll``
+     - PLL
+     - 120 MHz
+     - fast source of ``clk_core``
+   * - ``clk_tcxo``
+     - reference oscillator
+     - 26 MHz
+     - slow source, asynchronous to ``clk_pll``
+   * - ``clk_adc``
+     - front-end synthesizer
+     - 16.368 MHz
+     - capture domain, asynchronous to all others
+   * - ``scan_clk``
+     - tester
+     - 25 MHz
+     - every branch while ``test_mode`` is 1
+   * - ``clk_core_out``
+     - output of the block
+     - as ``clk_core``
+     - for the register host and the channel allocator
+
+``clk_core`` is made inside the block by a glitch-free switch between
+``clk_pll`` and ``clk_tcxo``, which ``clk_sel`` controls (0 for ``clk_pll``),
+and a test mux behind it that takes ``scan_clk`` when ``test_mode`` is 1.
+``clk_core_out`` is taken from the root of the ``clk_core`` tree and driven
+to the north edge, so the register host and the channel allocator can run on
+the block's clock. Drive their registers from ``clk_core_out`` and balance
+your tree to it.
+
+The table gives the latency of ``clk_core_out`` at the block's pin from the
+source edge at the block's clock pin, and the mean arrival of ``clk_core`` at
+the block's registers, which the port budgets count from. Both are taken with
+a ``sg13g2_buf_4`` driving the source pin, 10 fF on ``clk_core_out``, the
+sign-off parasitics and 5% derates (early to late), from the hand-off
+constraints of each mode (S5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Mode, source
+     - Corner
+     - ``clk_core_out`` (ns)
+     - Register mean (ns)
+     - ``clk_core_out`` after the mean (ns)
+   * - fast, ``clk_pll``
+     - slow
+     - 1.814 to 2.075
+     - 1.840
+     - +0.104
+   * -
+     - typical
+     - 1.135 to 1.306
+     - 1.178
+     - +0.043
+   * -
+     - fast
+     - 0.754 to 0.872
+     - 0.797
+     - +0.016
+   * - slow, ``clk_tcxo``
+     - slow
+     - 1.858 to 2.130
+     - 1.890
+     - +0.104
+   * -
+     - typical
+     - 1.166 to 1.345
+     - 1.213
+     - +0.043
+   * -
+     - fast
+     - 0.774 to 0.898
+     - 0.820
+     - +0.016
+   * - shift, ``scan_clk``
+     - slow
+     - 2.422 to 2.732
+     - 2.472
+     - +0.105
+   * -
+     - typical
+     - 1.464 to 1.660
+     - 1.519
+     - +0.043
+   * -
+     - fast
+     - 0.925 to 1.054
+     - 0.973
+     - +0.016
+
+The last column is the middle of the ``clk_core_out`` range less the mean
+register arrival, so ``clk_core_out`` reaches its pin up to 0.105 ns after
+the block's registers see the edge. A host register clocked through
+your tree of delay D from ``clk_core_out`` therefore launches D + 0.104 ns
+after the block's reference edge at the slow corner. Take that time from the
+budget of the block's inputs (``reg_*``, ``peak_ready``) and add it to the
+budget of its outputs.
+
+The timing models carry the same latency as a combinational arc from
+``clk_pll`` to ``clk_core_out`` (fast mode only).
+
+Clock switch rules
+~~~~~~~~~~~~~~~~~~
+
+The switch enables a branch only after the other has stopped, so
+``clk_core`` never carries a pulse shorter than half a ``clk_pll`` period.
+You must keep to the rules that the Comino-ACQ interface states in its section
+Clocks and the clock switch:
+
+* Hold ``clk_sel`` stable after every change, and after ``por_n`` rises, until
+  ``STATUS`` shows the selected source active and the other one inactive.
+* Stop ``clk_pll`` only while ``STATUS.TCXO_ACTIVE`` is 1 and
+  ``STATUS.PLL_ACTIVE`` is 0. Set ``clk_sel`` back to 0 only after
+  ``clk_pll`` runs again.
+* Never assert ``por_n`` while the register host or the allocator runs on
+  ``clk_core_out``, because it stops the clock at once.
+
+A change of ``clk_sel`` takes effect within about three falling edges of each
+source. ``clk_sel`` is synchronized inside on the falling edges of both
+sources, so it needs no timing relation to either.
+
+Power-up
+~~~~~~~~
+
+#. While the supplies come up, hold ``por_n`` and ``rst_n`` low, as the
+   interface requires, and ``adc_rst_n`` low too, because the capture
+   domain's sample counter starts from 0 only at its release. Hold
+   ``test_mode`` at 0.
+#. Set ``clk_sel`` to a source that runs: 1 for ``clk_tcxo`` while the PLL is
+   not yet locked, or 0 for ``clk_pll``.
+#. Release ``por_n``. The selected branch is enabled on the third falling edge
+   of its source, and ``clk_core`` and ``clk_core_out`` start at the next
+   rising edge of that source.
+#. Release ``rst_n``. The core leaves reset at the second rising edge of
+   ``clk_core`` after ``rst_n`` rises. ``reg_ack`` and ``peak_valid`` stay low
+   until then, and a request held across the release is acknowledged at the
+   fourth rising edge.
+#. Release ``adc_rst_n`` once ``clk_adc`` runs. Its synchronizer needs two
+   ``clk_adc`` edges.
+#. Read ``STATUS`` before the first change of ``clk_sel``. To move from
+   ``clk_tcxo`` to ``clk_pll``, wait until the PLL is locked, set ``clk_sel``
+   to 0 and wait for ``STATUS.PLL_ACTIVE``.
+
+``rst_n`` and ``adc_rst_n`` may later be used alone, while the rest runs. The
+interface states what each does in its section Resets.
+
+Port budgets
+------------
+
+The hand-off constraints are the committed mode constraints with every port
+budget resolved on the routed tree. A budget counts from the clock pin of a
+named register, the one nearest the mean clock arrival of its clock at the
+slow, typical and fast corners at once (within 0.001 ns for ``clk_core`` and
+0.010 ns for ``clk_adc`` and ``scan_clk`` in S5). The files set
+``set_propagated_clock [all_clocks]``, since the reference pins only mean
+something on the built tree. Read them with the final netlist and the SPEF of
+the corner. They use nothing beyond SDC commands and plain Tcl, and name only
+ports and cell pins of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Ports, fast mode (8.333 ns)
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+     - Share of period
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``clk_core``
+     - 3.334 / 0
+     -
+     - 40%
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - ``clk_core``
+     -
+     - 3.334 / 0
+     - 40%
+   * - ``peak_ready``
+     - ``clk_core``
+     - 3.750 / 0
+     -
+     - 45%
+   * - ``peak_valid``, ``peak_data``
+     - ``clk_core``
+     -
+     - 4.584 / 0
+     - 55%
+   * - ``fe_i``, ``fe_q``, ``fe_strobe``
+     - ``clk_adc``
+     - 27.5 / 2.0
+     -
+     -
+   * - ``scan_in[0]``
+     - ``clk_adc``
+     - 24.436 / 0
+     -
+     - 40%
+   * - ``scan_in[7:1]``, ``scan_out``
+     - ``clk_core``
+     - 3.334 / 0
+     - 3.334 / 0
+     - 40%
+
+The slow mode has the same ports and shares at 38.46 ns: 15.385 ns for the
+register port and the scan ports on ``clk_core``, 17.308 ns for
+``peak_ready`` and 21.154 ns for ``peak_valid`` and ``peak_data``. The front
+end and ``scan_in[0]`` keep their ``clk_adc`` budgets.
+
+In the shift mode every port that switches is timed at 40% of 40 ns, 16.0 ns
+in and out with a minimum of 0. ``fe_i``, ``fe_q``, ``fe_strobe``,
+``adc_rst_n`` and ``scan_in[0]`` count from ``scan_clk`` at the capture
+registers, and all others, ``rst_n``, ``test_mode`` and ``scan_en`` included,
+from ``clk_core``. ``scan_en`` is left free, so the shift mode also times the
+capture cycle at 25 MHz.
+
+Every mode assumes a ``sg13g2_buf_4`` driving each input, clocks included,
+10 fF on each output and 20 fF on ``peak_valid`` and ``peak_data``. If your
+loads are larger, time the block again with them.
+
+``clk_sel``, ``por_n``, ``rst_n`` and ``adc_rst_n`` are asynchronous. Each
+enters through two-flop synchronizers, so the constraints bound only the wire
+from the pin to the first stage, to 8.333 ns, and check no hold on it. Drive
+them free of glitches. In the shift mode ``rst_n`` and ``adc_rst_n`` bypass
+the synchronizers and are timed as data on ``clk_core`` and ``scan_clk``.
+
+Read in a fresh OpenSTA session on the final netlist and each corner's SPEF,
+the three files give no error and no unmatched name. With the library views
+that sign-off reads, they give the sign-off figures of S5 (+1.112 ns setup and
++0.326 ns hold for the fast mode at the slow corner, +0.088 ns hold for the
+shift mode at the fast corner). With the kit's own cell views in
+``libs.ref``, which are one revision newer, the same paths read up to 0.04 ns
+less, which is what ``make views`` prints.
+
+Timing models
+-------------
+
+``comino_acq_slow.lib``, ``comino_acq_typ.lib`` and ``comino_acq_fast.lib``
+model the block in the fast mode at 1.08 V and 125 C, 1.2 V and 25 C, and
+1.32 V and -40 C (the SRAMs at -55 C, their nearest view). Each was written in
+a session with only its corner's libraries and SPEF loaded, from the fast
+constraints without their driving cells, so an arc from an input does not
+count the driver twice. Each holds every port, the setup and hold checks of
+the inputs, the clock-to-output arcs and the ``clk_core_out`` arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc at no input slew and 10 fF (S5)
+     - slow
+     - typical
+     - fast
+   * - ``clk_pll`` to ``clk_core_out``
+     - 1.810 ns
+     - 1.136 ns
+     - 0.758 ns
+   * - ``clk_pll`` to ``reg_ack``
+     - 2.636 ns
+     - 1.634 ns
+     - 1.071 ns
+
+The models hold only the fast mode. For the slow and shift modes, time the
+block from its netlist, SPEF and hand-off constraints. The writer leaves out
+exceptions with ``-through`` or ``-to`` (the crossing bounds into the
+synchronizers and the lockup latch's path), so the models may be tighter than
+the block on those paths.
+
+Scan
+----
+
+Full scan uses eight chains on ``scan_clk``. Set ``test_mode`` to 1 for the
+whole test: both clock test muxes then pass ``scan_clk``, the reset
+synchronizers are bypassed, and ``rst_n`` and ``adc_rst_n`` reach the flops'
+resets directly, so hold them high. ``scan_en`` at 1 shifts, and every clock
+gate takes it on its test-enable pin, so every branch runs while shifting.
+Shift at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 16 36
+
+   * - Chain
+     - In
+     - Out
+     - Flops (S5)
+     - Notes
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 672
+     - positions 1 to 125 on the capture branch, then the lockup latch
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 673
+     -
+   * - 2, 3, 4
+     - ``scan_in[4:2]``
+     - ``scan_out[4:2]``
+     - 672 each
+     -
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 673
+     -
+   * - 6, 7
+     - ``scan_in[7:6]``
+     - ``scan_out[7:6]``
+     - 672 each
+     -
+
+No chain inverts. Chain 0 starts with the capture-branch flops on the
+``clk_adc`` tree and passes to the ``clk_core`` tree through the lockup latch
+``scan_lockup_0`` (``sg13g2_dllrq_1``), which is open while the capture
+branch's clock is low. The two trees are not balanced against each other, and
+the latch makes the hand-over safe at any skew between them. It adds no shift
+cycle.
+
+``comino_acq_scan_chains.txt`` describes every chain. A line
+``chain N scan_in[N] scan_out[N] FLOPS LOCKUP_AFTER INVERTING`` heads the
+file for each chain, a line ``off INSTANCE RULE CELL`` names each flop that
+stays off the chains, and a line ``N POSITION INSTANCE CELL`` gives each flop
+in shift order, position 1 next to ``scan_in``. The latch stands in its place
+as ``N lockup scan_lockup_0 sg13g2_dllrq_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Flops off the chains (S5)
+     - Count
+     - Reason
+   * - ``u_clock_switch.*``
+     - 14
+     - They run on the falling edges of ``clk_pll`` and ``clk_tcxo`` and hold
+       the branch enables, so shifting them would change the clock that the
+       chains shift on.
+   * - ``u_core_reset_sync.*``, ``u_adc_reset_sync.*``
+     - 4
+     - They are bypassed while ``test_mode`` is 1, so nothing they hold is
+       observed, and they are cleared from the reset pins.
+
+The project's scan shift run passes a pattern through every chain of the
+routed netlist in simulation.
+
+SRAMs
+-----
+
+The block holds nine macros from the kit: four two-port 512x32 capture
+memories, one two-port 512x32 for the non-coherent sums, two single-port
+256x16 code memories and two single-port 512x64 partial-sum memories. Their
+wrappers tie every BIST input inactive (``*_BIST_EN`` and the BIST clock,
+address and data at 0), the bit masks to write all bits, and ``A_DLY`` and
+``B_DLY`` to 1. No BIST controller can reach them, and the scan chains end at
+the flops on their read outputs and do not cover the arrays.
+
+A memory test is therefore functional, through the register port:
+
+* The code memories can be written and read back through ``MEM_ADDR`` and
+  ``MEM_DATA`` (region 0). The host reaches the bank that the search does not
+  read, and ``START`` swaps the banks, so both can be marched.
+* The partial-sum and non-coherent memories are read-only to the host. Only a
+  search writes them, so they are covered by running searches on known
+  snapshots and reading the sums back.
+* The capture memories are not reachable from the host at all. A capture of
+  a known front-end pattern followed by a search covers them.
+
+Fill and decap
+--------------
+
+.. Decap status, from run S5: update this paragraph with the layout that adds
+   decap cells.
+
+The free rows hold plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
+and no decap cells, because the kit's decap cells broke the Metal1 spacing
+rule where the fill step placed them. The block adds no metal fill of its own.
+
+What the block was not checked for
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Not checked
+     - Reason and what it leaves to you
+   * - Metal and active density
+     - The block's DRC ran without the density rules, because density is only
+       meaningful with the chip's own metal fill over and around the block.
+       Run them on the chip with your fill.
+   * - Inside the SRAMs
+     - DRC and LVS treat the kit's macros as black boxes. They rest on the
+       kit's own verification of the macros.
+   * - Glitch power
+     - The activity for power and drop comes from a simulation without cell
+       delays, so glitches are not counted.
+   * - Crosstalk
+     - The parasitics ground coupling capacitance, and no crosstalk delay or
+       noise analysis was run.
+   * - Drop with your grid
+     - The drop assumes TopMetal2 straps every 150 um, fed ideally. Your own
+       grid and package are yours to add.
+   * - Slow and shift modes in the models
+     - The Liberty models hold the fast mode only, as above.
+   * - Paths across the boundary
+     - Hold and setup between the block and its neighbours, through your
+       ``clk_core_out`` tree, are yours to time with the views.
+
+How the views are checked
+-------------------------
+
+``make views`` checks each view as it writes it, and fails on the first
+fault:
+
+* the sign-off run read the same DEF as the views (by its recorded digest),
+* each chain is traced from ``scan_out`` to ``scan_in`` in both databases, no
+  flop sits on two chains, every flop off the chains matches a scan rule, and
+  the two orders agree,
+* the abstract has the die's size, every signal pin on its edge of the port
+  table on Metal2 to Metal5, supply pins on TopMetal1 alone, whole-die
+  obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2,
+* each timing model holds every port, and its ``clk_pll`` to ``clk_core_out``
+  and ``clk_pll`` to ``reg_ack`` arcs lie near the session's own arrivals,
+* each constraint file reads into a fresh OpenSTA session on the final netlist
+  and one corner's SPEF with no error and no warning.
+
+Each check was seen to fail once on a bad input. A copy of the fast
+constraints with ``reg_req`` misspelt failed with ``Warning 366: ... port
+'reg_rqe' not found``, and one with ``reg_wdata[*]`` misspelt failed on an
+error from the reader. A fast model written from the slow corner failed with
+``clk_pll to clk_core_out is 1.810 ns in the model, against 0.722 to 0.831
+ns``. An abstract with a TopMetal2 obstruction and ``rst_n`` moved off its
+edge failed on both, a database with one SCD pin cut failed with ``chain 7 is
+open``, and a sign-off run on an earlier layout failed the digest check.
