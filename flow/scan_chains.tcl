@@ -11,6 +11,12 @@ source [file dirname [info script]]/scan_rules.tcl
 read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
 
+# Name an instance as the netlists write it, without the database's escapes
+# on brackets
+proc netlist_name {inst} {
+    string map {\\[ [ \\] ]} [$inst getName]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -55,14 +61,15 @@ for {set i 0} {$i < $count} {incr i} {
             incr inverters
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {^sg13g2_dllrq_\d+$} $master] && $pin eq "Q"} {
-            lappend members [list latch [$inst getName] $master]
+            lappend members [list latch [netlist_name $inst] $master]
             set net [[$inst findITerm D] getNet]
         } elseif {[regexp {^sg13g2_sdfrbpq?_\d+$} $master] && $pin eq "Q"} {
-            if {[dict exists $owner [$inst getName]]} {
-                error "scan chains: chain $i reaches [$inst getName], which chain [dict get $owner [$inst getName]] holds"
+            set name [netlist_name $inst]
+            if {[dict exists $owner $name]} {
+                error "scan chains: chain $i reaches $name, which chain [dict get $owner $name] holds"
             }
-            dict set owner [$inst getName] $i
-            lappend members [list flop [$inst getName] $master]
+            dict set owner $name $i
+            lappend members [list flop $name $master]
             set net [[$inst findITerm SCD] getNet]
         } else {
             error "scan chains: chain $i passes through $master [$inst getName] pin $pin"
@@ -76,15 +83,16 @@ for {set i 0} {$i < $count} {incr i} {
 set off {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_s?dfrbpq?_\d+$} $master] || [dict exists $owner [$inst getName]]} continue
+    set name [netlist_name $inst]
+    if {![regexp {^sg13g2_s?dfrbpq?_\d+$} $master] || [dict exists $owner $name]} continue
     set rule ""
     foreach pattern $::scan_excluded {
         if {[string match $pattern [$inst getName]]} { set rule $pattern }
     }
     if {$rule eq ""} {
-        error "scan chains: flop [$inst getName] ($master) is on no chain and no scan rule leaves it off"
+        error "scan chains: flop $name ($master) is on no chain and no scan rule leaves it off"
     }
-    lappend off [list [$inst getName] $rule $master]
+    lappend off [list $name $rule $master]
 }
 set off [lsort -index 0 $off]
 
