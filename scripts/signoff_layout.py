@@ -22,7 +22,8 @@ def main():
     # Read the run's record of its inputs
     report = Path(args.run) / "report.json"
     if not report.is_file():
-        fail(f"cannot read {report}")
+        fail(f"cannot read {report}; run the sign-off command on this layout first (make signoff), "
+             "or name the folder of such a run")
     try:
         record = json.loads(report.read_text())
     except json.JSONDecodeError as error:
