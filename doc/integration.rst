@@ -46,7 +46,7 @@ if that run read another DEF.
    * - ``comino_acq_fast.sdc``, ``_slow``, ``_shift``
      - constraints of each mode, standing alone
    * - ``comino_acq_pins.rst``
-     - the pin and strap tables of the Pins section, for that layout
+     - the pin and strap tables of Placement and pins, for that layout
 
 The scan netlist and the final netlist hold the same chains in the same order.
 ``make views`` traces both databases and stops if they differ. Repair after
@@ -66,8 +66,8 @@ The pin edges follow the block's neighbours. The front end enters from the
 west, the register host and the channel allocator sit to the north, and the
 clocks, resets, mode pins and scan come from the south. Place the block so
 that these edges face them. A mirrored placement swaps the edges, and the
-east edge has no pins. Every signal pin is 0.20 um wide and reaches 0.72 um into the block.
-The west pins are on Metal3 and the others on Metal4.
+east edge has no pins. Every signal pin is 0.20 um wide and reaches 0.72 um
+into the block. The west pins are on Metal3 and the others on Metal4.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so you
 route over the block on TopMetal2 only. It has no shape on TopMetal2 or
@@ -224,8 +224,9 @@ register arrival, so ``clk_core_out`` reaches its pin up to 0.105 ns after
 the block's registers see the edge. A host register clocked through
 your tree of delay D from ``clk_core_out`` therefore launches D + 0.104 ns
 after the block's reference edge at the slow corner. Take that time from the
-budget of the block's inputs (``reg_*``, ``peak_ready``) and add it to the
-budget of its outputs.
+budget of the block's inputs (``reg_*``, ``peak_ready``). On the block's
+outputs it adds to the setup budget and counts against hold, whose minimum
+output delay is 0.
 
 The timing models carry the same latency as a combinational arc from
 ``clk_pll`` to ``clk_core_out`` (fast mode only).
@@ -548,7 +549,8 @@ fault:
 * the sign-off run read the same DEF as the views (by its recorded digest),
 * each chain is traced from ``scan_out`` to ``scan_in`` in both databases, no
   flop sits on two chains, every flop off the chains matches a scan rule, and
-  the two orders agree,
+  the two orders agree (for S5 the description also matched, flop for flop,
+  the chains that the scan shift run traces in the scan netlist),
 * the abstract has the die's size, every signal pin on its edge of the port
   table on Metal2 to Metal5, supply pins on TopMetal1 alone, whole-die
   obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2,
