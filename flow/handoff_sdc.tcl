@@ -22,23 +22,24 @@ foreach corner $corners {
     read_spef -corner $corner [corner_parasitics $::env(VIEWS_PARASITICS) $corner]
 }
 
-# Read the mode's constraints without the sign-off command's helper
-# The committed constraints take their port budgets from that helper, which
-# an integrator does not have. Here at_mean_arrival only notes its clock, and
-# the register that the budgets count from is found below on the routed tree.
+# Read the mode's constraints without the sign-off command's SDC procedures
+# The committed constraints take their port budgets from those procedures,
+# which an integrator does not have. Here at_mean_arrival only notes its
+# clock, and the register that the budgets count from is found below on the
+# routed tree.
 set stream [open $::env(VIEWS_SDC)]
 set lines [split [string trimright [read $stream] \n] \n]
 close $stream
-set helper_lines [lsearch -all -regexp $lines {^\s*source\s+\S*sdc\.tcl\s*$}]
-if {[llength $helper_lines] != 1} {
-    error "hand-off sdc: $::env(VIEWS_SDC) sources the helper [llength $helper_lines] times, not once"
+set source_lines [lsearch -all -regexp $lines {^\s*source\s+\S*sdc\.tcl\s*$}]
+if {[llength $source_lines] != 1} {
+    error "hand-off sdc: $::env(VIEWS_SDC) sources sdc.tcl [llength $source_lines] times, not once"
 }
-if {[lindex $lines [expr {$helper_lines + 1}]] eq ""} {
-    lappend helper_lines [expr {$helper_lines + 1}]
+if {[lindex $lines [expr {$source_lines + 1}]] eq ""} {
+    lappend source_lines [expr {$source_lines + 1}]
 }
 set session_sdc [file rootname $::env(VIEWS_REPORT)]_session.sdc
 set stream [open $session_sdc w]
-puts $stream [join [lreplace $lines [lindex $helper_lines 0] [lindex $helper_lines end]] \n]
+puts $stream [join [lreplace $lines [lindex $source_lines 0] [lindex $source_lines end]] \n]
 close $stream
 set budget_clocks {}
 proc at_mean_arrival {clock} {
@@ -155,7 +156,7 @@ foreach line $lines {
             "# layout $::env(VIEWS_LAYOUT); do not edit. Port delays count from" \
             "# the clock pins of named registers, which lie at the mean clock arrival" \
             "# of the routed tree at the slow, typical and fast corners."
-    } elseif {$index in $helper_lines} {
+    } elseif {$index in $source_lines} {
         incr index
         continue
     } elseif {[regexp {^# -+ variation and design rules} $line]} {
