@@ -6,7 +6,9 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
-all: final views
+# The hand-off views need the sign-off run of the same layout: make signoff
+# writes them after it.
+all: final
 
 include tools/flow.mk
 
@@ -87,6 +89,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-excerpt || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # Worst paths of each mode and the router's congestion, for the run record
