@@ -1,7 +1,7 @@
 # SRAM clock taps
 
 # Limits of a tap's lead on its branch, in ns at the slow corner
-set ::tap_lead 0.4
+set ::tap_lead 0.42
 set ::tap_window 0.07
 
 # Late rising arrival of the clock at a pin
@@ -98,8 +98,9 @@ proc output_pin {inst} {
 }
 
 # Rough delay of a tap over a distance in um, scaled per tap as it is learned
+# A 16x buffer drives a millimetre of clock wire in about 0.2 ns here.
 proc tap_model {distance} {
-    expr {0.12 + 0.0006 * $distance}
+    expr {0.12 + 0.0002 * $distance}
 }
 
 # Add or remove a second buffer at the macro pin, for a later arrival than a
@@ -154,8 +155,8 @@ proc branch_means {} {
 
 # Tree nets that can feed a tap
 # These are the nets from the tap's source up to its branch's head, where a
-# shared buffer stands in for the gate, and those up to two levels below the
-# source. The tree builder uses inverter pairs, so only nets of the source's
+# shared buffer stands in for the gate, the gate's own output for a tap far
+# from it, and the nets up to two levels below the source. The tree builder uses inverter pairs, so only nets of the source's
 # polarity count. Nets of other taps are left out.
 proc tap_candidates {source} {
     set found {}
@@ -166,7 +167,7 @@ proc tap_candidates {source} {
         if {$driver eq ""} break
         if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
             if {!$inverted} {
-                lappend found [tap_root $driver $net]
+                lappend found [tap_root $driver $net] $net
             }
             break
         }

@@ -25,29 +25,8 @@ proc routed_round {round} {
 }
 set taps [find_taps]
 record "SRAM clock taps, slow corner, fast mode, lead on the late arrival (target 0.42 ns):"
-set taps [tune_taps $taps 3 routed_round]
-# Trim each tap by the size of its buffer
-# The tree nets offer arrivals some 50 ps apart, too coarse for the centre.
-# A smaller buffer delays the pin in finer steps; the wires are kept, so the
-# choice is timed on their extracted parasitics.
-set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set means [branch_means]
-dict for {name tap} $taps {
-    set buffer [dict get $tap buffer]
-    set pin "[[dict get $tap macro] getName]/[dict get $tap pin]"
-    set mean [dict get $means [dict get $tap branch]]
-    set best [[$buffer getMaster] getName]
-    set best_error [expr {abs($mean - [late_arrival $pin] - $::tap_lead)}]
-    foreach size $sizes {
-        $buffer swapMaster [[ord::get_db] findMaster $size]
-        set error [expr {abs($mean - [late_arrival $pin] - $::tap_lead)}]
-        if {$error < $best_error - 0.002} {
-            set best $size
-            set best_error $error
-        }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-}
+set taps [tune_taps $taps 4 routed_round]
+record "  [remove_unloaded_buffers] clock buffers left without loads removed"
 set moved [edits_end]
 if {[llength $moved]} {
     extract
