@@ -562,17 +562,51 @@ Clock tree budget
 
 Both limits hold in both switch positions and at every corner. The root sits
 at the south edge near x = 1,334 um, and the farthest registers (the west end
-of ``u_ps_ram0``'s read flops) are about 2.6 mm of Manhattan wire away. To
-cover 2.6 mm in 1.8 ns the distribution must run at 0.69 ns/mm or better,
-which is about what a stock tree at fanout 8 gives. The plan therefore kept
-hand-placed Metal5 trunks of large buffers in reserve for each root branch.
-The tree builder, at clusters of eight sinks, met both limits after routing
-(1.56 to 2.03 ns of insertion and 0.18 ns of skew at the slow corner), so no
-trunk is built. Gated and ungated branches are balanced against each other,
-and the SRAM clock pins are tapped early as described under Memories. The
-clock switch's own flops get short drivers of their own from the source pins,
-because the tree builder would otherwise balance them against the whole
-``clk_pll`` tree.
+of ``u_ps_ram0``'s read flops) are about 2.6 mm of Manhattan wire away.
+
+The first estimate took 0.69 ns/mm for the distribution and kept hand-placed
+Metal5 trunks in reserve. The routed tree without leaf gates ran at about
+0.43 ns/mm (2.03 ns at 2.6 mm, less the 0.9 ns head), so no trunk was built.
+The leaf gates add one stage for the flops behind them: an ``sg13g2_slgcp_1``
+and the buffer below it take 0.42 to 0.48 ns at the slow corner and 0.19 to
+0.22 ns at the fast corner. The budget with leaf gates is therefore
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Leaf-gated path to the farthest register, slow corner
+     - ns
+   * - Head (pin buffer, switch, test mux, root gate)
+     - 0.9
+   * - Distribution, 2.6 mm at 0.43 ns/mm
+     - 1.12
+   * - Leaf gate and the buffer below it
+     - 0.48
+   * - Insertion delay
+     - 2.50
+   * - With the 5% late derate
+     - 2.63
+
+An ``sg13g2_slgcp_1`` has one drive strength and reaches the 150 ps clock
+slew limit at about five flops, so every leaf gate with more flops gets a
+buffer tree of its own from the tree builder. The tree builder, at clusters of
+eight sinks, balances the gated sinks against the ungated ones. On the routed
+layout, the clock check measures the insertion and the skew in both switch
+positions (figures in the run records and the README). The SRAM clock pins are
+tapped early as described under Memories. The clock switch's own flops get
+short drivers of their own from the source pins, because the tree builder
+would otherwise balance them against the whole ``clk_pll`` tree.
+
+The leaf gates' enables are launched by flops of the same clock. A leaf
+gate's clock pin is one stage earlier than its flops, so its enable has about
+6.3 ns for logic in fast mode at the slow corner (8.333 ns, less 0.25 ns of
+uncertainty, 0.6 ns of skew at the limit, 0.45 ns for the leaf stage, 0.12 ns
+of variation, 0.39 ns clock to output and about 0.2 ns of setup), some 0.4 ns
+less than the same logic into a flop. At the fast corner an enable that comes
+straight from a flop holds while the launching flop's clock leads the gate's
+by less than about 0.26 ns. Hold repair pads the enables beyond that, and
+sign-off times the gating checks of every gate in every mode.
 
 Resets
 ------
