@@ -846,6 +846,38 @@ Pin edges
      - between ``u_code_ram1`` and ``u_nc_ram`` (x 1,234 to 1,434 um), with
        the clock switch, test muxes and root gates just inside
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: placement_units.png
+   :width: 100%
+
+The picture is the placed design coloured by unit (``make unit-picture``,
+from ``scripts/unit_picture.py``). Cells that synthesis named after their
+register take that register's unit, and the others take the unit of the nets
+and named cells around them. Grey cells are the clock tree, repair buffers,
+tap cells and the few cells that no unit claims.
+
+The correlator taps fill the centre between the capture channels' mouths and
+the code SRAMs, since every tap takes the sample and the replica in every
+cycle. The metric sits north of them, beside ``u_ps_ram0`` and under the
+scheduler and the register port, and validate sits east of the metric towards
+``u_ps_ram1``. The report FIFO sits under the north pins, between the
+partial-sum SRAMs. This is the order of the data flow from the taps through
+the metric and validate to the peak-report link.
+
+The east third between ``u_ps_ram1`` and ``u_nc_ram`` holds few cells. The
+placer pulls the metric towards the taps and ``u_ps_ram0``, which carry most
+of its nets, rather than towards ``u_nc_ram`` in the south-east corner. The
+non-coherent SRAM's read data is registered at the macro's pins, and its
+worst read path (access time into those flops) is the worst setup path of the
+block, so the 0.9 mm between those flops and the metric costs nothing there.
+Into the metric, validate and report, the worst setup slacks are 0.15 to
+0.55 ns larger than the SRAM read paths on the layout of run S6, and global
+routing finds Metal2 at 27% and the other layers at 20% or less. Neither the
+centre's density nor its congestion limits timing, so the logic is left
+where the placer puts it.
+
 Power grid
 ----------
 
