@@ -11,7 +11,7 @@ set ::scan_twin {
 # The clock switch and the reset synchronizers stay off the chains: the switch
 # runs on its own source clocks and holds clk_core, and the reset
 # synchronizers are bypassed in scan test.
-set ::scan_excluded {u_clock_switch.* u_core_reset_sync.* u_adc_reset_sync.*}
+set ::scan_excluded {u_clock_switch.* u_core_reset_sync.* u_adc_reset_sync.* u_core_capture_reset_sync.*}
 
 # Flops that become scan flops
 proc scan_candidates {block} {

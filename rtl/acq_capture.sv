@@ -4,13 +4,17 @@ module acq_capture (
   input  logic        clk_adc_root,
   input  logic        clk_capture,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic [1:0]  fe_i,
   input  logic [1:0]  fe_q,
   input  logic        fe_strobe,
   input  logic        cap_req,
   input  logic [10:0] snap_len,
+  input  logic        lost_ack,
   output logic        cap_ack,
+  output logic        cap_busy,
+  output logic        cap_lost,
   output logic        capture_ready,
   output logic        en_capture,
   output logic [3:0]  cap_wr_en,
@@ -28,6 +32,8 @@ module acq_capture (
   logic        capturing_q;
   logic        finishing_q;
   logic        ack_q;
+  logic        busy_q;
+  logic        lost_q;
   logic        ready_q;
   logic        enable_q;
   logic [10:0] last_word_q;
@@ -49,6 +55,9 @@ module acq_capture (
   logic        armed_next;
   logic        capturing_next;
   logic        finishing_next;
+  logic        ack_next;
+  logic        lost_ack_seen;
+  logic        lost_next;
   logic        word_store;
   logic        clk_count;
   logic        clk_last_word;
@@ -108,11 +117,34 @@ module acq_capture (
   assign word_full   = lane == 3'd7;
   assign last_sample = word_full & (word == last_word_q);
 
+  // Hold the reset event until the core acknowledges it
+  // The flag is set by this domain's reset and stays up until the core's
+  // acknowledge is seen with the request low, so a reset that falls while
+  // clk_core has no edges is still seen, and a request made before the reset
+  // never starts a capture after it.
+  acq_sync u_lost_ack_sync (
+    .clk   (clk_adc_root),
+    .rst_n (rst_n),
+    .d     (lost_ack),
+    .q     (lost_ack_seen)
+  );
+
+  assign lost_next = lost_q & ~(lost_ack_seen & ~request_seen);
+
+  always_ff @(posedge clk_adc_root or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_q <= 1'b1;
+    end else begin
+      lost_q <= lost_next;
+    end
+  end
+
   // Step the capture handshake
   assign idle           = ~armed_q & ~capturing_q & ~finishing_q & ~ack_q;
-  assign armed_next     = request_seen & (idle | (armed_q & ~take));
+  assign armed_next     = request_seen & ~lost_q & (idle | (armed_q & ~take));
   assign capturing_next = (take & ~last_sample) | (request_seen & capturing_q & ~take);
   assign finishing_next = take & last_sample;
+  assign ack_next       = request_seen & (finishing_q | ack_q);
 
   always_ff @(posedge clk_adc_root or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,8 +157,20 @@ module acq_capture (
       armed_q     <= armed_next;
       capturing_q <= capturing_next;
       finishing_q <= finishing_next;
-      ack_q       <= request_seen & (finishing_q | ack_q);
+      ack_q       <= ack_next;
       enable_q    <= armed_next | capturing_next | finishing_next;
+    end
+  end
+
+  // Show the core when this side is not idle
+  // A core reset sets the level until this domain has seen two edges after
+  // the release, so the core's first request waits until a request raised
+  // before the reset has been seen low.
+  always_ff @(posedge clk_adc_root or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy_q <= 1'b1;
+    end else begin
+      busy_q <= lost_next | request_seen | armed_next | capturing_next | finishing_next | ack_next;
     end
   end
 
@@ -202,6 +246,8 @@ module acq_capture (
   end
 
   assign cap_ack       = ack_q;
+  assign cap_busy      = busy_q;
+  assign cap_lost      = lost_q;
   assign capture_ready = ready_q;
   assign en_capture    = enable_q;
   assign cap_wr_en     = wr_en_q;

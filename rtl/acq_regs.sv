@@ -33,6 +33,7 @@ module acq_regs #(
   output logic        start_cmd,
   output logic        capture_cmd,
   output logic        use_held,
+  output logic        snap_len_changed,
 
   input  logic        busy,
   input  logic        capturing,
@@ -102,6 +103,7 @@ module acq_regs #(
   logic        start_q;
   logic        capture_q;
   logic        use_held_q;
+  logic        snap_len_changed_q;
 
   logic [4:0]  irq_status_q;
   logic [4:0]  irq_enable_q;
@@ -127,6 +129,8 @@ module acq_regs #(
   logic [1:0]  clock_active;
   logic        accept;
   logic        locked_addr;
+  logic        locked_refused;
+  logic        snap_len_write;
   logic        config_addr;
   logic        mem_access;
   logic        mem_to_unit;
@@ -186,17 +190,24 @@ module acq_regs #(
   assign start_write     = accept & we_q & (addr_q == AddrCtrl) & wdata_q[0];
   assign capture_write   = accept & we_q & (addr_q == AddrCtrl) & ~wdata_q[0] & wdata_q[1];
 
-  assign cmd_error = ((start_write | capture_write) & command_refused) | (accept & we_q & locked_addr & busy) | (accept & mem_refused);
+  // Lock SNAP_LEN during a standalone capture as well, because the capture
+  // and a later held-snapshot search take their length from it.
+  assign locked_refused = locked_addr & (busy | (capturing & (addr_q == AddrSnapLen)));
+  assign snap_len_write = accept & we_q & (addr_q == AddrSnapLen) & ~locked_refused;
+
+  assign cmd_error = ((start_write | capture_write) & command_refused) | (accept & we_q & locked_refused) | (accept & mem_refused);
 
   // Hand out commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_q    <= 1'b0;
-      capture_q  <= 1'b0;
-      use_held_q <= 1'b0;
+      start_q            <= 1'b0;
+      capture_q          <= 1'b0;
+      use_held_q         <= 1'b0;
+      snap_len_changed_q <= 1'b0;
     end else begin
-      start_q   <= start_write & ~command_refused;
-      capture_q <= capture_write & ~command_refused;
+      start_q            <= start_write & ~command_refused;
+      capture_q          <= capture_write & ~command_refused;
+      snap_len_changed_q <= snap_len_write & (wdata_q[10:0] != snap_len_q);
       if (start_write) begin
         use_held_q <= wdata_q[3];
       end
@@ -329,7 +340,7 @@ module acq_regs #(
     if (!rst_n) begin
       en_regfile_q <= 1'b0;
     end else begin
-      en_regfile_q <= accept & we_q & config_addr & ~(locked_addr & busy);
+      en_regfile_q <= accept & we_q & config_addr & ~locked_refused;
     end
   end
 
@@ -455,6 +466,7 @@ module acq_regs #(
   assign start_cmd        = start_q;
   assign capture_cmd      = capture_q;
   assign use_held         = use_held_q;
+  assign snap_len_changed = snap_len_changed_q;
   assign code_host_req    = code_req_q;
   assign code_host_we     = code_we_q;
   assign code_host_index  = index_q;

@@ -41,7 +41,11 @@ module acq_scheduler #(
 
   output logic        cap_req,
   input  logic        cap_ack,
+  input  logic        cap_busy,
+  input  logic        cap_lost,
+  output logic        lost_ack,
   input  logic        capture_ready,
+  input  logic        snap_len_changed,
 
   input  logic        code_host_req,
   input  logic        sums_host_req,
@@ -119,8 +123,10 @@ module acq_scheduler #(
   logic        standalone_q;
   logic        snap_valid_q;
   logic        ack_seen;
+  logic        busy_seen;
+  logic        lost_seen;
   logic        adc_running;
-  logic        adc_in_reset_prev_q;
+  logic        lost_ack_q;
   logic        capture_done_q;
   logic        snap_lost_q;
 
@@ -143,7 +149,8 @@ module acq_scheduler #(
   logic [15:0] calc_high_sum;
   logic        cap_done;
   logic        cap_launch;
-  logic        adc_lost;
+  logic        block_capture;
+  logic        lost_event;
   logic        capture_ahead;
   logic        block_next;
   logic        calc_open;
@@ -154,11 +161,31 @@ module acq_scheduler #(
   logic        clk_pass_count;
 
   // Synchronize the capture side
+  // The busy and reset-event levels read as set through a core reset, so the
+  // first request after it waits until the capture side reports idle.
   acq_sync u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cap_ack),
     .q     (ack_seen)
+  );
+
+  acq_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cap_busy),
+    .q     (busy_seen)
+  );
+
+  acq_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_lost_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cap_lost),
+    .q     (lost_seen)
   );
 
   // Keep tracking the capture domain through a core reset, so that
@@ -171,30 +198,33 @@ module acq_scheduler #(
   );
 
   assign adc_in_reset = ~adc_running;
-  assign adc_lost     = adc_in_reset & ~adc_in_reset_prev_q;
+  assign lost_event   = lost_seen & ~lost_ack_q;
 
   // Run the capture handshake
-  assign cap_done   = cap_req_q & ack_seen & adc_running;
-  assign cap_launch = cap_want_q & ~cap_req_q & ~ack_seen & adc_running;
+  // A request is raised only while the capture side is idle with its
+  // acknowledge low, and is withdrawn while a capture-domain reset is
+  // outstanding.
+  assign cap_done      = cap_req_q & ack_seen & ~lost_seen;
+  assign cap_launch    = cap_want_q & ~cap_req_q & ~ack_seen & ~busy_seen & ~lost_seen;
+  assign block_capture = (state_q == Snapshot) & need_capture_q & ~restart_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_req_q           <= 1'b0;
-      cap_want_q          <= 1'b0;
-      standalone_q        <= 1'b0;
-      snap_valid_q        <= 1'b0;
-      adc_in_reset_prev_q <= 1'b1;
-      capture_done_q      <= 1'b0;
-      snap_lost_q         <= 1'b0;
+      cap_req_q      <= 1'b0;
+      cap_want_q     <= 1'b0;
+      standalone_q   <= 1'b0;
+      snap_valid_q   <= 1'b0;
+      lost_ack_q     <= 1'b1;
+      capture_done_q <= 1'b0;
+      snap_lost_q    <= 1'b0;
     end else begin
-      adc_in_reset_prev_q <= adc_in_reset;
-      snap_lost_q         <= adc_lost;
-      capture_done_q      <= cap_done & standalone_q;
+      lost_ack_q     <= lost_seen;
+      snap_lost_q    <= lost_event;
+      capture_done_q <= cap_done & standalone_q;
 
       if (cap_launch) begin
-        cap_req_q    <= 1'b1;
-        snap_valid_q <= 1'b0;
-      end else if (cap_req_q & (ack_seen | adc_in_reset)) begin
+        cap_req_q <= 1'b1;
+      end else if (cap_req_q & (ack_seen | lost_seen)) begin
         cap_req_q <= 1'b0;
       end
 
@@ -202,11 +232,16 @@ module acq_scheduler #(
         snap_valid_q <= 1'b1;
         cap_want_q   <= 1'b0;
         standalone_q <= 1'b0;
-      end else if (capture_cmd) begin
-        cap_want_q   <= 1'b1;
-        standalone_q <= 1'b1;
-      end else if (state_q == Snapshot && need_capture_q && !restart_q) begin
-        cap_want_q <= 1'b1;
+      end else begin
+        if (capture_cmd) begin
+          cap_want_q   <= 1'b1;
+          standalone_q <= 1'b1;
+        end else if (block_capture) begin
+          cap_want_q <= 1'b1;
+        end
+        if (capture_cmd | block_capture | lost_event | snap_len_changed) begin
+          snap_valid_q <= 1'b0;
+        end
       end
     end
   end
@@ -266,7 +301,7 @@ module acq_scheduler #(
       judge_start_q <= 1'b0;
       done_q        <= 1'b0;
 
-      if (busy_q && adc_lost && capture_ahead) begin
+      if (busy_q && lost_event && capture_ahead) begin
         restart_q <= 1'b1;
       end
 
@@ -588,6 +623,7 @@ module acq_scheduler #(
   assign list_clear         = list_clear_q;
   assign judge_start        = judge_start_q;
   assign cap_req            = cap_req_q;
+  assign lost_ack           = lost_ack_q;
   assign en_corr            = en_corr_q;
   assign en_replay          = en_replay_q;
   assign en_metric          = en_metric_q;

@@ -47,6 +47,7 @@ module comino_acq #(
   logic clk_capture;
   logic core_rst_n;
   logic adc_sync_rst_n;
+  logic core_capture_rst_n;
   logic pll_active;
   logic tcxo_active;
 
@@ -72,6 +73,7 @@ module comino_acq #(
   logic        start_cmd;
   logic        capture_cmd;
   logic        use_held;
+  logic        snap_len_changed;
 
   // Scheduler status and events
   logic        busy;
@@ -104,6 +106,9 @@ module comino_acq #(
   // Capture handshake and snapshot memory
   logic         cap_req;
   logic         cap_ack;
+  logic         cap_busy;
+  logic         cap_lost;
+  logic         lost_ack;
   logic         capture_ready;
   logic [3:0]   cap_wr_en;
   logic [8:0]   cap_wr_addr;
@@ -259,18 +264,30 @@ module comino_acq #(
     .rst_sync_n (adc_sync_rst_n)
   );
 
+  // Take the core reset into the capture domain for the capture side's busy level
+  acq_reset_sync u_core_capture_reset_sync (
+    .clk        (clk_adc_root),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_capture_rst_n)
+  );
+
   // Capture the snapshot
   acq_capture u_capture (
     .clk_adc_root  (clk_adc_root),
     .clk_capture   (clk_capture),
     .rst_n         (adc_sync_rst_n),
+    .core_rst_n    (core_capture_rst_n),
     .scan_en       (scan_en),
     .fe_i          (fe_i),
     .fe_q          (fe_q),
     .fe_strobe     (fe_strobe),
     .cap_req       (cap_req),
     .snap_len      (snap_len),
+    .lost_ack      (lost_ack),
     .cap_ack       (cap_ack),
+    .cap_busy      (cap_busy),
+    .cap_lost      (cap_lost),
     .capture_ready (capture_ready),
     .en_capture    (en_capture),
     .cap_wr_en     (cap_wr_en),
@@ -565,7 +582,11 @@ module comino_acq #(
     .cand_phases        (cand_phases),
     .cap_req            (cap_req),
     .cap_ack            (cap_ack),
+    .cap_busy           (cap_busy),
+    .cap_lost           (cap_lost),
+    .lost_ack           (lost_ack),
     .capture_ready      (capture_ready),
+    .snap_len_changed   (snap_len_changed),
     .code_host_req      (code_host_req),
     .sums_host_req      (sums_host_req),
     .en_corr            (en_corr),
@@ -612,6 +633,7 @@ module comino_acq #(
     .start_cmd          (start_cmd),
     .capture_cmd        (capture_cmd),
     .use_held           (use_held),
+    .snap_len_changed   (snap_len_changed),
     .busy               (busy),
     .capturing          (capturing),
     .snap_valid         (snap_valid),

@@ -54,8 +54,13 @@ reason = "each branch enable is seen by the other branch and by STATUS through t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_scheduler.cap_req_q", "u_capture.ack_q", "u_capture.ready_q"]
-reason = "four-phase level handshake of the capture, and the capture domain's ready level"
+from = ["u_scheduler.cap_req_q", "u_capture.ack_q", "u_capture.busy_q", "u_capture.ready_q"]
+reason = "four-phase level handshake of the capture with the capture side's busy level, and the capture domain's ready level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.lost_q", "u_scheduler.lost_ack_q"]
+reason = "four-phase level handshake of the capture-domain reset event, held until the core acknowledges it"
 
 [[crossing]]
 scheme = "qualified"
@@ -72,7 +77,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 scheme = "reset"
 from = ["rst_n", "adc_rst_n"]
 modes = ["fast", "slow"]
-reason = "released through the two-flop reset synchronizers of the core and capture domains"
+reason = "released through the two-flop reset synchronizers of the core and capture domains, and rst_n also through one on clk_adc that sets the capture side's busy level"
 
 [[crossing]]
 scheme = "other"

@@ -251,6 +251,20 @@ module comino_acq_tb;
     ack_before = reg_ack;
   end
 
+  // Hold the stimulus to the reset rules
+  // rst_n may fall only with no access outstanding and peak_ready low, and
+  // por_n only at power-up or with rst_n low.
+  always @(negedge rst_n) begin
+    if (clocks_go && (reg_req !== 1'b0 || reg_ack !== 1'b0 || peak_ready !== 1'b0)) begin
+      error("rst_n asserted with a register access outstanding or peak_ready high");
+    end
+  end
+
+  always @(negedge por_n) begin
+    #0.01;
+    if (rst_n !== 1'b0) error("por_n asserted with rst_n high");
+  end
+
   // Clock pulse widths
   real core_edge_ns = -1.0;
   real core_high_min = 1.0e9;
@@ -843,6 +857,11 @@ module comino_acq_tb;
   logic [31:0] status_before;
   logic [31:0] status_reset;
 
+  // First access after a core reset, a read of SNAP_LEN unless a run sets it
+  bit reset_access_write = 1'b0;
+  logic [7:0] reset_access_addr = ADDR_SNAP_LEN;
+  logic [31:0] reset_access_wdata = 32'h0;
+
   task automatic call(input op_t code, input string text, input int number);
     op_code = code;
     op_text = text;
@@ -895,6 +914,12 @@ module comino_acq_tb;
 
   task automatic core_reset_pulse(input int cycles, input bit request_in_reset, output logic [31:0] read_value);
     call(OP_CORE_RESET, "", request_in_reset ? -cycles : cycles);
+    read_value = op_result;
+  endtask
+
+  // Pulse rst_n for 3 ns, with a first access raised inside the pulse
+  task automatic core_reset_short(output logic [31:0] read_value);
+    call(OP_CORE_RESET, "", 0);
     read_value = op_result;
   endtask
 
@@ -1103,34 +1128,58 @@ module comino_acq_tb;
         end
 
         // Reset the core
-        // A negative count raises a request during the reset and holds it across the release.
+        // A negative count raises a request during the reset and holds it
+        // across the release, and a count of 0 pulses rst_n for 3 ns between
+        // two rising edges with the request raised inside the pulse. The short
+        // pulse follows a rising edge of clk_adc by less than a core cycle, so
+        // at the 61 ns rate no clk_adc edge falls before the first access.
         OP_CORE_RESET: begin
           longint start_cycle;
           int cycles;
           cycles = op_number < 0 ? -op_number : op_number;
           ready_mode = READY_NEVER;
           idle_cycles(2);
+          if (op_number == 0) begin
+            @(posedge fe_clock);
+            @(negedge clk_core_out);
+          end
           #0.5;
           rst_n = 1'b0;
           start_cycle = core_cycle;
-          repeat (cycles) @(negedge clk_core_out);
-          if (core_cycle - start_cycle < cycles) error("clk_core stopped during rst_n");
+          if (op_number == 0) begin
+            #0.5;
+            reg_req <= 1'b1;
+            reg_we <= reset_access_write;
+            reg_addr <= reset_access_addr;
+            reg_wdata <= reset_access_wdata;
+            #2.5;
+            if (core_cycle != start_cycle) error("clk_core rose during the short rst_n pulse");
+          end else begin
+            repeat (cycles) @(negedge clk_core_out);
+            if (core_cycle - start_cycle < cycles) error("clk_core stopped during rst_n");
+          end
           if (op_number < 0) begin
             reg_req <= 1'b1;
-            reg_we <= 1'b0;
-            reg_addr <= ADDR_SNAP_LEN;
+            reg_we <= reset_access_write;
+            reg_addr <= reset_access_addr;
+            reg_wdata <= reset_access_wdata;
             repeat (3) @(negedge clk_core_out);
           end
           rst_n = 1'b1;
           host_time = $realtime;
-          reg_access(1'b0, ADDR_SNAP_LEN, 32'h0, op_result, LAT_ANY);
+          reg_access(reset_access_write, reset_access_addr, reset_access_wdata, op_result, LAT_ANY);
 
           // Expect reg_ack at the fourth rising edge, or the second with the synchronizer bypassed
           if (last_latency != (test_mode ? 2 : 4)) begin
             error($sformatf("access held across the release of rst_n acknowledged at rising edge %0d, expected %0d",
                             last_latency, test_mode ? 2 : 4));
           end
-          progress($sformatf("rst_n released, SNAP_LEN %0d, acknowledged after %0d cycles", op_result, last_latency));
+          progress($sformatf("rst_n released, %s %s %h in the first access, acknowledged after %0d cycles",
+                             reg_name(reset_access_addr), reset_access_write ? "written with" : "read as",
+                             reset_access_write ? reset_access_wdata : op_result, last_latency));
+          reset_access_write = 1'b0;
+          reset_access_addr = ADDR_SNAP_LEN;
+          reset_access_wdata = 32'h0;
         end
 
         OP_WAIT_STATUS: wait_status_low_body(op_number, 3.0 * fe_period_ns() + 20000.0);
@@ -1351,7 +1400,7 @@ module comino_acq_tb;
     progress("adc_rst_n during replay");
     adc_reset_pulse(40, 1'b0);
     reg_read(ADDR_STATUS, value);
-    if (!value[ST_SNAP_VALID]) error("SNAP_VALID cleared by adc_rst_n during replay");
+    if (value[ST_SNAP_VALID]) error("SNAP_VALID kept through adc_rst_n during replay");
     if (!value[ST_BUSY]) error("search stopped by adc_rst_n");
     fe_garbage_loop = 1'b1;
     wait_search();
@@ -1364,6 +1413,7 @@ module comino_acq_tb;
     capturing_allowed = 1'b1;
     check_sums();
     reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    refuse_held_start("after adc_rst_n during replay");
 
     // Reset the capture domain during a search capture
     prepare_case("restart", 1'b1);
@@ -1402,6 +1452,28 @@ module comino_acq_tb;
     wait_search();
     finish_search(1'b0);
     check_sums();
+
+    // Reset the capture domain while idle with a snapshot held
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_SNAP_VALID]) error("SNAP_VALID not set by the block's last capture");
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    progress("adc_rst_n while idle with a snapshot held");
+    adc_reset_pulse(40, 1'b0);
+    refuse_held_start("after adc_rst_n while idle");
+  endtask
+
+  // Expect SNAP_VALID low and a held-snapshot START refused
+  task automatic refuse_held_start(input string when);
+    logic [31:0] value;
+    logic [31:0] status_start;
+    reg_read(ADDR_STATUS, status_start);
+    if (status_start[ST_SNAP_VALID]) error({"SNAP_VALID set ", when});
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    reg_write(ADDR_CTRL, CTRL_START | CTRL_USE_HELD);
+    expect_reg({"IRQ_STATUS after START with USE_HELD ", when}, ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
+    reg_read(ADDR_STATUS, value);
+    if (value[ST_BUSY] || value[ST_CODE_BANK] != status_start[ST_CODE_BANK]) error({"START with USE_HELD taken ", when});
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
   endtask
 
   task automatic test_reset_core();
@@ -1416,8 +1488,9 @@ module comino_acq_tb;
     repeat (150) @(negedge clk_adc);
     progress("rst_n during a capture");
     capture_service = 1'b0;
+    reset_access_addr = ADDR_IRQ_STATUS;
     core_reset_pulse(12, 1'b1, value);
-    expect_word("SNAP_LEN read across the reset", value, 32'd2046);
+    expect_word("IRQ_STATUS read across the reset", value, 32'h0);
     fe_wait_idle();
     fe_finished = 1'b0;
     idle_cycles(50);
@@ -1444,8 +1517,9 @@ module comino_acq_tb;
     wait_bin(3);
     progress("rst_n during a dwell");
     capture_service = 1'b0;
+    reset_access_addr = ADDR_STATUS;
     core_reset_pulse(6, 1'b0, value);
-    expect_word("SNAP_LEN read in the first cycle after the reset", value, 32'd2046);
+    expect_word("STATUS read in the first cycle after the reset", value, 32'h1 << ST_PLL_ACTIVE);
     pause_cycles(400);
     check_reset_values("after rst_n during a dwell");
     if (reports_got.size() != 0) error("reports left the FIFO while the allocator was stalled");
@@ -1455,6 +1529,76 @@ module comino_acq_tb;
 
     // Run a whole case again
     run_case("basic");
+
+    // Reset the core for 3 ns in mid-capture, with CAPTURE in the first access
+    // The capture before the reset takes noise. The one after it must take
+    // the case's data at the next counter period, which the held-snapshot
+    // search then checks against the model.
+    prepare_case("full", 1'b0);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    capture_service = 1'b0;
+    fe_garbage_loop = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_CAPTURE);
+    wait (fe_active);
+    wait (fe_counter == 0);
+    wait (fe_counter == 600);
+    fe_garbage_loop = 1'b0;
+    adc_half = adc_idle_half;
+    repeat (2) @(negedge fe_clock);
+    progress("3 ns rst_n during a capture of noise, clk_adc at 61 ns");
+    reset_access_write = 1'b1;
+    reset_access_addr = ADDR_CTRL;
+    reset_access_wdata = CTRL_CAPTURE;
+    core_reset_short(value);
+    repeat (8) @(negedge fe_clock);
+    adc_half = adc_fast_half;
+    short_capture_check(1'b0);
+
+    // Take a capture, write SNAP_LEN and capture again, back to back
+    reg_write(ADDR_SNAP_LEN, 32'd64);
+    reg_write(ADDR_IRQ_ENABLE, IRQ_CAPTURE_DONE);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    fe_garbage_loop = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_CAPTURE);
+    wait (reg_irq === 1'b1);
+    fe_garbage_loop = 1'b0;
+    reg_write(ADDR_SNAP_LEN, c_snap_len);
+    reg_write(ADDR_CTRL, CTRL_CAPTURE);
+    progress("CAPTURE, SNAP_LEN and CAPTURE written back to back");
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_CAPTURING] || value[ST_SNAP_VALID]) error($sformatf("STATUS %h after the second CAPTURE", value));
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    short_capture_check(1'b1);
+  endtask
+
+  // Feed the case's data to a waiting capture and search the held snapshot
+  task automatic short_capture_check(input bit settings_kept);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_CAPTURING]) error("no capture waiting");
+    if (value[ST_SNAP_VALID]) error("SNAP_VALID set while a capture waits");
+    fe_wait_idle();
+    fe_finished = 1'b0;
+    capture_next = 0;
+    fe_start(0);
+    wait_capture_done();
+    if (capture_next != 1) error("the capture did not take the case's data period");
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[1]) error("CAPTURE_DONE not set");
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_SNAP_VALID]) error("SNAP_VALID not set after the capture");
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    if (!settings_kept) begin
+      for (int a = ADDR_SNAP_LEN; a <= ADDR_PRN_TAG; a++) reg_write(a, setting_value(a));
+      load_code(1'b0);
+    end
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_SNAP_VALID]) error("SNAP_VALID cleared by writing SNAP_LEN with its own value");
+    start_search(32'h0);
+    wait_search();
+    finish_search(1'b1);
+    check_sums();
   endtask
 
   task automatic test_peaks();
@@ -1801,10 +1945,16 @@ module comino_acq_tb;
     expect_reg("PASS_COUNT after refused commands", ADDR_PASS_COUNT, 32'h0);
     progress("refused commands checked");
 
-    // Refuse CAPTURE during a capture
+    // Refuse CAPTURE and a SNAP_LEN write during a capture
     reg_write(ADDR_CTRL, CTRL_CAPTURE);
     reg_write(ADDR_CTRL, CTRL_CAPTURE);
     expect_reg("IRQ_STATUS after CAPTURE during a capture", ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
+    reg_write(ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
+    reg_write(ADDR_SNAP_LEN, c_snap_len + 1);
+    expect_reg("IRQ_STATUS after a SNAP_LEN write during a capture", ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
+    expect_reg("SNAP_LEN after a write during a capture", ADDR_SNAP_LEN, c_snap_len);
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_CAPTURING]) error("capture over before the SNAP_LEN write was checked");
     reg_write(ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
     capture_service = 1'b1;
     wait_capture_done();
@@ -1829,11 +1979,40 @@ module comino_acq_tb;
       if (value !== {16'h0, code_mem[w]}) error($sformatf("code word %0d of the bank searched before: %h", w, value));
     end
     progress("code banks alternate at START");
+
+    // Follow SNAP_VALID through a block's own capture
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_SNAP_VALID]) error("SNAP_VALID not held through held-snapshot searches");
+    set_mem_addr(REGION_CODE, 0);
+    for (int w = 0; w < 256; w++) reg_write(ADDR_MEM_DATA, {16'h0, code_mem[w]});
+    c_use_held = 1'b0;
+    capture_next = 0;
+    start_search(32'h0);
+    reg_read(ADDR_STATUS, value);
+    if (value[ST_SNAP_VALID]) error("SNAP_VALID kept while the block captures");
+    wait_search();
+    finish_search(1'b1);
+    check_sums();
+    c_use_held = 1'b1;
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_SNAP_VALID]) error("SNAP_VALID not set by the block's capture");
+
+    // Clear SNAP_VALID by a change of SNAP_LEN only
+    reg_write(ADDR_SNAP_LEN, c_snap_len);
+    reg_read(ADDR_STATUS, value);
+    if (!value[ST_SNAP_VALID]) error("SNAP_VALID cleared by writing SNAP_LEN with its own value");
+    reg_write(ADDR_SNAP_LEN, 2 * c_snap_len);
+    refuse_held_start("after a change of SNAP_LEN");
+    reg_write(ADDR_SNAP_LEN, c_snap_len);
+    reg_read(ADDR_STATUS, value);
+    if (value[ST_SNAP_VALID]) error("SNAP_VALID set again by restoring SNAP_LEN");
+    progress("SNAP_VALID followed through a block capture and SNAP_LEN writes");
   endtask
 
   task automatic test_clock_switch();
     logic [31:0] value;
     real deadline;
+    real gap_edge;
     int checks_before;
 
     prepare_case("basic", 1'b1);
@@ -1874,22 +2053,75 @@ module comino_acq_tb;
     finish_search(1'b1);
     check_sums();
 
-    // Pulse por_n with clk_pll selected
+    // Reset the capture domain inside the gap of a switch to clk_tcxo
+    // The block still has a capture under way, so it must see the reset and
+    // restart although clk_core has no edge while the reset lasts.
+    prepare_case("restart", 1'b1);
+    start_search(32'h0);
+    while (!(fe_active && fe_index == 1)) begin
+      poll_status();
+      if (!status_now[ST_BUSY]) fatal("search ended before its second capture");
+      pause_cycles(16);
+    end
+    repeat (100) @(negedge clk_adc);
+    capture_service = 1'b0;
+    progress("clk_sel to clk_tcxo with a capture under way");
+    clk_sel = 1'b1;
+    do begin
+      gap_edge = core_rise_ns;
+      #(2.0 * pll_half + 0.5);
+    end while (core_rise_ns != gap_edge);
+    @(negedge clk_adc);
+    adc_rst_n = 1'b0;
+    repeat (4) @(negedge clk_adc);
+    adc_rst_n = 1'b1;
+    if (core_rise_ns != gap_edge) error("clk_core rose during the adc_rst_n pulse in the switch gap");
+    progress($sformatf("adc_rst_n pulsed %0.1f ns after the last clk_core edge", $realtime - gap_edge));
+    deadline = $realtime + 5000.0;
+    do begin
+      poll_status();
+      if ($realtime > deadline) fatal("clk_tcxo not active after clk_sel rose");
+    end while (!(status_now[ST_TCXO_ACTIVE] && !status_now[ST_PLL_ACTIVE]));
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[3]) error("SNAP_LOST not set by adc_rst_n inside the switch gap");
+    fe_wait_idle();
+    fe_finished = 1'b0;
+    capture_next = 0;
+    capture_service = 1'b1;
+    wait_search();
+    finish_search(1'b0);
+    check_sums();
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    progress("clk_sel back to clk_pll");
+    clk_sel = 1'b0;
+    deadline = $realtime + 5000.0;
+    do begin
+      poll_status();
+      if ($realtime > deadline) fatal("clk_pll not active after clk_sel fell");
+    end while (!(status_now[ST_PLL_ACTIVE] && !status_now[ST_TCXO_ACTIVE]));
+
+    // Pulse por_n with clk_pll selected, inside a core reset
     reg_write(ADDR_IRQ_ENABLE, 32'h0A);
     reg_write(ADDR_WINDOW, 32'd4321);
-    idle_cycles(2);
     checks_before = por_checks;
-    progress("por_n pulse on clk_pll");
+    ready_mode = READY_NEVER;
+    idle_cycles(2);
+    progress("por_n pulse on clk_pll with rst_n low");
+    rst_n = 1'b0;
+    #1.0;
     por_n = 1'b0;
 
     // Release por_n between two edges of clk_pll, so that no edge meets it
     #(10.5 * pll_half);
     por_n = 1'b1;
-    host_time = -1.0;
-    expect_reg("IRQ_ENABLE kept through por_n", ADDR_IRQ_ENABLE, 32'h0A);
-    expect_reg("WINDOW kept through por_n", ADDR_WINDOW, 32'd4321);
+    repeat (4) @(negedge clk_core_out);
+    rst_n = 1'b1;
+    host_time = $realtime;
+    ready_mode = READY_ALWAYS;
+    idle_cycles(4);
     reg_read(ADDR_STATUS, value);
     if (!value[ST_PLL_ACTIVE] || value[ST_TCXO_ACTIVE]) error($sformatf("STATUS %h after por_n on clk_pll", value));
+    check_reset_values("after por_n and rst_n on clk_pll");
     idle_cycles(POR_WINDOW_FALLS);
     if (por_checks != checks_before + 1) error("clk_core_out edges after the por_n pulse on clk_pll were not counted");
   endtask
@@ -1933,26 +2165,34 @@ module comino_acq_tb;
     wait_bin(2);
     progress("rst_n during a dwell in slow");
     capture_service = 1'b0;
+    reset_access_addr = ADDR_STATUS;
     core_reset_pulse(6, 1'b0, value);
+    expect_word("STATUS read in the first cycle after the reset", value, 32'h1 << ST_TCXO_ACTIVE);
     if (last_latency > 10) error("status not served within 10 clk_tcxo cycles of the reset");
     check_reset_values("after rst_n in slow");
 
-    // Pulse por_n
+    // Pulse por_n inside a core reset
     reg_write(ADDR_IRQ_ENABLE, 32'h15);
     reg_write(ADDR_WINDOW, 32'd1234);
-    idle_cycles(2);
     checks_before = por_checks;
-    progress("por_n pulse");
+    ready_mode = READY_NEVER;
+    idle_cycles(2);
+    progress("por_n pulse with rst_n low");
+    rst_n = 1'b0;
+    #1.0;
     por_n = 1'b0;
 
     // Release por_n between two edges of clk_tcxo, so that no edge meets it
     #(10.5 * tcxo_half);
     por_n = 1'b1;
-    host_time = -1.0;
-    expect_reg("IRQ_ENABLE kept through por_n", ADDR_IRQ_ENABLE, 32'h15);
-    expect_reg("WINDOW kept through por_n", ADDR_WINDOW, 32'd1234);
+    repeat (4) @(negedge clk_core_out);
+    rst_n = 1'b1;
+    host_time = $realtime;
+    ready_mode = READY_ALWAYS;
+    idle_cycles(4);
     reg_read(ADDR_STATUS, value);
     if (!value[ST_TCXO_ACTIVE] || value[ST_PLL_ACTIVE]) error($sformatf("STATUS %h after por_n in slow", value));
+    check_reset_values("after por_n and rst_n in slow");
     idle_cycles(POR_WINDOW_FALLS);
     if (por_checks != checks_before + 1) error("clk_core_out edges after the por_n pulse on clk_tcxo were not counted");
   endtask
