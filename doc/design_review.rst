@@ -173,3 +173,162 @@ the case, and its result is kept in the run records.
      - clock-switch run: a sweep of the return of ``clk_sel`` over the
        handover enables both branches at 77 of 155 return times when the
        rule is broken, and at none when it is kept
+
+Review of the changed architecture
+----------------------------------
+
+Four later changes were reviewed the same way: the power-on reset ``por_n``
+of the clock switch, captures aligned to the sample counter, re-dwell over
+``NC_COUNT`` snapshots, and the leaf clock gates. The review worked its cases
+by hand from the Comino-ACQ interface, the Comino-ACQ plan and the kit's
+Liberty views, without the RTL, and simulated nothing. It found 13 faults
+(C-1 to C-13). Each was then checked against the RTL. Where the RTL already behaved correctly and
+only a document was silent, the document was fixed. The runs named below were
+seen to fail on the RTL before the fix where the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C-1
+     - A ``rst_n`` of a few ns in mid-capture in the fast mode, with
+       ``CAPTURE`` in the first access, held ``cap_req`` low for about 40 ns,
+       which no ``clk_adc`` edge sampled. The capture side finished the
+       capture from before the reset and the core reported it for the new
+       request, with stale words. The same was argued for ``CAPTURE``,
+       ``SNAP_LEN`` and ``CAPTURE`` back to back.
+     - high
+     - The capture side drives ``cap_busy``, and the core raises ``cap_req``
+       only while its synchronized ``cap_busy`` (reset to 1) and ``cap_ack``
+       are 0. ``rst_n`` also sets ``cap_busy`` through a reset synchronizer
+       on ``clk_adc``, so a request still in the capture side's synchronizer
+       is seen low first. ``CAPTURING`` stays 1 while a request waits. The
+       back-to-back case already held in the RTL, whose core waited for
+       ``cap_ack`` low, and the interface now states it.
+     - reset_core: a 3 ns ``rst_n`` just after a ``clk_adc`` edge at the
+       61 ns rate, with ``CAPTURE`` in the first access, and back-to-back
+       ``CAPTURE``, ``SNAP_LEN``, ``CAPTURE``, each snapshot searched and
+       compared with the model (the first fails on the previous RTL with 78
+       of 78 sums wrong)
+   * - C-2
+     - ``SNAP_LEN`` written during a standalone capture was accepted. The
+       capture kept its length, because the scheduler loads ``snap_len`` with
+       each command, but the register no longer matched the held snapshot.
+     - high
+     - ``SNAP_LEN`` is locked while ``CAPTURING`` is 1 as well as while
+       ``BUSY`` is 1. The write is ignored and sets ``CMD_ERROR``.
+     - registers: a ``SNAP_LEN`` write during a capture gives ``CMD_ERROR``
+       and leaves the value (fails on the previous RTL)
+   * - C-3
+     - A capture-domain reset while idle left ``SNAP_VALID`` at 1, so a
+       later ``START`` with ``USE_HELD`` mixed snapshots from two counter
+       epochs.
+     - high
+     - The capture-domain reset event clears ``SNAP_VALID`` whatever the
+       block is doing, and a ``START`` with ``USE_HELD`` is then refused.
+     - reset_adc: ``adc_rst_n`` while idle and during replay, each followed
+       by a refused ``START`` with ``USE_HELD`` (fails on the previous RTL)
+   * - C-4
+     - An ``adc_rst_n`` pulse inside the gap of a switch to ``clk_tcxo`` (or
+       during ``por_n``) fell between two ``clk_core`` edges. The core never
+       saw it, and the block added snapshots of two epochs.
+     - high
+     - The capture domain holds the reset as ``cap_lost`` until the core
+       acknowledges it in four phases, and takes no request meanwhile. The
+       core sets ``SNAP_LOST``, clears ``SNAP_VALID`` and restarts the block
+       on the event.
+     - clock_switch: ``adc_rst_n`` pulsed inside the gap, with no
+       ``clk_core`` edge during it and the block's second capture under way;
+       ``SNAP_LOST`` set, the block restarted, sums equal to the model
+       (fails on the previous RTL)
+   * - C-5
+     - ``rst_n`` asserted asynchronously during a peak-report or register
+       handshake let the port and link outputs fall at uneven times inside
+       the neighbours' sampling window.
+     - high
+     - An interface rule instead of RTL: ``rst_n`` may be asserted only with
+       no register access outstanding and ``peak_ready`` low, or
+       synchronously within the output budgets. The reason is stated in the
+       interface, section Resets.
+     - a testbench check at every fall of ``rst_n``, which every run keeps
+       (it fired once, on a draft of the 3 ns case that raised the request
+       in the same time step as the reset)
+   * - C-6
+     - ``por_n`` asserted in a high phase cut the ``clk_core`` pulse short,
+       against "the core state is kept" and the 4.17 ns narrowest pulse.
+     - medium
+     - An interface rule: ``por_n`` only at power-up or with ``rst_n`` low,
+       and the core state is undefined after it. The plan limits the
+       4.17 ns figure to changes of ``clk_sel``.
+     - clock_switch and slow_start pulse ``por_n`` inside a core reset and
+       check the reset values and the edge count; a testbench check flags
+       ``por_n`` asserted with ``rst_n`` high (it fired on a copy of the
+       clock_switch run without the ``rst_n`` assertion)
+   * - C-7
+     - The first ``STATUS`` or ``IRQ_STATUS`` read after ``rst_n`` had no
+       specified value, nor was it said whether ``rst_n`` re-arms
+       ``SNAP_LOST``.
+     - medium
+     - The RTL already left the three status synchronizers unreset, so the
+       interface now gives every field's value after ``rst_n`` and says so.
+       The core acknowledges capture-domain events while in reset, so
+       ``SNAP_LOST`` is not set after ``rst_n``.
+     - reset_core (first ``IRQ_STATUS`` after ``rst_n`` in mid-capture reads
+       0, first ``STATUS`` in mid-dwell 0x10), slow_start (``STATUS``
+       0x20), the power-up of every run (``adc_rst_n`` inside ``rst_n``,
+       ``IRQ_STATUS`` 0)
+   * - C-8
+     - The plan allowed every re-dwell pass TAPS + 24, the interface only
+       the first one.
+     - medium
+     - The RTL launches a later re-dwell pass as soon as the accumulators are
+       free, without the decision. The plan now gives TAPS + 24 for the first
+       re-dwell pass and TAPS + 20 for the others, as the interface does.
+     - redwell: every pass timed against the interface's bounds; later
+       intervals at least 163 cycles against 174
+   * - C-9
+     - ``SNAP_VALID`` was undefined across a block's own capture and after a
+       change of ``SNAP_LEN``, so a 64-word snapshot could be replayed as
+       2,046 words.
+     - medium
+     - The RTL already cleared ``SNAP_VALID`` when a capture was requested
+       and set it at its end. A write that changes ``SNAP_LEN`` now clears it,
+       and the interface states the whole lifecycle.
+     - registers: ``SNAP_VALID`` low during a block's capture and high after
+       it, kept by a write of the same length, cleared by a change with the
+       ``START`` refused (fails on the previous RTL)
+   * - C-10
+     - The plan has no leaf-gate level, and its insertion derivation exceeds
+       2.7 ns once a leaf stage is added.
+     - medium
+     - The plan's clock section gives the leaf level and the budget from the
+       routed tree.
+     - clock check on the routed layout (``make clock-check``)
+   * - C-11
+     - A reset released inside the synchronizer's recovery window moves the
+       release by one edge, so the stated edge counts were not exact.
+     - low
+     - The interface counts from the first edge that meets the recovery time
+       and states the one-edge spread, for ``rst_n`` and ``por_n``.
+     - the reset_core and clock_switch edge counts hold the RTL, which has no
+       recovery window, to the stated edges
+   * - C-12
+     - At power-up the PLL is stopped while ``TCXO_ACTIVE`` is 0, against
+       the rule on stopping the PLL, and with ``clk_sel`` at 0 ``clk_core``
+       never starts.
+     - low
+     - The interface requires ``clk_sel`` at 1 during and at the release of
+       ``por_n`` unless ``clk_pll`` runs, and applies the PLL rule once
+       ``clk_core`` runs.
+     - slow_start and the four-state run (start on ``clk_tcxo`` with
+       ``clk_pll`` held low)
+   * - C-13
+     - The plan's timing figures were still at 32 taps.
+     - low
+     - The plan gives 26, 42, 46 and 50 cycles, and 16,414 against 16,418.
+     - workload (``dwell_cycles`` 16,408 at 26 taps) and redwell

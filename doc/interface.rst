@@ -151,18 +151,26 @@ You must observe these rules:
   until ``STATUS`` shows the selected source active and the other inactive.
   A reversal before that can enable both branches at once. An assertion in
   the clock switch flags both branches enabled together.
-* ``clk_pll`` may be stopped only while ``STATUS.TCXO_ACTIVE`` is 1 and
-  ``STATUS.PLL_ACTIVE`` is 0. ``clk_sel`` may return to 0 only after
-  ``clk_pll`` runs again.
+* While ``por_n`` is low and when it rises, ``clk_sel`` must be 1 unless
+  ``clk_pll`` runs, because a branch whose source is stopped never starts
+  ``clk_core``.
+* Once ``clk_core`` runs, ``clk_pll`` may be stopped only while
+  ``STATUS.TCXO_ACTIVE`` is 1 and ``STATUS.PLL_ACTIVE`` is 0. ``clk_sel``
+  may return to 0 only after ``clk_pll`` runs again.
 * ``por_n`` is a power-on reset. It must be low while the supplies come up,
-  together with ``rst_n``, and it must not be asserted while the neighbours
-  run on ``clk_core_out``, because it stops the clock at once.
+  together with ``rst_n``, and after that it may be asserted only while
+  ``rst_n`` is low. It clears the branch enables asynchronously, so it can
+  cut a ``clk_core`` pulse short, and it must not be asserted while the
+  neighbours run on ``clk_core_out``.
 
 ``por_n`` clears both branch enables. When it rises, the branch that
 ``clk_sel`` selects starts from its own clock alone, so the block comes out of
 power-on reset on ``clk_tcxo`` while ``clk_pll`` is stopped. The branch is
 enabled on the third falling edge of its source after ``por_n`` rises, and
 the first rising edge of ``clk_core`` is the next rising edge of that source.
+The count starts at the first falling edge that meets the recovery time of
+the switch's synchronizers, so a release of ``por_n`` just before a falling
+edge can move the start by one edge.
 ``rst_n`` does not act on the switch, so ``clk_core`` and ``clk_core_out``
 keep running through a core reset.
 
@@ -193,18 +201,51 @@ bypassed.
    * - ``adc_rst_n``
      - The capture domain stops: the sample counter returns to 0, a capture
        under way is aborted without further writes to the snapshot, and its
-       acknowledge falls. When the core first sees the capture domain in
-       reset, it sets ``IRQ_STATUS.SNAP_LOST`` once. Neither the rest of the
-       reset nor its release sets it again. The core registers, the register
-       port and the peak link go on working.
+       acknowledge falls. The capture domain holds the reset as an event
+       until the core has acknowledged it, and the core sets
+       ``IRQ_STATUS.SNAP_LOST`` once when it sees the event. Neither the rest
+       of the reset nor its release sets it again. The core registers, the
+       register port and the peak link go on working.
    * - ``por_n``
-     - Both clock switch branches are disabled, so ``clk_core`` stops. The
-       core state is kept. Used at power-up only.
+     - Both clock switch branches are disabled at once, so ``clk_core``
+       stops, possibly in mid-pulse. The core state is undefined afterwards,
+       which is why ``rst_n`` must be low while ``por_n`` is asserted.
+
+The edge counts above start at the first rising edge of ``clk_core`` that
+meets the recovery time of the core's reset synchronizer. A release of
+``rst_n`` just before a rising edge can therefore delay the release, the first
+sample and ``reg_ack`` by one edge.
+
+You may assert ``rst_n`` only while the register host has no access
+outstanding (``reg_req`` low and no ``reg_ack`` due) and the channel allocator
+holds ``peak_ready`` low, or synchronously to ``clk_core_out`` so that the
+assertion meets the output budgets of the register port and the peak link.
+The reset reaches the port and link flops asynchronously, with a delay that
+differs from flop to flop, so ``reg_ack``, ``reg_rdata``, ``peak_valid`` and
+``peak_data`` fall at times that no budget covers. A neighbour that samples
+them in that cycle could otherwise take a torn report or read.
+
+After ``rst_n`` the core registers hold the values in the Registers section.
+The synchronizers behind ``STATUS.ADC_IN_RESET``, ``STATUS.PLL_ACTIVE`` and
+``STATUS.TCXO_ACTIVE`` are not reset by ``rst_n``, so the first access after
+the release reads their live values. While the core is in reset it
+acknowledges any capture-domain reset event, so ``SNAP_LOST`` is not set after
+``rst_n`` for a capture-domain reset that began before or during it.
+
+A capture requested after ``rst_n``, or right after a capture ends, waits
+until the capture side has seen the request low and returned to idle.
+``CAPTURE_DONE`` and ``SNAP_VALID`` follow only a capture that started after
+its request, so a short ``rst_n`` in mid-capture never hands the capture from
+before the reset to the next request.
 
 After ``adc_rst_n``:
 
-* A capture that was under way is aborted, ``SNAP_VALID`` is cleared, and the
-  capture is requested again once the capture domain is out of reset.
+* ``SNAP_VALID`` is cleared when the core sees the event, whether the block is
+  idle, capturing or replaying, because the sample counter has lost its phase
+  and a held snapshot no longer matches later captures. A ``START`` with
+  ``USE_HELD`` is then refused until a new capture ends.
+* A capture that was under way is aborted and requested again once the
+  capture domain is out of reset and the event is acknowledged.
 * A search block that still has a capture to take, or whose capture was under
   way, restarts from its first snapshot once the capture domain is out of
   reset, because the sample counter has lost its phase. The restart empties
@@ -212,6 +253,10 @@ After ``adc_rst_n``:
 * A search whose remaining passes all replay the held snapshot goes on
   unchanged, because the snapshot memory is not written. Its reports equal
   those of an undisturbed run.
+* A capture-domain reset that begins before the core has seen the previous
+  event end, a few ``clk_adc`` and ``clk_core`` cycles after its release, can
+  be merged with it into one event. The core takes no capture between the
+  two, so the outcome is that of a single reset.
 
 Front end and capture
 ---------------------
@@ -236,8 +281,9 @@ strobe in every cycle, which the short test runs use.
 
 An ungated sample counter in the capture domain counts strobes modulo 16,368.
 It is 0 at the first strobe after ``adc_rst_n`` is released. Every capture
-starts at a strobe on which the counter is 0, so every snapshot starts at the
-same code phase of a periodic signal. A capture stores ``SNAP_LEN`` words of 8
+starts at a strobe on which the counter is 0, so every snapshot taken between
+two capture-domain resets starts at the same code phase of a periodic
+signal. A capture stores ``SNAP_LEN`` words of 8
 consecutive strobed samples. Sample ``n`` of the snapshot sits in word
 ``n / 8``, at bits ``4 * (n mod 8) + 3`` down to ``4 * (n mod 8)``, as
 ``{fe_i, fe_q}``.
@@ -286,7 +332,7 @@ Addresses are word addresses on ``reg_addr``.
    * - 0x02
      - ``STATUS``
      - RO
-     - see fields
+     - see below
      - [0] ``BUSY``, [1] ``CAPTURING``, [2] ``SNAP_VALID``, [3]
        ``ADC_IN_RESET``, [4] ``PLL_ACTIVE``, [5] ``TCXO_ACTIVE``, [6]
        ``CODE_BANK``, [7] ``PS_BANK``, [10:8] ``FIFO_LEVEL``, [15:12]
@@ -368,9 +414,48 @@ Addresses are word addresses on ``reg_addr``.
      - 
      - the memory word at ``MEM_ADDR``; each access then adds 1 to ``INDEX``
 
-Registers marked locked ignore writes while ``STATUS.BUSY`` is 1. Such a
-write is acknowledged, has no effect and sets ``IRQ_STATUS.CMD_ERROR``.
-``reg_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``.
+Registers marked locked ignore writes while ``STATUS.BUSY`` is 1, and
+``SNAP_LEN`` also while ``STATUS.CAPTURING`` is 1. Such a write is
+acknowledged, has no effect and sets ``IRQ_STATUS.CMD_ERROR``. ``reg_irq`` is
+the OR of ``IRQ_STATUS & IRQ_ENABLE``.
+
+The ``STATUS`` fields read as follows after ``rst_n``. The three fields
+marked live come from synchronizers that ``rst_n`` does not reset, so they
+show the state of the clock switch and the capture domain from the first
+access on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - After ``rst_n``
+   * - [0], [1], [2]
+     - ``BUSY``, ``CAPTURING``, ``SNAP_VALID``
+     - 0
+   * - [3]
+     - ``ADC_IN_RESET``
+     - live: 1 while the capture domain is in reset
+   * - [4], [5]
+     - ``PLL_ACTIVE``, ``TCXO_ACTIVE``
+     - live: 1 for the enabled branch, 0 for the other
+   * - [6], [7]
+     - ``CODE_BANK``, ``PS_BANK``
+     - 0
+   * - [10:8], [15:12], [21:16], [26:24]
+     - ``FIFO_LEVEL``, ``SNAPSHOT``, ``BIN``, ``CANDIDATES``
+     - 0
+
+With the clock running on ``clk_pll`` and the capture domain out of reset,
+``STATUS`` therefore reads 0x0000_0010 after ``rst_n``, and 0x0000_0020 on
+``clk_tcxo``. ``IRQ_STATUS`` reads 0.
+
+``STATUS.SNAP_VALID`` says that the snapshot memory holds a whole capture of
+``SNAP_LEN`` words from the current sample counter epoch. It falls when a
+capture is requested, by ``CAPTURE`` or by a search block, and rises when that
+capture ends. A write that changes ``SNAP_LEN``, the capture-domain reset
+event and ``rst_n`` clear it. A write of ``SNAP_LEN`` with its own value
+leaves it as it is.
 
 ``STATUS.CODE_BANK`` is the code bank that the search reads. The host loads
 the other bank. ``STATUS.PS_BANK`` is the partial-sum bank that the host
@@ -390,8 +475,10 @@ with ``IRQ_STATUS.CMD_ERROR`` set and nothing else changed, when:
   above BINS_MAX, or ``WINDOW`` is above 16,367,
 * ``USE_HELD`` is set and ``SNAP_VALID`` is 0.
 
-A standalone capture sets ``CAPTURING``, and when it ends it sets
-``SNAP_VALID`` and ``IRQ_STATUS.CAPTURE_DONE``.
+A standalone capture sets ``CAPTURING`` at once, and ``CAPTURING`` stays 1
+while the request waits for the capture side to return to idle and for the
+counter to reach 0. When the capture ends it sets ``SNAP_VALID`` and
+``IRQ_STATUS.CAPTURE_DONE``.
 
 Memory access
 ~~~~~~~~~~~~~
@@ -505,7 +592,9 @@ clears the best-peak list and ``PASS_COUNT``, and sets ``BUSY``. For each
 snapshot ``s`` from 0 to ``NC_COUNT - 1``:
 
 1. A capture is taken, except for ``s = 0`` with ``USE_HELD`` set, which uses
-   the held snapshot.
+   the held snapshot. ``SNAP_VALID`` falls when the capture is requested and
+   rises when it ends, so after the block the last capture is the held
+   snapshot.
 2. For each bin ``b`` from 0 to ``BIN_COUNT - 1`` a search pass runs with
    window ``WINDOW``. The dump words go to cells ``b * TAPS + k`` of the
    partial-sum bank that the host does not read. The metric goes to the same
@@ -593,10 +682,19 @@ Requests that meet
      - The report waits, and ``DONE`` with it. No report is lost.
    * - ``START`` during a search, ``CAPTURE`` during a capture or a search
      - Refused, ``CMD_ERROR`` set.
-   * - Locked register written during a search
+   * - Locked register written during a search, or ``SNAP_LEN`` during a
+       standalone capture
      - Ignored, ``CMD_ERROR`` set.
-   * - Capture-domain reset during a search
-     - As in Resets above.
+   * - ``SNAP_LEN`` changed, then ``START`` with ``USE_HELD``
+     - The write clears ``SNAP_VALID``, so the ``START`` is refused and
+       ``CMD_ERROR`` set.
+   * - ``CAPTURE`` right after a capture ends, or in the first access after
+       ``rst_n``
+     - Accepted. The request waits until the capture side is idle, and the
+       capture starts at the next counter 0.
+   * - Capture-domain reset during a search, or while ``clk_core`` is
+       stopped by a clock switch
+     - As in Resets above. The event is held until the core sees it.
    * - Two ``IRQ_STATUS`` events in one cycle, or an event and a clearing
        write
      - Each bit is set by its event; a clearing write clears only the bits it
@@ -607,9 +705,11 @@ Throughput
 
 A pass takes at most 8 * SNAP_LEN + TAPS + 20 core cycles from its first
 sample to the first sample of the next pass on the same snapshot, which is
-16,368 + TAPS + 20 at full snapshot length. The first re-dwell pass waits for
-the decision on the last search pass, and its first sample comes at most
-8 * SNAP_LEN + TAPS + 24 cycles after the first sample of that pass. The
+16,368 + TAPS + 20 at full snapshot length. Only the first re-dwell pass waits
+for the decision on the last search pass, and its first sample comes at most
+8 * SNAP_LEN + TAPS + 24 cycles after the first sample of that pass. Every
+later re-dwell pass keeps the bound of 8 * SNAP_LEN + TAPS + 20, because its
+window is known before the decision on the pass before it. The
 decision on a pass (its list insertion, or its re-dwell sums) is made at most
 TAPS + 16 core cycles after its last sample.
 

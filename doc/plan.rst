@@ -163,29 +163,37 @@ so the side-peak check reads nothing back from an SRAM.
 
    * - Event
      - Cycles after the pass's last sample
-     - At 32 taps
+     - At 26 taps
    * - Last dump word leaves the accumulators (``pass_acc_free``)
      - TAPS
-     - 32
+     - 26
    * - Decision taken (``pass_decided``)
      - at most TAPS + 16
-     - 48
-   * - First sample of the next search pass
+     - 42
+   * - First sample of the next search pass, or of a re-dwell pass after a
+       re-dwell pass
      - at most TAPS + 20
-     - 52
-   * - First sample of a re-dwell pass
+     - 46
+   * - First sample of the first re-dwell pass after the search
      - at most TAPS + 24
-     - 56
+     - 50
 
 The decision bound of TAPS + 16 cycles is held by an assertion in
 ``acq_validate``. Because a full-length pass is exactly one code period, the
 delay line already holds the next window's first replica samples when a search
 pass ends, and the next pass needs no load. A re-dwell pass starts from a
-different window, so the delay line is loaded in parallel from two code words,
-and the pass starts at most 8 cycles after the decision. A pass therefore takes
-at most 16,368 + TAPS + 24 cycles from its first sample to the next pass's
-first sample, which is the bound in the Comino-ACQ interface (section
-Throughput).
+different window, so the delay line is loaded in parallel from two code words.
+Only the first re-dwell pass after the search waits for a decision, that on
+the last search pass, and it starts at most 8 cycles after it. A later
+re-dwell pass does not need the decision on the pass before it, because its
+window is already in the best-peak list, so its delay line is loaded as soon
+as the accumulators are free and it starts within TAPS + 20 cycles of the
+last sample. These are the bounds in the Comino-ACQ interface (section
+Throughput). The redwell bench run times every pass against them. On its
+cases at ``SNAP_LEN`` 16 (128 samples) and TAPS 26 the first re-dwell pass
+came at least 172 and 175 cycles after the first sample of the last search
+pass (limit 178), and every other interval, re-dwell to re-dwell included, at
+least 163 (limit 174).
 
 Throughput is measured on a held snapshot, because a capture cannot overlap
 the passes that read the same snapshot. A capture takes 8 x ``SNAP_LEN``
@@ -197,10 +205,10 @@ workload captures once, then runs a search block of at least 8 passes with
 by the passes), ``FIGURE taps N`` and ``FIGURE capture_cycles N``. The goal
 is ``dwell_cycles - taps`` of at most 16,392, that is 16,368 + 24.
 
-At 32 taps a search pass takes at most 16,420 cycles, 4 under the 16,424 that
-the goal allows a pass on average. Those 4 cycles a search pass pay for the
-start of the block and for the judging and last reports at its end, while
-re-dwell passes may use their whole TAPS + 24. The workload must keep
+At 26 taps a search pass takes at most 16,414 cycles, 4 under the 16,418
+that the goal allows a pass on average. Those 4 cycles a search pass pay for
+the start of the block and for the judging and last reports at its end. Only
+the first re-dwell pass may use TAPS + 24, and later ones keep TAPS + 20. The workload must keep
 ``peak_ready`` high, because a full peak FIFO holds back ``DONE``.
 
 Memories
@@ -328,14 +336,20 @@ Clock switch
 
 The clock switch is a glitch-free mux built from kit NAND gates. ``clk_sel``
 is synchronized into each source domain on the falling edge, and each branch
-is enabled only after the other has been seen off, so the narrowest pulse on
-``clk_core`` is half a ``clk_pll`` period (4.17 ns). An assertion in the
-switch flags both branches enabled together.
+is enabled only after the other has been seen off, so a change of
+``clk_sel`` leaves no pulse on ``clk_core`` narrower than half a ``clk_pll``
+period (4.17 ns). An assertion in the switch flags both branches enabled
+together.
 
-The power-on reset ``por_n`` clears both branch enables and is seen by the
-switch alone. When it rises, the branch that ``clk_sel`` selects starts from
-its own clock, so the block comes out of power-on reset on ``clk_tcxo`` with
-the PLL stopped. ``rst_n`` does not act on the switch, so ``clk_core`` and
+The power-on reset ``por_n`` clears both branch enables asynchronously and is
+seen by the switch alone. An assertion in a high phase of ``clk_core`` cuts
+that pulse short, so the core state is undefined after ``por_n``, and
+``por_n`` is asserted only at power-up or while ``rst_n`` holds the core in
+reset. Keeping the state through ``por_n`` would need the enables cleared
+through a falling-edge stage while the source runs, which the switch does
+not have. When ``por_n`` rises, the branch that ``clk_sel`` selects starts
+from its own clock, so the block comes out of power-on reset on ``clk_tcxo``
+with the PLL stopped. ``rst_n`` does not act on the switch, so ``clk_core`` and
 ``clk_core_out`` keep running through a core reset. The rules on holding
 ``clk_sel`` stable and on stopping the PLL are stated in the Comino-ACQ
 interface (section Clocks and the clock switch), and the host must follow
@@ -598,11 +612,18 @@ Resets
    * - ``por_n``
      - clock switch
      - in the switch, on falling edges of the selected source
-     - both branches off, ``clk_core`` stops, core state kept, power-up only
+     - both branches off, ``clk_core`` stops, core state undefined, only at
+       power-up or with ``rst_n`` low
 
 Each reset is asserted asynchronously. With ``test_mode`` at 1 the
 synchronizers are bypassed. While the core is in reset, ``reg_ack`` and
-``peak_valid`` stay low and the root gates are closed. The exact behaviour of
+``peak_valid`` stay low and the root gates are closed. Because the port and
+link flops fall asynchronously, the interface lets ``rst_n`` be asserted only
+while no register access is outstanding and ``peak_ready`` is low, or
+synchronously to ``clk_core_out`` within the output budgets, rather than
+giving those flops a synchronous reset of their own. ``rst_n`` also reaches
+the capture domain through a third reset synchronizer, on ``clk_adc``, which
+only sets the capture side's busy level (see Crossings). The exact behaviour of
 each reset alone, in mid-capture and in mid-replay, is specified in the
 Comino-ACQ interface (section Resets), and the testbench checks it from there.
 
@@ -622,12 +643,15 @@ Crossings
    * - ``snap_len``
      - core, capture
      - qualified by ``cap_req``, held stable while it is high
-   * - ``cap_ack``
+   * - ``cap_ack``, ``cap_busy``
      - capture, core
-     - level, two-flop synchronizer
-   * - ``adc_in_reset``
+     - levels, two-flop synchronizers
+   * - ``cap_lost``, ``lost_ack``
+     - capture, core and back
+     - four-phase levels, two-flop synchronizers
+   * - ``adc_in_reset`` (``STATUS.ADC_IN_RESET`` only)
      - capture, core
-     - two-flop synchronizer
+     - two-flop synchronizer, not reset by ``rst_n``
    * - snapshot data
      - capture, core
      - through the capture SRAMs, read only after ``cap_ack``
@@ -640,18 +664,47 @@ Crossings
    * - ``rst_n``, ``adc_rst_n``
      - async, own domain
      - asynchronous assertion, synchronized release
+   * - ``rst_n`` to the capture side's busy level
+     - async, capture
+     - asynchronous assertion, release synchronized on ``clk_adc``
    * - ``por_n``
      - async, clock switch
      - asynchronous clear of the switch's flops
 
 The capture handshake uses levels in four phases, because toggles make false
 events when one side alone is reset. The capture side starts only on a request
-seen while it is idle, and the core acts on ``cap_ack`` only while its own
-request is high. When the core sees the capture domain in reset during a
-capture, it withdraws the request, clears ``SNAP_VALID`` and requests again
-once that domain is out of reset. A reset of either side alone therefore
-returns the handshake to idle and never starts a capture over a snapshot that
-is being replayed.
+seen while it is idle, raises ``cap_ack`` at the end of the snapshot and drops
+it when the request falls. The core acts on ``cap_ack`` only while its own
+request is high.
+
+The fourth phase must also survive a reset of the core, which drops
+``cap_req`` for as little as a few nanoseconds, less than a ``clk_adc``
+period. The capture side therefore drives ``cap_busy``, which is 1 from the
+moment it sees a request until it has seen the request low and returned to
+idle, and the core raises ``cap_req`` only while its synchronized
+``cap_busy`` and ``cap_ack`` are 0. The core's synchronizer of ``cap_busy``
+resets to 1, and ``rst_n`` also sets ``cap_busy`` itself until two
+``clk_adc`` edges after its release, so a request that was raised just before
+a core reset and is still in the capture side's synchronizer is seen low
+before the next one. ``CAPTURING`` stays 1 while a request waits.
+``snap_len`` is loaded in the scheduler with each accepted command, before
+the request rises, and the ``SNAP_LEN`` register is locked while
+``CAPTURING`` is 1.
+
+A capture-domain reset sets ``cap_lost``, which stays up until the capture
+side sees the core's ``lost_ack`` with its request low. The core sets
+``SNAP_LOST``, clears ``SNAP_VALID``, withdraws the request and raises
+``lost_ack`` when it sees ``cap_lost`` rise, and lowers ``lost_ack`` when it
+falls. The event is thus seen even when it falls entirely in a clock-switch
+gap or while ``por_n`` stops ``clk_core``, and the capture side accepts no
+request while ``cap_lost`` is 1. While the core is in reset, ``lost_ack`` and
+the core's synchronizer of ``cap_lost`` read 1, so the core acknowledges an
+event without reporting it. A second capture-domain reset that begins before
+the core has seen ``cap_lost`` fall can be merged with the first, which is
+harmless because the core takes no capture until it has seen ``cap_lost``
+fall. A reset of either side alone therefore returns the handshake to idle,
+never starts a capture over a snapshot that is being replayed, and never
+reports a capture that started before its request.
 
 Floorplan
 ---------
@@ -882,7 +935,12 @@ every ``clk_adc`` cycle, to stay within the run-time budget.
    * - reset_adc, reset_core
      - each reset alone in mid-capture and in mid-replay, with an access in
        the first cycle after it ends, ``clk_core_out`` running through
-       ``rst_n``, a restart of the block after a capture-domain reset
+       ``rst_n``, a restart of the block after a capture-domain reset,
+       ``SNAP_VALID`` cleared by a capture-domain reset while idle or
+       replaying, a 3 ns ``rst_n`` in mid-capture at the 61 ns ``clk_adc``
+       rate with ``CAPTURE`` in the first access, ``CAPTURE``, ``SNAP_LEN``
+       and ``CAPTURE`` back to back, and the first ``STATUS`` and
+       ``IRQ_STATUS`` reads after ``rst_n``
    * - peaks, list
      - peaks planted at taps 0, 1, TAPS - 2, TAPS - 1 and the centre, a
        window across the code wrap, ``NC_COUNT`` of 4, list order and ties
@@ -892,11 +950,14 @@ every ``clk_adc`` cycle, to stay within the run-time budget.
        the side-peak check rejects
    * - collisions, backpressure, registers
      - register and memory collisions, back-to-back auto-increment access,
-       refused commands, link backpressure during a dump, a full peak FIFO
+       refused commands, ``SNAP_LEN`` locked during a capture, ``SNAP_VALID``
+       through a block's capture and ``SNAP_LEN`` writes, link backpressure during a dump, a full peak FIFO
    * - clock_switch, slow_start
      - ``clk_sel`` switched both ways during a search with reports equal to
        an unswitched run, a start in slow with ``clk_pll`` held low, the edge
-       on which ``clk_core`` starts after ``por_n``
+       on which ``clk_core`` starts after ``por_n`` (pulsed with ``rst_n``
+       low), an ``adc_rst_n`` pulse inside the gap of a switch with the block
+       restarted after it
    * - scan_mode
      - the functional logic clocked from ``scan_clk`` with the reset
        synchronizers bypassed

@@ -334,22 +334,47 @@ Capture handshake
 -----------------
 
 ``acq_scheduler`` drives ``cap_req`` (a level, from a flop) and ``snap_len``,
-which stays stable while ``cap_req`` is high. In the capture domain
-``acq_capture`` sees ``cap_req`` through a two-flop synchronizer, starts only
-on a request seen while idle, and waits for the sample counter to be 0. It
-raises ``cap_ack`` at the end of the snapshot and drops it when the request
-falls. A request that falls during a capture aborts it. ``acq_capture`` also
-drives ``capture_ready``, a flop that the capture domain's synchronized reset
-clears and that is set one ``clk_adc`` cycle after that reset ends. The core
-sees ``cap_ack`` and ``capture_ready`` through two-flop synchronizers, and
-``adc_in_reset`` is the inverse of the synchronized ``capture_ready``. The
-synchronizer of ``capture_ready`` has no core reset, so ``STATUS`` is right at
-the first access after a core reset.
+which it loads with each accepted command and which stays stable while
+``cap_req`` is high. In the capture domain ``acq_capture`` sees ``cap_req``
+through a two-flop synchronizer, starts only on a request seen while idle, and
+waits for the sample counter to be 0. It raises ``cap_ack`` at the end of the
+snapshot and drops it when the request falls. A request that falls during a
+capture aborts it.
 
-The scheduler acts on ``cap_ack`` only while ``cap_req`` is high. On seeing
-``adc_in_reset`` while ``cap_req`` is high it drops ``cap_req``, clears
-``SNAP_VALID``, and requests the capture again once ``adc_in_reset`` is low and
-``cap_ack`` has fallen.
+``acq_capture`` drives three more levels, each from a flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``cap_busy``
+     - 1 while the capture side sees a request or is not idle, and while the
+       core reset (taken into ``clk_adc`` by ``u_core_capture_reset_sync``)
+       and the two ``clk_adc`` edges after its release last
+   * - ``cap_lost``
+     - set by the capture domain's reset, cleared when ``lost_ack`` is seen
+       high with the request low; no request is taken while it is 1
+   * - ``capture_ready``
+     - cleared by the capture domain's synchronized reset and set one
+       ``clk_adc`` cycle after that reset ends
+
+The scheduler sees ``cap_ack``, ``cap_busy``, ``cap_lost`` and
+``capture_ready`` through two-flop synchronizers. Those of ``cap_busy`` and
+``cap_lost`` reset to 1, and that of ``capture_ready`` has no core reset, so
+``STATUS.ADC_IN_RESET`` (the inverse of the synchronized ``capture_ready``) is
+right at the first access after a core reset. ``lost_ack`` is a flop that
+follows the synchronized ``cap_lost`` and resets to 1, and ``acq_capture``
+sees it through a two-flop synchronizer.
+
+The scheduler raises ``cap_req`` only while the synchronized ``cap_ack``,
+``cap_busy`` and ``cap_lost`` are 0, and acts on ``cap_ack`` only while
+``cap_req`` is high. A rise of the synchronized ``cap_lost`` is the
+capture-domain reset event: the scheduler drops ``cap_req``, clears
+``SNAP_VALID``, sets ``SNAP_LOST``, restarts a block that still has a capture
+ahead, and requests the capture again once ``cap_lost`` and ``cap_busy`` are
+low. ``acq_regs`` sends ``snap_len_changed``, a one-cycle pulse for each
+accepted write that changes ``SNAP_LEN``, which also clears ``SNAP_VALID``.
 
 SRAM wrappers
 -------------
