@@ -229,8 +229,10 @@ After ``rst_n`` the core registers hold the values in the Registers section.
 The synchronizers behind ``STATUS.ADC_IN_RESET``, ``STATUS.PLL_ACTIVE`` and
 ``STATUS.TCXO_ACTIVE`` are not reset by ``rst_n``, so the first access after
 the release reads their live values. While the core is in reset it
-acknowledges any capture-domain reset event, so ``SNAP_LOST`` is not set after
-``rst_n`` for a capture-domain reset that began before or during it.
+acknowledges any capture-domain reset event. The core first samples the
+capture domain at the third rising edge of ``clk_core`` after ``rst_n``
+rises, as it does a request, so ``SNAP_LOST`` is not set for a capture-domain
+reset that began before that edge.
 
 A capture requested after ``rst_n``, or right after a capture ends, waits
 until the capture side has seen the request low and returned to idle.

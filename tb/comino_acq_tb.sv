@@ -265,6 +265,22 @@ module comino_acq_tb;
     if (rst_n !== 1'b0) error("por_n asserted with rst_n high");
   end
 
+  // Start a capture-domain reset between the second and third rising edges
+  // of clk_core after a release of rst_n, where the core acknowledges it
+  // without SNAP_LOST
+  bit adc_reset_at_release = 1'b0;
+
+  always @(posedge rst_n) begin
+    if (adc_reset_at_release) begin
+      repeat (2) @(posedge clk_core_out);
+      #1.0;
+      adc_rst_n = 1'b0;
+      repeat (6) @(negedge clk_adc);
+      adc_rst_n = 1'b1;
+      adc_reset_at_release = 1'b0;
+    end
+  end
+
   // Clock pulse widths
   real core_edge_ns = -1.0;
   real core_high_min = 1.0e9;
@@ -1515,12 +1531,14 @@ module comino_acq_tb;
     load_code(1'b0);
     start_search(32'h0);
     wait_bin(3);
-    progress("rst_n during a dwell");
+    progress("rst_n during a dwell, adc_rst_n just after its release");
     capture_service = 1'b0;
     reset_access_addr = ADDR_STATUS;
+    adc_reset_at_release = 1'b1;
     core_reset_pulse(6, 1'b0, value);
     expect_word("STATUS read in the first cycle after the reset", value, 32'h1 << ST_PLL_ACTIVE);
     pause_cycles(400);
+    if (adc_reset_at_release) error("no adc_rst_n pulse after the release of rst_n");
     check_reset_values("after rst_n during a dwell");
     if (reports_got.size() != 0) error("reports left the FIFO while the allocator was stalled");
     ready_mode = READY_ALWAYS;
