@@ -214,7 +214,9 @@ seen to fail on the RTL before the fix where the row says so.
        61 ns rate, with ``CAPTURE`` in the first access, and back-to-back
        ``CAPTURE``, ``SNAP_LEN``, ``CAPTURE``, each snapshot searched and
        compared with the model (the first fails on the previous RTL with 78
-       of 78 sums wrong)
+       of 78 sums wrong). A request still in the capture side's synchronizer
+       when ``rst_n`` falls is covered by the argument in the plan (section
+       Crossings), not by a run.
    * - C-2
      - ``SNAP_LEN`` written during a standalone capture was accepted. The
        capture kept its length, because the scheduler loads ``snap_len`` with
