@@ -10,8 +10,10 @@ proc net_driver {net} {
     return ""
 }
 
+# Delay cells count as buffers, since an SRAM tap may end in one
 proc is_clock_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
 }
 
 proc is_clock_inverter {inst} {

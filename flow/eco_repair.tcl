@@ -11,6 +11,12 @@ slack_summary "before repair"
 # extraction and sign-off's. Cells that meet stay in place, so that the rest
 # of the routing stays as it is.
 edits_begin
+if {$mode eq "fast"} {
+    # Repair capacitance and slew first, once, since their limits do not
+    # depend on the mode. Sign-off takes the extraction's capacitance 1.12
+    # times for its late corner, so the margins cover that factor.
+    repair_design -cap_margin 15 -slew_margin 10
+}
 repair_timing -setup -hold -setup_margin 0 -hold_margin 0.03 -skip_cell_moves -skip_placing_again
 set changed [edits_end]
 if {[llength $changed]} {
