@@ -183,6 +183,20 @@ proc worst_pin_slack {pins property} {
     }
     return $worst
 }
+# Enables of the root and leaf clock gates
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gate_pins [get_pins "[$inst getName]/GATE"]
+    }
+}
+set gate_setup [worst_pin_slack $gate_pins slack_max]
+set gate_hold [worst_pin_slack $gate_pins slack_min]
+if {$gate_setup == 1e9 || $gate_hold == 1e9} {
+    error "clock check: no timed path at the clock gates' enables"
+}
+note [format "  %-38s %8.3f %8.3f  %d gates" "clock gate enables, setup / hold slack" $gate_setup $gate_hold [llength $gate_pins]]
+
 note [format "  %-20s %10s %10s" "SRAM" "read setup" "input hold"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -66,6 +66,16 @@ def main():
         out.append(f"{mode} mode, fast corner, worst hold path:")
         out += summarize(*paths[0], args.lines)
 
+    # Clock gating checks, setup at the slow corner and hold at the fast one
+    for mode in MODES:
+        for corner, report, kind in ((SLOW, "setup.rpt", "setup"), (FAST, "hold.rpt", "hold")):
+            gating = [path for path in read_paths(timing / mode / corner / report)
+                      if re.search(r"Path Group: gated clock", path[1])]
+            if not gating:
+                fail(f"no clock gating check in {mode}/{corner}/{report}")
+            out.append(f"{mode} mode, worst clock gating {kind} check:")
+            out += summarize(*gating[0], 2)
+
     # Congestion table of the global router
     log = Path(args.route_log)
     if not log.is_file():
