@@ -3,9 +3,10 @@ Comino-ACQ units and their interfaces
 
 The design is one flat level, ``comino_acq``. The top instantiates the units
 below, the nine SRAM wrappers, the clock switch, the test muxes, the root clock
-gates and the synchronizers. Every signal in this document is on ``clk_core``
-unless it says otherwise. The gated branches have the phase of the root, so
-signals cross between them as ordinary synchronous paths.
+gates and the three reset synchronizers. The other synchronizers sit inside
+the units that take their signals. Every signal in this document is on
+``clk_core`` unless it says otherwise. The gated branches have the phase of
+the root, so signals cross between them as ordinary synchronous paths.
 
 Clock branches
 --------------
@@ -349,9 +350,10 @@ capture aborts it.
    * - Signal
      - Meaning
    * - ``cap_busy``
-     - 1 while the capture side sees a request or is not idle, and while the
-       core reset (taken into ``clk_adc`` by ``u_core_capture_reset_sync``)
-       and the two ``clk_adc`` edges after its release last
+     - 1 while the capture side sees a request, is not idle or holds
+       ``cap_lost``, and while the core reset (taken into ``clk_adc`` by
+       ``u_core_capture_reset_sync``) and the two ``clk_adc`` edges after its
+       release last
    * - ``cap_lost``
      - set by the capture domain's reset, cleared when ``lost_ack`` is seen
        high with the request low; no request is taken while it is 1
@@ -381,9 +383,8 @@ SRAM wrappers
 
 Each wrapper ties the BIST inputs to 0, the bit masks to all ones and
 ``A_DLY``/``B_DLY`` to 1, and registers every read data bit in a flop named
-``dout_q`` (``a_dout_q`` and ``b_dout_q`` for two read ports) with no logic
-between the macro pin and the flop. Read data is valid in the second cycle
-after the address.
+``dout_q`` with no logic between the macro pin and the flop. Every wrapper
+has one read port. Read data is valid in the second cycle after the address.
 
 .. list-table::
    :header-rows: 1
