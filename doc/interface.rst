@@ -281,14 +281,14 @@ strobe in every cycle, which the short test runs use.
    * - ``2'b11``
      - -3
 
-An ungated sample counter in the capture domain counts strobes modulo 16,368.
-It is 0 at the first strobe after ``adc_rst_n`` is released. Every capture
-starts at a strobe on which the counter is 0, so every snapshot taken between
-two capture-domain resets starts at the same code phase of a periodic
-signal. A capture stores ``SNAP_LEN`` words of 8
-consecutive strobed samples. Sample ``n`` of the snapshot sits in word
-``n / 8``, at bits ``4 * (n mod 8) + 3`` down to ``4 * (n mod 8)``, as
-``{fe_i, fe_q}``.
+A sample counter in the capture domain counts every strobe modulo 16,368,
+whether or not a capture is under way. It is 0 at the first strobe after
+``adc_rst_n`` is released. Every capture starts at a strobe on which the
+counter is 0, so every snapshot taken between two capture-domain resets
+starts at the same code phase of a periodic signal. A capture stores
+``SNAP_LEN`` words of 8 consecutive strobed samples. Sample ``n`` of the
+snapshot sits in word ``n / 8``, at bits ``4 * (n mod 8) + 3`` down to
+``4 * (n mod 8)``, as ``{fe_i, fe_q}``.
 
 A capture takes ``8 * SNAP_LEN`` strobes after the start, plus up to 16,368
 strobes of wait for the counter to reach 0.
