@@ -274,9 +274,17 @@ SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner. Each SRAM is
 therefore clocked from the same root gate as its own logic, with its clock pin
 tapped 0.3 to 0.5 ns ahead of that logic's registers. The early tap widens
 the read margin and takes the same amount off the hold that delay cells must
-make up. The offset is reported beside the register skew. The window holds
-at the slow corner, where the read path binds. At the fast corner the same tap
-cells lead by about 0.15 to 0.19 ns, and the pins need only stay ahead there.
+make up. The offset is reported beside the register skew. The taps are
+placed after the clock tree on placement estimates (``flow/cts.tcl``) and
+trimmed on the routed, extracted layout in the ECO stage at the end of the
+flow (``flow/eco_taps.tcl``). That stage moves each tap along its branch's
+tree, then steps a pad cell at the macro pin until the pin leads by 0.42 ns
+on the late arrival, the middle of the window once the 5% late derate is
+counted, and writes each tap's lead to ``eco.txt`` beside the final views.
+The window holds at the slow corner, where the read path binds. At the fast
+corner the same cells give about half the lead (0.145 to 0.185 ns on run R5,
+before the leaf gates, in the Clock tree and routing run record), so there
+the clock check requires only that each pin stays ahead of its branch.
 
 The wrappers tie the BIST inputs inactive, the bit masks to write all bits and
 ``A_DLY`` and ``B_DLY`` to 1. All signal pins lie on the macro's bottom edge in
@@ -541,6 +549,9 @@ Groups that are not gated keep their hold muxes or run on an ungated clock:
    * - scheduler state, capture handshake, register port and report link
        control, root gate enables
      - run on ``clk_root`` or ``clk_adc_root`` while every branch is stopped
+   * - best-peak list valid bits and count, judge state in ``acq_validate``
+     - state that the list and judge state machines step under their own
+       decodes
    * - synchronizers, reset synchronizers
      - sample an asynchronous level in every cycle
    * - clock switch flops
@@ -580,7 +591,8 @@ of ``u_ps_ram0``'s read flops) are about 2.6 mm of Manhattan wire away.
 
 The first estimate took 0.69 ns/mm for the distribution and kept hand-placed
 Metal5 trunks in reserve. The routed tree without leaf gates ran at about
-0.43 ns/mm (2.03 ns at 2.6 mm, less the 0.9 ns head), so no trunk was built.
+0.43 ns/mm (2.03 ns at 2.6 mm, less the 0.9 ns head, on run R5 in the Clock
+tree and routing run record), so no trunk was built.
 The leaf gates add one stage for the flops behind them: an ``sg13g2_slgcp_1``
 and the buffer below it take 0.42 to 0.48 ns at the slow corner and 0.19 to
 0.22 ns at the fast corner. The budget with leaf gates is therefore
@@ -715,15 +727,15 @@ The fourth phase must also survive a reset of the core, which drops
 ``cap_req`` for as little as a few nanoseconds, less than a ``clk_adc``
 period. The capture side therefore drives ``cap_busy``, which is 1 from the
 moment it sees a request until it has seen the request low and returned to
-idle, and the core raises ``cap_req`` only while its synchronized
-``cap_busy`` and ``cap_ack`` are 0. The core's synchronizer of ``cap_busy``
-resets to 1, and ``rst_n`` also sets ``cap_busy`` itself until two
-``clk_adc`` edges after its release, so a request that was raised just before
-a core reset and is still in the capture side's synchronizer is seen low
-before the next one. ``CAPTURING`` stays 1 while a request waits.
-``snap_len`` is loaded in the scheduler with each accepted command, before
-the request rises, and the ``SNAP_LEN`` register is locked while
-``CAPTURING`` is 1.
+idle, and also while it holds ``cap_lost``. The core raises ``cap_req`` only
+while its synchronized ``cap_busy`` and ``cap_ack`` are 0. The core's
+synchronizer of ``cap_busy`` resets to 1, and ``rst_n`` also sets
+``cap_busy`` itself until two ``clk_adc`` edges after its release, so a
+request that was raised just before a core reset and is still in the capture
+side's synchronizer is seen low before the next one. ``CAPTURING`` stays 1
+while a request waits. ``snap_len`` is loaded in the scheduler with each
+accepted command, before the request rises, and the ``SNAP_LEN`` register is
+locked while ``CAPTURING`` is 1.
 
 A capture-domain reset sets ``cap_lost``, which stays up until the capture
 side sees the core's ``lost_ack`` with its request low. The core sets
@@ -807,7 +819,9 @@ Macros
 ~~~~~~
 
 Coordinates are from the core's lower-left corner at 2,120 by 1,515 um. The
-floorplan script scales them to the derived core. Only R0 and MX are used. In R0 a macro's pins face south, and in MX north.
+floorplan script scales them to the frozen outline and snaps them to the site
+and row grid, keeping the macros on the north and east edges flush with
+them. Only R0 and MX are used. In R0 a macro's pins face south, and in MX north.
 
 .. list-table::
    :header-rows: 1
@@ -856,9 +870,10 @@ floorplan script scales them to the derived core. Only R0 and MX are used. In R0
 
 The capture SRAMs form a west column 1,120 um tall (four macros of 219.77 um,
 two channels of 110 um and a 20 um gap between backs), which leaves 203 um
-below ``u_ps_ram0``'s pins for its read flops and logic. The partial-sum SRAMs
-top out at 1,514.3 um, and ``u_ps_ram1`` and ``u_nc_ram`` end 0.5 um inside
-the east edge. Replay and carrier sit east of the capture channels, and the
+below ``u_ps_ram0``'s pins for its read flops and logic. On the frozen
+outline the partial-sum SRAMs top out at 1,518.1 um, 1.4 um below the core's
+top edge, and ``u_ps_ram1`` and ``u_nc_ram`` end less than 0.5 um inside the
+east edge. Replay and carrier sit east of the capture channels, and the
 replica above the code SRAMs. The correlator fills the centre as a row-major
 band, tap 0 at the west next to the replica, with the sample broadcast
 registered twice on the way (one copy for each group of 8 taps, kept apart in
@@ -888,16 +903,18 @@ Pin edges
      - Place
    * - west
      - ``fe_i``, ``fe_q``, ``fe_strobe``, ``clk_adc``, ``adc_rst_n``
-     - mouth of the lower capture channel (y 220 to 330 um)
+     - mouth of the lower capture channel (y 220 to 333 um)
    * - north
      - ``reg_*``, ``peak_*``, ``clk_core_out`` (143 pins)
-     - between the partial-sum SRAMs (x 785 to 1,335 um, about 3.8 um a pin)
+     - between the partial-sum SRAMs (x 784 to 1,343 um), 30 um clear of
+       each, about 3.5 um a pin
    * - south
      - ``clk_pll``, ``clk_tcxo``, ``clk_sel``, ``por_n``, ``rst_n``,
        ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
        (24 pins)
-     - between ``u_code_ram1`` and ``u_nc_ram`` (x 1,234 to 1,434 um), with
-       the clock switch, test muxes and root gates just inside
+     - between ``u_code_ram1`` and ``u_nc_ram`` (x 1,238 to 1,442 um), 30 um
+       clear of each, with the clock switch, test muxes and root gates just
+       inside
 
 Placement by unit
 ~~~~~~~~~~~~~~~~~
@@ -938,8 +955,9 @@ Standard-cell rails are on Metal1 and join TopMetal1 straps 4 um wide, 75.6
 um apart, which run north to south and are the block's supply pins. TopMetal2
 belongs to the chip. Metal5 carries horizontal straps over the SRAMs, where
 they cross the macros' Metal4 supply pins and join the TopMetal1 straps.
-Signals may use Metal1 to Metal5, and over a macro only Metal5 is free, so the
-straps there leave tracks between them.
+Signals are routed on Metal2 to Metal5 (Metal1 holds the cell pins and
+rails), and over a macro only Metal5 is free, so the straps there leave
+tracks between them.
 
 The plan also had Metal5 straps across the standard-cell area. A trial with
 1.6 um straps every 75.6 um left the static drop where it was (0.04% of the
@@ -964,10 +982,11 @@ Scan
 ----
 
 Full scan uses eight chains of near-equal length, stitched by location after
-the first global placement, with ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbp_1``
-as scan flops. In shift both clock test muxes select ``scan_clk``, and every
-clock gate takes ``scan_en`` on its test-enable pin, so all branches run while
-shifting.
+the first global placement. Each flop is swapped for its scan twin of the
+same size (``sg13g2_sdfrbpq_1`` or ``_2``, ``sg13g2_sdfrbp_1`` or ``_2``)
+after macro placement. In shift both clock test muxes select ``scan_clk``,
+and every clock gate takes ``scan_en`` on its test-enable pin, so all
+branches run while shifting.
 
 Two groups of flops stay off the chains:
 
