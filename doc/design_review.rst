@@ -52,9 +52,9 @@ the case, and its result is kept in the run records.
        the core acts on the acknowledge only while it requests, and on seeing
        the capture domain in reset it invalidates the snapshot and requests
        again.
-     - resets (``adc_rst_n`` alone in mid-replay with no port A write,
-       ``rst_n`` alone in mid-capture with no second capture, an access in
-       the first cycle after each)
+     - reset_adc (``adc_rst_n`` alone in mid-replay with no port A write)
+       and reset_core (``rst_n`` alone in mid-capture with no second
+       capture), each with an access in the first cycle after the reset
    * - DR-4
      - Two 60 um pin-side halos covered a 70 um capture channel, so read
        flops landed up to 740 um from their pins, about 128 fF against the
@@ -64,8 +64,9 @@ the case, and its result is kept in the run records.
      - Capture channels of 110 um with 15 um pin-side halos (about 20 rows),
        the code SRAMs moved to the south strip facing the replica, and a west
        column of 1,120 um.
-     - floorplan check (free rows in each pin-facing gap) and the maximum
-       capacitance report after global placement
+     - floorplan check (``make check-floorplan``, free rows in each
+       pin-facing gap) and the maximum capacitance report after global
+       placement (``make place``)
    * - DR-5
      - The head (pin buffer, switch, test mux, root gate) takes 0.71 to
        1.2 ns at the slow corner against 0.6 ns planned, and a stock tree to
@@ -76,9 +77,9 @@ the case, and its result is kept in the run records.
        distribution, with hand-placed Metal5 trunks in reserve. The tree
        builder at clusters of eight met the budget after routing, so the
        trunks were not built.
-     - trial clock tree on the placed design, then the clock check on the
-       routed design (insertion and skew at both corners in both switch
-       positions)
+     - trial clock tree on the placed design (``make cts-trial``), then the
+       clock check on the final design (``make clock-check``, insertion and
+       skew at both corners in both switch positions)
    * - DR-6
      - SRAM read data arrive 6.98 ns after the clock with 5% OCV, which left
        0.81 ns, and a separate SRAM root gate took 0.6 ns of skew and 0.19 ns
@@ -87,9 +88,12 @@ the case, and its result is kept in the run records.
      - medium
      - Each SRAM is clocked from its own logic's root gate, with its clock
        pin tapped 0.3 to 0.5 ns early, and the offset is reported beside the
-       register skew.
-     - clock check on the routed design (SRAM clock offset), and the
-       sign-off timing of the SRAM read and hold paths at both corners
+       register skew. The taps are placed after the clock tree and trimmed
+       on the routed, extracted layout in the ECO stage.
+     - the ECO stage (``make eco``, each tap's lead in its ``eco.txt``), the
+       clock check on the final design (``make clock-check``, SRAM clock
+       offset), and the sign-off timing of the SRAM read and hold paths at
+       both corners
    * - DR-7
      - In slow with the PLL stopped, ``rst_n`` cleared the switch or left its
        enables unknown, so ``clk_core`` stopped or was X, the core reset never
@@ -98,9 +102,9 @@ the case, and its result is kept in the run records.
      - The switch has its own reset ``por_n``, and the selected branch starts
        from its own clock when it is released. ``rst_n`` no longer reaches the
        switch (S-3).
-     - four-state run (slow, ``clk_pll`` held low, ``rst_n`` pulsed
-       mid-dwell, ``clk_core`` never X, a status read acknowledged within
-       10 ``clk_tcxo`` cycles)
+     - four-state run (``make four-state``: slow, ``clk_pll`` held low,
+       ``rst_n`` pulsed mid-dwell, ``clk_core`` never X, a status read
+       acknowledged within 10 ``clk_tcxo`` cycles)
    * - DR-8
      - A re-dwell refilled the delay line with a 2-cycle code read and 31
        shifts, so its first sample came 74 cycles after the last one, against
@@ -141,10 +145,11 @@ the case, and its result is kept in the run records.
        phases, because a capture started whenever it was requested. A peak
        at one tap of the first snapshot fell on another tap of the second.
      - high
-     - An ungated sample counter in the capture domain counts modulo 16,368,
-       and every capture starts when it is 0. A capture-domain reset restarts
-       the block from its first snapshot.
-     - peaks (``NC_COUNT`` of 4) and resets (``adc_rst_n`` in mid-block)
+     - A sample counter in the capture domain counts every strobe modulo
+       16,368, whether or not a capture runs, and every capture starts when
+       it is 0. A capture-domain reset restarts the block from its first
+       snapshot.
+     - peaks (``NC_COUNT`` of 4) and reset_adc (``adc_rst_n`` in mid-block)
    * - S-2
      - A re-dwell on one snapshot rejected signals that needed non-coherent
        integration, for example one with a secondary-code sign flip inside
@@ -162,7 +167,8 @@ the case, and its result is kept in the run records.
      - high
      - A separate power-on reset ``por_n`` is the only reset of the switch.
        ``rst_n`` leaves the clock running.
-     - resets (``clk_core_out`` running through ``rst_n``), four-state run
+     - reset_core (``clk_core_out`` running through ``rst_n``), four-state
+       run
    * - S-4
      - Reversing ``clk_sel`` during a handover let each source domain act on
        a different value, and both branches ended up enabled.
@@ -170,9 +176,9 @@ the case, and its result is kept in the run records.
      - ``clk_sel`` must stay stable after a change until ``STATUS`` shows the
        selected source active and the other inactive. An assertion in the
        switch flags both branches enabled.
-     - clock-switch run: a sweep of the return of ``clk_sel`` over the
-       handover enables both branches at 77 of 155 return times when the
-       rule is broken, and at none when it is kept
+     - clock-switch run (``make clock-switch``): a sweep of the return of
+       ``clk_sel`` over the handover enables both branches at 77 of 155
+       return times when the rule is broken, and at none when it is kept
 
 Review of the changed architecture
 ----------------------------------
