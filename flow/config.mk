@@ -64,5 +64,8 @@ export REPAIR_SDC_FILE = $(FLOW_DIR)/repair.sdc
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
-# Fill: plain fill cells only, since the decap cells break Metal1 spacing
+# Decap and fill: the hook fills the rows with decap ahead of detailed
+# routing, so that the router keeps its Metal1 clear of the decap. Plain fill
+# takes any gap left after that.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
