@@ -12,7 +12,11 @@ source $::env(FASTROUTE_TCL)
 define_process_corner -ext_model_index 0 X
 proc routed_estimate {round} {
     if {$round > 0} {
+        # Take the decap and fill out while cells move, since the placer
+        # counts them as movable cells and stops on full rows
+        remove_fillers
         detailed_placement
+        source $::env(FLOW_DIR)/decap.tcl
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
