@@ -67,7 +67,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Decap and fill: the hook fills the rows with decap ahead of detailed
-# routing, so that the router keeps its Metal1 clear of the decap. Plain fill
-# takes any gap left after that.
+# routing, so that the router keeps its Metal1 clear of the decap. The ECO
+# stage lifts decap and fill while it moves cells and fills again with the
+# same cells at its end, plain fill taking the gaps that no decap fits.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

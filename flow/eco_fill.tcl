@@ -5,10 +5,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 set fillers 0
+set decaps 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
+    set master [$inst getMaster]
+    if {[string match sg13g2_decap_* [$master getName]]} {
+        incr decaps
+    } elseif {[$master isFiller]} {
         incr fillers
     }
 }
-record "fill: $fillers fill cells"
+record "fill: $decaps decap cells and $fillers fill cells"
 write_db $::env(ECO_OUT)
