@@ -978,6 +978,24 @@ crossings only (281 points on each rail, written by
 supply on each rail (36 mV at 1.2 V) from those feed points, at the power of
 the workload's search window.
 
+Decoupling
+~~~~~~~~~~
+
+Every gap in the rows that takes one holds a decap cell of the kit
+(``sg13g2_decap_8`` or ``sg13g2_decap_4``), and gaps of one to three sites
+hold plain fill. The decap is placed before detailed routing
+(``flow/decap.tcl``), so that the router treats its Metal1 as an
+obstruction, and the ECO stage lifts it while it moves cells and fills again
+with decap first. The kit gives no capacitance for these cells. An ngspice
+estimate of 35.5 fF for each ``sg13g2_decap_8`` and 17.9 fF for each
+``sg13g2_decap_4`` puts the total near 3.2 nF (run D of the run record
+"Decap in the fill"). Their leakage, about 70 uW at the typical corner by the
+Liberty, is left out of the power figures, because the final netlist holds no
+physical-only cells. The plan had kept plain fill only, on a report that the
+decap breaks the Metal1 spacing rule when it is placed after routing. That
+fault did not show on this layout, and placing the decap ahead of routing
+leaves no room for it.
+
 Scan
 ----
 
