@@ -66,15 +66,23 @@ def main():
         out.append(f"{mode} mode, fast corner, worst hold path:")
         out += summarize(*paths[0], args.lines)
 
-    # Clock gating checks, setup at the slow corner and hold at the fast one
+    # Inferred clock gating checks, setup at the slow corner and hold at the
+    # fast one. Only shift mode has them: in the other modes case analysis
+    # holds the clock switch's gates, and the clock gate cells' own checks
+    # are in the clock check's report.
+    found = 0
     for mode in MODES:
         for corner, report, kind in ((SLOW, "setup.rpt", "setup"), (FAST, "hold.rpt", "hold")):
             gating = [path for path in read_paths(timing / mode / corner / report)
                       if re.search(r"Path Group: gated clock", path[1])]
             if not gating:
-                fail(f"no clock gating check in {mode}/{corner}/{report}")
-            out.append(f"{mode} mode, worst clock gating {kind} check:")
+                out.append(f"{mode} mode, no inferred clock gating {kind} check")
+                continue
+            found += 1
+            out.append(f"{mode} mode, worst inferred clock gating {kind} check:")
             out += summarize(*gating[0], 2)
+    if not found:
+        fail("no inferred clock gating check in any mode")
 
     # Congestion table of the global router
     log = Path(args.route_log)
