@@ -130,9 +130,71 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 656,368
      - signoff
+   * - G1, leaf gates
+     - 21b2336
+     - final, clock check
+     - +0.84
+     - 0
+     - +0.08
+     - 1
+     - 0
+     -
+     - eco
+   * - G2, tap model
+     - e9ae349
+     - final, clock check
+     - +1.04
+     - 0
+     - +0.06
+     - 1
+     - 0
+     -
+     - eco
+   * - S6, sign-off
+     - e9ae349
+     - sign-off, stopped
+     - +1.04
+     - 0
+     -
+     - 1
+     -
+     -
+     - eco
+   * - P, review fixes
+     - d4412e4
+     - final, electrical and slack
+     - +1.05
+     - 0
+     - +0.08
+     - 0
+     - 0
+     -
+     - eco
+   * - R1, sign-off, plain fill
+     - d4412e4
+     - sign-off
+     - +1.099
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 629,753
+     - signoff
+   * - R2, sign-off, release
+     - 6b9a32a
+     - sign-off
+     - +1.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 629,802
+     - signoff
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
 nothing (``drc_violations`` 0). Run D stopped at global placement on 78
-maximum-capacitance violations. ``signoff.csv`` holds the figures of run S5,
-which later runs are compared with.
+maximum-capacitance violations. Runs G1, G2 and P give the flow's own
+extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
+``signoff.csv`` holds the figures of run R2, which later runs are compared
+with.

@@ -68,3 +68,107 @@ its capacitance 1.12 times for the slow corner, so the flow saw both nets
 under the limit. The ECO's first session now also runs the design repair with
 a capacitance margin of 15% and a slew margin of 10%, and the layout of run P
 passed ``electrical`` and ``slack`` (28 of 28 and 69 of 69 items).
+
+The release layout
+------------------
+
+In run R2 (commit 6b9a32a) the stage made these changes, from its record
+``eco.txt``:
+
+.. code-block:: text
+
+   SRAM clock taps: four rounds on the tree nets, then the pad ladder
+     sram_clock_tap_1 pad sg13g2_dlygate4sd1_1   -0.037 ns from the target
+     sram_clock_tap_5 pad sg13g2_buf_4           -0.057 ns from the target
+     sram_clock_tap_12 pad sg13g2_dlygate4sd2_1   +0.018 ns from the target
+     1 clock buffers left without loads removed
+   before repair            fast_slow    setup +1.050 ns  hold -0.080 ns
+   before repair            fast_fast    setup +3.000 ns  hold -0.030 ns
+   after repair             fast_slow    setup +1.050 ns  hold +0.270 ns
+   after repair             fast_fast    setup +3.000 ns  hold +0.080 ns
+   fast mode: 44 cells changed by repair
+   slow mode: 17 cells changed by repair
+   before repair            shift_fast   setup +3.570 ns  hold +0.000 ns
+   after repair             shift_fast   setup +3.570 ns  hold +0.090 ns
+   shift mode: 19 cells changed by repair
+   fill: 94166 decap cells and 13907 fill cells
+
+The taps that moved earlier took hold slack from the SRAMs' inputs, which the
+repair of the same stage gave back: hold went from -0.080 to +0.270 ns at the
+slow corner and from -0.030 to +0.080 ns at the fast corner, on the flow's
+extraction. Setup did not move. Sign-off then read +0.081 ns of hold and
++1.081 ns of setup.
+
+Each SRAM on the release layout, from the clock check of run R2 (fast mode;
+the lead is the mean of the branch's registers less the pin's arrival, each
+the middle of its early and late arrival; the slacks are the worst at the
+macro's read-data outputs and its functional inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM, clock pin
+     - Lead, slow corner (0.3 to 0.5 ns)
+     - Lead, fast corner
+     - Read setup, slow / fast
+     - Input hold, slow / fast
+   * - ``u_cap_ram0`` A / B
+     - 0.395 / 0.359 ns
+     - 0.169 / 0.152 ns
+     - 1.064 / 5.524 ns
+     - 0.545 / 0.229 ns
+   * - ``u_cap_ram1`` A / B
+     - 0.401 / 0.364 ns
+     - 0.172 / 0.155 ns
+     - 1.099 / 5.542 ns
+     - 0.553 / 0.232 ns
+   * - ``u_cap_ram2`` A / B
+     - 0.420 / 0.338 ns
+     - 0.184 / 0.145 ns
+     - 1.047 / 5.519 ns
+     - 0.428 / 0.157 ns
+   * - ``u_cap_ram3`` A / B
+     - 0.420 / 0.337 ns
+     - 0.184 / 0.144 ns
+     - 1.052 / 5.520 ns
+     - 0.428 / 0.156 ns
+   * - ``u_code_ram0`` A
+     - 0.340 ns
+     - 0.146 ns
+     - 2.663 / 6.093 ns
+     - 0.282 / 0.096 ns
+   * - ``u_code_ram1`` A
+     - 0.420 ns
+     - 0.181 ns
+     - 2.807 / 6.155 ns
+     - 0.635 / 0.239 ns
+   * - ``u_nc_ram`` A / B
+     - 0.351 / 0.352 ns
+     - 0.152 / 0.153 ns
+     - 1.112 / 5.545 ns
+     - 0.276 / 0.092 ns
+   * - ``u_ps_ram0`` A
+     - 0.391 ns
+     - 0.141 ns
+     - 1.233 / 5.563 ns
+     - 0.350 / 0.118 ns
+   * - ``u_ps_ram1`` A
+     - 0.392 ns
+     - 0.171 ns
+     - 1.339 / 5.620 ns
+     - 0.395 / 0.159 ns
+
+Every lead lies 0.337 to 0.420 ns, at most 0.063 ns from the window's centre
+and at least 0.037 ns inside its edges, against 0.05 ns inside before the
+stage existed. Four pins still sit near 0.34 ns: the ladder's first step
+(a ``buf_4`` pad, about 0.1 ns) overshoots them, and the tree nets offer no
+step between. The taps of ``u_cap_ram0`` and ``u_cap_ram1`` port B hang on
+the output of ``u_gate_replay``, which adds two loads to that gate and
+slowed it by 0.13 ns, so the replay branch's registers are the latest in
+the tree (``runs/clock_gating.rst``). A later change could bar that
+candidate to gates with spare drive, or give the ladder a step smaller than
+a ``buf_4``.
+
+Not done by the stage: it repairs on the flow's nominal extraction, not on
+sign-off's parasitics. In R2 the two agreed on the worst hold at the fast
+corner (+0.080 against +0.081 ns) and on setup within 0.04 ns.

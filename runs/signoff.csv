@@ -6,17 +6,17 @@ comino_acq,bench_idle_start_ns,5.27318e+06
 comino_acq,bench_search_end_ns,5.27285e+06
 comino_acq,bench_search_start_ns,4.04219e+06
 comino_acq,bench_taps,26
-comino_acq,cell_area_um2,656368
+comino_acq,cell_area_um2,629802
 comino_acq,core_area_um2,3.23338e+06
 comino_acq,die_area_um2,3.31273e+06
 comino_acq,dwell_overhead_cycles,16382
-comino_acq,excepted_endpoints,200
+comino_acq,excepted_endpoints,224
 comino_acq,exceptions,43
-comino_acq,hold_slack_ns,0.088305
+comino_acq,hold_slack_ns,0.081149
 comino_acq,max_delays_ns,8.333
 comino_acq,period_ns,8.333
-comino_acq,power_mw,42.3543
-comino_acq,setup_slack_ns,1.11173
-comino_acq,synth_cells,31141
-comino_acq,timed_endpoints,54649
-comino_acq,wire_length_um,2.07809e+06
+comino_acq,power_mw,31.3759
+comino_acq,setup_slack_ns,1.08112
+comino_acq,synth_cells,27630
+comino_acq,timed_endpoints,54931
+comino_acq,wire_length_um,1.96237e+06

@@ -127,6 +127,183 @@ layout passed the whole run with ``--record``:
 
 ``runs/signoff.csv`` now holds the figures of S5.
 
+Run S6: the gated layout, stopped
+---------------------------------
+
+On commit e9ae349, the first layout with the leaf clock gates, the whole run
+was stopped after twelve checks. ``electrical`` failed on two nets over the
+300 fF limit at the slow corner in every mode:
+
+.. code-block:: text
+
+   fail capacitance/fast/slow_1p08V_125C: 2 pins over; worst load_slew6738/X 328.4 fF (at most 300), u_cap_ram1.dout_q[8]$_DFF_P_/Q 307.8 fF (at most 300)
+
+The flow's extraction is nominal, and sign-off takes its capacitance 1.12
+times at the slow corner, so the flow saw both nets under the limit. The ECO
+stage now repairs capacitance and slew with a 15% margin
+(``runs/eco.rst``). The run's ``gatesim`` failures (four bench runs on the
+final netlist) came from the testbench of the capture-handshake changes,
+which reached the working tree while the run was under way, and say nothing
+of that layout; the run was therefore stopped and is not counted.
+
+Runs R1 and R2: the release layouts
+-----------------------------------
+
+Both runs are ``make signoff`` with ``--record`` from a clean clone with an
+empty build folder. R1 is commit d4412e4, the leaf gates and the review's
+fixes with plain fill. R2 is commit 6b9a32a, the same with decap in the rows
+(``runs/decap.rst``), and is the release run. Both passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2019 s
+   SIGNOFF PASS comino_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own scripts passed after it on the same layout (clock check,
+gating check, floorplan, size, scan shift, clock-switch run, four-state run
+and idle power), and ``make views`` wrote the hand-off views. A first try at
+a release run with ``--release --record`` together stopped at once, since a
+release run compares with the record and cannot write it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (root gates)
+     - R1 (plain fill)
+     - R2 (decap, release)
+   * - Setup slack, slow corner, fast / slow / shift
+     - +1.112 / +5.487 / +3.118 ns
+     - +1.099 / +4.607 / +3.071 ns
+     - +1.081 / +4.607 / +3.066 ns
+   * - Worst hold, fast corner
+     - +0.088 ns
+     - +0.082 ns
+     - +0.081 ns
+   * - Cell area
+     - 656,368 um2
+     - 629,753 um2
+     - 629,800 um2
+   * - Static drop
+     - 0.067%
+     - 0.079%
+     - 0.079%
+   * - Search power (sign-off, typical)
+     - 42.4 mW
+     - 31.3 mW
+     - 31.4 mW
+   * - Coverage, lines / branches
+     - 99.2% / 98.4%
+     - 99.33% / 98.72%
+     - 99.33% / 98.72%
+   * - Mutants, all / control
+     - 96.7% / 95%
+     - 96.7% / 100%
+     - 96.7% / 100%
+
+``runs/signoff.csv``, ``signoff_report.txt`` and ``signoff_report.json`` now
+hold R2. Its worst paths and the global router's congestion, from
+``make signoff-excerpt``:
+
+.. code-block:: text
+
+   fast mode, slow corner, three worst setup paths:
+     slack +1.081 ns, clk_core: u_cap_ram0.u_sram -> u_cap_ram0.dout_q[29]$_DFF_P_
+       2.1072 ^ sram_clock_tap_1_pad/X (sg13g2_dlygate4sd1_1)
+       2.1077 ^ u_cap_ram0.u_sram/B_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+       9.0348 ^ u_cap_ram0.u_sram/B_DOUT[29] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+       9.0351 ^ u_cap_ram0.dout_q[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+     slack +1.082 ns, clk_core: u_cap_ram0.u_sram -> u_cap_ram0.dout_q[30]$_DFF_P_
+       2.1072 ^ sram_clock_tap_1_pad/X (sg13g2_dlygate4sd1_1)
+       2.1077 ^ u_cap_ram0.u_sram/B_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+       9.0341 ^ u_cap_ram0.u_sram/B_DOUT[30] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+       9.0342 ^ u_cap_ram0.dout_q[30]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+     slack +1.086 ns, clk_core: u_cap_ram0.u_sram -> u_cap_ram0.dout_q[31]$_DFF_P_
+       2.1072 ^ sram_clock_tap_1_pad/X (sg13g2_dlygate4sd1_1)
+       2.1077 ^ u_cap_ram0.u_sram/B_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+       9.0309 ^ u_cap_ram0.u_sram/B_DOUT[31] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+       9.0310 ^ u_cap_ram0.dout_q[31]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+   slow mode, slow corner, three worst setup paths:
+     slack +4.607 ns, path delay: u_scheduler.snap_len_q[0]$_DFF_PN0_ -> u_capture.last_word_q[10]$_DFF_PN0_
+       2.5754 ^ _44735_/Y (sg13g2_nor2_2)
+       2.7609 ^ _44737_/X (sg13g2_xor2_1)
+       3.3954 ^ hold8561/X (sg13g2_dlygate4sd3_1)
+       3.3957 ^ u_capture.last_word_q[10]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+     slack +4.691 ns, path delay: u_scheduler.snap_len_q[0]$_DFF_PN0_ -> u_capture.last_word_q[9]$_DFF_PN0_
+       2.5754 ^ _44735_/Y (sg13g2_nor2_2)
+       2.7167 ^ _44736_/X (sg13g2_a21o_1)
+       3.3144 ^ hold8568/X (sg13g2_dlygate4sd3_1)
+       3.3145 ^ u_capture.last_word_q[9]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+     slack +4.854 ns, path delay: u_scheduler.snap_len_q[0]$_DFF_PN0_ -> u_capture.last_word_q[8]$_DFF_PN0_
+       2.4479 v _44733_/X (sg13g2_or3_1)
+       2.5417 ^ _44734_/Y (sg13g2_nand2_1)
+       3.1500 ^ hold8567/X (sg13g2_dlygate4sd3_1)
+       3.1502 ^ u_capture.last_word_q[8]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   shift mode, slow corner, three worst setup paths:
+     slack +3.066 ns, gated clock: u_clock_switch.pll_enable_q$_DFF_NN0_ -> u_clock_switch.u_nand_pll
+       4.2916 ^ u_clock_switch.pll_enable_q$_DFF_NN0_/CLK (sg13g2_dfrbpq_2)
+       4.5972 ^ u_clock_switch.pll_enable_q$_DFF_NN0_/Q (sg13g2_dfrbpq_2)
+       5.0716 ^ rebuffer2621/X (sg13g2_buf_1)
+       5.0738 ^ u_clock_switch.u_nand_pll/B (sg13g2_nand2_2)
+     slack +6.992 ns, path delay: u_clock_switch.tcxo_enable_q$_DFF_NN0_ -> u_regs.u_clock_sync.meta_q[1]$_DFF_P_
+       0.0000 ^ u_clock_switch.tcxo_enable_q$_DFF_NN0_/CLK (sg13g2_dfrbpq_1)
+       0.2890 ^ u_clock_switch.tcxo_enable_q$_DFF_NN0_/Q (sg13g2_dfrbpq_1)
+       0.8191 ^ rebuffer2622/X (sg13g2_buf_1)
+       0.8445 ^ u_regs.u_clock_sync.meta_q[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+     slack +7.051 ns, path delay: u_clock_switch.pll_enable_q$_DFF_NN0_ -> u_regs.u_clock_sync.meta_q[0]$_DFF_P_
+       0.0000 ^ u_clock_switch.pll_enable_q$_DFF_NN0_/CLK (sg13g2_dfrbpq_2)
+       0.3056 ^ u_clock_switch.pll_enable_q$_DFF_NN0_/Q (sg13g2_dfrbpq_2)
+       0.7800 ^ rebuffer2621/X (sg13g2_buf_1)
+       0.7986 ^ u_regs.u_clock_sync.meta_q[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+   fast mode, fast corner, worst hold path:
+     slack +0.081 ns, clk_core: u_metric.nc_wr_addr_q[2]$_DFF_PN0_ -> u_nc_ram.u_sram
+       0.9914 ^ u_metric.nc_wr_addr_q[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       1.0660 ^ hold8215/X (sg13g2_buf_2)
+       1.1315 ^ rebuffer3563/X (sg13g2_buf_1)
+       1.1337 ^ u_nc_ram.u_sram/A_ADDR[2] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   slow mode, fast corner, worst hold path:
+     slack +0.081 ns, clk_core: u_metric.nc_wr_addr_q[2]$_DFF_PN0_ -> u_nc_ram.u_sram
+       1.0062 ^ u_metric.nc_wr_addr_q[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       1.0808 ^ hold8215/X (sg13g2_buf_2)
+       1.1463 ^ rebuffer3563/X (sg13g2_buf_1)
+       1.1485 ^ u_nc_ram.u_sram/A_ADDR[2] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   shift mode, fast corner, worst hold path:
+     slack +0.081 ns, clk_core: u_metric.nc_wr_addr_q[2]$_DFF_PN0_ -> u_nc_ram.u_sram
+       1.1951 ^ u_metric.nc_wr_addr_q[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       1.2697 ^ hold8215/X (sg13g2_buf_2)
+       1.3352 ^ rebuffer3563/X (sg13g2_buf_1)
+       1.3374 ^ u_nc_ram.u_sram/A_ADDR[2] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   fast mode, no inferred clock gating setup check
+   fast mode, no inferred clock gating hold check
+   slow mode, no inferred clock gating setup check
+   slow mode, no inferred clock gating hold check
+   shift mode, worst inferred clock gating setup check:
+     slack +3.066 ns, gated clock: u_clock_switch.pll_enable_q$_DFF_NN0_ -> u_clock_switch.u_nand_pll
+       5.0716 ^ rebuffer2621/X (sg13g2_buf_1)
+       5.0738 ^ u_clock_switch.u_nand_pll/B (sg13g2_nand2_2)
+   shift mode, worst inferred clock gating hold check:
+     slack +0.214 ns, gated clock: u_clock_switch.tcxo_enable_q$_DFF_NN0_ -> u_clock_switch.u_nand_tcxo
+       19.5229 v rebuffer2622/X (sg13g2_buf_1)
+       19.5265 v u_clock_switch.u_nand_tcxo/B (sg13g2_nand2_2)
+   global route, final congestion report:
+     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+     ---------------------------------------------------------------------------------------
+     Metal1               0             0            0.00%             0 /  0 /  0
+     Metal2          185949         50396           27.10%             0 /  0 /  0
+     Metal3          338288         65513           19.37%             0 /  0 /  0
+     Metal4          446892         82843           18.54%             0 /  0 /  0
+     Metal5          771982         72351            9.37%             0 /  0 /  0
+     ---------------------------------------------------------------------------------------
+     Total          1743111        271103           15.55%             0 /  0 /  0
+     total wirelength 2622206 um
+
+The worst setup paths of fast mode are the capture SRAMs' read paths into
+their read flops, and the worst hold path is the non-coherent SRAM's write
+address. Shift mode's worst setup check is the clock switch's inferred gating
+check, since case analysis holds the switch's gates in the other modes; the
+enables of the 50 clock gate cells are timed in the clock check
+(``runs/clock_gating.rst``).
+
 Not checked by these runs: the density rules of the DRC deck (not enabled),
 the inside of the SRAM macros (the kit's black boxes), and glitch power
 (activity comes from a run without delays).

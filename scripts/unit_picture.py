@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 UNITS = [
@@ -171,10 +172,11 @@ def main():
         lines.append(f"rectangle {WIDTH + 10},{top} {WIDTH + 24},{top + 14}")
         lines.append("fill black font DejaVu-Sans font-size 13")
         lines.append(f"text {WIDTH + 30},{top + 12} '{unit}'")
-    mvg = Path(args.output).with_suffix(".mvg")
-    mvg.write_text("\n".join(lines) + "\n")
-    result = subprocess.run(["convert", "-size", f"{WIDTH + legend}x{height}", f"mvg:{mvg}", args.output],
-                            capture_output=True, text=True)
+    with tempfile.TemporaryDirectory() as folder:
+        mvg = Path(folder) / "picture.mvg"
+        mvg.write_text("\n".join(lines) + "\n")
+        result = subprocess.run(["convert", "-size", f"{WIDTH + legend}x{height}", f"mvg:{mvg}", args.output],
+                                capture_output=True, text=True)
     if result.returncode != 0 or not Path(args.output).is_file():
         fail(f"convert failed: {result.stderr.strip()}")
     print(f"unit picture: wrote {args.output}")
