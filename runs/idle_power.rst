@@ -1,6 +1,10 @@
 Idle power
 ==========
 
+On the release layout of run R2, with the leaf clock gates, the check gives
+4.65% (1.466 against 31.539 mW, ``runs/release.rst``). The rest of this
+record is the root-gated layout's, which the leaf gates replaced.
+
 The idle-power check ran the workload on the routed netlist of ``make final``
 (commit a312c85 flow) with the typical-corner parasitics of sign-off run S3,
 and took activity over the search window and the idle window separately.

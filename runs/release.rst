@@ -1,0 +1,68 @@
+Release 1.0 measurements
+========================
+
+The two measurements that the requirements ask for besides sign-off were run
+on the release layout, in the release run R2 (commit 6b9a32a, ``make
+signoff`` from a clean clone with an empty build folder), by the project's
+own scripts after the sign-off command.
+
+Clock switch in one dwell
+-------------------------
+
+``make clock-switch`` runs the RTL with the kit's cell and SRAM models in
+Icarus Verilog twice, once on ``clk_pll`` throughout and once switched to
+``clk_tcxo`` and back inside the first pass of a search, and compares the
+peak reports.
+
+.. code-block:: text
+
+   clock_switch: unswitched run
+   clock_switch: 7898 high and 7897 low pulses, 0 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock_switch: switched run
+   clock_switch: clk_tcxo active after 2 STATUS reads at 52221.150 ns
+   clock_switch: clk_pll active after 2 STATUS reads at 54842.573 ns
+   clock_switch: both switches inside pass 1
+   clock_switch: 7898 high and 7897 low pulses, 72 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock-switch: REPORT 0 0003200000501770
+   clock-switch: 1 peak reports identical in both runs
+   clock-switch: reversal: obey=1 phase=0.0 ns: 0 of 155 changes enabled both branches
+   clock-switch: reversal: obey=0 phase=0.0 ns: 77 of 155 changes enabled both branches
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - No ``clk_core`` pulse narrower than half a ``clk_pll`` period
+       (4,166 ps low and 4,167 ps high at the simulator's 1 ps grid)
+     - narrowest 4,167 ps high and 4,166 ps low, in both runs
+   * - Peak reports identical to an unswitched run
+     - identical (one report, the planted peak)
+
+The run is of the RTL, not of the routed netlist, so it shows the switch's
+logic and not its delays; the sign-off command's timing of the switch's
+gating checks covers those. The reversal sweep breaks the ``clk_sel``
+stability rule on purpose and shows both branches enabled in 77 of 155
+cases, against none with the rule kept.
+
+Idle power
+----------
+
+``make idle-power`` simulates the workload on the routed netlist, takes the
+activity of the search window and of the idle window (no search queued,
+capture stopped), and reads the power of each with the typical-corner
+parasitics at fast mode's 120 MHz.
+
+.. code-block:: text
+
+   window        from ns        to ns  total mW   SRAM mW  cells mW  clock mW  leakage mW
+   search    4042192.016  5272857.128    31.762     0.223    31.539     8.595      0.0077
+   idle      5273182.000  5306518.154     1.469     0.002     1.466     0.674      0.0077
+   idle-power: standard cells: search 31.539 mW, idle 1.466 mW, ratio 4.65% (limit 15%)
+
+Idle standard-cell power is 4.65% of search power, against the limit of 15%
+(11.01% on the root-gated layout of run S5). Not counted: glitch power, since
+the activity comes from a run without delays, and the leakage of the decap
+cells (about 70 uW at the typical corner by the Liberty), which the final
+netlist does not hold, as it holds no physical-only cells. With that leakage
+in both windows the ratio would be about 4.86%.
