@@ -186,7 +186,7 @@ gate's registers after the unit that holds the gate, because its branch
 lookup stops at the first gate.
 
 After routing: the release layout
---------------------------------
+---------------------------------
 
 The gated RTL, with the capture-handshake fixes of the architecture review
 that came after it, was taken to sign-off in run R2 (commit 6b9a32a,
