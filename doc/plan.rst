@@ -942,11 +942,12 @@ of its nets, rather than towards ``u_nc_ram`` in the south-east corner. The
 non-coherent SRAM's read data is registered at the macro's pins, and its
 worst read path (access time into those flops) is the worst setup path of the
 block, so the 0.9 mm between those flops and the metric costs nothing there.
-Into the metric, validate and report, the worst setup slacks are 0.15 to
-0.55 ns larger than the SRAM read paths on the layout of run S6, and global
-routing finds Metal2 at 27% and the other layers at 20% or less. Neither the
-centre's density nor its congestion limits timing, so the logic is left
-where the placer puts it.
+Into the metric, validate and report, the worst setup slacks are
+1.30 to 1.53 ns on the flow's extraction of the release layout (run R2),
+0.25 to 0.48 ns more than the worst SRAM read path (+1.05 ns), and global
+routing finds Metal2 at 27% and the other layers at 19% or less, without
+overflow. Neither the centre's density nor its congestion limits timing, so
+the logic is left where the placer puts it.
 
 Power grid
 ----------
