@@ -11,9 +11,10 @@ mode). What the block does at its ports is specified in the Comino-ACQ
 interface. These notes tell you how to place it, feed it, clock it, constrain
 it and test it on the chip.
 
-Every figure below comes from run S5 on commit 97a03f0, the layout that passed
-the whole sign-off run, unless it says otherwise. The views are rebuilt from
-whatever layout the flow holds, so a later layout comes with its own views.
+Every figure below comes from run V2 on commit 6b9a32a unless it says
+otherwise. V2 is the release run. The whole sign-off run passed on its layout,
+and so did the project's own checks. The views are rebuilt from whatever
+layout the flow holds, so a later layout comes with its own views.
 
 Hand-off files
 --------------
@@ -30,11 +31,11 @@ if that run read another DEF.
    * - File
      - Content
    * - ``comino_acq.gds``
-     - layout with the cell fill, SRAMs merged from the kit
+     - layout with the decap and fill cells, SRAMs merged from the kit
    * - ``comino_acq.lef``
      - abstract: size, pins, obstructions, antenna data
    * - ``comino_acq.v``
-     - final netlist, with the antenna diodes and without fill
+     - final netlist, with the antenna diodes and without decap or fill
    * - ``comino_acq_scan.v``
      - scan-inserted netlist as stitched at global placement, before repair
    * - ``comino_acq_scan_chains.txt``
@@ -100,22 +101,31 @@ drop grows and must be measured again with your pitch.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Static drop at search power, typical corner (42.4 mW)
+   * - Static drop at search power, typical corner (31.3 mW in the drop
+       analysis)
      - VDD
      - VSS
      - Limit
-   * - Block, from the TopMetal2 crossings (sign-off S5)
-     - 0.65 mV (0.054%)
-     - 0.81 mV (0.067%)
+   * - Block, from the TopMetal2 crossings (sign-off V2)
+     - 0.945 mV (0.07875%)
+     - 0.750 mV (0.0625%)
      - 36 mV (3%)
    * - Left to the chip, down to the crossings
-     - 35.35 mV (2.946%)
-     - 35.19 mV (2.933%)
+     - 35.055 mV (2.92125%)
+     - 35.250 mV (2.9375%)
      -
 
 The block's drop and yours add, so your grid must hold its own drop at the
 crossing points within the second row for the sum to stay within 3% of
 1.2 V.
+
+At the typical corner in the fast mode, the block draws 31.4 mW during the
+workload's search window, of which 8.4 mW is the clock network and 0.22 mW
+the SRAMs (the sign-off power check). With no search queued and capture
+stopped, the standard cells draw 1.466 mW against 31.539 mW in the search
+window, which is 4.65% (the project's idle-power check, on the routed netlist
+with its own extraction, against a limit of 15%). Neither figure includes the
+decap leakage (see Fill and decap).
 
 Clocks
 ------
@@ -162,7 +172,7 @@ source edge at the block's clock pin, and the mean arrival of ``clk_core`` at
 the block's registers, which the port budgets count from. Both are taken with
 a ``sg13g2_buf_4`` driving the source pin, 10 fF on ``clk_core_out``, the
 sign-off parasitics and 5% derates (early to late), from the hand-off
-constraints of each mode (S5).
+constraints of each mode (V2).
 
 .. list-table::
    :header-rows: 1
@@ -175,54 +185,54 @@ constraints of each mode (S5).
      - ``clk_core_out`` after the mean (ns)
    * - fast, ``clk_pll``
      - slow
-     - 1.814 to 2.075
-     - 1.840
-     - +0.104
+     - 1.976 to 2.252
+     - 2.061
+     - +0.053
    * -
      - typical
-     - 1.135 to 1.306
-     - 1.178
-     - +0.043
+     - 1.233 to 1.414
+     - 1.302
+     - +0.022
    * -
      - fast
-     - 0.754 to 0.872
-     - 0.797
-     - +0.016
+     - 0.819 to 0.944
+     - 0.868
+     - +0.013
    * - slow, ``clk_tcxo``
      - slow
-     - 1.858 to 2.130
-     - 1.890
-     - +0.104
+     - 2.009 to 2.290
+     - 2.096
+     - +0.053
    * -
      - typical
-     - 1.166 to 1.345
-     - 1.213
-     - +0.043
+     - 1.255 to 1.441
+     - 1.326
+     - +0.022
    * -
      - fast
-     - 0.774 to 0.898
-     - 0.820
-     - +0.016
+     - 0.834 to 0.961
+     - 0.884
+     - +0.013
    * - shift, ``scan_clk``
      - slow
-     - 2.422 to 2.732
-     - 2.472
-     - +0.105
+     - 2.712 to 3.045
+     - 2.825
+     - +0.053
    * -
      - typical
-     - 1.464 to 1.660
-     - 1.519
-     - +0.043
+     - 1.633 to 1.843
+     - 1.716
+     - +0.022
    * -
      - fast
-     - 0.925 to 1.054
-     - 0.973
-     - +0.016
+     - 1.031 to 1.168
+     - 1.086
+     - +0.013
 
 The last column is the middle of the ``clk_core_out`` range less the mean
-register arrival, so ``clk_core_out`` reaches its pin up to 0.105 ns after
+register arrival, so ``clk_core_out`` reaches its pin up to 0.053 ns after
 the block's registers see the edge. A host register clocked through
-your tree of delay D from ``clk_core_out`` therefore launches D + 0.104 ns
+your tree of delay D from ``clk_core_out`` therefore launches D + 0.053 ns
 after the block's reference edge at the slow corner. Take that time from the
 budget of the block's inputs (``reg_*``, ``peak_ready``). On the block's
 outputs it adds to the setup budget and counts against hold, whose minimum
@@ -282,8 +292,10 @@ Port budgets
 The hand-off constraints are the committed mode constraints with every port
 budget resolved on the routed tree. A budget counts from the clock pin of a
 named register, the one nearest the mean clock arrival of its clock at the
-slow, typical and fast corners at once (within 0.001 ns for ``clk_core`` and
-0.010 ns for ``clk_adc`` and ``scan_clk`` in S5). The files set
+slow, typical and fast corners at once. In V2 these are
+``u_regs.dopp_step_q[20]$_DFF_PN0_`` for ``clk_core``, within 0.004 ns of
+the mean, and ``u_capture.shift_q[17]$_DFF_PN0_`` for ``clk_adc`` and
+``scan_clk``, within 0.002 ns. The files set
 ``set_propagated_clock [all_clocks]``, since the reference pins only mean
 something on the built tree. Read them with the final netlist and the SPEF of
 the corner. They use nothing beyond SDC commands and plain Tcl, and name only
@@ -357,12 +369,14 @@ them free of glitches. In the shift mode ``rst_n`` and ``adc_rst_n`` bypass
 the synchronizers and are timed as data on ``clk_core`` and ``scan_clk``.
 
 Read in a fresh OpenSTA session on the final netlist and each corner's SPEF,
-the three files give no error and no unmatched name. With the library views
-that sign-off reads, they give the sign-off figures of S5 (+1.112 ns setup and
-+0.326 ns hold for the fast mode at the slow corner, +0.088 ns hold for the
-shift mode at the fast corner). With the kit's own cell views in
-``libs.ref``, which are one revision newer, the same paths read up to 0.04 ns
-less, which is what ``make views`` prints.
+the three files give no error and no unmatched name. ``make views`` reads
+them with the kit's own cell views in ``libs.ref`` (revision 0.1.4) and
+prints +1.060 ns setup and +0.304 ns hold for the fast mode at the slow
+corner, and +0.064 ns hold for the shift mode at the fast corner. Sign-off
+reads the flow platform's copies of the cell views, one revision older, and
+gave +1.081 ns, +0.322 ns and +0.081 ns as the worst slacks of the same modes
+and corners on the same layout, so the ``libs.ref`` views read up to
+0.021 ns less.
 
 Timing models
 -------------
@@ -379,18 +393,18 @@ the inputs, the clock-to-output arcs and the ``clk_core_out`` arc.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Arc at no input slew and 10 fF (S5)
+   * - Arc at no input slew and 10 fF (V2)
      - slow
      - typical
      - fast
    * - ``clk_pll`` to ``clk_core_out``
-     - 1.810 ns
-     - 1.136 ns
-     - 0.758 ns
+     - 1.980 ns
+     - 1.239 ns
+     - 0.827 ns
    * - ``clk_pll`` to ``reg_ack``
-     - 2.636 ns
-     - 1.634 ns
-     - 1.071 ns
+     - 2.764 ns
+     - 1.703 ns
+     - 1.112 ns
 
 The models hold only the fast mode. For the slow and shift modes, time the
 block from its netlist, SPEF and hand-off constraints. The writer leaves out
@@ -404,9 +418,11 @@ Scan
 Full scan uses eight chains on ``scan_clk``. Set ``test_mode`` to 1 for the
 whole test: both clock test muxes then pass ``scan_clk``, the reset
 synchronizers are bypassed, and ``rst_n`` and ``adc_rst_n`` reach the flops'
-resets directly, so hold them high. ``scan_en`` at 1 shifts, and every clock
-gate takes it on its test-enable pin, so every branch runs while shifting.
-Shift at 25 MHz.
+resets directly, so hold them high. ``scan_en`` at 1 shifts. Every clock
+gate takes it on its test-enable pin, the five root gates and the 45 leaf
+gates alike, so every branch and every gated register group runs while
+shifting. ``scan_en`` drives 5,438 scan-enable pins (the 5,388 scan
+flops and the 50 gates) through a buffer tree. Shift at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -415,32 +431,47 @@ Shift at 25 MHz.
    * - Chain
      - In
      - Out
-     - Flops (S5)
+     - Flops (V2)
      - Notes
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 672
-     - positions 1 to 125 on the capture branch, then the lockup latch
+     - 674
+     - positions 1 to 129 on the capture branch, then the lockup latch
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 673
      -
-   * - 2, 3, 4
-     - ``scan_in[4:2]``
-     - ``scan_out[4:2]``
-     - 672 each
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 674
+     -
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 673
+     -
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 674
      -
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - 673
      -
-   * - 6, 7
-     - ``scan_in[7:6]``
-     - ``scan_out[7:6]``
-     - 672 each
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 674
+     -
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 673
      -
 
 No chain inverts. Chain 0 starts with the capture-branch flops on the
@@ -461,7 +492,7 @@ as ``N lockup scan_lockup_0 sg13g2_dllrq_1``.
    :header-rows: 1
    :widths: 30 12 58
 
-   * - Flops off the chains (S5)
+   * - Flops off the chains (V2)
      - Count
      - Reason
    * - ``u_clock_switch.*``
@@ -469,13 +500,16 @@ as ``N lockup scan_lockup_0 sg13g2_dllrq_1``.
      - They run on the falling edges of ``clk_pll`` and ``clk_tcxo`` and hold
        the branch enables, so shifting them would change the clock that the
        chains shift on.
-   * - ``u_core_reset_sync.*``, ``u_adc_reset_sync.*``
-     - 4
+   * - ``u_core_reset_sync.*``, ``u_adc_reset_sync.*``,
+       ``u_core_capture_reset_sync.*``
+     - 6
      - They are bypassed while ``test_mode`` is 1, so nothing they hold is
        observed, and they are cleared from the reset pins.
+       ``u_core_capture_reset_sync`` takes ``rst_n`` into the capture domain.
 
-The project's scan shift run passes a pattern through every chain of the
-routed netlist in simulation.
+The project's scan shift run passes a walking one through every chain of the
+routed netlist in simulation, 2,696 shift cycles of 40 ns in V2, and every
+chain passes at its length.
 
 SRAMs
 -----
@@ -502,12 +536,23 @@ A memory test is therefore functional, through the register port:
 Fill and decap
 --------------
 
-.. Decap status, from run S5: update this paragraph with the layout that adds
-   decap cells.
+The free rows hold the kit's decap cells wherever a gap takes one, and plain
+fill cells elsewhere. ``flow/decap.tcl`` places ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` in the rows ahead of detailed routing, so the router treats
+their Metal1 as an obstruction, and gaps of one to three sites take
+``sg13g2_fill_1`` and ``sg13g2_fill_2``. The ECO stage lifts the fill while
+it moves cells, then fills again with decap first. V2 holds 94,166 decap
+cells (88,552 ``sg13g2_decap_8`` and 5,614 ``sg13g2_decap_4``) and 13,907
+fill cells, and the sign-off DRC and LVS passed on that layout.
 
-The free rows hold plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
-and no decap cells, because the kit's decap cells broke the Metal1 spacing
-rule where the fill step placed them. The block adds no metal fill of its own.
+The kit gives no capacitance for its decap cells, so the block's decoupling
+is an estimate. An ngspice run of the kit's cell netlists with the typical
+models, without layout parasitics, gave 35.5 fF for each ``sg13g2_decap_8``
+and 17.9 fF for each ``sg13g2_decap_4`` (the run record "Decap in the fill"),
+which puts the block's decap near 3.2 nF between VDD and VSS. The decap
+leakage, about 72 uW at the typical corner by the kit's Liberty, is not in
+the power figures above, because the final netlist leaves out physical-only
+cells. The block adds no metal fill of its own.
 
 What the block was not checked for
 ----------------------------------
@@ -529,8 +574,8 @@ What the block was not checked for
      - The activity for power and drop comes from a simulation without cell
        delays, so glitches are not counted.
    * - Crosstalk
-     - The parasitics ground coupling capacitance, and no crosstalk delay or
-       noise analysis was run.
+     - Timing takes the coupling capacitance of the parasitics as grounded,
+       and no crosstalk delay or noise analysis was run.
    * - Drop with your grid
      - The drop assumes TopMetal2 straps every 150 um, fed ideally. Your own
        grid and package are yours to add.
@@ -539,6 +584,35 @@ What the block was not checked for
    * - Paths across the boundary
      - Hold and setup between the block and its neighbours, through your
        ``clk_core_out`` tree, are yours to time with the views.
+   * - Decap capacitance and leakage
+     - The kit gives no capacitance for its decap cells, so the 3.2 nF is an
+       ngspice estimate, and the 72 uW of decap leakage is left out of the
+       power figures, as in Fill and decap.
+   * - Crossings inside the SRAMs
+     - The crossing check does not look inside the two-port macros, which
+       take unrelated clocks on their ports. The snapshot crosses from
+       ``clk_adc`` to ``clk_core`` through the capture memories and is read
+       only after the capture acknowledge. That order is covered by the
+       testbench, not by the crossing check.
+   * - ``rst_n`` in shift mode, ``por_n``
+     - The crossing check takes both as listed with a written reason and does
+       not verify them. In shift mode the reset synchronizers are bypassed
+       and the tester drives ``rst_n`` directly. ``por_n`` is asserted only
+       at power-up, and its release is synchronized in each source domain of
+       the clock switch.
+   * - Scan mode in the equivalence checks
+     - The netlists were compared with ``scan_en`` at 0 and without
+       ``scan_out``. The shift path rests on the scan shift run alone.
+   * - Full proof of the netlist against the RTL
+     - 24 of 18,635 compare points, ``u_metric.high_low_1_q[10]`` to
+       ``[12]`` among them, rest on 64 random runs of 20,000 cycles rather
+       than a proof. The routed netlist is proved equal to the synthesized
+       one at every point.
+   * - The PLL branch's power-on synchronizer
+     - The mutant that holds the first stage of this synchronizer
+       (``u_clock_switch.pll_por_meta_q``) at 1 survives the testbench,
+       because the select synchronizer holds the PLL enable low through the
+       same falling edges.
 
 How the views are checked
 -------------------------
@@ -549,8 +623,8 @@ fault:
 * the sign-off run read the same DEF as the views (by its recorded digest),
 * each chain is traced from ``scan_out`` to ``scan_in`` in both databases, no
   flop sits on two chains, every flop off the chains matches a scan rule, and
-  the two orders agree (for S5 the description also matched, flop for flop,
-  the chains that the scan shift run traces in the scan netlist),
+  the two orders agree (for V2 the description's chain lengths and end flops
+  also matched those that the scan shift run traced in the final netlist),
 * the abstract has the die's size, every signal pin on its edge of the port
   table on Metal2 to Metal5, supply pins on TopMetal1 alone, whole-die
   obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2,
@@ -559,11 +633,13 @@ fault:
 * each constraint file reads into a fresh OpenSTA session on the final netlist
   and one corner's SPEF with no error and no warning.
 
-Each check was seen to fail once on a bad input. A copy of the fast
-constraints with ``reg_req`` misspelt failed with ``Warning 366: ... port
-'reg_rqe' not found``, and one with ``reg_wdata[*]`` misspelt failed on an
-error from the reader. A fast model written from the slow corner failed with
-``clk_pll to clk_core_out is 1.810 ns in the model, against 0.722 to 0.831
-ns``. An abstract with a TopMetal2 obstruction and ``rst_n`` moved off its
-edge failed on both, a database with one SCD pin cut failed with ``chain 7 is
-open``, and a sign-off run on an earlier layout failed the digest check.
+Each check was seen to fail once on a bad input. The figures in the timing
+model's message below are from the layout of run S5 (commit 97a03f0). A copy
+of the fast constraints with ``reg_req`` misspelt failed with ``Warning 366:
+... port 'reg_rqe' not found``, and one with ``reg_wdata[*]`` misspelt failed
+on an error from the reader. A fast model written from the slow corner
+failed with ``clk_pll to clk_core_out is 1.810 ns in the model, against
+0.722 to 0.831 ns``. An abstract with a TopMetal2 obstruction and ``rst_n``
+moved off its edge failed on both, a database with one SCD pin cut failed
+with ``chain 7 is open``, and a sign-off run on an earlier layout failed the
+digest check.

@@ -943,7 +943,7 @@ non-coherent SRAM's read data is registered at the macro's pins, and its
 worst read path (access time into those flops) is the worst setup path of the
 block, so the 0.9 mm between those flops and the metric costs nothing there.
 Into the metric, validate and report, the worst setup slacks are
-1.30 to 1.53 ns on the flow's extraction of the release layout (run R2),
+1.30 to 1.53 ns on the flow's extraction of the release layout (run V2),
 0.25 to 0.48 ns more than the worst SRAM read path (+1.05 ns), and global
 routing finds Metal2 at 27% and the other layers at 19% or less, without
 overflow. Neither the centre's density nor its congestion limits timing, so
@@ -990,7 +990,7 @@ obstruction, and the ECO stage lifts it while it moves cells and fills again
 with decap first. The kit gives no capacitance for these cells. An ngspice
 estimate of 35.5 fF for each ``sg13g2_decap_8`` and 17.9 fF for each
 ``sg13g2_decap_4`` puts the total near 3.2 nF (run D of the run record
-"Decap in the fill"). Their leakage, about 70 uW at the typical corner by the
+"Decap in the fill"). Their leakage, about 72 uW at the typical corner by the
 Liberty, is left out of the power figures, because the final netlist holds no
 physical-only cells. The plan had kept plain fill only, on a report that the
 decap breaks the Metal1 spacing rule when it is placed after routing. That

@@ -170,7 +170,7 @@ without fill. The records beside this table give the paths and reports.
      - 0
      -
      - eco
-   * - R1, sign-off, plain fill
+   * - V1, sign-off, plain fill
      - d4412e4
      - sign-off
      - +1.099
@@ -180,7 +180,7 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 629,753
      - signoff
-   * - R2, sign-off, release
+   * - V2, sign-off, release
      - 6b9a32a
      - sign-off
      - +1.081
@@ -196,5 +196,5 @@ detailed routing; the sign-off runs add the kit's KLayout deck, which found
 nothing (``drc_violations`` 0). Run D stopped at global placement on 78
 maximum-capacitance violations. Runs G1, G2 and P give the flow's own
 extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
-``signoff.csv`` holds the figures of run R2, which later runs are compared
+``signoff.csv`` holds the figures of run V2, which later runs are compared
 with.

@@ -138,7 +138,7 @@ enable. The cell count fell by 3,454, the hold muxes that the gates replace
 less the 45 gates. It now lies below the planned
 31,000 by 10.7%. The size check had held the count to 27,900 to 34,100. Since
 the outline is frozen, only growth can crowd it, so the check now fails only
-above 34,100 and reports a smaller count as it falls (27,630 in run R2).
+above 34,100 and reports a smaller count as it falls (27,630 in run V2).
 
 The surviving mutant is ``u_clock_switch.pll_por_meta_q`` stuck at 1 (the
 first power-on synchronizer stage of the PLL branch), outside the gating.
@@ -189,7 +189,7 @@ After routing: the release layout
 ---------------------------------
 
 The gated RTL, with the capture-handshake fixes of the architecture review
-that came after it, was taken to sign-off in run R2 (commit 6b9a32a,
+that came after it, was taken to sign-off in run V2 (commit 6b9a32a,
 ``runs/signoff.rst``). The gating check passed on its routed netlist, with
 the clock tree, repair buffers and scan flops in place, and no leaf gate was
 copied by the tree builder. The table sets it against the root-gated layout
@@ -200,7 +200,7 @@ of run S5 (commit 97a03f0).
 
    * - Figure
      - Root gates only (S5)
-     - Leaf gates (R2)
+     - Leaf gates (V2)
    * - Synthesized cells, without the 9 macros (planned about 31,000)
      - 31,141
      - 27,630
@@ -248,7 +248,7 @@ they stop hold for most of a pass. Shift mode opens every gate through
 ``scan_en``, so the gates' enables are not timed there.
 
 Insertion rose by about 0.45 ns and skew by about 0.2 ns. The leaf stage
-accounts for most of it, and in R2 two SRAM taps of the replay branch hang on
+accounts for most of it, and in V2 two SRAM taps of the replay branch hang on
 the output of ``u_gate_replay`` itself (``runs/eco.rst``), which slowed that
 gate by 0.13 ns and put the replay registers last. Both figures stay inside
 their limits, by 0.20 ns and 0.20 ns.

@@ -72,7 +72,7 @@ passed ``electrical`` and ``slack`` (28 of 28 and 69 of 69 items).
 The release layout
 ------------------
 
-In run R2 (commit 6b9a32a) the stage made these changes, from its record
+In run V2 (commit 6b9a32a) the stage made these changes, from its record
 ``eco.txt``:
 
 .. code-block:: text
@@ -99,7 +99,7 @@ slow corner and from -0.030 to +0.080 ns at the fast corner, on the flow's
 extraction. Setup did not move. Sign-off then read +0.081 ns of hold and
 +1.081 ns of setup.
 
-Each SRAM on the release layout, from the clock check of run R2 (fast mode;
+Each SRAM on the release layout, from the clock check of run V2 (fast mode;
 the lead is the mean of the branch's registers less the pin's arrival, each
 the middle of its early and late arrival; the slacks are the worst at the
 macro's read-data outputs and its functional inputs):
@@ -170,5 +170,5 @@ candidate to gates with spare drive, or give the ladder a step smaller than
 a ``buf_4``.
 
 Not done by the stage: it repairs on the flow's nominal extraction, not on
-sign-off's parasitics. In R2 the two agreed on the worst hold at the fast
+sign-off's parasitics. In V2 the two agreed on the worst hold at the fast
 corner (+0.080 against +0.081 ns) and on setup within 0.04 ns.

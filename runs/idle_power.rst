@@ -1,7 +1,7 @@
 Idle power
 ==========
 
-On the release layout of run R2, with the leaf clock gates, the check gives
+On the release layout of run V2, with the leaf clock gates, the check gives
 4.65% (1.466 against 31.539 mW, ``runs/release.rst``). The rest of this
 record is the root-gated layout's, which the leaf gates replaced.
 

@@ -2,7 +2,7 @@ Release 1.0 measurements
 ========================
 
 The two measurements that the requirements ask for besides sign-off were run
-on the release layout, in the release run R2 (commit 6b9a32a, ``make
+on the release layout, in the release run V2 (commit 6b9a32a, ``make
 signoff`` from a clean clone with an empty build folder), by the project's
 own scripts after the sign-off command.
 
@@ -63,6 +63,6 @@ parasitics at fast mode's 120 MHz.
 Idle standard-cell power is 4.65% of search power, against the limit of 15%
 (11.01% on the root-gated layout of run S5). Not counted: glitch power, since
 the activity comes from a run without delays, and the leakage of the decap
-cells (about 70 uW at the typical corner by the Liberty), which the final
+cells (about 72 uW at the typical corner by the Liberty for the cells of run V2), which the final
 netlist does not hold, as it holds no physical-only cells. With that leakage
-in both windows the ratio would be about 4.86%.
+in both windows the ratio would be about 4.87%.

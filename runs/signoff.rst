@@ -146,12 +146,12 @@ final netlist) came from the testbench of the capture-handshake changes,
 which reached the working tree while the run was under way, and say nothing
 of that layout; the run was therefore stopped and is not counted.
 
-Runs R1 and R2: the release layouts
+Runs V1 and V2: the release layouts
 -----------------------------------
 
 Both runs are ``make signoff`` with ``--record`` from a clean clone with an
-empty build folder. R1 is commit d4412e4, the leaf gates and the review's
-fixes with plain fill. R2 is commit 6b9a32a, the same with decap in the rows
+empty build folder. V1 is commit d4412e4, the leaf gates and the review's
+fixes with plain fill. V2 is commit 6b9a32a, the same with decap in the rows
 (``runs/decap.rst``), and is the release run. Both passed every check:
 
 .. code-block:: text
@@ -161,17 +161,21 @@ fixes with plain fill. R2 is commit 6b9a32a, the same with decap in the rows
 
 The project's own scripts passed after it on the same layout (clock check,
 gating check, floorplan, size, scan shift, clock-switch run, four-state run
-and idle power), and ``make views`` wrote the hand-off views. A first try at
-a release run with ``--release --record`` together stopped at once, since a
-release run compares with the record and cannot write it.
+and idle power), and ``make views`` wrote the hand-off views. In V2 the
+``make signoff`` target still ended with an error after all of them, because
+the excerpt of worst paths, a report helper run after the sign-off command,
+looked for an inferred clock gating check in every mode and fast mode has
+none; the helper now reports such a mode instead (commit e73c37b). A first
+try at a release run with ``--release --record`` together stopped at once,
+since a release run compares with the record and cannot write it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - S5 (root gates)
-     - R1 (plain fill)
-     - R2 (decap, release)
+     - V1 (plain fill)
+     - V2 (decap, release)
    * - Setup slack, slow corner, fast / slow / shift
      - +1.112 / +5.487 / +3.118 ns
      - +1.099 / +4.607 / +3.071 ns
@@ -202,7 +206,7 @@ release run compares with the record and cannot write it.
      - 96.7% / 100%
 
 ``runs/signoff.csv``, ``signoff_report.txt`` and ``signoff_report.json`` now
-hold R2. Its worst paths and the global router's congestion, from
+hold V2. Its worst paths and the global router's congestion, from
 ``make signoff-excerpt``:
 
 .. code-block:: text
