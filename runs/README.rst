@@ -190,6 +190,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 629,802
      - signoff
+   * - V3, sign-off, release compared
+     - c38a50b
+     - sign-off
+     - +1.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 629,802
+     - signoff
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found

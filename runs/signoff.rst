@@ -308,6 +308,23 @@ check, since case analysis holds the switch's gates in the other modes; the
 enables of the 50 clock gate cells are timed in the clock check
 (``runs/clock_gating.rst``).
 
+Run V3: the release compared with its record
+--------------------------------------------
+
+On commit c38a50b, which adds only records, documents and the excerpt's fix
+to 6b9a32a, ``make signoff`` with ``--release`` from a clean clone with an
+empty build folder rebuilt the same DEF byte for byte and compared every
+figure with V2's record:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own scripts, the excerpt and the views passed after it, and the
+make target ended without error.
+
 Not checked by these runs: the density rules of the DRC deck (not enabled),
 the inside of the SRAM macros (the kit's black boxes), and glitch power
 (activity comes from a run without delays).
