@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: eco1-sources eco1-bench eco1-mutants check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -125,6 +125,33 @@ check-gating-final: final
 # Synthesized cell count against the planned 31,000
 check-size: synth
 	$(PYTHON) scripts/check_size.py build/flow/synth/comino_acq.v
+
+# Revision 1.1: a copy of the frozen RTL and testbench under build/, with
+# the patches of eco/ applied. A patch that no longer applies exactly fails.
+ECO1 = build/eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_CONFIG = signoff/comino_acq_eco1.toml
+ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+
+eco1-sources: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	    echo "eco1-sources: applying $$patch"; \
+	    patch -p1 -F0 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Revision 1.1 testbench on the patched RTL, with the lock and design checks
+eco1-bench: eco1-sources
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_bench
+
+# Coverage and mutants on the patched RTL
+eco1-mutants: eco1-sources
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_mutants
 
 clean:
 	rm -rf build/flow build/signoff
