@@ -718,3 +718,58 @@ TAPS + 16 core cycles after its last sample.
 ``PASS_COUNT`` steps a fixed number of cycles before the first sample of each
 pass, so the time between two of its steps is the time between the first
 samples of the two passes.
+
+Revision 1.1
+------------
+
+Revision 1.1 lets the channel allocator tell the reports of one search block
+from those of the next. In 1.0 a ``START`` is accepted as soon as the last
+report of a block is in the peak FIFO, so reports of block N can still wait in
+the FIFO, or in the allocator's own queue, when block N + 1 starts.
+Everything above stays true of both revisions except the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Revision 1.0
+     - Revision 1.1
+   * - ``ID`` [15:8]
+     - 0x01 (``ID`` reads 0xC0A1_01xx)
+     - 0x02 (``ID`` reads 0xC0A1_02xx)
+   * - ``STATUS`` [30:28]
+     - zero
+     - ``BLOCK``, the block count, 0 after ``rst_n``
+   * - ``peak_data`` [63:61]
+     - zero
+     - the block count of the report, taken when the report is pushed into
+       the peak FIFO
+
+The block count is three bits wide. ``rst_n`` sets it to 0. Each accepted
+``START`` adds 1 modulo 8, so the reports of the first block after ``rst_n``
+carry 1, and the ninth block wraps to 0. A refused ``START`` leaves the count
+as it is, whatever else happens in that cycle, and so does a restart of the
+block after a capture-domain reset event, because it is not a new ``START``.
+``CAPTURE`` does not count.
+
+The count steps on the rising edge of ``clk_core`` that raises ``reg_ack`` for
+the accepted ``START`` write. The register port serves one access at a time,
+so no ``STATUS`` read is served in the cycle in which a ``START`` is accepted.
+The first ``STATUS`` read after the ``START`` write's ``reg_ack`` returns the
+new count, with ``BUSY`` at 1.
+
+A report takes the count when it is pushed into the peak FIFO, and keeps it
+while it waits there. Because a ``START`` is accepted only once the last
+report of the block is in the FIFO, every report of block N carries block N's
+count, even when it leaves after block N + 1 has started, and even when the
+FIFO is full of block N's reports at that ``START``. A report pushed in the
+cycle of a refused ``START`` carries the count of the block under way.
+
+``rst_n`` empties the peak FIFO, as in 1.0, so reports still queued are lost,
+and sets the count to 0 in the same cycle. ``peak_valid`` is low from then on
+until the first report of the next block, which carries 1. The capture-domain
+reset event empties neither the FIFO nor the count.
+
+The count tells apart up to eight blocks in a row. Reports of blocks eight
+``START`` commands apart carry the same count.

@@ -1104,3 +1104,61 @@ The project's own scripts cover what the sign-off command does not measure.
      - every register group that loads on a shared enable behind a leaf gate,
        with the allowed exceptions, on a synthesized, placed or routed
        netlist
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the block count of doc/interface.rst (section Revision 1.1)
+to the frozen 1.0 design as a functional ECO. The 1.0 sources stay as they
+are, and the change is kept as patches in ``eco/`` that the build applies to a
+copy of them.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``acq_regs``
+     - ``block_q``, three flops beside ``start_q`` on ``clk_root``, reset by
+       the core reset. It adds 1 when a ``START`` write is accepted, from the
+       same signal that sets ``start_q``, so it steps on the edge that raises
+       ``reg_ack`` for the write. ``STATUS`` [30:28] reads it, and the ``ID``
+       byte [15:8] reads 0x02.
+   * - ``acq_report``
+     - Each FIFO entry takes ``block_count`` into its bits 63:61 at the push,
+       in place of the report word's bits 63:61.
+   * - ``comino_acq``
+     - Wires ``block_count`` from ``acq_regs`` to ``acq_report``.
+
+The FIFO entries and the head register already hold 64 bits in 1.0, because
+synthesis keeps every register of the RTL under its name, including those
+that held constant zeros. The head register and the FIFO's read multiplexer
+therefore carry bits 63:61 unchanged, and the tag needs no new flops in the
+FIFO. ``acq_validate`` still builds its report word with zeros in bits 63:61,
+but nothing reads them any more, so synthesis drops those three flops.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The count is a group of three bits, below the four bits of the leaf-gating
+rule, so it holds by a multiplexer on ``clk_root`` like ``start_q``. The tag
+bits of the FIFO entries are written behind the entries' own leaf gates, as in
+1.0. The three new flops are scan flops, each added to the nearest chain of
+the core domain, and the three dropped ``acq_validate`` flops leave theirs.
+
+Timing
+~~~~~~
+
+Every new path starts and ends at a register inside the block. The
+``START`` decode that sets ``start_q`` now also feeds the count's increment.
+The count drives the nine tag inputs of the FIFO entries, and the read
+multiplexer of ``rdata_q`` for bits 28 to 30. The ID bits 8 and 9 change
+only their constant term in that multiplexer. The ports keep the registers
+that bound their budgets in 1.0 (``addr_q``, ``we_q`` and ``wdata_q`` on the
+register port's inputs, ``rdata_q`` and ``ack_q`` on its outputs, and the
+head register on the peak link), so the port budgets of the specification
+see no new path.
