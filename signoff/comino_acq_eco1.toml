@@ -83,3 +83,15 @@ reason = "released through the two-flop reset synchronizers of the core and capt
 scheme = "other"
 from = ["por_n"]
 reason = "power-on reset of the clock switch, asserted only at power-up; its release is synchronized in each source domain"
+
+# Revision 1.1 is an ECO on the routed 1.0 layout that make final builds
+[frozen]
+start = "build/flow/final/comino_acq.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+    "u_validate.report_data_q*61*$_DFF_PN0_",
+    "u_validate.report_data_q*62*$_DFF_PN0_",
+    "u_validate.report_data_q*63*$_DFF_PN0_",
+    "u_validate.report_data_q*62*$_DFF_PN0__1342",
+]
+reason = "the three flops of the report word's bits 63:61 and the tie cell of their inputs are removed, because revision 1.1 no longer reads those bits and its synthesis drops them"
