@@ -247,3 +247,71 @@ views: finish
 	done; done; exit $$status
 	@echo "views: wrote"
 	@cd $(VIEWS_DIR) && for file in *; do printf 'views:   %-30s %12s bytes\n' $$file $$(stat -c %s $$file); done
+
+# Revision 1.1: the patched RTL synthesized by the same script, then an ECO
+# stage on the routed 1.0 database. The stage runs in a flow folder of its
+# own, so the 1.0 results stay as they are.
+ECO1_SRC ?= build/eco1/src
+ECO1_BUILD = $(FLOW_PROJECT)/build/eco1
+ECO1_SYNTH = $(ECO1_BUILD)/synth
+ECO1_RESULTS = $(ECO1_BUILD)/results/ihp-sg13g2/comino_acq/base
+ECO1_REPORTS = $(ECO1_BUILD)/reports/ihp-sg13g2/comino_acq/base
+ECO1_FINAL = $(ECO1_BUILD)/final
+ECO1_START = $(FLOW_RESULTS)/6_final.odb
+ORFS_ECO1 = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 1; }; \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(ECO1_BUILD) FLOW_BUILD=$(ECO1_BUILD) \
+    OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS)
+ECO1_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco1_common.tcl eco1_edit.tcl eco1_repair.tcl eco_fill.tcl)
+
+.PHONY: eco1-synth eco1 eco1-finish eco1-final eco1-layout-image
+
+# Synthesis of the patched RTL with gatesyn, the reference netlist of the change
+eco1-synth: $(ECO1_SYNTH)/comino_acq.v
+
+$(ECO1_SYNTH)/comino_acq.v: $(ECO1_SRC)/applied $(FLOW_PROJECT)/constraints/fast.sdc $(FLOW_PROJECT)/tools/synth.tcl
+	@mkdir -p $(ECO1_SYNTH)
+	@echo "eco1-synth: gatesyn on the patched sources, log in $(ECO1_SYNTH)/synth.log"
+	cd $(FLOW_PROJECT) && gatesyn tools/synth.tcl $(ECO1_SYNTH) $$(ls $(ECO1_SRC)/rtl/*.sv | sort) \
+	    > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO1_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|^worst slack" $(ECO1_SYNTH)/synth.log
+	cp $(FLOW_PROJECT)/constraints/fast.sdc $(ECO1_SYNTH)/comino_acq.sdc
+
+# Edits, routing, repair in each mode and fill, each a laypnr session that
+# writes its database; the record goes to 5_4_eco.txt among the reports.
+eco1: $(ECO1_RESULTS)/6_1_fill.odb
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START) $(ECO1_SYNTH)/comino_acq.v $(ECO1_SCRIPTS)
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
+	rm -f $(ECO1_REPORTS)/5_4_eco.txt $(ECO1_RESULTS)/eco1_*.odb $(ECO1_RESULTS)/6_*
+	$(ORFS_ECO1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_1_edit \
+	    ECO_IN=$(ECO1_START) ECO_OUT=$(ECO1_RESULTS)/eco1_1_edit.odb > /dev/null
+	test -f $(ECO1_RESULTS)/eco1_1_edit.odb
+	previous=eco1_1_edit; for mode in fast slow shift; do \
+	    $(ORFS_ECO1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_2_repair_$$mode \
+	        ECO_MODE=$$mode ECO_IN=$(ECO1_RESULTS)/$$previous.odb ECO_OUT=$(ECO1_RESULTS)/eco1_2_repair_$$mode.odb \
+	        > /dev/null || exit 1; \
+	    test -f $(ECO1_RESULTS)/eco1_2_repair_$$mode.odb || exit 1; \
+	    previous=eco1_2_repair_$$mode; \
+	done
+	$(ORFS_ECO1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=eco1_3_fill \
+	    ECO_IN=$(ECO1_RESULTS)/eco1_2_repair_shift.odb ECO_OUT=$(ECO1_RESULTS)/6_1_fill.odb.tmp > /dev/null
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	mv $(ECO1_RESULTS)/6_1_fill.odb.tmp $@
+	@cat $(ECO1_REPORTS)/5_4_eco.txt
+
+# Final database, reports and GDS of revision 1.1
+eco1-finish: $(ECO1_RESULTS)/6_final.def
+
+$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO1) do-6_report do-gds
+
+# Hand-off files of revision 1.1, as final writes them for 1.0
+eco1-final: eco1-finish
+	@mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/comino_acq.def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/comino_acq.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/comino_acq.v
+	cp $(ECO1_REPORTS)/5_4_eco.txt $(ECO1_FINAL)/eco.txt
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-image FLOW_FINAL=$(ECO1_FINAL)
+	@ls -l $(ECO1_FINAL)
