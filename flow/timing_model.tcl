@@ -1,31 +1,42 @@
 # Block timing model
 
 # Read the settings
-# The model of VIEWS_CORNER goes to VIEWS_DIR. Only that corner's libraries
-# are loaded, since with several corners in one session the fast model takes
-# the slow clock-to-output times.
-foreach name {VIEWS_CORNER VIEWS_DB VIEWS_PARASITICS VIEWS_SDC VIEWS_DIR} {
+# The model of VIEWS_MODE at VIEWS_CORNER goes to VIEWS_DIR. Only that
+# corner's libraries are loaded, since with several corners in one session
+# the fast model takes the slow clock-to-output times.
+foreach name {VIEWS_MODE VIEWS_CORNER VIEWS_DB VIEWS_PARASITICS VIEWS_SDC VIEWS_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "timing model: $name is not set"
     }
 }
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 source [file dirname [info script]]/view_corners.tcl
+
+# Name the port that clk_core comes from in each mode
+set mode_sources {fast clk_pll slow clk_tcxo shift scan_clk}
+if {![dict exists $mode_sources $mode]} {
+    error "timing model: no mode $mode, only [dict keys $mode_sources]"
+}
+set source_clock [dict get $mode_sources $mode]
 
 # Read the corner's libraries, the routed block and its parasitics
 read_corner_libraries $corner
 read_db $::env(VIEWS_DB)
 read_spef [corner_parasitics $::env(VIEWS_PARASITICS) $corner]
 
-# Time the fast mode behind the built tree
+# Time the mode behind the built tree
 # The constraints have no driving cells, because the model would otherwise
 # count the input driver into every arc from a port.
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the model
-set lib $::env(VIEWS_DIR)/comino_acq_$corner.lib
-write_timing_model -library_name comino_acq_$corner -cell_name comino_acq $lib
+# The name gives the mode and then the corner's cell library, such as
+# comino_acq_slow_fast_1p32V_m40C for the slow mode at the fast corner.
+set library comino_acq_${mode}_[lindex [view_corner $corner] 0]
+set lib $::env(VIEWS_DIR)/$library.lib
+write_timing_model -library_name $library -cell_name comino_acq $lib
 puts "timing model: wrote $lib"
 set stream [open $lib]
 set text [read $stream]
@@ -47,7 +58,7 @@ if {[llength $missing]} {
     puts "timing model: FAIL: ports missing from the model: $missing"
     exit 1
 }
-puts "timing model: [llength [get_ports *]] ports, [regexp -all {timing\(\)} $text] arcs"
+puts "timing model: $mode mode, $corner corner, [llength [get_ports *]] ports, [regexp -all {timing\(\)} $text] arcs"
 
 # Read the first rising delay of an arc at a load, from the least input slew
 proc model_delay {text port related load} {
@@ -70,10 +81,9 @@ proc model_delay {text port related load} {
 }
 
 # Check the model's clock arcs against this session's timing
-# The forwarded clock and one clock-to-output arc, both from clk_pll in the
-# fast mode, must lie near the session's early and late arrival at the port,
-# which tells a model of another corner apart.
-set source_clock clk_pll
+# The forwarded clock and one clock-to-output arc, both from the mode's
+# source of clk_core, must lie near the session's early and late arrival at
+# the port, which tells a model of another corner or mode apart.
 foreach port {clk_core_out reg_ack} {
     with_output_to_variable arrival { report_arrival -digits 6 [get_ports $port] }
     if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $arrival -> early late]} {
@@ -86,8 +96,8 @@ foreach port {clk_core_out reg_ack} {
         exit 1
     }
     if {$delay < 0.75 * $early || $delay > 1.25 * $late} {
-        puts [format "timing model: FAIL: %s to %s is %.3f ns in the model, against %.3f to %.3f ns in this %s session" \
-            $source_clock $port $delay $early $late $corner]
+        puts [format "timing model: FAIL: %s to %s is %.3f ns in the model, against %.3f to %.3f ns in this %s mode, %s corner session" \
+            $source_clock $port $delay $early $late $mode $corner]
         exit 1
     }
     puts [format "timing model: %s to %s %.3f ns at 10 fF, session %.3f to %.3f ns" $source_clock $port $delay $early $late]
