@@ -152,11 +152,18 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
 	    $(SYNTH_DIR) $(FLOW_BUILD)/eqcheck $(FLOW_FINAL) $(CLOCK_CHECK_DIR)
 
-# Hand-off views of the routed block, written by laypnr sessions on its
-# database: GDS, netlists with the scan chains, abstract, a timing model per
-# corner, the sign-off parasitics and constraints for the three modes.
-VIEWS_DIR = $(FLOW_FINAL)/views
-VIEWS_LOGS = $(FLOW_FINAL)/views_logs
+# Hand-off views of a routed block, written by laypnr sessions on its
+# database: GDS, netlists with the scan chains, abstract, a timing model for
+# each mode at each corner, the sign-off parasitics and constraints for the
+# three modes. The recipe serves any layout. VIEWS_RESULTS holds its
+# 6_final.odb, .def and .gds, and VIEWS_SCAN_DB the database that the scan
+# netlist and chain description are written from. VIEWS_LAYOUT_TARGET builds
+# the layout first, and is left empty for one that another target built.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_SCAN_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+VIEWS_LAYOUT_TARGET ?= finish
+VIEWS_DIR ?= $(FLOW_FINAL)/views
+VIEWS_LOGS ?= $(FLOW_FINAL)/views_logs
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = fast slow shift
 PYTHON ?= python3
@@ -169,7 +176,7 @@ VIEWS_SPEF_typ = typ_1p20V_25C
 VIEWS_SPEF_fast = fast_1p32V_m40C
 
 # The files name the layout that they come from
-VIEWS_LABEL ?= with DEF sha256 $(shell sha256sum $(FLOW_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)
+VIEWS_LABEL ?= with DEF sha256 $(shell sha256sum $(VIEWS_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)
 
 VIEWS_SESSION = $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit
 
@@ -177,27 +184,32 @@ VIEWS_SESSION = $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit
 # leaves out only fill; the stock 6_final.v drops the diodes too. The scan
 # chains of the scan netlist must stand in the final layout in the same
 # order, and each constraint file is read in a fresh OpenSTA session on the
-# hand-off netlist and parasitics at every corner.
+# hand-off netlist and parasitics at every corner. Each timing model is
+# written in a session of its own, with one corner loaded, from its mode's
+# hand-off constraints without the driving cells.
 .PHONY: views
-views: finish
+views: $(VIEWS_LAYOUT_TARGET)
+	@for file in $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.def $(VIEWS_RESULTS)/6_final.gds $(VIEWS_SCAN_DB); do \
+	    test -f $$file || { echo "views: FAIL: cannot read $$file"; exit 1; }; \
+	done
 	@rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	@echo "views: from $(FLOW_RESULTS), layout $(VIEWS_LABEL)"
-	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(FLOW_RESULTS)/6_final.def
+	@echo "views: from $(VIEWS_RESULTS), layout $(VIEWS_LABEL)"
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(VIEWS_RESULTS)/6_final.def
 	@echo "views: layout and netlists, logs in $(VIEWS_LOGS)"
-	@cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
-	@NETLIST_DB=$(FLOW_RESULTS)/6_final.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq.v \
+	@cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
+	@NETLIST_DB=$(VIEWS_RESULTS)/6_final.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq.v \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/netlist.log; exit 1; }
-	@NETLIST_DB=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq_scan.v \
+	@NETLIST_DB=$(VIEWS_SCAN_DB) NETLIST_FILE=$(VIEWS_DIR)/comino_acq_scan.v \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/scan_netlist.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/scan_netlist.log; exit 1; }
-	@echo "views: scan chains of the scan netlist, compared with the final layout's"
-	@VIEWS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb VIEWS_CHAINS=$(VIEWS_DIR)/comino_acq_scan_chains.txt \
+	@echo "views: scan chains of $(notdir $(VIEWS_SCAN_DB)), compared with the final layout's"
+	@VIEWS_DB=$(VIEWS_SCAN_DB) VIEWS_CHAINS=$(VIEWS_DIR)/comino_acq_scan_chains.txt \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/scan_chains.log; exit 1; }
 	@grep "^scan chains:" $(VIEWS_LOGS)/scan_chains.log
-	@VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_CHAINS=$(VIEWS_LOGS)/scan_chains_final.txt \
+	@VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_CHAINS=$(VIEWS_LOGS)/scan_chains_final.txt \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains_final.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/scan_chains_final.log; exit 1; }
 	@for file in $(VIEWS_DIR)/comino_acq_scan_chains.txt $(VIEWS_LOGS)/scan_chains_final.txt; do \
@@ -214,7 +226,7 @@ views: finish
 	done
 	@for mode in $(VIEWS_MODES); do \
 	    echo "views: $$mode constraints, log in $(VIEWS_LOGS)/sdc_$$mode.log"; \
-	    VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb \
 	        VIEWS_PARASITICS=$(VIEWS_SIGNOFF)/parasitics VIEWS_OUT=$(VIEWS_DIR)/comino_acq_$$mode.sdc \
 	        VIEWS_REPORT=$(VIEWS_LOGS)/clocks_$$mode.txt VIEWS_LAYOUT="$(VIEWS_LABEL)" \
 	        $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
@@ -222,20 +234,22 @@ views: finish
 	    grep "^hand-off sdc:" $(VIEWS_LOGS)/sdc_$$mode.log; \
 	done
 	@echo "views: abstract, log in $(VIEWS_LOGS)/abstract.log"
-	@VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	@VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
 	@grep "^abstract:" $(VIEWS_LOGS)/abstract.log
 	@$(PYTHON) $(FLOW_PROJECT)/scripts/pin_table.py $(VIEWS_DIR)/comino_acq.lef --source "the layout $(VIEWS_LABEL)" \
 	    > $(VIEWS_DIR)/comino_acq_pins.rst
-	@grep -v -E '^\s*set_driving_cell' $(VIEWS_DIR)/comino_acq_fast.sdc > $(VIEWS_LOGS)/fast_model.sdc
-	@for corner in $(VIEWS_CORNERS); do \
-	    echo "views: $$corner timing model, log in $(VIEWS_LOGS)/timing_model_$$corner.log"; \
-	    VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_PARASITICS=$(VIEWS_SIGNOFF)/parasitics \
-	        VIEWS_SDC=$(VIEWS_LOGS)/fast_model.sdc VIEWS_DIR=$(VIEWS_DIR) \
-	        $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/timing_model.tcl > $(VIEWS_LOGS)/timing_model_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_LOGS)/timing_model_$$corner.log; exit 1; }; \
-	    grep "^timing model:" $(VIEWS_LOGS)/timing_model_$$corner.log; \
+	@for mode in $(VIEWS_MODES); do \
+	    grep -v -E '^\s*set_driving_cell' $(VIEWS_DIR)/comino_acq_$$mode.sdc > $(VIEWS_LOGS)/$${mode}_model.sdc; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        echo "views: $$mode timing model at the $$corner corner, log in $(VIEWS_LOGS)/timing_model_$${mode}_$$corner.log"; \
+	        VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb \
+	            VIEWS_PARASITICS=$(VIEWS_SIGNOFF)/parasitics VIEWS_SDC=$(VIEWS_LOGS)/$${mode}_model.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	            $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/timing_model.tcl > $(VIEWS_LOGS)/timing_model_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(VIEWS_LOGS)/timing_model_$${mode}_$$corner.log; exit 1; }; \
+	        grep "^timing model:" $(VIEWS_LOGS)/timing_model_$${mode}_$$corner.log; \
+	    done; \
 	done
 	@echo "views: each constraint file in a fresh session on the hand-off netlist and parasitics, one corner a session"
 	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
@@ -246,4 +260,4 @@ views: finish
 	        || { echo "views: FAIL: no verdict in $(VIEWS_LOGS)/check_sdc_$${mode}_$$corner.log"; status=1; }; \
 	done; done; exit $$status
 	@echo "views: wrote"
-	@cd $(VIEWS_DIR) && for file in *; do printf 'views:   %-30s %12s bytes\n' $$file $$(stat -c %s $$file); done
+	@cd $(VIEWS_DIR) && for file in *; do printf 'views:   %-36s %12s bytes\n' $$file $$(stat -c %s $$file); done
