@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: eco1-sources eco1-bench eco1-mutants check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: eco1-sources eco1-bench eco1-mutants eco1-views check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -152,6 +152,18 @@ eco1-bench: eco1-sources
 # Coverage and mutants on the patched RTL
 eco1-mutants: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_mutants
+
+# Hand-off views of revision 1.1, by the recipe of make views, from the
+# revision's final database and its sign-off run. The revision has no
+# placement stage of its own, so its scan netlist and chain description come
+# from the final database too, and the chain comparison of the recipe then
+# only checks that database against itself.
+eco1-views:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
+	    VIEWS_RESULTS=$(CURDIR)/$(ECO1)/results VIEWS_SCAN_DB=$(CURDIR)/$(ECO1)/results/6_final.odb \
+	    VIEWS_DIR=$(CURDIR)/$(ECO1)/final/views VIEWS_LOGS=$(CURDIR)/$(ECO1)/final/views_logs \
+	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1_full \
+	    VIEWS_LABEL="of revision 1.1 with DEF sha256 $$(sha256sum $(ECO1)/results/6_final.def 2>/dev/null | cut -c1-12)"
 
 clean:
 	rm -rf build/flow build/signoff
