@@ -42,8 +42,8 @@ if that run read another DEF.
      - chain description, traced from the layout database
    * - ``comino_acq_slow.spef``, ``_typ``, ``_fast``
      - parasitics of the sign-off run at each corner
-   * - ``comino_acq_slow.lib``, ``_typ``, ``_fast``
-     - timing model of the fast mode at each corner
+   * - ``comino_acq_fast_slow_1p08V_125C.lib`` and eight more
+     - timing model of each mode at each corner (see Timing models)
    * - ``comino_acq_fast.sdc``, ``_slow``, ``_shift``
      - constraints of each mode, standing alone
    * - ``comino_acq_pins.rst``
@@ -238,8 +238,8 @@ budget of the block's inputs (``reg_*``, ``peak_ready``). On the block's
 outputs it adds to the setup budget and counts against hold, whose minimum
 output delay is 0.
 
-The timing models carry the same latency as a combinational arc from
-``clk_pll`` to ``clk_core_out`` (fast mode only).
+The timing models carry the same latency as a combinational arc to
+``clk_core_out`` from the mode's source of ``clk_core``.
 
 Clock switch rules
 ~~~~~~~~~~~~~~~~~~
@@ -381,36 +381,91 @@ and corners on the same layout, so the ``libs.ref`` views read up to
 Timing models
 -------------
 
-``comino_acq_slow.lib``, ``comino_acq_typ.lib`` and ``comino_acq_fast.lib``
-model the block in the fast mode at 1.08 V and 125 C, 1.2 V and 25 C, and
-1.32 V and -40 C (the SRAMs at -55 C, their nearest view). Each was written in
-a session with only its corner's libraries and SPEF loaded, from the fast
-constraints without their driving cells, so an arc from an input does not
-count the driver twice. Each holds every port, the setup and hold checks of
-the inputs, the clock-to-output arcs and the ``clk_core_out`` arc.
+Nine Liberty files model the block, one for each mode at each corner. A file
+is named ``comino_acq_MODE_CORNER.lib``, where CORNER is the corner as the
+kit's cell libraries name it (such as ``slow_1p08V_125C``), and the library
+inside takes the same name. Every file holds one cell, ``comino_acq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Mode
+     - Slow corner, 1.08 V, 125 C
+     - Typical corner, 1.2 V, 25 C
+     - Fast corner, 1.32 V, -40 C
+   * - fast
+     - ``comino_acq_fast_slow_1p08V_125C.lib``
+     - ``comino_acq_fast_typ_1p20V_25C.lib``
+     - ``comino_acq_fast_fast_1p32V_m40C.lib``
+   * - slow
+     - ``comino_acq_slow_slow_1p08V_125C.lib``
+     - ``comino_acq_slow_typ_1p20V_25C.lib``
+     - ``comino_acq_slow_fast_1p32V_m40C.lib``
+   * - shift
+     - ``comino_acq_shift_slow_1p08V_125C.lib``
+     - ``comino_acq_shift_typ_1p20V_25C.lib``
+     - ``comino_acq_shift_fast_1p32V_m40C.lib``
+
+At the fast corner the SRAMs take their -55 C view, the nearest one to
+-40 C. Each model was written in a session of its own, with only its corner's
+libraries and SPEF loaded, from its mode's hand-off constraints without their
+driving cells, so an arc from an input does not count the driver twice. Each
+holds every port, the setup and hold checks of the inputs, the
+clock-to-output arcs and the ``clk_core_out`` arc. The arcs of ``clk_core``
+are related to the port that it comes from in the mode: ``clk_pll`` in fast,
+``clk_tcxo`` in slow and ``scan_clk`` in shift. The front-end inputs and
+``scan_in[0]`` are related to ``clk_adc`` in fast and slow, and to
+``scan_clk`` in shift. The fast and slow models hold 349 arcs each and the
+shift models 350.
+
+Because the nine files name the same cell, load one mode at a time for each
+corner of your analysis, the one that the chip runs the block in.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Arc at no input slew and 10 fF (V2)
+   * - Arc at no input slew and 10 fF
      - slow
      - typical
      - fast
-   * - ``clk_pll`` to ``clk_core_out``
+   * - fast mode, ``clk_pll`` to ``clk_core_out``
      - 1.980 ns
      - 1.239 ns
      - 0.827 ns
-   * - ``clk_pll`` to ``reg_ack``
+   * - fast mode, ``clk_pll`` to ``reg_ack``
      - 2.764 ns
      - 1.703 ns
      - 1.112 ns
+   * - slow mode, ``clk_tcxo`` to ``clk_core_out``
+     - 1.998 ns
+     - 1.252 ns
+     - 0.836 ns
+   * - slow mode, ``clk_tcxo`` to ``reg_ack``
+     - 2.782 ns
+     - 1.716 ns
+     - 1.122 ns
+   * - shift mode, ``scan_clk`` to ``clk_core_out``
+     - 2.793 ns
+     - 1.685 ns
+     - 1.065 ns
+   * - shift mode, ``scan_clk`` to ``reg_ack``
+     - 3.577 ns
+     - 2.149 ns
+     - 1.352 ns
 
-The models hold only the fast mode. For the slow and shift modes, time the
-block from its netlist, SPEF and hand-off constraints. The writer leaves out
-exceptions with ``-through`` or ``-to`` (the crossing bounds into the
-synchronizers and the lockup latch's path), so the models may be tighter than
-the block on those paths.
+The figures come from ``make views`` on commit f77c4bb, run on the release
+layout (the DEF of V2, sha256 58081c0aa617) with the parasitics of the
+release sign-off run on that layout. The fast-mode models of that run are
+identical to those of V2 but for the library name. Every arc in the table
+lies between the early and the late arrival that its own session timed at
+the port, with 5% derates.
+
+The writer leaves out exceptions with ``-through`` or ``-to`` (the crossing
+bounds into the synchronizers and the lockup latch's path), so the models may
+be tighter than the block on those paths. For those paths, time the block
+from its netlist, SPEF and hand-off constraints.
 
 Scan
 ----
@@ -579,8 +634,6 @@ What the block was not checked for
    * - Drop with your grid
      - The drop assumes TopMetal2 straps every 150 um, fed ideally. Your own
        grid and package are yours to add.
-   * - Slow and shift modes in the models
-     - The Liberty models hold the fast mode only, as above.
    * - Paths across the boundary
      - Hold and setup between the block and its neighbours, through your
        ``clk_core_out`` tree, are yours to time with the views.
@@ -628,8 +681,10 @@ fault:
 * the abstract has the die's size, every signal pin on its edge of the port
   table on Metal2 to Metal5, supply pins on TopMetal1 alone, whole-die
   obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2,
-* each timing model holds every port, and its ``clk_pll`` to ``clk_core_out``
-  and ``clk_pll`` to ``reg_ack`` arcs lie near the session's own arrivals,
+* each of the nine timing models holds every port, and its arcs to
+  ``clk_core_out`` and to ``reg_ack`` from the mode's source of ``clk_core``
+  lie between 0.75 times the early and 1.25 times the late arrival that the
+  session timed at the port,
 * each constraint file reads into a fresh OpenSTA session on the final netlist
   and one corner's SPEF with no error and no warning.
 
@@ -643,3 +698,11 @@ failed with ``clk_pll to clk_core_out is 1.810 ns in the model, against
 moved off its edge failed on both, a database with one SCD pin cut failed
 with ``chain 7 is open``, and a sign-off run on an earlier layout failed the
 digest check.
+
+The model check of each mode was seen to fail on the release layout, in
+sessions beside the views run above. A copy of ``flow/timing_model.tcl``
+that deleted the group of pin ``reg_ack`` from the shift model at the typical
+corner, after writing it and before checking it, failed with ``ports missing
+from the model: reg_ack``. A slow-mode model written from the fast
+constraints failed with ``no arc from clk_tcxo to clk_core_out in the
+model``.
