@@ -160,10 +160,10 @@ eco1-mutants: eco1-sources
 # only checks that database against itself.
 eco1-views:
 	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
-	    VIEWS_RESULTS=$(CURDIR)/$(ECO1)/results VIEWS_SCAN_DB=$(CURDIR)/$(ECO1)/results/6_final.odb \
+	    VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_SCAN_DB=$(ECO1_RESULTS)/6_final.odb \
 	    VIEWS_DIR=$(CURDIR)/$(ECO1)/final/views VIEWS_LOGS=$(CURDIR)/$(ECO1)/final/views_logs \
 	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1_full \
-	    VIEWS_LABEL="of revision 1.1 with DEF sha256 $$(sha256sum $(ECO1)/results/6_final.def 2>/dev/null | cut -c1-12)"
+	    VIEWS_LABEL="of revision 1.1 with DEF sha256 $$(sha256sum $(ECO1_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)"
 
 clean:
 	rm -rf build/flow build/signoff
