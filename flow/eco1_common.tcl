@@ -228,16 +228,10 @@ proc nearest_flop {inst root skip} {
     set location [$inst getLocation]
     set nearest ""
     set nearest_distance 0
-    set roots {}
     foreach flop [$::block getInsts] {
         if {![string match sg13g2_sdf* [[$flop getMaster] getName]] || [lsearch -exact $skip $flop] >= 0} continue
         set clock [[$flop findITerm CLK] getNet]
-        if {$clock eq "NULL"} continue
-        set name [$clock getName]
-        if {![dict exists $roots $name]} {
-            dict set roots $name [clock_root $clock]
-        }
-        if {[dict get $roots $name] ne $root} continue
+        if {$clock eq "NULL" || [clock_root $clock] ne $root} continue
         set other [$flop getLocation]
         set distance [expr {abs([lindex $other 0] - [lindex $location 0]) + abs([lindex $other 1] - [lindex $location 1])}]
         if {$nearest eq "" || $distance < $nearest_distance} {
@@ -247,6 +241,55 @@ proc nearest_flop {inst root skip} {
     }
     if {$nearest eq ""} {
         eco_fail "no scan flop under $root"
+    }
+    return [list $nearest $nearest_distance]
+}
+
+# Nearest clock leaf under a root that can take one more sink
+# A leaf is a net of the root's tree that drives flops; its driver must stay
+# within the library's fanout limit of eight.
+proc clock_leaf_near {inst root} {
+    if {![info exists ::clock_leaves]} {
+        set ::clock_leaves {}
+        foreach flop [$::block getInsts] {
+            if {![[$flop getMaster] isSequential]} continue
+            set clock [$flop findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            set net [$clock getNet]
+            if {![dict exists $::clock_leaves [$net getName]]} {
+                dict set ::clock_leaves [$net getName] [clock_root $net]
+            }
+        }
+    }
+    set location [$inst getLocation]
+    set nearest ""
+    set nearest_distance 0
+    dict for {name leaf_root} $::clock_leaves {
+        if {$leaf_root ne $root} continue
+        set net [$::block findNet $name]
+        set driver ""
+        set sinks 0
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr sinks
+                if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+                    incr flops
+                }
+            }
+        }
+        if {$driver eq "" || $flops == 0 || $sinks >= 8} continue
+        set other [$driver getLocation]
+        set distance [expr {abs([lindex $other 0] - [lindex $location 0]) + abs([lindex $other 1] - [lindex $location 1])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        eco_fail "no clock leaf under $root with room for a sink"
     }
     return [list $nearest $nearest_distance]
 }

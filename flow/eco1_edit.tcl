@@ -23,7 +23,6 @@ foreach bit {0 1 2} {
     set flop [new_cell sg13g2_sdfrbpq_1 "u_regs.block_q\[$bit\]\$_DFFE_PN0P_"]
     set net [new_net "u_regs.block_q\[$bit\]"]
     join_pin $flop Q $net
-    join_pin $flop CLK $clock_net
     join_pin $flop RESET_B $reset_net
     join_pin $flop SCE $scan_enable_net
     lappend count_nets $net
@@ -186,21 +185,24 @@ foreach flop $count_flops {
 }
 place_new_cells [lmap inst $::new_cells {expr {[lsearch -exact $count_flops $inst] < 0 ? $inst : [continue]}}] $skip_nets
 
-# Clock the count from the nearest leaf of the clk_root tree
-# The flops take the leaf net of the nearest flop that the same root as
-# start_q reaches, and join that flop's scan chain just ahead of it.
+# Clock the count from the nearest leaves of the clk_root tree
+# Each flop takes the nearest leaf under start_q's root that is still within
+# the fanout limit, and the three join the chain just ahead of the nearest
+# flop under that root.
 set root [clock_root $clock_net]
+foreach flop $count_flops {
+    lassign [clock_leaf_near $flop $root] leaf distance
+    join_pin $flop CLK $leaf
+    record [format "  [$flop getName] on %s under %s, its driver %.1f um away" [$leaf getName] $root [expr {$distance / 1000.0}]]
+}
 lassign [nearest_flop [lindex $count_flops 0] $root $count_flops] nearest distance
-set leaf [pin_net $nearest CLK]
 set scan_in [pin_net $nearest SCD]
 foreach flop $count_flops {
-    join_pin $flop CLK $leaf
     join_pin $flop SCD $scan_in
     set scan_in [pin_net $flop Q]
 }
 join_pin $nearest SCD $scan_in
-record [format "  count flops on %s under %s, in the chain ahead of %s, %.1f um away" \
-    [$leaf getName] $root [$nearest getName] [expr {$distance / 1000.0}]]
+record [format "  count flops in the chain ahead of %s, %.1f um away" [$nearest getName] [expr {$distance / 1000.0}]]
 
 # Route what changed
 set changed [route_edits $::edit_state]
