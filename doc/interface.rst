@@ -746,30 +746,92 @@ Everything above stays true of both revisions except the rows below.
      - the block count of the report, taken when the report is pushed into
        the peak FIFO
 
+``ID`` [15:8] is the interface revision. Revision 1.1 adds only the two
+fields above, which read 0 in 1.0, so software written for 1.0 that ignores
+them runs unchanged once it accepts either revision. Software that uses the
+tags must check for revision 0x02.
+
+Block count
+~~~~~~~~~~~
+
 The block count is three bits wide. ``rst_n`` sets it to 0. Each accepted
-``START`` adds 1 modulo 8, so the reports of the first block after ``rst_n``
-carry 1, and the ninth block wraps to 0. A refused ``START`` leaves the count
-as it is, whatever else happens in that cycle, and so does a restart of the
-block after a capture-domain reset event, because it is not a new ``START``.
-``CAPTURE`` does not count.
+``START`` adds 1 modulo 8, so the reports of the first block accepted after
+``rst_n`` carry 1, the eighth block's carry 0 and the ninth block's carry 1
+again. ``STATUS.BLOCK`` also reads 0 after ``rst_n``, so 0 does not mean
+that no ``START`` was accepted since the reset.
+
+Only the register port's acceptance of a ``CTRL`` write with ``START`` set
+steps the count, whatever ``CAPTURE`` says in the same write. A refused
+``START`` never changes the count, in any cycle of its access. A standalone
+capture does not count, and neither does the restart of a block after a
+capture-domain reset event, because it is not a new ``START``.
 
 The count steps on the rising edge of ``clk_core`` that raises ``reg_ack`` for
-the accepted ``START`` write. The register port serves one access at a time,
-so no ``STATUS`` read is served in the cycle in which a ``START`` is accepted.
-The first ``STATUS`` read after the ``START`` write's ``reg_ack`` returns the
-new count, with ``BUSY`` at 1.
+the accepted ``START`` write. ``BUSY`` rises one edge later. The register port
+serves one access at a time, and the next access is taken no earlier than two
+edges after that ``reg_ack``, so the first ``STATUS`` read after the ``START``
+write returns the new count, with ``BUSY`` at 1.
+
+Tags
+~~~~
 
 A report takes the count when it is pushed into the peak FIFO, and keeps it
-while it waits there. Because a ``START`` is accepted only once the last
-report of the block is in the FIFO, every report of block N carries block N's
-count, even when it leaves after block N + 1 has started, and even when the
-FIFO is full of block N's reports at that ``START``. A report pushed in the
-cycle of a refused ``START`` carries the count of the block under way.
+while it waits there. Every report passes through the FIFO's storage before it
+reaches ``peak_data``, so none takes a tag by another way. ``peak_data`` is
+still zero in every cycle in which ``peak_valid`` is low, bits 63:61 too.
+
+``BUSY`` falls two edges after the last report of a block is pushed, and a
+``START`` is refused while ``BUSY`` is 1. Every report of block N therefore
+carries block N's count, even when it leaves after block N + 1 has started,
+and even when the FIFO is full of block N's reports at that ``START``. A
+report is pushed only while ``BUSY`` is 1, so a ``START`` whose access meets a
+push is refused and leaves the tag of the report as it is. No report of a
+block is pushed before its last capture ends, so a restart after a
+capture-domain reset never leaves reports from before and after it under one
+tag.
 
 ``rst_n`` empties the peak FIFO, as in 1.0, so reports still queued are lost,
-and sets the count to 0 in the same cycle. ``peak_valid`` is low from then on
-until the first report of the next block, which carries 1. The capture-domain
-reset event empties neither the FIFO nor the count.
+and sets the count to 0 in the same cycle. ``peak_valid`` stays low until the
+first report of a block accepted after the release. The capture-domain reset
+event empties neither the FIFO nor the count.
 
-The count tells apart up to eight blocks in a row. Reports of blocks eight
-``START`` commands apart carry the same count.
+What the allocator can infer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two reports with different tags come from different blocks. Two reports with
+equal tags come from the same block only if fewer than eight ``START``
+commands were accepted between them and no ``rst_n`` came between them,
+because the count wraps after eight blocks and restarts at ``rst_n``. A block
+that finds nothing sends no report, so the link alone does not show how many
+blocks lie between two reports. The reports of one block leave in list order,
+so their rank (bits 59:58) rises strictly within a block. A report with the
+same tag as the one before it and a rank that is not higher starts a new
+block.
+
+``rst_n`` is not seen on the link. The chip that asserts it must also let the
+allocator drop or close the reports that it holds, for example by resetting
+the allocator with the core, since the reports of the first block after the
+release carry 1 again.
+
+Requests that meet, revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``START`` accepted with reports of the last block in the FIFO, the
+       FIFO full included
+     - The queued reports keep the last block's count. The new block's
+       reports carry the new count.
+   * - ``START`` refused during a search, in any cycle of a push
+     - The count and the tag of the pushed report do not change.
+       ``CMD_ERROR`` is set.
+   * - ``rst_n`` with reports in the FIFO
+     - The reports are lost, the count reads 0, and the first block accepted
+       after the release reports with 1.
+   * - ``STATUS`` read after an accepted ``START``
+     - Returns the new count and ``BUSY`` at 1.
+   * - ``CTRL`` write with ``START`` and ``CAPTURE`` set
+     - A ``START``. It counts if it is accepted.

@@ -1108,10 +1108,11 @@ The project's own scripts cover what the sign-off command does not measure.
 Revision 1.1
 ------------
 
-Revision 1.1 adds the block count of doc/interface.rst (section Revision 1.1)
-to the frozen 1.0 design as a functional ECO. The 1.0 sources stay as they
-are, and the change is kept as patches in ``eco/`` that the build applies to a
-copy of them.
+Revision 1.1 adds the block count of the Comino-ACQ interface (section
+Revision 1.1) to the frozen 1.0 design as a functional ECO. The 1.0 sources
+stay as they are, and the change is kept as patches in ``eco/`` that the build
+applies to a copy of them under ``build/eco1/src``. The 1.0 layout is still
+built by ``make final``, and the ECO stage starts from its final database.
 
 Logic
 ~~~~~
@@ -1124,41 +1125,97 @@ Logic
      - Change
    * - ``acq_regs``
      - ``block_q``, three flops beside ``start_q`` on ``clk_root``, reset by
-       the core reset. It adds 1 when a ``START`` write is accepted, from the
-       same signal that sets ``start_q``, so it steps on the edge that raises
-       ``reg_ack`` for the write. ``STATUS`` [30:28] reads it, and the ``ID``
-       byte [15:8] reads 0x02.
+       the core reset. It adds 1 when the register port accepts a ``START``
+       write, from the same term that sets ``start_q``, so it steps on the
+       edge that raises ``reg_ack`` for the write. ``STATUS`` [30:28] reads
+       it, and the ``ID`` byte [15:8] reads 0x02.
    * - ``acq_report``
      - Each FIFO entry takes ``block_count`` into its bits 63:61 at the push,
        in place of the report word's bits 63:61.
    * - ``comino_acq``
      - Wires ``block_count`` from ``acq_regs`` to ``acq_report``.
 
-The FIFO entries and the head register already hold 64 bits in 1.0, because
-synthesis keeps every register of the RTL under its name, including those
-that held constant zeros. The head register and the FIFO's read multiplexer
-therefore carry bits 63:61 unchanged, and the tag needs no new flops in the
-FIFO. ``acq_validate`` still builds its report word with zeros in bits 63:61,
-but nothing reads them any more, so synthesis drops those three flops.
+The scheduler is not changed. It raises ``busy_q`` on the edge after
+``start_q``, and its restart after a capture-domain reset event does not pass
+through ``start_q``. ``busy_q`` falls two edges after the last push of a
+block (the push, ``judge_done`` from ``acq_validate``, then ``busy_q``), so no
+``START`` can step the count while a report of the block is still to be
+pushed.
+
+Synthesis keeps every register that something reads under its RTL name, even
+one that holds a constant. The 1.0 netlist therefore holds all 64 bits of the
+three FIFO entries and of the head register, and the head's read multiplexer
+for bits 63:61, with the entries' bits fed by ``acq_validate``'s constant
+report bits. This was read off the 1.0 final netlist before the ECO was
+written, and the ECO stage checks it again: it stops unless each entry's tag
+input is on the net of the matching ``acq_validate`` flop. The head loads only
+from the entries, and takes zero when it loads with an empty store, so the
+tag needs no new flop in the FIFO or the head. In 1.1 nothing reads
+``acq_validate``'s bits 63:61, so synthesis removes those three flops as dead
+logic, and the ECO removes them too.
+
+ECO stage
+~~~~~~~~~
+
+``make eco1`` runs the stage on a copy of the 1.0 final database, each step a
+session of its own that writes its database and appends to the stage's
+record. The cells of the 1.0 layout are never moved: a new cell goes into the
+nearest free sites beside the cells that it joins, where only fill and decap
+are lifted, and the fill step fills what is left over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - edit
+     - Finds the 1.0 registers by name. Adds the three count flops as scan
+       flops beside ``start_q``, each on the nearest ``clk_root`` leaf that
+       stays within the fanout limit of eight, and inserts them in the scan
+       chain just ahead of ``start_q``. Adds the increment, moves the nine tag
+       inputs of the FIFO entries to the count, removes the three unread
+       ``acq_validate`` flops from their chains and their tie cell, and
+       patches the ``rdata_q`` inputs of bits 8, 9 and 28 to 30 with a decode
+       of ``ID`` and ``STATUS`` reads. Then routes the touched nets with
+       incremental global routing and detailed routing.
+   * - repair
+     - In each mode, fast, slow and shift, times the extracted layout at the
+       slow and fast corners and repairs setup and hold to a margin of
+       0.03 ns. The 1.0 cells are marked so that the repair can only add
+       buffers, which go into free sites like the edit's cells.
+   * - fill
+     - Fills the lifted sites with decap and fill cells again.
+   * - finish
+     - Writes the final database, DEF, netlist and GDS as for 1.0.
+
+The new logic is written by hand from the patched RTL. The sign-off command's
+equivalence check then compares the ECO's final netlist, register by
+register, with the synthesis of the patched RTL, and its frozen check compares
+the final layout with the 1.0 one.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The count is a group of three bits, below the four bits of the leaf-gating
-rule, so it holds by a multiplexer on ``clk_root`` like ``start_q``. The tag
-bits of the FIFO entries are written behind the entries' own leaf gates, as in
-1.0. The three new flops are scan flops, each added to the nearest chain of
-the core domain, and the three dropped ``acq_validate`` flops leave theirs.
+rule, so it holds on ``clk_root`` as ``use_held_q`` does. The tag bits of the
+FIFO entries are written behind the entries' own leaf gates, as in 1.0. The
+three new flops join the core part of a chain ahead of ``start_q``, so no
+chain passes between clock domains at them and no chain ends on them. The
+three removed flops leave their chains, which close up behind them, so the
+chain lengths change by the counts in the ECO record.
 
 Timing
 ~~~~~~
 
-Every new path starts and ends at a register inside the block. The
-``START`` decode that sets ``start_q`` now also feeds the count's increment.
-The count drives the nine tag inputs of the FIFO entries, and the read
-multiplexer of ``rdata_q`` for bits 28 to 30. The ID bits 8 and 9 change
-only their constant term in that multiplexer. The ports keep the registers
-that bound their budgets in 1.0 (``addr_q``, ``we_q`` and ``wdata_q`` on the
-register port's inputs, ``rdata_q`` and ``ack_q`` on its outputs, and the
-head register on the peak link), so the port budgets of the specification
-see no new path.
+Every new path starts and ends at a register inside the block. The ``START``
+decode that sets ``start_q`` now also feeds the count's increment. The count
+drives the nine tag inputs of the FIFO entries, and the read multiplexer of
+``rdata_q`` for bits 28 to 30. The ``ID`` bits 8 and 9 change only their
+constant term in that multiplexer. The ports keep the registers that bound
+their budgets in 1.0 (``addr_q``, ``we_q`` and ``wdata_q`` on the register
+port's inputs, ``rdata_q`` and ``ack_q`` on its outputs, and the head register
+on the peak link), so the port budgets of the specification see no new path.
+The count is launched from ungated ``clk_root`` leaves and captured behind the
+FIFO's and the read data's leaf gates, whose clocks arrive later, so these
+paths are checked for hold in all three modes, and repaired where they miss.
