@@ -556,7 +556,8 @@ Groups that are not gated keep their hold muxes or run on an ungated clock:
      - sample an asynchronous level in every cycle
    * - clock switch flops
      - run on the source clocks, ahead of every gate
-   * - control groups of three bits or fewer
+   * - control groups and counts of three bits or fewer, such as the block
+       count ``block_q`` of revision 1.1 on ``clk_root``
      - a gate costs more than the hold it replaces
 
 ``scripts/check_gating.py`` holds a gate-level netlist to this rule. It
