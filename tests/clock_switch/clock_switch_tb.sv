@@ -4,6 +4,7 @@
 
 module clock_switch_tb;
 
+  localparam logic [7:0] AddrId          = 8'h00;
   localparam logic [7:0] AddrCtrl        = 8'h01;
   localparam logic [7:0] AddrStatus      = 8'h02;
   localparam logic [7:0] AddrIrqStatus   = 8'h03;
@@ -26,27 +27,53 @@ module clock_switch_tb;
   localparam int StatusPllActive  = 4;
   localparam int StatusTcxoActive = 5;
 
+  localparam logic [31:0] CtrlStart   = 32'h1;
+  localparam logic [31:0] CtrlUseHeld = 32'h8;
+
   // Search settings
-  // The signal sits at code phase 6,000 with no Doppler. The window puts it
-  // at tap 13, and bin 1 is far enough off in frequency to stay below the
-  // threshold.
+  // The signal sits at code phase 6,000 with no Doppler, and the window puts
+  // it at tap 13. Over the 512 samples of the snapshot the carrier of bin b
+  // turns by b / 4 of a cycle, so the bins next to the signal's also pass the
+  // threshold and each gives a report of the same phase at a lower rank.
   localparam int          CodeChips   = 4092;
   localparam int          CodePhases  = 16368;
   localparam int          SignalPhase = 6000;
   localparam int          Window      = SignalPhase - 13;
   localparam int          SnapLen     = 64;
-  localparam int          BinCount    = 2;
-  localparam logic [31:0] DoppStep    = 32'h0800_0000;
+  localparam int          BinCount    = 4;
+  localparam logic [31:0] DoppStep    = 32'h0020_0000;
   localparam logic [31:0] Threshold   = 32'd4_000_000;
-  localparam logic [5:0]  PrnTag      = 6'd5;
   localparam int          SlowCycles  = 64;
 
-  // Expect one report of the planted signal
+  // Run two search blocks on one capture
+  // The first captures and holds the signal in bin 0. The second replays the
+  // held snapshot from one bin lower, so the signal is in its bin 1, under
+  // another PRN tag. A bin reports while its carrier turns by at most half a
+  // cycle against the signal's, which gives bins 0 to 2 in the first block
+  // and all four in the second.
+  localparam int Blocks = 2;
+
+  function automatic logic [31:0] dopp_first(input int block);
+    return block == 0 ? 32'd0 : -DoppStep;
+  endfunction
+
+  function automatic logic [5:0] prn_tag(input int block);
+    return 6'd5 + 6'(block);
+  endfunction
+
+  function automatic logic [5:0] signal_bin(input int block);
+    return 6'(block);
+  endfunction
+
+  function automatic int reports_in(input int block);
+    return block == 0 ? 3 : 4;
+  endfunction
+
+  // Expect the signal's own bin first in each block
   // Over whole chips the cosine replica sums to zero, and the sine replica
   // gives I' = 7 and Q' = -1 at every sample, so the centre metric is
   // (7 * 512)^2 + 512^2.
   localparam logic [31:0] CentreSum = 32'd13_107_200;
-  localparam logic [63:0] Expected  = {6'd0, CentreSum, PrnTag, 6'd0, 14'(SignalPhase)};
 
   // Clock periods in ps
   // A 120 MHz period of 8,333 ps has a 4,167 ps high and a 4,166 ps low
@@ -72,6 +99,7 @@ module clock_switch_tb;
   logic        reg_we    = 1'b0;
   logic [7:0]  reg_addr  = 8'd0;
   logic [31:0] reg_wdata = 32'd0;
+  logic        peak_ready = 1'b0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_irq;
@@ -100,7 +128,7 @@ module clock_switch_tb;
     .reg_irq      (reg_irq),
     .peak_valid   (peak_valid),
     .peak_data    (peak_data),
-    .peak_ready   (1'b1),
+    .peak_ready   (peak_ready),
     .clk_core_out (clk_core_out),
     .scan_clk     (1'b0),
     .test_mode    (1'b0),
@@ -213,13 +241,15 @@ module clock_switch_tb;
   end
 
   // Take the peak reports
-  logic [63:0] reports [0:15];
+  localparam int ReportsKept = 16;
+
+  logic [63:0] reports [ReportsKept];
   int          report_count = 0;
 
   always @(posedge clk_core_out) begin
-    if (peak_valid === 1'b1) begin
+    if (peak_valid === 1'b1 && peak_ready === 1'b1) begin
       $display("clock_switch: REPORT %0d %016h", report_count, peak_data);
-      if (report_count < 16) begin
+      if (report_count < ReportsKept) begin
         reports[report_count] = peak_data;
       end
       report_count++;
@@ -313,8 +343,49 @@ module clock_switch_tb;
     end
   endtask
 
+  // Wait for the done interrupt of a block and clear it
+  task automatic wait_done(input int block);
+    logic [31:0] status;
+    fork
+      begin
+        wait (reg_irq === 1'b1);
+      end
+      begin
+        #2ms;
+      end
+    join_any
+    disable fork;
+    if (reg_irq !== 1'b1) begin
+      fail($sformatf("no done interrupt in block %0d", block + 1));
+    end
+    reg_read(AddrIrqStatus, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("IRQ_STATUS %08h without DONE in block %0d", status, block + 1));
+    end
+    reg_write(AddrIrqStatus, status);
+    reg_read(AddrStatus, status);
+    if (status[StatusBusy] !== 1'b0) begin
+      fail($sformatf("still busy after done in block %0d", block + 1));
+    end
+    $display("clock_switch: block %0d done at %0.3f ns, %0d reports out", block + 1, $realtime, report_count);
+  endtask
+
+  // Set up and start one search block
+  task automatic start_block(input int block, input logic [31:0] command);
+    load_code();
+    reg_write(AddrDoppFirst, dopp_first(block));
+    reg_write(AddrPrnTag, {26'd0, prn_tag(block)});
+    reg_write(AddrCtrl, command);
+    $display("clock_switch: block %0d started at %0.3f ns", block + 1, $realtime);
+  endtask
+
   int          started_at_switch;
   int          finished_at_switch;
+  bit          count_stamped;
+  int          index;
+  int          expected_reports;
+  logic [2:0]  block_count;
+  logic [63:0] first_expected;
   logic [31:0] value;
 
   initial begin
@@ -340,22 +411,26 @@ module clock_switch_tb;
     adc_rst_n    = 1'b1;
     wait_source(1'b0);
 
-    // Set up the search
-    load_code();
+    // Read the revision
+    // From ID 0x02 on, bits 63:61 of a report carry the count of the block
+    // that pushed it into the FIFO.
+    reg_read(AddrId, value);
+    count_stamped = value[15:8] >= 8'h02;
+    $display("clock_switch: ID %08h, reports %0s the block count", value, count_stamped ? "carry" : "do not carry");
+
+    // Write the settings that both blocks share
     reg_write(AddrSnapLen, SnapLen);
     reg_write(AddrNcCount, 1);
     reg_write(AddrBinCount, BinCount);
-    reg_write(AddrDoppFirst, 32'd0);
     reg_write(AddrDoppStep, DoppStep);
     reg_write(AddrWindow, Window);
     reg_write(AddrThreshold, Threshold);
     reg_write(AddrRdThreshold, Threshold);
-    reg_write(AddrPrnTag, {26'd0, PrnTag});
     reg_write(AddrIrqEnable, 32'h1);
     $display("clock_switch: settings written at %0.3f ns", $realtime);
 
-    // Start and capture
-    reg_write(AddrCtrl, 32'h1);
+    // Start the first block and capture
+    start_block(0, CtrlStart);
     do begin
       reg_read(AddrStatus, value);
     end while (value[StatusCapturing] !== 1'b1);
@@ -384,38 +459,56 @@ module clock_switch_tb;
         $display("clock_switch: both switches inside pass %0d", passes_started);
       end
     end
+    wait_done(0);
 
-    // Wait for the done interrupt
-    fork
-      begin
-        wait (reg_irq === 1'b1);
-      end
-      begin
-        #2ms;
-      end
-    join_any
-    disable fork;
-    if (reg_irq !== 1'b1) begin
-      fail("no done interrupt");
-    end
-    reg_read(AddrIrqStatus, value);
-    if (value[0] !== 1'b1) begin
-      fail($sformatf("IRQ_STATUS %08h without DONE", value));
-    end
+    // Start the second block on the held snapshot
+    // peak_ready has been low since reset, so the first block's reports are
+    // still in the FIFO and leave only after this START.
+    start_block(1, CtrlStart | CtrlUseHeld);
     reg_read(AddrStatus, value);
-    if (value[StatusBusy] !== 1'b0) begin
-      fail("still busy after done");
+    if (value[StatusBusy] !== 1'b1) begin
+      fail("the second START was refused");
     end
+    if (report_count != 0) begin
+      fail($sformatf("%0d reports left while peak_ready was low", report_count));
+    end
+    @(posedge clk_core_out);
+    peak_ready <= 1'b1;
+    wait_done(1);
     repeat (20) @(posedge clk_core_out);
 
-    // Sum up
+    // Check each block's reports
+    // Every report of a block gives the signal's phase and the block's tag,
+    // in rank order, and the first is the signal's own bin.
     $display("clock_switch: %0d passes, %0d reports", passes_started, report_count);
     $display("clock_switch: %0d high and %0d low pulses, %0d at clk_tcxo's rate, narrowest high %0d ps, low %0d ps",
              high_pulses, low_pulses, slow_pulses, min_high_ps, min_low_ps);
-    if (report_count == 0) begin
-      fail("no peak report");
-    end else if (reports[0] !== Expected || report_count != 1) begin
-      fail($sformatf("expected the one report %016h", Expected));
+    expected_reports = 0;
+    for (int block = 0; block < Blocks; block++) begin
+      expected_reports += reports_in(block);
+    end
+    if (report_count != expected_reports) begin
+      fail($sformatf("%0d peak reports, expected %0d", report_count, expected_reports));
+    end
+    index = 0;
+    for (int block = 0; block < Blocks && index < report_count; block++) begin
+      block_count    = count_stamped ? 3'(block + 1) : 3'd0;
+      first_expected = {block_count, 1'b0, 2'd0, CentreSum, prn_tag(block), signal_bin(block), 14'(SignalPhase)};
+      for (int rank = 0; rank < reports_in(block) && index < report_count; rank++) begin
+        if (reports[index][63:61] !== block_count) begin
+          fail($sformatf("report %0d carries block count %0d, expected %0d", index, reports[index][63:61],
+                         block_count));
+        end
+        if (reports[index][59:58] !== 2'(rank) || reports[index][25:20] !== prn_tag(block) ||
+            reports[index][13:0] !== 14'(SignalPhase)) begin
+          fail($sformatf("report %0d %016h is not rank %0d of tag %0d at phase %0d", index, reports[index], rank,
+                         prn_tag(block), SignalPhase));
+        end
+        if (rank == 0 && reports[index] !== first_expected) begin
+          fail($sformatf("report %0d %016h, expected %016h", index, reports[index], first_expected));
+        end
+        index++;
+      end
     end
     if (switched && slow_pulses == 0) begin
       fail("clk_core never ran from clk_tcxo");

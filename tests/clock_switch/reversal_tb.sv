@@ -34,7 +34,11 @@ module reversal_tb;
   // Run both sources
   always #(PllHalf) clk_pll = ~clk_pll;
 
+  // Read the phase here, since the delay below is taken at time 0
   initial begin
+    if (!$value$plusargs("phase=%f", phase_ns)) begin
+      phase_ns = 0.0;
+    end
     #(phase_ns);
     forever #(TcxoHalf) clk_tcxo = ~clk_tcxo;
   end
@@ -54,9 +58,6 @@ module reversal_tb;
   initial begin
     if (!$value$plusargs("obey=%d", obey_rule)) begin
       obey_rule = 1'b1;
-    end
-    if (!$value$plusargs("phase=%f", phase_ns)) begin
-      phase_ns = 0.0;
     end
     #100;
     por_n = 1'b1;

@@ -81,7 +81,7 @@ done
 grep "^clock_switch: REPORT " "$build/unswitched.log" > "$build/unswitched.reports"
 grep "^clock_switch: REPORT " "$build/switched.log" > "$build/switched.reports"
 count=$(wc -l < "$build/unswitched.reports")
-test "$count" -gt 0 || fail "no peak report"
+test "$count" -gt 1 || fail "$count peak reports, where the search gives several"
 if ! diff "$build/unswitched.reports" "$build/switched.reports"; then
   fail "peak reports differ between the runs"
 fi
@@ -91,23 +91,27 @@ echo "clock-switch: $count peak reports identical in both runs"
 # Sweep a return of clk_sel over the handover, with and without the rule
 # Returning clk_sel before STATUS shows the new source active can enable both
 # branches; the sweep must find that when the rule is broken, or it is blind,
-# and must never find it when the rule is kept.
+# and must never find it when the rule is kept. It runs at four phases of
+# clk_tcxo against clk_pll, a quarter of a clk_tcxo period apart.
 echo "clock-switch: reversal sweep"
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s reversal_tb -o "$build/reversal.vvp" \
   "${models[0]}" "${models[1]}" "$rtl_dir/acq_clock_switch.sv" "$root/tests/clock_switch/reversal_tb.sv" \
   > "$build/reversal_compile.log" 2>&1 || fail "reversal sweep did not compile"
-for obey in 1 0; do
-  timeout "$time_limit" vvp -n "$build/reversal.vvp" +obey=$obey > "$build/reversal_$obey.log" 2>&1 \
-    || fail "reversal sweep with obey=$obey ended with an error"
-  line=$(grep "^reversal: " "$build/reversal_$obey.log") || fail "reversal sweep with obey=$obey gave no result"
-  echo "clock-switch: $line"
-  both=$(echo "$line" | sed -n 's/.*: \([0-9]*\) of \([0-9]*\) changes.*/\1/p')
-  test -n "$both" || fail "cannot read the reversal result"
-  if [ "$obey" = 1 ] && [ "$both" -ne 0 ]; then
-    fail "both branches enabled with the clk_sel rule kept"
-  fi
-  if [ "$obey" = 0 ] && [ "$both" -eq 0 ]; then
-    fail "the sweep found no hazard with the rule broken, so it cannot see one"
-  fi
+for phase in 0.0 9.6 19.2 28.8; do
+  for obey in 1 0; do
+    log="$build/reversal_${obey}_$phase.log"
+    timeout "$time_limit" vvp -n "$build/reversal.vvp" +obey=$obey +phase=$phase > "$log" 2>&1 \
+      || fail "reversal sweep with obey=$obey at phase $phase ns ended with an error"
+    line=$(grep "^reversal: " "$log") || fail "reversal sweep with obey=$obey at phase $phase ns gave no result"
+    echo "clock-switch: $line"
+    both=$(echo "$line" | sed -n "s/^reversal: obey=$obey phase=$phase ns: \([0-9]*\) of \([0-9]*\) changes.*/\1/p")
+    test -n "$both" || fail "cannot read the reversal result for obey=$obey at phase $phase ns"
+    if [ "$obey" = 1 ] && [ "$both" -ne 0 ]; then
+      fail "both branches enabled with the clk_sel rule kept"
+    fi
+    if [ "$obey" = 0 ] && [ "$both" -eq 0 ]; then
+      fail "the sweep found no hazard with the rule broken at phase $phase ns, so it cannot see one"
+    fi
+  done
 done
 echo "clock-switch: PASS"
