@@ -285,14 +285,15 @@ foreach name {VDD VSS} {
 
 # Scan chains from scan_in to scan_out
 # Repair may drive a load through an inverter pair, so inverters are
-# followed too and only loads of the net's own polarity are returned.
+# followed too and only loads of the net's own polarity are returned. Hold
+# repair on the routed design puts delay cells into the chains.
 proc loads_through_buffers {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd*_1 $master]} {
             lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet] $inverted]
         } elseif {[string match sg13g2_inv_* $master]} {
             lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
