@@ -113,8 +113,9 @@ layout-image:
 # positions, slow and fast corners
 CLOCK_CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-CLOCK_CHECK_DIR = $(FLOW_BUILD)/clock_check
-clock-check: finish
+CLOCK_CHECK_DIR ?= $(FLOW_BUILD)/clock_check
+CLOCK_CHECK_STAGE ?= finish
+clock-check: $(CLOCK_CHECK_STAGE)
 	@mkdir -p $(CLOCK_CHECK_DIR)
 	@status=0; \
 	for mode in fast slow; do for corner in slow fast; do \
@@ -128,9 +129,12 @@ clock-check: finish
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clock-check: FAILED"; else echo "clock-check: passed"; fi; exit $$status
 
-# Floorplan and scan targets on the placed design
-check-floorplan: place
-	cd $(FLOW_PROJECT) && CHECK_DEF=$(FLOW_RESULTS)/3_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed design, or on the DEF that
+# FLOORPLAN_DEF names, which FLOORPLAN_STAGE builds
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
+FLOORPLAN_STAGE ?= place
+check-floorplan: $(FLOORPLAN_STAGE)
+	cd $(FLOW_PROJECT) && CHECK_DEF=$(FLOORPLAN_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist with the RTL, by eqcheck
 eqcheck: place
