@@ -179,12 +179,15 @@ module four_state_tb;
     end
   end
 
-  // Count the peak reports
+  // Count the peak reports and refuse unknown bits in them
   int reports = 0;
 
   always @(posedge clk_core_out) begin
     if (peak_valid === 1'b1) begin
       $display("four_state: report %016h at %0.3f ns", peak_data, $realtime);
+      if ($isunknown(peak_data)) begin
+        fail($sformatf("report %016h has unknown bits", peak_data));
+      end
       reports++;
     end
   end
@@ -238,6 +241,9 @@ module four_state_tb;
     end
     tcxo_cycles = ($realtime - raised) / TcxoPeriod;
     rdata       = reg_rdata;
+    if (reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
+      fail($sformatf("read of address %02h gave %08h", addr, reg_rdata));
+    end
     reg_req <= 1'b0;
   endtask
 
