@@ -4,13 +4,26 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: eco1-sources eco1-bench eco1-mutants check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: eco1-sources eco1-bench eco1-mutants eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
 all: final
 
 include tools/flow.mk
+
+# Inputs of the project's own checks, those of release 1.0 unless set
+# otherwise. OWN_SYNTH_STAGE and OWN_FINAL_STAGE name the targets that build
+# them; eco1-own-checks leaves them empty, so that a missing input fails its
+# check.
+OWN_RTL_DIR ?= rtl
+OWN_BENCH ?= tb/comino_acq_tb.sv
+OWN_SYNTH ?= build/flow/synth/comino_acq.v
+OWN_NETLIST ?= build/flow/final/comino_acq.v
+OWN_DEF ?= build/flow/final/comino_acq.def
+OWN_OUT ?= build
+OWN_SYNTH_STAGE ?= synth
+OWN_FINAL_STAGE ?= final
 
 # Regenerate the test inputs from the reference model
 cases:
@@ -26,17 +39,17 @@ mutants:
 
 # Clock switch both ways during one dwell, in Icarus
 clock-switch:
-	tests/clock_switch/run.sh
+	RTL_DIR=$(abspath $(OWN_RTL_DIR)) CLOCK_SWITCH_BUILD=$(abspath $(OWN_OUT))/clock_switch tests/clock_switch/run.sh
 
 # No unknown control output after reset, in four states
 four-state:
-	tests/four_state/run.sh
+	RTL_DIR=$(abspath $(OWN_RTL_DIR)) FOUR_STATE_BUILD=$(abspath $(OWN_OUT))/four_state tests/four_state/run.sh
 
 # Shift patterns through every scan chain of a netlist or placed DEF
-SCAN_NETLIST ?= build/flow/final/comino_acq.v
+SCAN_NETLIST ?= $(OWN_NETLIST)
 
 scan-shift:
-	$(PYTHON) tests/scan_shift/run.py $(SCAN_NETLIST)
+	SCAN_SHIFT_BUILD=$(abspath $(OWN_OUT))/scan_shift $(PYTHON) tests/scan_shift/run.py $(SCAN_NETLIST)
 
 # Constraints and taps on the placed design
 early: place
@@ -103,28 +116,45 @@ unit-picture: place
 	$(PYTHON) scripts/unit_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/final/units.png \
 	    --table $(FLOW_BUILD)/final/units.txt
 
+# The project's own checks on the routed design, each run whatever the
+# others give, and counted. The layout is built once, ahead of them.
+OWN_CHECKS = check-size check-gating check-gating-final check-floorplan clock-check scan-shift clock-switch four-state idle-power
+
 own-checks: final
-	$(MAKE) check-size check-gating-final check-floorplan clock-check scan-shift clock-switch four-state idle-power
+	$(MAKE) --no-print-directory own-checks-run OWN_SYNTH_STAGE= OWN_FINAL_STAGE= FLOORPLAN_STAGE= CLOCK_CHECK_STAGE=
+
+own-checks-run:
+	@passed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); echo "own-checks: $$check passed"; \
+	    else \
+	        failures="$$failures $$check"; echo "own-checks: $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "own-checks: $$passed of $(words $(OWN_CHECKS)) passed$${failures:+, failed:$$failures}"; \
+	[ -z "$$failures" ]
 
 # Idle against search power on the routed netlist, typical corner
 IDLE_POWER_SPEF ?=
 
-idle-power: final
-	$(PYTHON) scripts/idle_power.py --netlist build/flow/final/comino_acq.v --def build/flow/final/comino_acq.def \
-	    $(if $(IDLE_POWER_SPEF),--spef $(IDLE_POWER_SPEF))
+idle-power: $(OWN_FINAL_STAGE)
+	$(PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --bench $(OWN_BENCH) \
+	    --out $(OWN_OUT)/idle_power $(if $(IDLE_POWER_SPEF),--spef $(IDLE_POWER_SPEF))
 
 # Flops behind clock gates and flops that still hold by a multiplexer
-GATING_NETLIST ?= build/flow/synth/comino_acq.v
+GATING_NETLIST ?= $(OWN_SYNTH)
 
-check-gating: synth
+check-gating: $(OWN_SYNTH_STAGE)
 	$(PYTHON) scripts/check_gating.py $(GATING_NETLIST)
 
-check-gating-final: final
-	$(PYTHON) scripts/check_gating.py build/flow/final/comino_acq.v
+check-gating-final: $(OWN_FINAL_STAGE)
+	$(PYTHON) scripts/check_gating.py $(OWN_NETLIST)
 
 # Synthesized cell count against the planned 31,000
-check-size: synth
-	$(PYTHON) scripts/check_size.py build/flow/synth/comino_acq.v
+check-size: $(OWN_SYNTH_STAGE)
+	$(PYTHON) scripts/check_size.py $(OWN_SYNTH)
 
 # Revision 1.1: a copy of the frozen RTL and testbench under build/, with
 # the patches of eco/ applied. A patch that no longer applies exactly fails.
@@ -152,6 +182,29 @@ eco1-bench: eco1-sources
 # Coverage and mutants on the patched RTL
 eco1-mutants: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_mutants
+
+# The project's own checks on revision 1.1: the patched RTL and bench, the
+# synthesized netlist and the layout of the ECO stage. The floorplan check
+# reads the final DEF, as there is no placed one. The clock check takes the
+# final stage's parasitics, or extracts its own from the final DEF when the
+# ECO stage leaves none.
+ECO1_CHECKS = $(ECO1)/checks
+ECO1_SPEF = $(firstword $(wildcard $(ECO1)/results/6_final.spef) $(ECO1_CHECKS)/comino_acq.spef)
+
+eco1-own-checks: eco1-sources
+	$(MAKE) --no-print-directory own-checks-run \
+	    OWN_RTL_DIR=$(ECO1_SRC)/rtl OWN_BENCH=$(ECO1_SRC)/tb/comino_acq_tb.sv \
+	    OWN_SYNTH=$(ECO1)/synth/comino_acq.v OWN_NETLIST=$(ECO1)/final/comino_acq.v \
+	    OWN_DEF=$(ECO1)/final/comino_acq.def OWN_OUT=$(ECO1_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(ECO1)/final/comino_acq.def) FLOORPLAN_STAGE= \
+	    CLOCK_CHECK_DB=$(abspath $(ECO1)/results/6_final.odb) CLOCK_CHECK_SPEF=$(abspath $(ECO1_SPEF)) \
+	    CLOCK_CHECK_DIR=$(abspath $(ECO1_CHECKS))/clock_check CLOCK_CHECK_STAGE=$(ECO1_SPEF)
+
+$(ECO1_CHECKS)/comino_acq.spef: $(ECO1)/final/comino_acq.def scripts/extract_spef.tcl
+	@mkdir -p $(ECO1_CHECKS)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp openroad -no_init -threads 4 -exit scripts/extract_spef.tcl \
+	    > $(ECO1_CHECKS)/extract.log 2>&1 || { tail -20 $(ECO1_CHECKS)/extract.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 clean:
 	rm -rf build/flow build/signoff

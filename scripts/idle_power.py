@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--def", dest="layout", type=Path, default=ROOT / "build/flow/final/comino_acq.def",
                         help="routed DEF, extracted when no SPEF is given")
     parser.add_argument("--spef", type=Path, help="typical-corner SPEF of the same layout")
+    parser.add_argument("--bench", type=Path, default=ROOT / "tb/comino_acq_tb.sv",
+                        help="testbench of the netlist's revision")
     parser.add_argument("--out", type=Path, default=ROOT / "build/idle_power")
     options = parser.parse_args()
     start = time.monotonic()
@@ -227,7 +229,7 @@ def main():
               need_file(kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "the SRAM model"),
               need_file(kit / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "the SRAM model"),
               *(need_file(kit / f"sg13g2_sram/verilog/{name}.v", "the SRAM model") for name in MACROS)]
-    bench = need_file(ROOT / "tb/comino_acq_tb.sv", "the testbench")
+    bench = need_file(options.bench.absolute(), "the testbench")
     simulator = need_file(ROOT / "tools/power_sim.sh", "the simulator command")
     simulator_files = [simulator, need_file(ROOT / "tests/power/power_harness.cpp", "the simulation harness"),
                        need_file(ROOT / "tests/power/power_trace.vlt", "the trace settings")]
