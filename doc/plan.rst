@@ -1087,12 +1087,15 @@ The project's own scripts cover what the sign-off command does not measure.
      - insertion, skew and SRAM clock offset on the first placed database,
        at the slow corner in both switch positions, before routing starts
    * - four-state run
-     - no unknown control output after reset, in slow with ``clk_pll`` held
-       low and ``rst_n`` pulsed mid-dwell
+     - no unknown control output after reset, and no unknown bit in read
+       data or in a report, in slow with ``clk_pll`` held low and ``rst_n``
+       pulsed mid-dwell
    * - clock-switch run
      - the switch moved both ways inside one pass in Icarus, no pulse on
-       ``clk_core`` under 4.17 ns, reports equal to an unswitched run, and a
-       sweep of an early return of ``clk_sel``
+       ``clk_core`` under 4.17 ns, every report of two search blocks equal
+       to an unswitched run (the second block starts while the first
+       block's reports wait in the FIFO), and a sweep of an early return of
+       ``clk_sel`` at four phases of ``clk_tcxo``
    * - clock check
      - insertion, skew and SRAM clock offset on the routed design with
        extracted parasitics, both switch positions, slow and fast corners
