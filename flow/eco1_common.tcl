@@ -200,10 +200,11 @@ proc neighbour_centre {inst skip_nets} {
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-# Net at the root of a clock tree branch
+# Net at the root of a clock tree branch, and the buffers on the way
 # The search walks from a leaf net through the tree's buffers and inverters
 # up to the first net that another kind of cell drives.
-proc clock_root {net} {
+proc clock_path {net} {
+    set depth 0
     for {set step 0} {$step < 40} {incr step} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -212,15 +213,19 @@ proc clock_root {net} {
             }
         }
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-            return [$net getName]
+            return [list [$net getName] $depth]
         }
         set input [[$driver findITerm A] getNet]
         if {$input eq "NULL"} {
-            return [$net getName]
+            return [list [$net getName] $depth]
         }
         set net $input
+        incr depth
     }
     eco_fail "no clock root above [$net getName]"
+}
+proc clock_root {net} {
+    return [lindex [clock_path $net] 0]
 }
 
 # Nearest flop to an instance that a clock root reaches
@@ -245,10 +250,13 @@ proc nearest_flop {inst root skip} {
     return [list $nearest $nearest_distance]
 }
 
-# Nearest clock leaf under a root that can take one more sink
-# A leaf is a net of the root's tree that drives flops; its driver must stay
-# within the library's fanout limit of eight.
-proc clock_leaf_near {inst root} {
+# Nearest clock leaf like a reference leaf that can take one more sink
+# A leaf is a net of the tree that drives flops. It must hang from the same
+# root through as many buffers as the reference, so that its clock arrives
+# at about the same time, and its driver must stay within the library's
+# fanout limit of eight.
+proc clock_leaf_near {inst reference} {
+    lassign [clock_path $reference] root depth
     if {![info exists ::clock_leaves]} {
         set ::clock_leaves {}
         foreach flop [$::block getInsts] {
@@ -257,15 +265,15 @@ proc clock_leaf_near {inst root} {
             if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
             set net [$clock getNet]
             if {![dict exists $::clock_leaves [$net getName]]} {
-                dict set ::clock_leaves [$net getName] [clock_root $net]
+                dict set ::clock_leaves [$net getName] [clock_path $net]
             }
         }
     }
     set location [$inst getLocation]
     set nearest ""
     set nearest_distance 0
-    dict for {name leaf_root} $::clock_leaves {
-        if {$leaf_root ne $root} continue
+    dict for {name path} $::clock_leaves {
+        if {$path ne [list $root $depth]} continue
         set net [$::block findNet $name]
         set driver ""
         set sinks 0
@@ -289,7 +297,7 @@ proc clock_leaf_near {inst root} {
         }
     }
     if {$nearest eq ""} {
-        eco_fail "no clock leaf under $root with room for a sink"
+        eco_fail "no clock leaf $depth buffers under $root with room for a sink"
     }
     return [list $nearest $nearest_distance]
 }

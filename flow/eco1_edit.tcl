@@ -185,13 +185,13 @@ foreach flop $count_flops {
 }
 place_new_cells [lmap inst $::new_cells {expr {[lsearch -exact $count_flops $inst] < 0 ? $inst : [continue]}}] $skip_nets
 
-# Clock the count from the nearest leaves of the clk_root tree
-# Each flop takes the nearest leaf under start_q's root that is still within
-# the fanout limit, and the three join the chain just ahead of the nearest
-# flop under that root.
+# Clock the count from the nearest leaves of start_q's tree
+# Each flop takes the nearest leaf that hangs from start_q's root through as
+# many buffers as start_q's own leaf and is still within the fanout limit.
+# The three join the chain just ahead of the nearest flop under that root.
 set root [clock_root $clock_net]
 foreach flop $count_flops {
-    lassign [clock_leaf_near $flop $root] leaf distance
+    lassign [clock_leaf_near $flop $clock_net] leaf distance
     join_pin $flop CLK $leaf
     record [format "  [$flop getName] on %s under %s, its driver %.1f um away" [$leaf getName] $root [expr {$distance / 1000.0}]]
 }
