@@ -95,3 +95,30 @@ except = [
     "u_validate.report_data_q*62*$_DFF_PN0__1342",
 ]
 reason = "the three flops of the report word's bits 63:61 and the tie cell of their inputs are removed, because revision 1.1 no longer reads those bits and its synthesis drops them"
+
+# Bounds of the ECO from the synthesized difference of the 1.0 and 1.1
+# netlists (runs/eco1.rst): three registers added and three removed, nine
+# tag inputs and five read-data inputs changed. The hand-written logic for
+# them is 22 cells; repair may add up to ten buffers. The removed cells are
+# the three registers and the tie cell of their inputs.
+[[goal]]
+figure = "cells_added"
+min = 22
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+min = 4
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
