@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: eco1-sources eco1-bench eco1-mutants check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: cases-eco1 eco1-sources eco1-bench eco1-mutants check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -144,6 +144,10 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	    patch -p1 -F0 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# Regenerate the test inputs that only the revision 1.1 testbench reads
+cases-eco1:
+	$(PYTHON) model/gen_cases.py --taps 26 --revision 1.1 --out tests/cases/rev1_1
 
 # Revision 1.1 testbench on the patched RTL, with the lock and design checks
 eco1-bench: eco1-sources

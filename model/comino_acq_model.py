@@ -9,6 +9,11 @@ LIST_SIZE = 4
 WORD_MASK = 0xFFFFFFFF
 METRIC_MAX = 0xFFFFFFFF
 
+# Revision 1.1 adds the block count, in STATUS and in bits 63:61 of each report
+REVISIONS = ("1.0", "1.1")
+ID_REVISION = {"1.0": 0x01, "1.1": 0x02}
+BLOCK_COUNT_MODULO = 8
+
 CARRIER_COS = np.array([2, 1, -1, -2, -2, -1, 1, 2], dtype=np.int64)
 CARRIER_SIN = np.array([1, 2, 2, 1, -1, -2, -2, -1], dtype=np.int64)
 SUB_SIN = np.array([1, 1, -1, -1], dtype=np.int64)
@@ -142,7 +147,26 @@ def insert_candidate(best, candidate):
     del best[LIST_SIZE:]
 
 
-def report_word(candidate, rank, prn_tag):
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}, expected one of {', '.join(REVISIONS)}")
+    return revision
+
+
+def id_word(taps, revision="1.0"):
+    """The ID register: 0xC0A1, the revision byte and TAPS."""
+    return 0xC0A10000 | (ID_REVISION[check_revision(revision)] << 8) | (taps & 0xFF)
+
+
+def block_count(accepted_starts, revision="1.0"):
+    """STATUS[30:28] after a number of accepted STARTs since rst_n."""
+    if check_revision(revision) == "1.0":
+        return 0
+    return accepted_starts % BLOCK_COUNT_MODULO
+
+
+def report_word(candidate, rank, prn_tag, block=0):
+    """A peak report; block is the count of the block that pushed it (zero in 1.0)."""
     centre = int(candidate["S"][2])
     word = candidate["phase"] & 0x3FFF
     word |= (candidate["bin"] & 0x3F) << 14
@@ -150,6 +174,7 @@ def report_word(candidate, rank, prn_tag):
     word |= (centre & WORD_MASK) << 26
     word |= (rank & 3) << 58
     word |= int(centre == METRIC_MAX) << 60
+    word |= (block % BLOCK_COUNT_MODULO) << 61
     return word
 
 
@@ -166,22 +191,25 @@ def judge(candidate, settings):
 
 
 class Engine:
-    """Search block of the engine for one TAPS value."""
+    """Search block of the engine for one TAPS value and revision."""
 
-    def __init__(self, taps):
+    def __init__(self, taps, revision="1.0"):
         self.taps = taps
         self.bins_max = 512 // taps
+        self.revision = check_revision(revision)
 
     def run_pass(self, snapshot_words, chips, window, freq, settings):
         sums = correlate(snapshot_words, chips, window, freq, self.taps)
         dumped = dump(sums, settings.dump_shift)
         return sums, dumped, metric(dumped)
 
-    def search(self, settings, code_words, snapshots, redwell_captures):
+    def search(self, settings, code_words, snapshots, redwell_captures, block=1):
         """Run one search block.
 
         snapshots holds the nc_count snapshots of the search passes, and
-        redwell_captures the nc_count - 1 new captures of the re-dwell.
+        redwell_captures the nc_count - 1 new captures of the re-dwell. block
+        counts the accepted STARTs since rst_n, this one included, so the
+        first block after a reset is 1. Only revision 1.1 reports it.
         """
         taps = self.taps
         chips = code_words_to_chips(code_words)
@@ -242,7 +270,8 @@ class Engine:
             candidate["passed"] = passed
             candidate["checks"] = checks
             if passed:
-                reports.append(report_word(candidate, rank, settings.prn_tag))
+                reports.append(report_word(candidate, rank, settings.prn_tag,
+                                           block_count(block, self.revision)))
 
         return {
             "partial": partial,

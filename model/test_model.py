@@ -133,9 +133,49 @@ def test_report():
                                     | 3 << 58 | 1 << 60))
 
 
+def test_revision():
+    candidate = {"phase": 1234, "bin": 5, "S": np.array([0, 0, 1000, 0, 0])}
+    base = acq.report_word(candidate, 1, 7)
+    check("report bits 63:61 zero without a block", base >> 61 == 0)
+    check("report bits 63:61 carry the block, the rest unchanged",
+          acq.report_word(candidate, 1, 7, block=5) == base | 5 << 61)
+    check("block 8 wraps to 0 in the report", acq.report_word(candidate, 1, 7, block=8) == base)
+
+    # Count the accepted STARTs since rst_n, modulo 8
+    counts = [acq.block_count(n, "1.1") for n in range(10)]
+    check("block count 0 after rst_n, wraps from 7 to 0", counts == [0, 1, 2, 3, 4, 5, 6, 7, 0, 1],
+          str(counts))
+    check("no block count in 1.0", all(acq.block_count(n) == 0 for n in range(10)))
+    check("ID of 1.0 and 1.1", acq.id_word(26) == 0xC0A1011A and acq.id_word(26, "1.1") == 0xC0A1021A)
+    try:
+        acq.Engine(TAPS, "1.2")
+        refused = False
+    except ValueError:
+        refused = True
+    check("unknown revision refused", refused)
+
+    # Tag the reports of a search with its block in 1.1 only
+    rng = np.random.default_rng(113)
+    engine_old = acq.Engine(26)
+    engine_new = acq.Engine(26, "1.1")
+    case = gen.case_blocks(engine_old, rng)
+    reports_old = case.result["block_reports"]
+    check("1.0 is the default revision", engine_old.revision == "1.0")
+    check("1.0 reports of every block carry zero", all(word >> 61 == 0 for word in reports_old))
+    result = case.run(engine_new)
+    reports_new = result["block_reports"]
+    check("1.1 reports carry blocks 1 to 7, 0, 1, 2",
+          [word >> 61 for word in reports_new] == [1, 2, 3, 4, 5, 6, 7, 0, 1, 2])
+    check("1.1 reports equal those of 1.0 below bit 61",
+          [word & ((1 << 61) - 1) for word in reports_new] == reports_old)
+    settings = case.settings
+    single = engine_new.search(settings, case.code_words, case.captures[:1], [], block=12)
+    check("a search given block 12 reports block 4", single["reports"][0] >> 61 == 4)
+
+
 def main():
     for test in (test_sample_format, test_code_words, test_dump_and_metric, test_carrier,
-                 test_planted_peak, test_list, test_judge, test_report):
+                 test_planted_peak, test_list, test_judge, test_report, test_revision):
         print(f"running {test.__name__}", flush=True)
         test()
     if failures:
