@@ -159,7 +159,7 @@
  
      // Run a whole case again
      run_case("basic");
-@@ -1590,6 +1626,94 @@
+@@ -1590,6 +1626,97 @@
      short_capture_check(1'b1);
    endtask
  
@@ -214,6 +214,9 @@
 +    block_report(first, HELD_BLOCKS + 1);
 +    reg_write(ADDR_IRQ_ENABLE, 32'h0);
 +    progress($sformatf("REPORT %0d and DONE %0d cycles after START", report_cycles, done_cycles));
++    if (done_cycles - report_cycles <= c_blocks - HELD_BLOCKS - 3 - REFUSE_LEAD) begin
++      fatal("the last refused START would meet DONE");
++    end
 +
 +    // Refuse a START around each push
 +    for (int b = HELD_BLOCKS + 2; b < c_blocks; b++) begin
@@ -254,7 +257,7 @@
    // Feed the case's data to a waiting capture and search the held snapshot
    task automatic short_capture_check(input bit settings_kept);
      logic [31:0] value;
-@@ -1710,8 +1834,9 @@
+@@ -1710,8 +1837,9 @@
      for (int round = 0; round < 2; round++) begin
        load_code(1'b0);
        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -265,7 +268,7 @@
        while (reg_irq !== 1'b1) begin
          idle_cycles(1);
          if (core_cycle - start_cycle > 20000) fatal("no DONE from the one-pass search");
-@@ -1723,8 +1848,9 @@
+@@ -1723,8 +1851,9 @@
      // Sweep a clearing write across DONE
      for (int offset = -4; offset <= 4; offset++) begin
        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -276,7 +279,7 @@
        irq_seen = 1'b0;
        while (core_cycle < start_cycle + event_cycles + offset - 2) idle_cycles(1);
        reg_write(ADDR_IRQ_STATUS, IRQ_DONE);
-@@ -1738,7 +1864,8 @@
+@@ -1738,7 +1867,8 @@
  
      // Clear only the named bits
      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -286,7 +289,7 @@
      while (reg_irq !== 1'b1) idle_cycles(1);
      set_mem_addr(REGION_NONE, 0);
      reg_write(ADDR_MEM_DATA, 32'h1);
-@@ -1766,7 +1893,7 @@
+@@ -1766,7 +1896,7 @@
  
      // Refuse START and CAPTURE
      reg_read(ADDR_STATUS, status_start);
@@ -295,7 +298,7 @@
      reg_read(ADDR_IRQ_STATUS, value);
      if (!value[4]) error("START during a search not refused");
      reg_read(ADDR_STATUS, value);
-@@ -1830,6 +1957,7 @@
+@@ -1830,6 +1960,7 @@
  
    task automatic test_backpressure();
      logic [31:0] value;
@@ -303,7 +306,7 @@
      int first;
  
      // Stall the allocator at random
-@@ -1847,11 +1975,16 @@
+@@ -1847,11 +1978,16 @@
      expect_word("FIFO_LEVEL after the first search", bits(value, 10, 8), c_reports);
      reg_read(ADDR_IRQ_STATUS, value);
      if (!value[0]) error("DONE not set with the reports in the FIFO");
@@ -320,7 +323,7 @@
      wait_passes(c_passes);
      pause_cycles(2000);
      reg_read(ADDR_STATUS, value);
-@@ -1859,12 +1992,21 @@
+@@ -1859,12 +1995,21 @@
      expect_word("FIFO_LEVEL while full", bits(value, 10, 8), 4);
      reg_read(ADDR_IRQ_STATUS, value);
      if (value[0]) error("DONE set with reports waiting for a full FIFO");
