@@ -769,8 +769,9 @@ capture-domain reset event, because it is not a new ``START``.
 The count steps on the rising edge of ``clk_core`` that raises ``reg_ack`` for
 the accepted ``START`` write. ``BUSY`` rises one edge later. The register port
 serves one access at a time, and the next access is taken no earlier than two
-edges after that ``reg_ack``, so the first ``STATUS`` read after the ``START``
-write returns the new count, with ``BUSY`` at 1.
+edges after that ``reg_ack``, so every ``STATUS`` read after the ``START``
+write returns the new count, and one at the earliest access after it returns
+``BUSY`` at 1.
 
 Tags
 ~~~~
@@ -832,6 +833,6 @@ Requests that meet, revision 1.1
      - The reports are lost, the count reads 0, and the first block accepted
        after the release reports with 1.
    * - ``STATUS`` read after an accepted ``START``
-     - Returns the new count and ``BUSY`` at 1.
+     - Returns the new count, and ``BUSY`` at 1 at the earliest access.
    * - ``CTRL`` write with ``START`` and ``CAPTURE`` set
      - A ``START``. It counts if it is accepted.

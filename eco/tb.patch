@@ -9,7 +9,7 @@
    localparam logic [31:0] CTRL_START = 32'h1;
    localparam logic [31:0] CTRL_CAPTURE = 32'h2;
    localparam logic [31:0] CTRL_USE_HELD = 32'h8;
-@@ -438,6 +440,18 @@
+@@ -438,6 +440,19 @@
      peak_ready <= ready;
    end
  
@@ -20,6 +20,7 @@
 +  logic [2:0] block_count = 3'd0;
 +  logic [2:0] search_block = 3'd0;
 +  longint start_ack_cycle = 0;
++  bit busy_due = 1'b0;
 +
 +  always @(negedge rst_n) begin
 +    block_count = 3'd0;
@@ -28,10 +29,17 @@
    // Register host
    // One process performs every access, and the tasks only hand it over.
    real host_time = -1.0;
-@@ -485,6 +499,10 @@
+@@ -485,6 +500,17 @@
        if ($isunknown(host_rdata)) begin
          error($sformatf("read data of address %h unknown", host_addr));
        end
++      // BUSY rises on the edge after an accepted START's reg_ack, so a STATUS
++      // read at the earliest access after it must show the search
++      if (busy_due && !host_write && host_addr == ADDR_STATUS && last_ack_cycle - start_ack_cycle <= 8
++          && host_rdata[0] !== 1'b1) begin
++        error($sformatf("STATUS.BUSY is 0 %0d cycles after an accepted START", last_ack_cycle - start_ack_cycle));
++      end
++      busy_due = 1'b0;
 +      if (!host_write && host_addr == ADDR_STATUS && host_rdata[30:28] !== block_count) begin
 +        error($sformatf("STATUS[30:28] reads %0d, expected %0d accepted STARTs since rst_n, modulo 8",
 +                        host_rdata[30:28], block_count));
@@ -39,7 +47,7 @@
        if (host_rule == LAT_REGISTER && waited != 2) begin
          error($sformatf("address %h acknowledged %0d cycles after the request, expected 2", host_addr, waited));
        end
-@@ -524,6 +542,21 @@
+@@ -524,6 +550,22 @@
      reg_access(1'b1, addr, wdata, unused, addr == ADDR_MEM_DATA ? LAT_MEMORY : LAT_REGISTER);
    endtask
  
@@ -48,6 +56,7 @@
 +    reg_write(ADDR_CTRL, command);
 +    start_ack_cycle = last_ack_cycle;
 +    if (accepted) begin
++      busy_due = 1'b1;
 +      block_count = block_count + 3'd1;
 +      search_block = block_count;
 +    end
@@ -61,7 +70,7 @@
    task automatic expect_reg(input string name, input logic [7:0] addr, input logic [31:0] want);
      logic [31:0] value;
      reg_read(addr, value);
-@@ -578,7 +611,7 @@
+@@ -578,7 +620,7 @@
  
    function automatic logic [31:0] reset_value(input logic [7:0] addr);
      case (addr)
@@ -70,7 +79,7 @@
        ADDR_SNAP_LEN: return 32'd2046;
        ADDR_NC_COUNT: return 32'd1;
        ADDR_BIN_COUNT: return bins_max;
-@@ -605,14 +638,14 @@
+@@ -605,14 +647,14 @@
  
    // Test case data
    string case_name = "";
@@ -88,7 +97,7 @@
    bit c_use_held;
  
    // Take the settings registers from the case
-@@ -646,6 +679,7 @@
+@@ -646,6 +688,7 @@
      c_reports = setup_mem[13];
      c_candidates = setup_mem[14];
      c_passes = setup_mem[15];
@@ -96,7 +105,7 @@
      progress($sformatf("case %s: SNAP_LEN %0d, NC_COUNT %0d, BIN_COUNT %0d, %0d captures, %0d reports",
                         name, c_snap_len, c_nc_count, c_bin_count, c_captures, c_reports));
    endtask
-@@ -1006,7 +1040,7 @@
+@@ -1006,7 +1049,7 @@
            reg_read(ADDR_STATUS, status_before);
            reports_base = reports_got.size();
            reg_write(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_REPORT);
@@ -105,7 +114,7 @@
            reg_read(ADDR_STATUS, value);
            if (!value[ST_BUSY]) error("START did not set STATUS.BUSY");
            if (value[ST_CODE_BANK] == status_before[ST_CODE_BANK]) error("START did not swap the code banks");
-@@ -1265,7 +1299,8 @@
+@@ -1265,7 +1308,8 @@
        error($sformatf("%0d reports arrived, expected %0d", reports_got.size() - first, c_reports));
      end
      for (int r = 0; r < c_reports && first + r < reports_got.size(); r++) begin
@@ -115,7 +124,7 @@
      end
    endtask
  
-@@ -1308,7 +1343,7 @@
+@@ -1308,7 +1352,7 @@
      taps = value[7:0];
      bins_max = 512 / (taps > 0 ? taps : 1);
      progress($sformatf("out of reset, ID %h, TAPS %0d", value, taps));
@@ -124,7 +133,7 @@
      if (taps < 24 || taps > 48) fatal($sformatf("TAPS %0d outside 24 to 48", taps));
      reg_read(ADDR_STATUS, status_reset);
      if (status_reset[ST_PLL_ACTIVE] == slow || status_reset[ST_TCXO_ACTIVE] != slow) begin
-@@ -1354,7 +1389,7 @@
+@@ -1354,7 +1398,7 @@
      // Time the held-snapshot search
      reg_read(ADDR_STATUS, status_before);
      reports_base = reports_got.size();
@@ -133,7 +142,7 @@
      start_cycle = last_ack_cycle;
      search_start_ns = last_ack_ns;
      progress("search of 8 bins under way");
-@@ -1485,7 +1520,7 @@
+@@ -1485,7 +1529,7 @@
      reg_read(ADDR_STATUS, status_start);
      if (status_start[ST_SNAP_VALID]) error({"SNAP_VALID set ", when});
      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -142,7 +151,7 @@
      expect_reg({"IRQ_STATUS after START with USE_HELD ", when}, ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
      reg_read(ADDR_STATUS, value);
      if (value[ST_BUSY] || value[ST_CODE_BANK] != status_start[ST_CODE_BANK]) error({"START with USE_HELD taken ", when});
-@@ -1513,7 +1548,7 @@
+@@ -1513,7 +1557,7 @@
      check_reset_values("after rst_n during a capture");
  
      // Refuse a held-snapshot search
@@ -151,7 +160,7 @@
      expect_reg("IRQ_STATUS after START with no snapshot", ADDR_IRQ_STATUS, IRQ_CMD_ERROR);
      expect_reg("STATUS after the refused START", ADDR_STATUS, status_reset);
      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
-@@ -1544,6 +1579,7 @@
+@@ -1544,6 +1588,7 @@
      ready_mode = READY_ALWAYS;
      idle_cycles(20);
      if (reports_got.size() != 0) error("the FIFO was not emptied by rst_n");
@@ -159,7 +168,7 @@
  
      // Run a whole case again
      run_case("basic");
-@@ -1590,6 +1626,97 @@
+@@ -1590,6 +1635,97 @@
      short_capture_check(1'b1);
    endtask
  
@@ -257,7 +266,7 @@
    // Feed the case's data to a waiting capture and search the held snapshot
    task automatic short_capture_check(input bit settings_kept);
      logic [31:0] value;
-@@ -1710,8 +1837,9 @@
+@@ -1710,8 +1846,9 @@
      for (int round = 0; round < 2; round++) begin
        load_code(1'b0);
        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -268,7 +277,7 @@
        while (reg_irq !== 1'b1) begin
          idle_cycles(1);
          if (core_cycle - start_cycle > 20000) fatal("no DONE from the one-pass search");
-@@ -1723,8 +1851,9 @@
+@@ -1723,8 +1860,9 @@
      // Sweep a clearing write across DONE
      for (int offset = -4; offset <= 4; offset++) begin
        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -279,7 +288,7 @@
        irq_seen = 1'b0;
        while (core_cycle < start_cycle + event_cycles + offset - 2) idle_cycles(1);
        reg_write(ADDR_IRQ_STATUS, IRQ_DONE);
-@@ -1738,7 +1867,8 @@
+@@ -1738,7 +1876,8 @@
  
      // Clear only the named bits
      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
@@ -289,7 +298,7 @@
      while (reg_irq !== 1'b1) idle_cycles(1);
      set_mem_addr(REGION_NONE, 0);
      reg_write(ADDR_MEM_DATA, 32'h1);
-@@ -1766,7 +1896,7 @@
+@@ -1766,7 +1905,7 @@
  
      // Refuse START and CAPTURE
      reg_read(ADDR_STATUS, status_start);
@@ -298,7 +307,7 @@
      reg_read(ADDR_IRQ_STATUS, value);
      if (!value[4]) error("START during a search not refused");
      reg_read(ADDR_STATUS, value);
-@@ -1830,6 +1960,7 @@
+@@ -1830,6 +1969,7 @@
  
    task automatic test_backpressure();
      logic [31:0] value;
@@ -306,7 +315,7 @@
      int first;
  
      // Stall the allocator at random
-@@ -1847,11 +1978,16 @@
+@@ -1847,11 +1987,16 @@
      expect_word("FIFO_LEVEL after the first search", bits(value, 10, 8), c_reports);
      reg_read(ADDR_IRQ_STATUS, value);
      if (!value[0]) error("DONE not set with the reports in the FIFO");
@@ -323,7 +332,7 @@
      wait_passes(c_passes);
      pause_cycles(2000);
      reg_read(ADDR_STATUS, value);
-@@ -1859,12 +1995,21 @@
+@@ -1859,12 +2004,21 @@
      expect_word("FIFO_LEVEL while full", bits(value, 10, 8), 4);
      reg_read(ADDR_IRQ_STATUS, value);
      if (value[0]) error("DONE set with reports waiting for a full FIFO");
