@@ -340,3 +340,152 @@ seen to fail on the RTL before the fix where the row says so.
      - low
      - The plan gives 26, 42, 46 and 50 cycles, and 16,414 against 16,418.
      - workload (``dwell_cycles`` 16,408 at 26 taps) and redwell
+
+Revision 1.1
+------------
+
+The revision's text in the interface and the plan was given, with the
+customer's requirements, to a reviewer who had no part in writing it, and who
+read no RTL, testbench or run. The reviewer worked concrete cases through the
+text and found 17 faults (E-1 to E-17), two of them high. Each was then
+checked against the patched RTL and fixed in the documents or the bench. The
+RTL patch was not changed by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - Eight accepted ``START`` commands after ``rst_n``: the eighth block
+       carries 0, but the interface said the ninth block wraps to 0.
+       ``BLOCK`` at 0 also reads as after a reset.
+     - high
+     - The interface gives the eighth block 0 and the ninth 1 again, and
+       says that 0 does not mean that no ``START`` was accepted.
+     - reset_core (blocks case: counts 1 to 7, 0, 1 and 2) and collisions
+       (``STATUS`` after thirteen ``START`` commands)
+   * - E-2
+     - The 1.0 testbench fails every report and ``ID`` compare on the 1.1
+       RTL, and the text named no model, bench or sign-off change.
+     - high
+     - The reference model takes the revision as an option, ``eco/tb.patch``
+       turns the bench into the revision's, and ``comino_acq_eco1`` is the
+       revision's sign-off configuration with the same limits and a frozen
+       table. The plan's Revision 1.1 section names them.
+     - ``make eco1-bench`` and the sign-off run of ``comino_acq_eco1``;
+       all twelve runs of the patched bench fail on the 1.0 RTL
+   * - E-3
+     - ``rst_n`` with reports queued at the allocator: the first block after
+       the release carries 1 again, so two blocks one ``START`` apart share
+       a tag across the reset.
+     - medium
+     - The interface says that tags are told apart only between two core
+       resets, and that the chip must let the allocator drop its reports at
+       ``rst_n``. The integration notes repeat the rule.
+     - reset_core (``rst_n`` with four reports queued, FIFO empty, count 0,
+       next block 1)
+   * - E-4
+     - A block that finds nothing sends no report, so equal tags can come
+       from blocks eight ``START`` commands apart.
+     - medium
+     - The interface states what the allocator can and cannot infer,
+       including that ranks rise strictly within a block. A wider tag would
+       be a change of the requirements.
+     - documents only
+   * - E-5
+     - The plan said both that synthesis keeps every register and that it
+       drops three, and gave no ECO steps.
+     - medium
+     - The plan says that synthesis keeps every register that something
+       reads, states what the 1.0 netlist holds for bits 63:61 (checked by
+       the ECO stage, which stops otherwise), and lists the ECO steps.
+     - the ECO stage's checks, and the sign-off command's equivalence and
+       frozen checks on ``comino_acq_eco1``
+   * - E-6
+     - A report that reached the head without passing an entry would carry
+       zeros, and entries keep old tags after a pop.
+     - medium
+     - Reports always pass through an entry, and the head takes zero when
+       it loads with an empty store. The interface says so.
+     - every run checks that ``peak_data`` is 0 whenever ``peak_valid`` is
+       low, and every report's tag
+   * - E-7
+     - A ``START`` accepted with the FIFO full of the last block's reports is
+       right only if ``BUSY`` falls no earlier than the last push.
+     - low
+     - ``BUSY`` falls two edges after the last push. The plan and the
+       interface give the edges.
+     - backpressure (four reports held, next ``START`` accepted, head keeps
+       the old count)
+   * - E-8
+     - "The cycle of a refused ``START``" is not defined.
+     - low
+     - A refused ``START`` never changes the count, in any cycle of its
+       access, and a ``START`` whose access meets a push is refused.
+     - reset_core (refused ``START`` two cycles before, one before, on and
+       one after a push)
+   * - E-9
+     - ``BUSY`` at 1 in the first ``STATUS`` read after ``START`` depends on
+       an edge the plan did not give.
+     - low
+     - ``BUSY`` rises on the edge after ``reg_ack``. The promise holds for a
+       read at the earliest access after the ``START``.
+     - every run: a ``STATUS`` read within eight cycles of an accepted
+       ``START`` must show ``BUSY``, seen to fail on an RTL copy that hid it
+   * - E-10
+     - The gating check and the scan chains were not updated for the new
+       flops.
+     - low
+     - ``block_q`` is listed in the gating check's configuration and in the
+       plan. The flops join the core part of the chain ahead of
+       ``start_q``, and the chain lengths are in the ECO record.
+     - gating check on the 1.1 synthesis and final netlist, scan shift
+       through all eight chains of the 1.1 netlist, floorplan check's
+       chains
+   * - E-11
+     - Hold from ungated ``block_q`` into leaf-gated flops was not
+       mentioned.
+     - low
+     - The ECO repairs each mode, and the plan says so.
+     - sign-off slack of ``comino_acq_eco1`` in all three modes
+   * - E-12
+     - ``ID`` [15:8] had no meaning, so software cannot tell whether 0x02
+       is compatible.
+     - low
+     - The interface names it the interface revision and says what 1.0
+       software sees.
+     - every run reads ``ID`` as 0xC0A1_02xx
+   * - E-13
+     - The new meetings were in prose only.
+     - low
+     - The interface has a table of requests that meet for the revision.
+     - documents only
+   * - E-14
+     - A ``CTRL`` write with ``START`` and ``CAPTURE`` set.
+     - low
+     - It is a ``START``, and counts if accepted.
+     - not run by a dedicated case; the RTL decodes ``START`` from bit 0
+       alone, which the equivalence with the patched RTL covers
+   * - E-15
+     - A restart after a capture-domain reset could step the count if it
+       went through ``start_q``.
+     - low
+     - It does not: the count takes only the register port's acceptance.
+       The interface says so.
+     - reset_adc (restart, with ``STATUS`` compared after it)
+   * - E-16
+     - The first report after ``rst_n`` carries 2 when the first block
+       reports nothing.
+     - low
+     - The interface speaks of the first block accepted after ``rst_n``.
+     - documents only
+   * - E-17
+     - The plan cited the interface by file name.
+     - low
+     - It cites the document by title and section.
+     - documents only
