@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -69,7 +69,7 @@ scan-shift-placed: place
 
 # The test command: every CI step in turn, counted, so that one failure
 # does not hide the next
-CI_STEPS = mutants flow-ci check-size check-gating early placed-check scan-shift-placed clock-switch four-state
+CI_STEPS = mutants eco1-bench flow-ci check-size check-gating early placed-check scan-shift-placed clock-switch four-state
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -97,12 +97,28 @@ picture: final
 # project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"
 # for a release run)
 SIGNOFF_FLAGS ?=
+ECO1_SIGNOFF_CONFIG = signoff/comino_acq_eco1.toml
+
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-excerpt || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; fi; \
+	exit $$status
+
+# Revision 1.1 from the 1.0 layout: the ECO stage, the sign-off command on
+# its configuration, then the same own checks and views as for 1.0
+eco1-signoff: eco1-sources eco1-final
+	status=0; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1_full || status=1; \
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/eco1_full $(FLOW_BUILD)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
+	    $(SIGNOFF_OUT)/eco1_excerpt.txt || status=1; \
+	$(MAKE) eco1-paths || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) eco1-views || status=1; \
 	exit $$status
 
 # Worst paths of each mode and the router's congestion, for the run record
