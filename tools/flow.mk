@@ -333,3 +333,18 @@ eco1-final: eco1-finish
 	cp $(ECO1_REPORTS)/5_4_eco.txt $(ECO1_FINAL)/eco.txt
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-image FLOW_FINAL=$(ECO1_FINAL)
 	@ls -l $(ECO1_FINAL)
+
+# Worst setup and hold paths through the cells that the ECO added, in each
+# mode at the slow and fast corners, on the sign-off parasitics
+ECO1_PATHS_SIGNOFF ?= $(FLOW_PROJECT)/build/signoff/eco1_full
+.PHONY: eco1-paths
+eco1-paths: eco1-final
+	@mkdir -p $(ECO1_FINAL)/paths
+	@status=0; for mode in fast slow shift; do for corner in slow fast; do \
+	    ECO_DB=$(ECO1_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO1_PATHS_SIGNOFF)/parasitics ECO_MODE=$$mode \
+	        ECO_CORNER=$$corner ECO_RECORD=$(ECO1_FINAL)/eco.txt ECO_REPORT=$(ECO1_FINAL)/paths/$${mode}_$$corner.txt \
+	        $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/eco1_paths.tcl \
+	        > $(ECO1_FINAL)/paths/$${mode}_$$corner.log 2>&1 \
+	        || { status=1; echo "eco1-paths: FAIL: $$mode mode, $$corner corner"; tail -5 $(ECO1_FINAL)/paths/$${mode}_$$corner.log; }; \
+	    test -f $(ECO1_FINAL)/paths/$${mode}_$$corner.txt && head -3 $(ECO1_FINAL)/paths/$${mode}_$$corner.txt; \
+	done; done; exit $$status
