@@ -1223,3 +1223,18 @@ on the peak link), so the port budgets of the specification see no new path.
 The count is launched from ungated ``clk_root`` leaves and captured behind the
 FIFO's and the read data's leaf gates, whose clocks arrive later, so these
 paths are checked for hold in all three modes, and repaired where they miss.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the revision as an option and gives the tag of
+each report, the count in ``STATUS`` and the ``ID`` byte. ``eco/tb.patch``
+turns the 1.0 testbench into the revision's, with the same twelve runs, and
+``tests/cases/rev1_1`` holds the test inputs that only the revision needs.
+The revision has a sign-off configuration of its own, ``comino_acq_eco1``,
+which includes the same specification limits, names the patched design and
+its testbench, takes the synthesis of the patched RTL as the reference
+netlist, and holds the 1.0 layout's ports, pins, pin order, outline and
+placement frozen. Its goals bound the cells that the ECO adds, removes,
+moves and resizes, and the nets it routes again. ``make signoff`` signs off
+both revisions and runs the project's own checks on each.
