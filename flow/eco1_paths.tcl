@@ -73,5 +73,26 @@ foreach {delay label} {max setup min hold} {
         puts $report "  [lindex $entry 1]"
     }
 }
+
+# Report the tag bits at the peak link against the rest of the link
+# The tag leaves through the same head register as every other report bit.
+foreach {delay label} {max setup min hold} {
+    foreach {ports name} [list [get_ports {peak_data[61] peak_data[62] peak_data[63]}] "peak_data\[63:61\]" \
+                               [get_ports {peak_data[*]}] "peak_data\[63:0\]"] {
+        with_output_to_variable text {
+            report_checks -to $ports -path_delay $delay -group_path_count 1 -format end
+        }
+        set found 0
+        foreach line [split $text \n] {
+            if {[regexp {^\S+\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> slack]} {
+                puts $report [format "link %-5s %-16s worst slack %7.3f ns" $label $name $slack]
+                incr found
+            }
+        }
+        if {!$found} {
+            error "eco paths: no $label path to $name"
+        }
+    }
+}
 close $report
 puts "eco paths: wrote $::env(ECO_REPORT)"
