@@ -706,3 +706,85 @@ corner, after writing it and before checking it, failed with ``ports missing
 from the model: reg_ack``. A slow-mode model written from the fast
 constraints failed with ``no arc from clk_tcxo to clk_core_out in the
 model``.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the block count of the Comino-ACQ interface (section
+Revision 1.1): ``ID`` [15:8] reads 0x02, ``STATUS`` [30:28] reads the count,
+and ``peak_data`` [63:61] carry the count of the block that produced each
+report. It was built as an ECO on the release 1.0 layout, so for the chip it
+is the same block with new meaning on three output bits. The figures in this
+section come from release run V5 of revision 1.1, and ``make eco1-views``
+writes its views to ``build/eco1/final/views``, with the same files and names
+as for 1.0.
+
+What stays as in 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's frozen check compared the revision's layout with the
+1.0 layout and found every port, pin shape, pin order, the die and the core
+unchanged, and no 1.0 cell moved. The abstract, the supply pins, the power
+grid, the clocks, the mode constraints and the port budgets are those of 1.0,
+so the placement, power, clock and constraint sections above hold for both
+revisions. The block draws the same power within the figures' precision: the
+idle against search power is 4.71% in revision 1.1 against 4.65% in 1.0.
+
+The tag at the link
+~~~~~~~~~~~~~~~~~~~
+
+``peak_data`` [63:61] leave through the same head-register flops as the other
+report bits, which already drove those three outputs in 1.0 with zeros, so
+their clock-to-output and hold at the link are those of the rest of the bus.
+The revision's path report gives, at the slow corner in the fast mode, a
+worst setup slack of 1.120 ns on the three bits against 1.090 ns on the whole
+bus, and at the fast corner a worst hold slack of 0.790 ns against 0.760 ns.
+The Liberty models of each mode carry arcs to the three bits as to every
+other output.
+
+The allocator may use the tag only as the interface allows. Tags are told
+apart only between two core resets, so your chip must reset the allocator, or
+make it drop its queued reports, whenever it asserts ``rst_n``, and it must
+not read two equal tags as one block when eight ``START`` commands can lie
+between them.
+
+Scan chains
+~~~~~~~~~~~
+
+The three count flops joined chain 3 just ahead of ``start_q``, and the three
+report-word flops that the revision no longer reads left chain 4. Regenerate
+your patterns from the revision's scan netlist and chain description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 1.0 flops
+     - 674
+     - 673
+     - 674
+     - 673
+     - 674
+     - 673
+     - 674
+     - 673
+   * - 1.1 flops
+     - 674
+     - 673
+     - 674
+     - 676
+     - 671
+     - 673
+     - 674
+     - 673
+
+``scan_en`` still reaches 5,438 scan-enable pins, since the revision adds
+three scan flops and removes three.
