@@ -8,7 +8,7 @@ SIGNOFF_OUT = build/signoff
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
-all: final
+all: final eco1-final
 
 include tools/flow.mk
 
