@@ -239,4 +239,4 @@ $(ECO1_CHECKS)/comino_acq.spef: $(ECO1)/final/comino_acq.def scripts/extract_spe
 	mv $@.tmp $@
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco1
