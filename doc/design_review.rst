@@ -469,8 +469,8 @@ RTL patch was not changed by the review.
      - A ``CTRL`` write with ``START`` and ``CAPTURE`` set.
      - low
      - It is a ``START``, and counts if accepted.
-     - not run by a dedicated case; the RTL decodes ``START`` from bit 0
-       alone, which the equivalence with the patched RTL covers
+     - registers (a ``START`` written with ``CAPTURE`` set runs a search,
+       and the ``STATUS`` read right after it shows the count stepped)
    * - E-15
      - A restart after a capture-domain reset could step the count if it
        went through ``start_q``.

@@ -215,5 +215,4 @@ Not checked
 The path report covers cells that the ECO added. Paths through 1.0 cells
 whose loads changed (the ``START`` decode, which now also drives the
 increment, and the read-data cones) are in the sign-off command's timing of
-every path, not in this report. No case of the testbench writes ``CTRL`` with
-``START`` and ``CAPTURE`` together (review row E-14).
+every path, not in this report.
