@@ -66,3 +66,64 @@ the activity comes from a run without delays, and the leakage of the decap
 cells (about 72 uW at the typical corner by the Liberty for the cells of run V2), which the final
 netlist does not hold, as it holds no physical-only cells. With that leakage
 in both windows the ratio would be about 4.87%.
+
+Release 1.1 measurements
+========================
+
+Release run V4 (commit f978e37, ``make signoff`` with ``--record`` from a
+clean clone with an empty build folder) built and signed off both revisions,
+then ran the project's own scripts on each. The clock-switch run was
+strengthened before it: it now runs two search blocks on one capture, holds
+``peak_ready`` low until the second ``START`` so that the first block's
+reports leave after it, and compares all seven reports of the two blocks with
+an unswitched run. Its reversal sweep now runs at four ``clk_tcxo`` phases,
+because the phase setting of the earlier sweep was read too late and every
+run had been at phase 0.
+
+Clock switch in one dwell
+-------------------------
+
+On the revision 1.1 RTL (the same run on the 1.0 RTL gave the same pulses and
+the same seven reports with bits 63:61 at zero):
+
+.. code-block:: text
+
+   clock_switch: ID c0a1021a, reports carry the block count
+   clock_switch: 16856 high and 16855 low pulses, 0 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock_switch: both switches inside pass 1
+   clock_switch: 16856 high and 16855 low pulses, 72 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock-switch: REPORT 0 2003200000501770
+   clock-switch: REPORT 3 4003200000605770
+   clock-switch: REPORT 6 4c0168000060d770
+   clock-switch: 7 peak reports identical in both runs
+   clock-switch: reversal: obey=1 phase=0.0 ns: 0 of 155 changes enabled both branches
+   clock-switch: reversal: obey=0 phase=0.0 ns: 77 of 155 changes enabled both branches
+   clock-switch: reversal: obey=0 phase=28.8 ns: 88 of 155 changes enabled both branches
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured, revision 1.1
+   * - No ``clk_core`` pulse narrower than half a ``clk_pll`` period
+     - narrowest 4,167 ps high and 4,166 ps low, in both runs
+   * - Peak reports identical to an unswitched run
+     - identical, seven reports of two blocks, tagged 1 (three) and 2 (four)
+   * - Reversal sweep with the ``clk_sel`` rule kept
+     - no change enabled both branches at any of the four phases, against
+       77 to 88 of 155 with the rule broken
+
+Idle power
+----------
+
+.. code-block:: text
+
+   window        from ns        to ns  total mW   SRAM mW  cells mW  clock mW  leakage mW
+   search    4042192.016  5272857.128    31.785     0.223    31.562     8.602      0.0077
+   idle      5273182.000  5306518.154     1.490     0.002     1.488     0.680      0.0077
+   idle-power: standard cells: search 31.562 mW, idle 1.488 mW, ratio 4.71% (limit 15%)
+
+On the 1.0 layout the same run gave 4.65% again (31.539 against 1.466 mW).
+The revision's three count flops on ``clk_root`` and its gates account for
+the 0.022 mW more in the idle window. The limits of the 1.0 figure (no glitch
+power, no decap leakage) hold for this one too.

@@ -20,3 +20,24 @@ comino_acq,setup_slack_ns,1.08112
 comino_acq,synth_cells,27630
 comino_acq,timed_endpoints,54931
 comino_acq,wire_length_um,1.96237e+06
+comino_acq_eco1,bench_capture_cycles,480040
+comino_acq_eco1,bench_dwell_cycles,16408
+comino_acq_eco1,bench_idle_end_ns,5.30652e+06
+comino_acq_eco1,bench_idle_start_ns,5.27318e+06
+comino_acq_eco1,bench_search_end_ns,5.27285e+06
+comino_acq_eco1,bench_search_start_ns,4.04219e+06
+comino_acq_eco1,bench_taps,26
+comino_acq_eco1,cell_area_um2,630018
+comino_acq_eco1,core_area_um2,3.23338e+06
+comino_acq_eco1,die_area_um2,3.31273e+06
+comino_acq_eco1,dwell_overhead_cycles,16382
+comino_acq_eco1,excepted_endpoints,224
+comino_acq_eco1,exceptions,43
+comino_acq_eco1,hold_slack_ns,0.081149
+comino_acq_eco1,max_delays_ns,8.333
+comino_acq_eco1,period_ns,8.333
+comino_acq_eco1,power_mw,31.398
+comino_acq_eco1,setup_slack_ns,1.08112
+comino_acq_eco1,synth_cells,27644
+comino_acq_eco1,timed_endpoints,54940
+comino_acq_eco1,wire_length_um,1.96575e+06
