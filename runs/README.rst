@@ -200,11 +200,34 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 629,802
      - signoff
+   * - E1, revision 1.1 sign-off
+     - 8a2fd5c
+     - sign-off of the ECO layout
+     - +1.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 630,018
+     - eco1
+   * - V4, both revisions, release recorded
+     - f978e37
+     - sign-off, 1.0 and 1.1
+     - +1.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 629,802 / 630,018
+     - eco1, release
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
 nothing (``drc_violations`` 0). Run D stopped at global placement on 78
 maximum-capacitance violations. Runs G1, G2 and P give the flow's own
 extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
-``signoff.csv`` holds the figures of run V2, which later runs are compared
-with.
+``signoff.csv`` holds the figures of run V4 for both configurations,
+``comino_acq`` (equal to those of V2) and ``comino_acq_eco1``, which later
+runs are compared with. E1 is the first sign-off run of the revision 1.1
+layout, on the same DEF as V4. It failed only its record check, because no
+figures of the revision were recorded yet.

@@ -123,7 +123,7 @@ Idle power
    idle      5273182.000  5306518.154     1.490     0.002     1.488     0.680      0.0077
    idle-power: standard cells: search 31.562 mW, idle 1.488 mW, ratio 4.71% (limit 15%)
 
-On the 1.0 layout the same run gave 4.65% again (31.539 against 1.466 mW).
-The revision's three count flops on ``clk_root`` and its gates account for
-the 0.022 mW more in the idle window. The limits of the 1.0 figure (no glitch
+On the 1.0 layout the same run gave 4.65% again (31.539 against 1.466 mW),
+so the revision draws 0.022 mW more in the idle window and 0.023 mW more in
+the search window. The cause of that difference was not traced. The limits of the 1.0 figure (no glitch
 power, no decap leakage) hold for this one too.
