@@ -328,3 +328,27 @@ make target ended without error.
 Not checked by these runs: the density rules of the DRC deck (not enabled),
 the inside of the SRAM macros (the kit's black boxes), and glitch power
 (activity comes from a run without delays).
+
+Run V4: both revisions
+----------------------
+
+Release run V4 signed off the 1.0 layout and the revision 1.1 layout that the
+ECO stage builds from it, one after the other, from a clean clone of commit
+f978e37 with an empty build folder and ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS comino_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  frozen       6 of 6 items passed, 158 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS comino_acq_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The revision's whole report is in ``runs/signoff_eco1_report.txt`` and
+``runs/signoff_eco1_report.json``. Its worst-path excerpt is the same, line
+for line, as that of the 1.0 layout in the same run, and as that of run V2
+above: the worst setup and hold paths of every mode are 1.0 paths, which the
+ECO did not touch. The excerpt's congestion table is the 1.0 global route's,
+since the ECO routes incrementally and its router prints no congestion
+report. The paths through the cells that the ECO added are in
+``runs/eco1.rst``.
