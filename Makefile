@@ -89,9 +89,10 @@ ci:
 sources:
 	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
-# Small layout picture for the README, from the flow's picture
-picture: final
-	convert build/flow/final/layout.png -resize 600x -colors 64 doc/layout.png
+# Small layout picture for the README, of the revision 1.1 layout, from the
+# flow's picture
+picture: eco1-final
+	convert build/eco1/final/layout.png -resize 600x -colors 64 doc/layout.png
 
 # Every check of the sign-off command on the routed design, then the
 # project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"
