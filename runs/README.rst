@@ -220,6 +220,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 629,802 / 630,018
      - eco1, release
+   * - V5, both revisions, release compared
+     - 65a6ba5
+     - sign-off, 1.0 and 1.1
+     - +1.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 629,802 / 630,018
+     - signoff
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found

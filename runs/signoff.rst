@@ -352,3 +352,24 @@ ECO did not touch. The excerpt's congestion table is the 1.0 global route's,
 since the ECO routes incrementally and its router prints no congestion
 report. The paths through the cells that the ECO added are in
 ``runs/eco1.rst``.
+
+Run V5: release 1.1 compared with its record
+--------------------------------------------
+
+On commit 65a6ba5, ``make signoff`` with ``--release`` from a clean clone
+with an empty build folder rebuilt both layouts byte for byte (DEF sha256
+58081c0aa617 for 1.0 and c3cc1b2cb4d0 for 1.1) and compared every figure of
+each configuration with V4's record:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 160 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own scripts passed on both layouts (9 of 9 each), and so did
+the ECO's path report, the excerpts and the views of both revisions. The
+make target ended without error after 52 minutes.
