@@ -1,11 +1,12 @@
 #!/bin/bash
 # Equivalence of the placed netlist with the RTL
 #
-# Usage: tools/eqcheck.sh FLOW_BUILD, from the project root. eqcheck refuses
+# Usage: tools/eqcheck.sh FLOW_BUILD [RTL_DIR], from the project root. eqcheck refuses
 # inputs behind a symbolic link or in its own folder, so the job runs in the
 # real build folder with its inputs one folder below.
 set -euo pipefail
 build=$(realpath "$1")
+rtl=${2:-rtl}
 results=$build/results/ihp-sg13g2/comino_acq/base
 work=$build/eqcheck
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -23,7 +24,7 @@ mkdir -p "$work/in"
 # Reference from the RTL, without the scan outputs
 echo "eqcheck: writing the reference"
 gatesyn ref --top comino_acq $(for lib in $libs; do echo --lib $lib; done) --remove-port scan_out \
-    --findings "$work/in/reference.found" -o "$work/in/reference.v" rtl/*.sv > "$work/reference.log" 2>&1 \
+    --findings "$work/in/reference.found" -o "$work/in/reference.v" $(ls "$rtl"/*.sv | sort) > "$work/reference.log" 2>&1 \
     || { tail -20 "$work/reference.log"; exit 1; }
 
 # Placed netlist, without the scan outputs

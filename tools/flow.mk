@@ -3,7 +3,9 @@
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
 FLOW_THREADS ?= 8
-SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
+FLOW_CONFIG ?= $(FLOW_PROJECT)/flow/config.mk
+FLOW_RTL ?= $(FLOW_PROJECT)/rtl
+SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_RTL)/*.sv))
 SYNTH_DIR = $(FLOW_BUILD)/synth
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/comino_acq/base
 
@@ -12,7 +14,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/comino_acq/base
 FLOW_LAYPNR := $(shell command -v laypnr)
 ORFS = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 1; }; \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
     OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -22,7 +24,7 @@ ORFS = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 
 # Synthesis with gatesyn
 synth: $(SYNTH_DIR)/comino_acq.v
 
-$(SYNTH_DIR)/comino_acq.v: $(SYNTH_SOURCES) $(FLOW_PROJECT)/constraints/fast.sdc $(FLOW_PROJECT)/tools/synth.tcl
+$(SYNTH_DIR)/comino_acq.v: $(SYNTH_SOURCES) $(FLOW_PROJECT)/constraints/fast.sdc $(FLOW_PROJECT)/tools/synth.tcl $(FLOW_SOURCES_STAGE)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: gatesyn on $(words $(SYNTH_SOURCES)) sources, log in $(SYNTH_DIR)/synth.log"
 	cd $(FLOW_PROJECT) && gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -110,21 +112,32 @@ layout-image:
 	    || { tail -20 layout_image.log; exit 1; }
 
 # Insertion, skew and SRAM clock offsets on the routed design, both switch
-# positions, slow and fast corners
+# positions, slow and fast corners. Each corner is timed on the parasitics
+# that the sign-off run CLOCK_CHECK_SIGNOFF extracted, and that run must have
+# read the same layout (CLOCK_CHECK_DEF). An ECO's run also lists the layout
+# that it started from, so any complaint of the SPEF reader about a net or pin
+# fails the session too.
 CLOCK_CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_CHECK_SIGNOFF ?= $(FLOW_PROJECT)/build/signoff/full
 CLOCK_CHECK_DIR ?= $(FLOW_BUILD)/clock_check
 CLOCK_CHECK_STAGE ?= finish
 clock-check: $(CLOCK_CHECK_STAGE)
 	@mkdir -p $(CLOCK_CHECK_DIR)
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(CLOCK_CHECK_SIGNOFF) $(CLOCK_CHECK_DEF) \
+	    || { echo "clock-check: FAILED, no parasitics of this layout"; exit 1; }
 	@status=0; \
 	for mode in fast slow; do for corner in slow fast; do \
 	    echo "clock-check: $$mode mode, $$corner corner, log in $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log"; \
 	    rm -f $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt; \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_SPEF=$(CLOCK_CHECK_SPEF) \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_PARASITICS=$(CLOCK_CHECK_SIGNOFF)/parasitics \
 	        CLOCK_REPORT=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt \
-	        $(FLOW_LAYPNR) -exit $(FLOW_PROJECT)/flow/clock_check.tcl > $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log 2>&1 \
+	        $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/clock_check.tcl > $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log 2>&1 \
 	        || { status=1; grep -E "^Error|ERROR" $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; }; \
+	    if grep -q -E "^\[WARNING STA-[0-9]+\] [^ ]+\.spef:" $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; then \
+	        status=1; echo "clock-check: the parasitics do not fit the layout, first complaints:"; \
+	        grep -m 3 -E "^\[WARNING STA-[0-9]+\] [^ ]+\.spef:" $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; \
+	    fi; \
 	    test -f $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt && cat $(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clock-check: FAILED"; else echo "clock-check: passed"; fi; exit $$status
@@ -134,11 +147,12 @@ clock-check: $(CLOCK_CHECK_STAGE)
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 FLOORPLAN_STAGE ?= place
 check-floorplan: $(FLOORPLAN_STAGE)
-	cd $(FLOW_PROJECT) && CHECK_DEF=$(FLOORPLAN_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	cd $(FLOW_PROJECT) && CHECK_DEF=$(FLOORPLAN_DEF) CHECK_CONFIG=$(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_CONFIG)) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist with the RTL, by eqcheck
 eqcheck: place
-	cd $(FLOW_PROJECT) && tools/eqcheck.sh $(FLOW_BUILD)
+	cd $(FLOW_PROJECT) && tools/eqcheck.sh $(FLOW_BUILD) $(FLOW_RTL)
 
 # What CI runs: synthesis, placement and the checks on them
 flow-ci: check-floorplan eqcheck
@@ -348,3 +362,44 @@ eco1-paths: eco1-final
 	        || { status=1; echo "eco1-paths: FAIL: $$mode mode, $$corner corner"; tail -5 $(ECO1_FINAL)/paths/$${mode}_$$corner.log; }; \
 	    test -f $(ECO1_FINAL)/paths/$${mode}_$$corner.txt && head -3 $(ECO1_FINAL)/paths/$${mode}_$$corner.txt; \
 	done; done; exit $$status
+
+# Revision 2.0: the same stages on the patched sources, with the layout
+# settings of flow/config_r2.mk, in a build folder of its own. The sources
+# are patched first, so that the stage's make finds them.
+R2_BUILD = $(FLOW_PROJECT)/build/r2/flow
+R2_RESULTS = $(R2_BUILD)/results/ihp-sg13g2/comino_acq/base
+R2_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_BUILD) FLOW_CONFIG=$(FLOW_PROJECT)/flow/config_r2.mk \
+    FLOW_RTL=$(FLOW_PROJECT)/build/r2/src/rtl FLOW_SOURCES_STAGE=$(FLOW_PROJECT)/build/r2/src/applied
+R2_STAGES = synth floorplan place cts-trial cts route eco finish final clock-check check-floorplan eqcheck flow-ci \
+    unit-picture layout-image flow-from
+
+.PHONY: $(addprefix r2-,$(R2_STAGES))
+$(addprefix r2-,$(R2_STAGES)): r2-%: r2-sources
+	$(R2_FLOW) $*
+
+# Trial syntheses of revision 2.0: the revision 1.1 sources with TAPS set to
+# each value of R2_TRIAL_TAPS, synthesized by the same script and counted by
+# the size check. The table goes to build/r2/trial/counts.txt.
+R2_TRIAL = $(FLOW_PROJECT)/build/r2/trial
+R2_TRIAL_TAPS ?= 26 31 32 33
+
+.PHONY: r2-trial
+r2-trial: eco1-sources
+	@mkdir -p $(R2_TRIAL)
+	@printf '%-6s %8s %10s %12s %14s\n' taps cells registers area slack > $(R2_TRIAL)/counts.txt
+	@for taps in $(R2_TRIAL_TAPS); do \
+	    dir=$(R2_TRIAL)/taps$$taps; rm -rf $$dir; mkdir -p $$dir/src; \
+	    cp -r $(FLOW_PROJECT)/build/eco1/src/rtl $$dir/src/; \
+	    sed -i "s/parameter int TAPS = 26/parameter int TAPS = $$taps/" $$dir/src/rtl/comino_acq.sv; \
+	    grep -q "parameter int TAPS = $$taps" $$dir/src/rtl/comino_acq.sv || { echo "r2-trial: cannot set TAPS $$taps"; exit 1; }; \
+	    echo "r2-trial: gatesyn at $$taps taps, log in $$dir/synth.log"; \
+	    (cd $(FLOW_PROJECT) && gatesyn tools/synth.tcl $$dir/synth $$(ls $$dir/src/rtl/*.sv | sort)) > $$dir/synth.log 2>&1 \
+	        || { tail -20 $$dir/synth.log; exit 1; }; \
+	    $(PYTHON) $(FLOW_PROJECT)/scripts/check_size.py $$dir/synth/comino_acq.v > $$dir/size.log 2>&1; \
+	    cells=$$(sed -n 's/^check_size: \([0-9]*\) cells and.*/\1/p' $$dir/size.log | head -1); \
+	    registers=$$(sed -n 's/.*FLOW-040\] [0-9]* cells, \([0-9]*\) of them registers.*/\1/p' $$dir/synth.log); \
+	    area=$$(sed -n 's/^area //p' $$dir/synth.log); slack=$$(sed -n 's/^worst slack //p' $$dir/synth.log); \
+	    test -n "$$cells" -a -n "$$registers" -a -n "$$area" -a -n "$$slack" || { echo "r2-trial: no counts in $$dir"; exit 1; }; \
+	    printf '%-6s %8s %10s %12s %14s\n' $$taps $$cells $$registers $$area $$slack >> $(R2_TRIAL)/counts.txt; \
+	done
+	@cat $(R2_TRIAL)/counts.txt
