@@ -1,0 +1,97 @@
+include = ["signoff/comino_acq.limits.toml", "signoff/comino_acq.sources.toml"]
+design = "design_r2.json"
+name = "comino_acq_r2"
+
+[vars]
+layout = "build/r2/flow/final"
+netlist = "build/r2/flow/synth"
+
+[files]
+synth = "$netlist/comino_acq.v"
+def = "$layout/comino_acq.def"
+gds = "$layout/comino_acq.gds"
+
+[[mode]]
+name = "fast"
+sdc = ["constraints/fast.sdc"]
+
+[[mode]]
+name = "slow"
+sdc = ["constraints/slow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where chain 0 passes from the capture branch to the core branch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel"]
+reason = "clock select from the chip, synchronized on the falling edge in each source domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.pll_enable_q", "u_clock_switch.tcxo_enable_q"]
+reason = "each branch enable is seen by the other branch and by STATUS through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_scheduler.cap_req_q", "u_capture.ack_q", "u_capture.busy_q", "u_capture.ready_q"]
+reason = "four-phase level handshake of the capture with the capture side's busy level, and the capture domain's ready level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.lost_q", "u_scheduler.lost_ack_q"]
+reason = "four-phase level handshake of the capture-domain reset event, held until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_scheduler.snap_len_q"]
+reason = "snapshot length, held stable while the capture request is high and read only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "adc_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "adc_rst_n"]
+modes = ["fast", "slow"]
+reason = "released through the two-flop reset synchronizers of the core and capture domains, and rst_n also through one on clk_adc that sets the capture side's busy level"
+
+[[crossing]]
+scheme = "other"
+from = ["por_n"]
+reason = "power-on reset of the clock switch, asserted only at power-up; its release is synchronized in each source domain"
+
+# Revision 2.0 is laid out anew in the outline and pin plan of 1.0
+[frozen]
+start = "build/flow/final/comino_acq.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 2.0 replaces 1.0 in the same slot of the chip, so its ports, pins, pin order and outline are those of the 1.0 layout"
+
+# Tap count of the trial syntheses (runs/synthesis.rst, revision 2.0)
+[[goal]]
+figure = "bench_taps"
+min = 32
+max = 32
