@@ -1,10 +1,11 @@
 # Clock tree check
 
 # Run once for each switch position and corner: CLOCK_MODE (fast or slow),
-# CLOCK_CORNER (slow or fast), CLOCK_DB and CLOCK_SPEF. The table goes to
-# standard output and to CLOCK_REPORT; any figure over its limit or any
-# missing figure ends the run with an error.
-foreach name {CLOCK_MODE CLOCK_CORNER CLOCK_DB CLOCK_SPEF CLOCK_REPORT} {
+# CLOCK_CORNER (slow or fast), CLOCK_DB and CLOCK_PARASITICS, the folder of
+# one SPEF per corner that sign-off extracted from the same layout. The table
+# goes to standard output and to CLOCK_REPORT; any figure over its limit or
+# any missing figure ends the run with an error.
+foreach name {CLOCK_MODE CLOCK_CORNER CLOCK_DB CLOCK_PARASITICS CLOCK_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "clock check: $name is not set"
     }
@@ -21,30 +22,42 @@ set lead_min 0.3
 set lead_max 0.5
 
 # Read the corner's views, the routed design, the mode's constraints and the
-# extracted parasitics
+# corner's parasitics
+# Sign-off extracts the slow corner at maximum RC and the fast one at minimum
+# RC, so the flow's nominal SPEF is not read here.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_files {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C.spef}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C.spef}
 }
 if {![dict exists $corner_files $corner]} {
     error "clock check: unknown corner $corner"
 }
-lassign [dict get $corner_files $corner] cell_lib macro_corner
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
-}
-foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SPEF) $project/constraints/$mode.sdc] {
+lassign [dict get $corner_files $corner] cell_lib macro_corner spef_name
+set spef [file join $::env(CLOCK_PARASITICS) $spef_name]
+foreach file [list $::env(CLOCK_DB) $spef $project/constraints/$mode.sdc] {
     if {![file readable $file]} {
         error "clock check: cannot read $file"
     }
+}
+
+# Take the capacitance scale from the SPEF header
+set stream [open $spef r]
+set header [read $stream 4096]
+close $stream
+if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $header -> cap_scale cap_unit]} {
+    error "clock check: no *C_UNIT line in the header of $spef"
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $project/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+read_spef $spef
 
 # Refuse a tree net without parasitics
 # Signal nets without wires (ties, open macro outputs) are left out.
@@ -134,7 +147,7 @@ proc judge {ok} {
     return FAIL
 }
 
-note "clock check: $mode mode, $corner corner, extracted parasitics"
+note "clock check: $mode mode, $corner corner, parasitics $spef (C_UNIT $cap_scale $cap_unit)"
 note [format "  %-38s %8s %8s  %s" figure "ns" limit result]
 note [format "  %-38s %8.3f %8.3f  %s" "insertion, latest register" $insertion_late $insertion_limit \
     [judge [expr {$insertion_late <= $insertion_limit}]]]

@@ -1,7 +1,8 @@
 # Floorplan and scan check
 
 # Run from the project root with openroad: CHECK_DEF names the placed DEF
-# (default build/flow/results/ihp-sg13g2/comino_acq/base/3_place.def).
+# (default build/flow/results/ihp-sg13g2/comino_acq/base/3_place.def) and
+# CHECK_CONFIG the flow's settings (default flow/config.mk).
 set failures 0
 proc fail {text} {
     global failures
@@ -13,19 +14,31 @@ proc pass {text} {
 }
 
 # Read the flow's settings
+# A revision's own settings (CHECK_CONFIG) include those of 1.0 and change
+# some of them, so they are read on top.
 set settings {}
-set config [open flow/config.mk]
-foreach line [split [read $config] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
+set configs [list flow/config.mk]
+if {[info exists ::env(CHECK_CONFIG)] && $::env(CHECK_CONFIG) ne "flow/config.mk"} {
+    lappend configs $::env(CHECK_CONFIG)
 }
-close $config
+foreach file $configs {
+    if {![file readable $file]} {
+        fail "cannot read $file"
+        continue
+    }
+    set config [open $file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
+    }
+    close $config
+}
 foreach {name wanted} {CORE_UTILIZATION_TARGET 0.53 CORE_ASPECT_WIDTH 1.4 MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
     if {![dict exists $settings $name]} {
-        fail "flow/config.mk sets no $name"
+        fail "the settings give no $name"
     } elseif {[dict get $settings $name] ne $wanted} {
-        fail "flow/config.mk sets $name to [dict get $settings $name], not $wanted"
+        fail "the settings give $name as [dict get $settings $name], not $wanted"
     } else {
         pass "$name is $wanted"
     }
@@ -78,7 +91,7 @@ if {$utilization > 0.70} {
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 }
 if {![dict exists $settings CORE_OUTLINE]} {
-    fail "flow/config.mk sets no CORE_OUTLINE"
+    fail "the settings give no CORE_OUTLINE"
 } else {
     lassign [dict get $settings CORE_OUTLINE] frozen_width frozen_height
     if {abs([um [$core dx]] - $frozen_width) > 0.001 || abs([um [$core dy]] - $frozen_height) > 0.001} {

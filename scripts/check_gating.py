@@ -545,9 +545,12 @@ def main():
             group = find_group(base_name(flop), ungated)
             if group is not None:
                 used[id(group)] += 1
-    for group in recirculating + ungated:
-        if not used[id(group)]:
-            say(f"note: no flop falls in the allowed group {group['names']}")
+    # Refuse an allowed group that matches nothing. A stale or misspelt group
+    # would otherwise let a later register through unseen.
+    for kind, groups in (("recirculating", recirculating), ("ungated", ungated)):
+        for group in groups:
+            if not used[id(group)]:
+                failures.append(f"{kind} group {group['names']}: no flop falls in it")
 
     for text in failures:
         say(text)

@@ -40,15 +40,16 @@ def main():
     if cells == 0:
         fail(f"no kit cell found in {path}")
 
-    # Judge against the planned size
-    # The outline was frozen from the netlist at RTL freeze, so only growth
-    # past the plan's margin can crowd it. A smaller count is reported as it
-    # falls: the leaf clock gates took out the hold multiplexers.
+    # Judge against the planned size, with the same margin on both sides
+    low = round(PLANNED * (1 - TOLERANCE))
     high = round(PLANNED * (1 + TOLERANCE))
     change = 100.0 * (cells - PLANNED) / PLANNED
-    print(f"check_size: {cells} cells and {macros} SRAM macros, {change:+.1f}% against the planned {PLANNED} (at most {high})")
+    print(f"check_size: {cells} cells and {macros} SRAM macros, {change:+.1f}% against the planned {PLANNED} "
+          f"({low} to {high})")
     if macros != 9:
         fail(f"{macros} SRAM macros, the design has 9")
+    if cells < low:
+        fail(f"{cells} cells lie below {low}")
     if cells > high:
         fail(f"{cells} cells lie above {high}")
     print("check_size: PASS")
