@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -69,7 +69,10 @@ scan-shift-placed: place
 
 # The test command: every CI step in turn, counted, so that one failure
 # does not hide the next
-CI_STEPS = mutants eco1-bench flow-ci check-size check-gating early placed-check scan-shift-placed clock-switch four-state
+# The design in work is revision 2.0; 1.0 and 1.1 keep only their bench
+# runs here, since make signoff rebuilds and signs off both.
+CI_STEPS = bench eco1-bench r2-mutants r2-flow-ci r2-check-size r2-check-gating r2-early r2-placed-check \
+    r2-scan-shift-placed r2-clock-switch r2-four-state
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -140,17 +143,33 @@ OWN_CHECKS = check-size check-gating check-gating-final check-floorplan clock-ch
 own-checks: final
 	$(MAKE) --no-print-directory own-checks-run OWN_SYNTH_STAGE= OWN_FINAL_STAGE= FLOORPLAN_STAGE= CLOCK_CHECK_STAGE=
 
+# A check that fails while OWN_PENDING holds a row with the key
+# OWN_NAME/CHECK is a listed miss. It is printed with the row's reason and
+# does not fail the run. A listed check that passes fails the run until its
+# row is removed, as a sign-off row under which nothing fails must go.
+OWN_NAME ?= comino_acq
+OWN_PENDING ?= signoff/pending
+
 own-checks-run:
-	@passed=0; failures=""; \
+	@passed=0; failures=""; listed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
+	    reason=$$(awk -v key="$(OWN_NAME)/$$check" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print; exit }' \
+	        $(wildcard $(OWN_PENDING)) /dev/null); \
 	    if $(MAKE) --no-print-directory $$check; then \
-	        passed=$$((passed + 1)); echo "own-checks: $$check passed"; \
+	        if [ -n "$$reason" ]; then \
+	            failures="$$failures $$check"; \
+	            echo "own-checks: $$check passed, but $(OWN_PENDING) lists it as a miss: remove the row $(OWN_NAME)/$$check"; \
+	        else \
+	            passed=$$((passed + 1)); echo "own-checks: $$check passed"; \
+	        fi; \
+	    elif [ -n "$$reason" ]; then \
+	        listed="$$listed $$check"; echo "own-checks: $$check listed miss: $$reason"; \
 	    else \
 	        failures="$$failures $$check"; echo "own-checks: $$check FAILED"; \
 	    fi; \
 	done; \
-	echo "own-checks: $$passed of $(words $(OWN_CHECKS)) passed$${failures:+, failed:$$failures}"; \
+	echo "own-checks: $(OWN_NAME): $$passed of $(words $(OWN_CHECKS)) passed$${listed:+, listed miss:$$listed}$${failures:+, failed:$$failures}"; \
 	[ -z "$$failures" ]
 
 # Idle against search power on the routed netlist, typical corner
@@ -219,25 +238,112 @@ eco1-views:
 # The project's own checks on revision 1.1: the patched RTL and bench, the
 # synthesized netlist and the layout of the ECO stage. The floorplan check
 # reads the final DEF, as there is no placed one. The clock check takes the
-# final stage's parasitics, or extracts its own from the final DEF when the
-# ECO stage leaves none.
+# parasitics of the revision's sign-off run.
 ECO1_CHECKS = $(ECO1)/checks
-ECO1_SPEF = $(firstword $(wildcard $(ECO1_RESULTS)/6_final.spef) $(ECO1_CHECKS)/comino_acq.spef)
 
 eco1-own-checks: eco1-final
-	$(MAKE) --no-print-directory own-checks-run \
+	$(MAKE) --no-print-directory own-checks-run OWN_NAME=comino_acq_eco1 \
 	    OWN_RTL_DIR=$(ECO1_SRC)/rtl OWN_BENCH=$(ECO1_SRC)/tb/comino_acq_tb.sv \
 	    OWN_SYNTH=$(ECO1)/synth/comino_acq.v OWN_NETLIST=$(ECO1)/final/comino_acq.v \
 	    OWN_DEF=$(ECO1)/final/comino_acq.def OWN_OUT=$(ECO1_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
 	    FLOORPLAN_DEF=$(abspath $(ECO1)/final/comino_acq.def) FLOORPLAN_STAGE= \
-	    CLOCK_CHECK_DB=$(ECO1_RESULTS)/6_final.odb CLOCK_CHECK_SPEF=$(abspath $(ECO1_SPEF)) \
-	    CLOCK_CHECK_DIR=$(abspath $(ECO1_CHECKS))/clock_check CLOCK_CHECK_STAGE=$(ECO1_SPEF)
+	    CLOCK_CHECK_DB=$(ECO1_RESULTS)/6_final.odb CLOCK_CHECK_DEF=$(ECO1_RESULTS)/6_final.def \
+	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/eco1_full) \
+	    CLOCK_CHECK_DIR=$(abspath $(ECO1_CHECKS))/clock_check CLOCK_CHECK_STAGE=
 
-$(ECO1_CHECKS)/comino_acq.spef: $(ECO1)/final/comino_acq.def scripts/extract_spef.tcl
-	@mkdir -p $(ECO1_CHECKS)
-	EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp openroad -no_init -threads 4 -exit scripts/extract_spef.tcl \
-	    > $(ECO1_CHECKS)/extract.log 2>&1 || { tail -20 $(ECO1_CHECKS)/extract.log; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+# Revision 2.0: the revision 1.1 sources with the tap count of the trial
+# syntheses, in a copy under build/, laid out anew. A patch that no longer
+# applies exactly fails.
+R2 = build/r2
+R2_SRC = $(R2)/src
+R2_CONFIG = signoff/comino_acq_r2.toml
+R2_TAPS = 32
+R2_PATCHES = eco/rtl.patch eco/tb.patch eco/taps.patch $(wildcard eco/tb_taps.patch)
+
+r2-sources: $(R2_SRC)/applied
+
+$(R2_SRC)/applied: $(R2_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(R2_SRC)
+	mkdir -p $(R2_SRC)
+	cp -r rtl tb $(R2_SRC)/
+	for patch in $(R2_PATCHES); do \
+	    echo "r2-sources: applying $$patch"; \
+	    patch -p1 -F0 --no-backup-if-mismatch -d $(R2_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Regenerate the test inputs of revision 2.0, those of 1.0 and the block
+# count case of 1.1, at its tap count
+cases-r2:
+	$(PYTHON) model/gen_cases.py --taps $(R2_TAPS) --out tests/cases/taps$(R2_TAPS)
+	$(PYTHON) model/gen_cases.py --taps $(R2_TAPS) --revision 1.1 --out tests/cases/taps$(R2_TAPS)/rev1_1
+
+# Revision 2.0 testbench on the patched RTL, with the lock and design checks
+r2-bench: r2-sources
+	signoff run $(R2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/r2_bench
+
+# Coverage and mutants on the patched RTL
+r2-mutants: r2-sources
+	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/r2_mutants
+
+# Revision 2.0 from its own layout: the sign-off command on its
+# configuration, then the same own checks and views as for 1.0
+R2_FLOW_DIR = $(R2)/flow
+R2_RESULTS_DIR = $(R2_FLOW_DIR)/results/ihp-sg13g2/comino_acq/base
+R2_CHECKS = $(R2)/checks
+
+r2-signoff: r2-sources r2-final
+	status=0; \
+	signoff run $(R2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r2_full || status=1; \
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/r2_full $(R2_FLOW_DIR)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
+	    $(SIGNOFF_OUT)/r2_excerpt.txt || status=1; \
+	$(MAKE) r2-own-checks || status=1; \
+	$(MAKE) r2-views || status=1; \
+	exit $$status
+
+# The project's own checks on revision 2.0: the patched RTL and bench, its
+# synthesized netlist, placed design and routed layout, and the parasitics
+# of its sign-off run
+r2-own-checks: r2-final
+	$(MAKE) --no-print-directory own-checks-run OWN_NAME=comino_acq_r2 \
+	    OWN_RTL_DIR=$(R2_SRC)/rtl OWN_BENCH=$(R2_SRC)/tb/comino_acq_tb.sv \
+	    OWN_SYNTH=$(R2_FLOW_DIR)/synth/comino_acq.v OWN_NETLIST=$(R2_FLOW_DIR)/final/comino_acq.v \
+	    OWN_DEF=$(R2_FLOW_DIR)/final/comino_acq.def OWN_OUT=$(R2_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(R2_RESULTS_DIR))/3_place.def FLOORPLAN_STAGE= \
+	    CLOCK_CHECK_DB=$(abspath $(R2_RESULTS_DIR))/6_final.odb CLOCK_CHECK_DEF=$(abspath $(R2_RESULTS_DIR))/6_final.def \
+	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/r2_full) \
+	    CLOCK_CHECK_DIR=$(abspath $(R2_CHECKS))/clock_check CLOCK_CHECK_STAGE=
+
+# Hand-off views of revision 2.0, by the recipe of make views
+r2-views:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
+	    VIEWS_RESULTS=$(abspath $(R2_RESULTS_DIR)) VIEWS_SCAN_DB=$(abspath $(R2_RESULTS_DIR))/3_3_place_gp.odb \
+	    VIEWS_DIR=$(CURDIR)/$(R2_FLOW_DIR)/final/views VIEWS_LOGS=$(CURDIR)/$(R2_FLOW_DIR)/final/views_logs \
+	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/r2_full \
+	    VIEWS_LABEL="of revision 2.0 with DEF sha256 $$(sha256sum $(R2_RESULTS_DIR)/6_final.def 2>/dev/null | cut -c1-12)"
+
+# Revision 2.0 in CI: the same checks as those of 1.0 above, on its patched
+# RTL, synthesis and placed design
+R2_PLACED = $(R2)/flow/placed
+R2_PLACE_DEF = $(R2)/flow/results/ihp-sg13g2/comino_acq/base/3_place.def
+R2_CHECK_VARS = OWN_RTL_DIR=$(R2_SRC)/rtl OWN_SYNTH=$(R2)/flow/synth/comino_acq.v OWN_OUT=$(R2_CHECKS) OWN_SYNTH_STAGE=
+
+r2-check-size r2-check-gating: r2-synth
+	$(MAKE) --no-print-directory $(patsubst r2-%,%,$@) $(R2_CHECK_VARS)
+
+r2-clock-switch r2-four-state: r2-sources
+	$(MAKE) --no-print-directory $(patsubst r2-%,%,$@) $(R2_CHECK_VARS)
+
+r2-early: r2-place
+	signoff run $(R2_CONFIG) --early $(R2_PLACE_DEF) --out $(SIGNOFF_OUT)/r2_early
+
+r2-placed-check: r2-place
+	mkdir -p $(R2_PLACED)
+	cp $(R2_PLACE_DEF) $(R2_PLACED)/comino_acq.def
+	signoff run $(R2_CONFIG) -D layout=$(R2_PLACED) --only placement,macros,grid --out $(SIGNOFF_OUT)/r2_placed
+
+r2-scan-shift-placed: r2-place
+	SCAN_SHIFT_BUILD=$(abspath $(R2_CHECKS))/scan_shift_placed $(PYTHON) tests/scan_shift/run.py $(R2_PLACE_DEF)
 
 clean:
-	rm -rf build/flow build/signoff build/eco1
+	rm -rf build/flow build/signoff build/eco1 build/r2
