@@ -403,3 +403,27 @@ r2-trial: eco1-sources
 	    printf '%-6s %8s %10s %12s %14s\n' $$taps $$cells $$registers $$area $$slack >> $(R2_TRIAL)/counts.txt; \
 	done
 	@cat $(R2_TRIAL)/counts.txt
+
+# A trial of the tree builder's settings on the placed revision 2.0: a copy
+# of its placed design in build/r2/trials/TRIAL, the tree with TRIAL_CTS_ARGS
+# and its report in both switch positions, then the tree's figures
+TRIAL ?= trial
+TRIAL_CTS_ARGS ?=
+R2_TRIAL_BUILD = $(FLOW_PROJECT)/build/r2/trials/$(TRIAL)
+
+.PHONY: r2-clock-trial
+r2-clock-trial: r2-place
+	@test -n "$(TRIAL_CTS_ARGS)" || { echo "r2-clock-trial: set TRIAL_CTS_ARGS"; exit 1; }
+	rm -rf $(R2_TRIAL_BUILD)
+	mkdir -p $(R2_TRIAL_BUILD)/results/ihp-sg13g2/comino_acq/base $(R2_TRIAL_BUILD)/synth $(R2_TRIAL_BUILD)/objects
+	cp -p $(R2_BUILD)/synth/comino_acq.v $(R2_BUILD)/synth/comino_acq.sdc $(R2_TRIAL_BUILD)/synth/
+	cp -p $(R2_RESULTS)/[123]_* $(R2_TRIAL_BUILD)/results/ihp-sg13g2/comino_acq/base/
+	cp -rp $(R2_BUILD)/objects/. $(R2_TRIAL_BUILD)/objects/
+	$(R2_FLOW) FLOW_BUILD=$(R2_TRIAL_BUILD) CTS_ARGS="$(TRIAL_CTS_ARGS)" cts-trial > $(R2_TRIAL_BUILD)/trial.log 2>&1 \
+	    || { tail -20 $(R2_TRIAL_BUILD)/trial.log; exit 1; }
+	@grep "CTS-0901" $(R2_TRIAL_BUILD)/trial.log | head -1
+	@head -2 $(R2_TRIAL_BUILD)/reports/ihp-sg13g2/comino_acq/base/4_clock_slow.txt | tail -1
+	TRIAL_DB=$(R2_TRIAL_BUILD)/results/ihp-sg13g2/comino_acq/base/4_1_cts.odb \
+	    $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/clock_trial.tcl > $(R2_TRIAL_BUILD)/figures.log 2>&1 \
+	    || { tail -20 $(R2_TRIAL_BUILD)/figures.log; exit 1; }
+	@grep "^clock trial:" $(R2_TRIAL_BUILD)/figures.log
