@@ -109,6 +109,8 @@ set middle_max -1e9
 set sums {}
 set counts {}
 set net_branch {}
+set edge_max 0.0
+set edge_pin ""
 foreach pin [concat $core_registers [all_registers -rise_clock clk_adc -edge_triggered -clock_pins]] {
     set name [get_full_name $pin]
     set inst [$block findInst [get_full_name [$pin instance]]]
@@ -122,6 +124,14 @@ foreach pin [concat $core_registers [all_registers -rise_clock clk_adc -edge_tri
         error "clock check: $name is on no clock branch"
     }
     lassign [arrivals $name] early late middle
+    set edge [get_property $pin slew_max_rise]
+    if {![string is double -strict $edge]} {
+        error "clock check: no clock edge at $name"
+    }
+    if {$edge > $edge_max} {
+        set edge_max $edge
+        set edge_pin $name
+    }
     dict incr counts $branch
     dict set sums $branch [expr {([dict exists $sums $branch] ? [dict get $sums $branch] : 0.0) + $middle}]
     if {$branch eq "clk_adc_root" || $branch eq "clk_capture"} continue
@@ -154,6 +164,7 @@ note [format "  %-38s %8.3f %8.3f  %s" "insertion, latest register" $insertion_l
 note [format "  %-38s %8.3f %8s" "insertion, earliest register" $insertion_early ""]
 note [format "  %-38s %8.3f %8.3f  %s" "skew over the registers" $skew $skew_limit [judge [expr {$skew <= $skew_limit}]]]
 note [format "  %-38s %8.3f %8s" "skew with derates (late less early)" [expr {$insertion_late - $insertion_early}] ""]
+note [format "  %-38s %8.3f %8s  %s" "largest edge at a register clock pin" $edge_max "" $edge_pin]
 dict for {branch count} $counts {
     note [format "  %-38s %8.3f %8s  %d registers" "mean arrival, $branch" [expr {[dict get $sums $branch] / $count}] "" $count]
 }
