@@ -489,3 +489,93 @@ RTL patch was not changed by the review.
      - low
      - It cites the document by title and section.
      - documents only
+
+Revision 2.0
+------------
+
+The revision's text in the interface and the plan (their sections Revision
+2.0) was given, with the customer's requirements, to a reviewer who had no
+part in writing it. The reviewer could read the patched RTL and the kit's
+views, ran no flow, simulation or sign-off, and worked the cases that the
+tap count moves: the cell address at 512 entries for every ``BIN_COUNT``,
+the dump and the decision bound for candidates at the edge taps and the
+centre, the dwell goal with the start and end of a block, the fan-out of a
+sample to 64 accumulators, the delay line's parallel load across the code
+wrap, the clock tree against the insertion and skew limits, and idle power.
+No fault was found in the function or its bounds at 32 taps (the decision
+comes 40 cycles after the last sample against 48, and a block of 8 passes
+gives a dwell overhead of 16,380 against 16,392 by the reviewer's count).
+The 8 faults below are in the text and the hand-off figures. The RTL and its
+patches were not changed by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D-1
+     - The leaf buffer's sizing took a leaf net as 20 fF with a 100 ps edge
+       at the typical corner. Eight clock pins alone are 23.5 fF, and with
+       50 um of wire the size-2 buffer gives 116 ps at the slow corner. No
+       setting bounds the leaf wire.
+     - medium
+     - The plan states the pin load and the wire that the slew limit leaves
+       (about 100 um). The clock check now reports the largest edge at a
+       register clock pin at each corner, on sign-off's extraction.
+     - clock check on the 2.0 layout; sign-off's clocks check (150 ps at the
+       typical corner)
+   * - D-2
+     - The tap group table gave registers as cells, and one group moved
+       more than the 50 um that the text said.
+     - low
+     - The column gives registers, and the text says 50 um in x and in y.
+     - documents only
+   * - D-3
+     - The units table still planned 20,000 correlator cells at 32 taps,
+       where the netlist has 14,149.
+     - low
+     - The revision's floorplan gives the placed cells of every unit in 1.0
+       and 2.0, and calls the old column the estimate before synthesis.
+     - documents only
+   * - D-4
+     - The scan chains are longer (733 or 734 flops against 671 to 676), so
+       a 1.x tester program does not fit, and the clock output's latency
+       changes with the new tree. Neither was stated.
+     - low
+     - The plan gives the chain lengths; the integration notes give the
+       chain lengths and the clock output's latency of 2.0.
+     - floorplan check (chain lengths); hand-off constraints of make
+       r2-views
+   * - D-5
+     - The revision's verification named only the bench, coverage and
+       mutants, not the own checks that the requirements make part of done.
+     - low
+     - The plan lists the own checks that run on 2.0 and where their figures
+       are.
+     - make r2-own-checks
+   * - D-6
+     - The starting utilization is 53.8% against the requirements' 53%;
+       53% at 32 taps needs a core 16 um wider and 12 um taller.
+     - low
+     - None to the layout: the block keeps the slot of 1.0, and the locked
+       die area goal holds the outline. The plan states the difference.
+     - floorplan check; sign-off's goals
+   * - D-7
+     - Software that searched 17 to 19 bins in one block must split them,
+       and the interface did not say what the split changes: the second
+       block's Doppler start, its bin numbers, its block count, its own
+       best list and captures.
+     - low
+     - The interface states each of these.
+     - documents only
+   * - D-8
+     - The plan put five root gates behind the test mux, where four sit
+       behind the core test mux and the capture gate behind the ``clk_adc``
+       test mux.
+     - low
+     - Reworded.
+     - documents only

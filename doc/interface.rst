@@ -836,3 +836,147 @@ Requests that meet, revision 1.1
      - Returns the new count, and ``BUSY`` at 1 at the earliest access.
    * - ``CTRL`` write with ``START`` and ``CAPTURE`` set
      - A ``START``. It counts if it is accepted.
+
+Revision 2.0
+------------
+
+Revision 2.0 has the function of revision 1.1 with 32 correlator taps in
+place of 26. Its ports, registers, block count and report tags are those of
+revision 1.1, and ``ID`` [15:8] stays 0x02. Everything above stays true of
+revision 2.0 with TAPS at 32. The tables below give the value of every rule
+in which TAPS enters.
+
+Only ``ID`` [7:0] tells revision 2.0 from revision 1.1. You should take TAPS
+from there rather than assume 26, because it sets the number of bins in a
+block, the cells of each bin in the sum memories and the re-dwell window.
+
+Registers and bins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revisions 1.0 and 1.1
+     - Revision 2.0
+   * - ``ID``
+     - 0xC0A1_011A and 0xC0A1_021A
+     - 0xC0A1_0220
+   * - ``ID`` [7:0], TAPS
+     - 0x1A (26)
+     - 0x20 (32)
+   * - BINS_MAX, and ``BIN_COUNT`` after ``rst_n``
+     - 19
+     - 16
+   * - ``BIN_COUNT`` that a command accepts
+     - 1 to 19
+     - 1 to 16
+   * - ``STATUS.BIN`` and report bits [19:14]
+     - 0 to 18
+     - 0 to 15
+
+``BIN_COUNT`` keeps its six bits, so a write of 17 to 63 outside a search is
+stored and reads back. While it holds such a value, every ``START`` and every
+``CAPTURE`` is refused with ``IRQ_STATUS.CMD_ERROR`` set and nothing else
+changed, as in Commands above. Software written for revision 1.0 or 1.1 that
+searches 17 to 19 bins in one block must split them over two blocks.
+
+A split block is two searches, and what the allocator sees follows from it.
+Take a 1.1 block of 19 bins. In revision 2.0 the first block takes bins 0 to
+15 from ``DOPP_FIRST``, and the second must be started with ``DOPP_FIRST``
+raised by 16 times ``DOPP_STEP`` and ``BIN_COUNT`` at 3. Its reports give bins
+0 to 2, not 16 to 18, so you add 16 to the bin field of its reports. The two
+blocks carry different block counts in bits 63:61, each keeps its own best
+list, and up to 8 reports can come where one block gave at most 4. With
+``NC_COUNT`` above 1, each block takes its own captures after its first
+snapshot, so the later snapshots of the second block are other samples than
+those of the first, even with ``USE_HELD`` set, which spares only the first
+capture of a block.
+
+Sum memories
+~~~~~~~~~~~~
+
+A search pass for bin ``b`` writes the dump word of tap ``k`` to cell
+``32 * b + k`` of the partial-sum bank, and its metric to the same cell of the
+non-coherent sums. With ``BIN_COUNT`` at 16 a block therefore writes all 512
+cells of each memory, where 19 bins of 26 taps wrote cells 0 to 493. Cells
+from ``32 * BIN_COUNT`` up are not written by the block. You reach the cells
+through ``MEM_DATA`` at these indices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 40 24
+
+   * - ``REGION``
+     - Memory
+     - ``INDEX`` of bin ``b``, tap ``k``
+     - With ``BIN_COUNT`` at 16
+   * - 1
+     - partial sums
+     - ``64 * b + 2 * k`` for ``{Qs, Is}``, one more for ``{Qc, Ic}``
+     - 0 to 1,023
+   * - 2
+     - non-coherent sums
+     - ``32 * b + k``
+     - 0 to 511
+
+Windows and reports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revisions 1.0 and 1.1
+     - Revision 2.0
+   * - Code phases of a search pass with window ``W``, modulo 16,368
+     - ``W`` to ``W + 25``
+     - ``W`` to ``W + 31``
+   * - Report bits [13:0] of a candidate at tap ``k``
+     - ``(W + k) mod 16368``, ``k`` from 0 to 25
+     - ``(W + k) mod 16368``, ``k`` from 0 to 31
+   * - Re-dwell window of a candidate at phase ``p``
+     - ``(p - 13) mod 16368``, candidate at tap 13
+     - ``(p - 16) mod 16368``, candidate at tap 16
+   * - Taps whose metrics are added into ``S0`` to ``S4``
+     - 11 to 15
+     - 14 to 18
+
+The code phase field keeps its width and meaning. To search the whole code
+you can step ``WINDOW`` by 32 from one block to the next, modulo 16,368. The
+code period is 511.5 windows long, so 512 blocks cover it, and the last one
+(``WINDOW`` at 16,352) overlaps the first by 16 phases.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Bound, in core cycles
+     - Revisions 1.0 and 1.1
+     - Revision 2.0
+   * - Decision on a pass after its last sample, TAPS + 16
+     - 42
+     - 48
+   * - Pass at full length, first sample to the first sample of the next,
+       16,368 + TAPS + 20
+     - 16,414
+     - 16,420
+   * - First re-dwell pass at full length after the first sample of the last
+       search pass, 16,368 + TAPS + 24
+     - 16,418
+     - 16,424
+   * - ``MEM_DATA`` acknowledge, and a non-coherent read during a dump,
+       TAPS + 24
+     - 50
+     - 56
+
+At full snapshot length a pass covers 32 code phases of one bin in at most
+16,420 core cycles, which is 136.8 us at 120 MHz. At the bounds that is 23%
+more code phases a second than the 26 phases in 16,414 cycles of revision
+1.1. A block of 16 bins searches the 512 cells of one window in 16 passes for
+each snapshot.

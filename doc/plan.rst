@@ -1238,3 +1238,379 @@ netlist, and holds the 1.0 layout's ports, pins, pin order, outline and
 placement frozen. Its goals bound the cells that the ECO adds, removes,
 moves and resizes, and the nets it routes again. ``make signoff`` signs off
 both revisions and runs the project's own checks on each.
+
+Revision 2.0
+------------
+
+Revision 2.0 is the next tape-out. It keeps the function of revision 1.1 and
+sets the correlator tap count again by trial synthesis, to 32. The layout is
+built anew from synthesis in the frozen outline and pin plan of 1.0, with a
+clock tree designed for the new load. What changes at the ports and registers
+is given in the Comino-ACQ interface (section Revision 2.0).
+
+Tap count
+~~~~~~~~~
+
+Revision 1.0 took 26 taps from the first synthesis, which kept every register
+and gave 31,150 cells at 26 taps. The project's synthesis script gives fewer cells.
+The 1.0 RTL synthesizes to 27,630 cells and the 1.1 RTL to 27,644, which is
+10.9% and 10.8% under the planned 31,000. At 26 taps one sample also fans out to
+only 52 complex accumulators, so the fan-out hazard that the requirements
+name, 64 accumulators at 32 taps, was never exercised on a layout.
+
+The 1.1 RTL was therefore synthesized again at four tap counts, with the
+project's synthesis script at the slow corner and the fast-mode constraints.
+The cell counts below are those of the size check, from the trial syntheses
+of revision 2.0 in the run record Synthesis and the tap count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - TAPS
+     - Cells
+     - Against 31,000
+   * - 26
+     - 27,644
+     - -10.8%
+   * - 31
+     - 30,510
+     - -1.6%
+   * - 32
+     - 31,083
+     - +0.3%
+   * - 33
+     - 31,510
+     - +1.6%
+
+TAPS is 32, the count that comes nearest 31,000 cells and the one that the
+requirements planned. It lies inside the accepted range of 24 to 48. Each
+tap adds about 570 cells and 80 registers (5,888 registers at 32 taps against
+5,408 at 26). The 80 registers match the four 19-bit accumulators of a tap,
+its two replica flops and its sine and cosine bits of the delay line. ``ID`` [7:0]
+reads 0x20 and ``ID`` [15:8] stays 0x02. The block count of revision 1.1
+stays in ``STATUS`` [30:28] and in report bits 63:61.
+
+Datapath at 32 taps
+~~~~~~~~~~~~~~~~~~~
+
+Each unit that depends on the tap count takes TAPS from the top's parameter,
+so the revision changes only that parameter. No field width changes. The tap indices are 6 bits wide, the
+decision counter 7 bits and the cell address 9 bits, and they reach 31, 48
+and 511.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - 26 taps
+     - 32 taps
+   * - Dump, one tap a cycle, cycles after the last sample
+       (``pass_acc_free``)
+     - 26
+     - 32
+   * - Decision, at most TAPS + 16 cycles after the last sample
+       (``pass_decided``)
+     - 42
+     - 48
+   * - First sample of the next search pass, at most TAPS + 20 cycles after
+       the last sample
+     - 46
+     - 52
+   * - First sample of the first re-dwell pass, at most TAPS + 24 cycles
+       after the last sample
+     - 50
+     - 56
+   * - Next-bin pass at full length, 16,368 + TAPS + 20
+     - 16,414
+     - 16,420
+   * - Dwell cycles that the goal allows, 16,392 + TAPS
+     - 16,418
+     - 16,424
+   * - Complex accumulators fed by each sample, 2 x TAPS
+     - 52
+     - 64
+   * - Delay-line stages, loaded in parallel from two code words
+     - 26
+     - 32
+   * - Sample broadcast copies, one for each group of 8 taps
+     - 4 (taps 8, 8, 8, 2)
+     - 4 (taps 8, 8, 8, 8)
+   * - Bins per block, floor(512 / TAPS), and cells used
+     - 19, cells 0 to 493
+     - 16, cells 0 to 511
+   * - Re-dwell centre taps, TAPS / 2 - 2 to TAPS / 2 + 2
+     - 11 to 15
+     - 14 to 18
+
+The assertion in ``acq_validate`` holds the decision to 48 cycles. Both the
+pass bound and the throughput goal grow with TAPS, so a search pass keeps its
+4 cycles under the goal for the start and end of a block.
+
+The sample broadcast keeps its two register levels. The first level drives
+one copy for each group of 8 taps, and the four copies now each drive 8 taps
+(16 complex accumulators), where the last copy drove 2 at 26 taps. The copies
+stay apart in synthesis as before, so the load of the final group grows
+fourfold and the others keep theirs.
+
+The parallel load of the delay line still reads two code words. With the
+window's quarter-chip offset, 32 stages span at most 9 chips from the start
+chip, so no stage needs a chip beyond the 24th of the 32 that the two words
+hold, or the 20th of the 28 that words 255 and 0 hold at the code wrap.
+
+The cell address ``bin * 32 + tap`` fills the 512 entries of the partial-sum
+and non-coherent SRAMs exactly with 16 bins, where 19 bins of 26 taps left
+cells 494 to 511 unused.
+
+Sources
+~~~~~~~
+
+The frozen RTL and testbench stay as they are, and 1.0 and 1.1 are still built
+from them. ``make r2-sources`` copies ``rtl/`` and ``tb/`` to
+``build/r2/src`` and applies, in this order:
+
+* ``eco/rtl.patch`` and ``eco/tb.patch``, the changes of revision 1.1,
+* ``eco/taps.patch``, which sets TAPS from 26 to 32 in
+  ``rtl/comino_acq.sv``,
+* ``eco/tb_taps.patch``, the testbench's own patch for revision 2.0.
+
+Each patch must apply without fuzz, so a patch that no longer fits the frozen
+files stops the build. Unlike revision 1.1, revision 2.0 is not an ECO on the
+1.0 database. It is synthesized and laid out from these sources.
+
+The testbench reads TAPS from ``ID``, takes the bin count, the cell count and
+the cycle bounds from it, and stops when TAPS lies outside 24 to 48.
+``eco/tb_taps.patch`` makes it load its inputs from ``tests/cases/taps32``
+when TAPS is not 26, and name the command that regenerates them when they are
+missing or were made for another tap count. It also makes the collisions run
+wait until the second capture of its search has been taken before it reads
+the first snapshot's partial sums. ``STATUS.SNAPSHOT`` steps one cycle before
+``CAPTURING`` rises, and a poll in that cycle would start the reads too early.
+
+Verification
+~~~~~~~~~~~~
+
+The 26-tap inputs in ``tests/cases`` stay as they are for 1.0 and 1.1.
+``make cases-r2`` has the reference model generate the same cases, and the
+block-count case of revision 1.1, at 32 taps into ``tests/cases/taps32``. The
+generator checks each case's plan at the new count, for example that the
+edges case finds its candidates at taps 0, 1, 30 and 31, and that the wrap
+case's window crosses the end of the code.
+
+``make r2-bench`` runs the sign-off command's lock, design and bench checks on
+the configuration ``comino_acq_r2``, and ``make r2-mutants`` adds coverage and
+mutants. The configuration includes the same limits as 1.0, so the bench,
+coverage and mutant bars are the same, and a goal of its own holds the
+bench's tap figure at exactly 32. The workload run gives the dwell and
+capture cycles at 32 taps, and the goal allows a dwell of at most 16,424
+cycles. The figures are kept in the run record Sign-off runs.
+
+The project's own checks run on the 2.0 layout as on 1.0 (``make
+r2-own-checks``, after the sign-off run whose extraction the clock check
+reads): the size and gating checks on its synthesized netlist, the gating
+check on its final netlist, the floorplan and scan check on its placed
+design, the clock check in both switch positions at both corners, scan shift
+through all eight chains of its final netlist, the four-state and
+clock-switch runs on its RTL, and idle power on its routed netlist with the
+workload's activity. CI runs the size, gating, floorplan, scan-shift,
+four-state and clock-switch checks on 2.0 too. Their figures are in the run
+records Sign-off runs and Clock tree of revision 2.0.
+
+Layout
+~~~~~~
+
+Revision 2.0 takes the place of 1.0 in the chip, so it keeps the 1.0 outline
+(core 2,127.84 by 1,519.56 um, die 2,148.00 by 1,542.24 um) and pin plan. Its
+settings are in ``flow/config_r2.mk``, beside ``flow/config.mk``, which it
+includes and overrides only where the revision differs. With the 32-tap
+netlist the flow's core step gives a starting utilization of 53.8%, against
+the 53% from which the outline was derived at 26 taps, and placement reaches
+55%. The requirements' 53% would need a core about 16 um wider and 12 um
+taller, which the chip's slot for the block does not allow, so the outline
+stays as frozen and the die area goal of the limits holds it.
+
+The revision is signed off by its own configuration,
+``signoff/comino_acq_r2.toml``. It names the patched design and its
+testbench, includes the same limits, and its ``[frozen]`` table holds the
+ports, pins, pin order and outline to those of the 1.0 layout. Placement is
+not frozen, because every cell is placed anew.
+
+Floorplan
+~~~~~~~~~
+
+.. image:: placement_units_r2.png
+   :width: 100%
+
+The macros, pins, keep-outs, SRAM read flops, scan chains and power grid are
+placed by the 1.0 hooks, unchanged, since none of them takes the tap count
+as a setting. The chains are stitched by the same hook, but they are longer
+with 480 more registers: eight chains of 733 or 734 flops, where 1.0 has
+671 to 676. The picture is the placed design of revision 2.0 coloured by
+unit (``make r2-unit-picture``), and the tables give the cells of each unit
+and the centres of the tap groups in the placed designs of 1.0 and 2.0
+(die coordinates, the core starting 10 um in).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Unit
+     - Cells placed, 1.0
+     - Cells placed, 2.0
+     - Centre in 2.0 (um)
+   * - ``u_correlator``
+     - 11,511
+     - 14,149
+     - (1,235, 564)
+   * - ``u_validate``
+     - 3,149
+     - 3,133
+     - (1,441, 1,076)
+   * - ``u_metric``
+     - 2,528
+     - 2,541
+     - (1,076, 1,111)
+   * - ``u_regs``
+     - 983
+     - 997
+     - (1,143, 1,103)
+   * - ``u_scheduler``
+     - 898
+     - 941
+     - (1,128, 999)
+   * - ``u_report``
+     - 630
+     - 635
+     - (1,218, 1,440)
+   * - ``u_replica``
+     - 582
+     - 627
+     - (1,222, 673)
+   * - ``u_capture``
+     - 366
+     - 376
+     - (438, 858)
+   * - ``u_replay``
+     - 323
+     - 323
+     - (429, 848)
+   * - ``u_carrier``
+     - 243
+     - 230
+     - (1,005, 953)
+   * - other (top level, clock and reset cells, scan and repair buffers)
+     - 11,301
+     - 12,164
+     - (1,095, 788)
+
+The column of planned cells at 32 taps in Units is the estimate made before
+the first synthesis. The synthesized correlator is smaller than its 20,000
+and the other units larger than their 11,000 together, at about the planned
+total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Taps
+     - Registers
+     - Centre in 1.0 (um)
+     - Centre in 2.0 (um)
+   * - 0 to 7
+     - 624
+     - (892, 760)
+     - (906, 749)
+   * - 8 to 15
+     - 624
+     - (1,056, 477)
+     - (1,011, 429)
+   * - 16 to 23
+     - 624
+     - (1,383, 453)
+     - (1,378, 456)
+   * - 24 to 31
+     - 156 in 1.0 (taps 24, 25), 624 in 2.0
+     - (1,580, 471)
+     - (1,655, 573)
+
+The band keeps the order of the data flow. Samples leave the replay unit in
+the capture channels, pass the carrier mixer and enter the band at tap 0
+beside the replica, and the dump chain brings the sums back to tap 0 and on
+to the metric under ``u_ps_ram0``. The six added taps complete the fourth
+group of eight at the east end of the band, where the placer put them with
+no guidance, and the other groups stay within 50 um of their 1.0 places in
+x and in y. The
+correlator now holds 14,149 cells and spans the core from the capture column
+to about x = 1,840 um.
+
+The strip east of the band, about 290 um wide between ``u_ps_ram1`` and
+``u_nc_ram``, stays empty. No unit has most of its nets there. The metric
+drives both SRAMs at its edges but sits under ``u_ps_ram0``, by tap 0's end
+of the dump chain, which carries most of its nets, and validate sits east of
+the metric, under ``u_ps_ram1``'s pins. Spreading the band into the strip
+would lengthen the sample broadcast and the leaf wires of the clock tree,
+which carry most of its power, for no timing gain, because the worst setup
+path is the non-coherent SRAM's read into the flops at its pins. The strip
+is left to the router and to repair. The outline is frozen, so the core
+cannot shrink into it.
+
+Clock tree
+~~~~~~~~~~
+
+The structure of 1.0 stays: the clock switch and the core test mux, four root
+gates behind that mux and the capture gate behind the ``clk_adc`` test mux,
+45 leaf gates behind the root gates, SRAM clock pins tapped ahead
+of their branch's registers, and the switch's own flops on their source
+pins. Revision 2.0 changes how the tree builder fills in the distribution
+between those fixed cells.
+
+The library gives every cell a fanout limit of 8, and sign-off holds clock
+nets to it as well as to the constraints' ``set_max_fanout 8``. A leaf cluster
+therefore stays at eight sinks, and the tree was designed around that limit
+rather than by relaxing it. No design rule of 2.0 differs from 1.0, so
+revision 2.0 adds no constraint file.
+
+Most of the clock power of 1.0 is in the leaf level. A power run of the 1.1
+layout on the workload's search window gave 5.4 of its 8.5 mW in the 790
+buffers that drive registers and SRAM clock pins, and 2.5 mW of that is the
+buffers' internal power, mostly in sizes 4, 8 and 16 that the tree builder
+chose for wire lengths that a leaf does not have. A leaf net carries eight
+register clock pins of 2.9 fF each at the typical corner (``sg13g2_sdfrbpq_1``),
+23.5 fF before its wire. The library's size-2 buffer gives an edge of 150 ps,
+the sign-off limit at register clock pins at the typical corner, only at about
+43 fF at the slow corner, so eight pins leave room for about 100 um of leaf
+wire. Sizes 4, 8 and 16 are kept for the upper levels, whose nets are
+hundreds of microns long. In ``flow/config_r2.mk`` the tree builder is given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Value and reason
+   * - ``-sink_clustering_size``
+     - 8, the fanout limit
+   * - ``-sink_clustering_buffer``
+     - ``sg13g2_buf_2``, the smallest size whose register edges stay inside
+       the slew limit with margin; the clock check reports the largest edge
+   * - ``-tree_buf``
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the
+       levels above the leaves
+   * - ``-max_skew``
+     - 0.3 ns, as in 1.0, half the limit, which leaves room for routing
+
+The trials behind these settings were judged at the clock tree stage and
+the chosen one through routing, and are in the run record Clock tree of
+revision 2.0. Leaf buffers of size 1 gave edges of 190 ps at the slow corner
+and more power, because the tree builder then needed more clusters. A
+cluster diameter of 60 um gave more clusters and more power. Restricting
+the upper levels to sizes 4 and 8 gave longer chains and more power.
+
+The distribution stays within its budget, so the Metal5 trunks that the plan
+keeps in reserve were not built. Insertion and skew in both switch positions
+at both corners, the SRAM clock leads, the counts of buffers and levels and
+the clock power per register against 1.1 are given in the run record, from
+the clock check on sign-off's own extraction of each corner and from the
+sign-off power check on the workload.
+
