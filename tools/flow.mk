@@ -66,13 +66,14 @@ route: cts
 # Each step is a session of its own and writes its database; the record of
 # what changed goes to 5_4_eco.txt among the reports.
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/comino_acq/base
-ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco_taps.tcl eco_repair.tcl eco_fill.tcl)
+ECO_TAPS_SCRIPT ?= $(FLOW_PROJECT)/flow/eco_taps.tcl
+ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco_taps.tcl eco_repair.tcl eco_fill.tcl) $(ECO_TAPS_SCRIPT)
 eco: route $(FLOW_RESULTS)/6_1_fill.odb
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	@mkdir -p $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/5_4_eco.txt $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/6_*
-	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_taps.tcl RUN_LOG_NAME_STEM=5_4_eco_taps \
+	$(ORFS) run RUN_SCRIPT=$(ECO_TAPS_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_taps \
 	    ECO_IN=$(FLOW_RESULTS)/5_route.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_taps.odb > /dev/null
 	previous=5_4_eco_taps; for mode in fast slow shift; do \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode ECO_MODE=$$mode \
@@ -369,7 +370,8 @@ eco1-paths: eco1-final
 R2_BUILD = $(FLOW_PROJECT)/build/r2/flow
 R2_RESULTS = $(R2_BUILD)/results/ihp-sg13g2/comino_acq/base
 R2_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(R2_BUILD) FLOW_CONFIG=$(FLOW_PROJECT)/flow/config_r2.mk \
-    FLOW_RTL=$(FLOW_PROJECT)/build/r2/src/rtl FLOW_SOURCES_STAGE=$(FLOW_PROJECT)/build/r2/src/applied
+    FLOW_RTL=$(FLOW_PROJECT)/build/r2/src/rtl FLOW_SOURCES_STAGE=$(FLOW_PROJECT)/build/r2/src/applied \
+    ECO_TAPS_SCRIPT=$(FLOW_PROJECT)/flow/eco_taps_r2.tcl
 R2_STAGES = synth floorplan place cts-trial cts route eco finish final clock-check check-floorplan eqcheck flow-ci \
     unit-picture layout-image flow-from
 
