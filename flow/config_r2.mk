@@ -10,3 +10,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # which carry long wires, take the larger sizes.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.3 \
     -sink_clustering_buffer sg13g2_buf_2 -tree_buf {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The 1.0 hook after the tree, behind a buffer that delays the capture
+# branch's registers so that the lower capture SRAMs' taps keep their lead
+export POST_CTS_TCL = $(FLOW_DIR)/cts_r2.tcl
