@@ -4,11 +4,11 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: signoff-releases r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
-all: final eco1-final
+all: final eco1-final r2-final
 
 include tools/flow.mk
 
@@ -92,10 +92,10 @@ ci:
 sources:
 	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
-# Small layout picture for the README, of the revision 1.1 layout, from the
+# Small layout picture for the README, of the revision 2.0 layout, from the
 # flow's picture
-picture: eco1-final
-	convert build/eco1/final/layout.png -resize 600x -colors 64 doc/layout.png
+picture: r2-final
+	convert build/r2/flow/final/layout.png -resize 600x -colors 64 doc/layout.png
 
 # Every check of the sign-off command on the routed design, then the
 # project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"
@@ -103,14 +103,24 @@ picture: eco1-final
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG = signoff/comino_acq_eco1.toml
 
-signoff: final
+signoff:
+	$(MAKE) --no-print-directory final
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-releases r2-signoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; fi; \
+	exit $$status
+
+# Release 1.0 and its ECO revision 1.1, one after the other; revision 2.0
+# only reads the 1.0 layout's final DEF, so SIGNOFF_JOBS=2 runs it beside them
+SIGNOFF_JOBS ?= 1
+
+signoff-releases: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) signoff-excerpt || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; fi; \
 	exit $$status
 
 # Revision 1.1 from the 1.0 layout: the ECO stage, the sign-off command on

@@ -84,9 +84,11 @@ scheme = "other"
 from = ["por_n"]
 reason = "power-on reset of the clock switch, asserted only at power-up; its release is synchronized in each source domain"
 
-# Revision 2.0 is laid out anew in the outline and pin plan of 1.0
+# Revision 2.0 is laid out anew in the outline and pin plan of 1.0. The start
+# is the 1.0 layout's final DEF as the router wrote it, which make final
+# copies to build/flow/final.
 [frozen]
-start = "build/flow/final/comino_acq.def"
+start = "build/flow/results/ihp-sg13g2/comino_acq/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision 2.0 replaces 1.0 in the same slot of the chip, so its ports, pins, pin order and outline are those of the 1.0 layout"
 
