@@ -68,7 +68,8 @@ route: cts
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/comino_acq/base
 ECO_TAPS_SCRIPT ?= $(FLOW_PROJECT)/flow/eco_taps.tcl
 ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco_taps.tcl eco_repair.tcl eco_fill.tcl) $(ECO_TAPS_SCRIPT)
-eco: route $(FLOW_RESULTS)/6_1_fill.odb
+eco: route
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_1_fill.odb
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	@mkdir -p $(FLOW_REPORTS)
