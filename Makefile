@@ -104,14 +104,16 @@ SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG = signoff/comino_acq_eco1.toml
 
 signoff:
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory final eco1-final r2-final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-releases r2-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; fi; \
 	exit $$status
 
 # Release 1.0 and its ECO revision 1.1, one after the other; revision 2.0
-# only reads the 1.0 layout's final DEF, so SIGNOFF_JOBS=2 runs it beside them
+# only reads the 1.0 layout's final DEF, so SIGNOFF_JOBS=2 runs it beside
+# them. The three layouts are built first, one after the other, since the
+# flow's stages are steps of one folder.
 SIGNOFF_JOBS ?= 1
 
 signoff-releases: final

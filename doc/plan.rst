@@ -1600,12 +1600,29 @@ hundreds of microns long. In ``flow/config_r2.mk`` the tree builder is given:
    * - ``-max_skew``
      - 0.3 ns, as in 1.0, half the limit, which leaves room for routing
 
-The trials behind these settings were judged at the clock tree stage and
-the chosen one through routing, and are in the run record Clock tree of
-revision 2.0. Leaf buffers of size 1 gave edges of 190 ps at the slow corner
-and more power, because the tree builder then needed more clusters. A
-cluster diameter of 60 um gave more clusters and more power. Restricting
-the upper levels to sizes 4 and 8 gave longer chains and more power.
+The trials behind these settings were judged at the clock tree stage, and
+the chosen one and the settings of 1.0 through routing. They are in the run
+record Clock tree of revision 2.0. Cluster drivers of size 1 gave edges of
+190 ps at the slow corner and more power, with 1,640 drivers against 918. A
+bound of 60 um on a cluster's span gave 1,471 clusters and more power.
+Upper levels of sizes 4 and 8 only gave more cells and more power. On the
+workload the chosen tree draws 18% less clock power per register than the
+tree of 1.1.
+
+Two of the SRAM clock taps needed more than the 1.0 hooks give. The capture
+gate sits at the upper capture channel, and the lower capture SRAMs' write
+clocks are fed from the gate's own output over some 600 um of wire, which is
+as early as that branch goes. Under the 2.0 tree the capture registers came
+so early that these two pins led them by only 0.27 and 0.29 ns at
+sign-off's slow extraction. The revision's hook after the tree
+(``flow/cts_r2.tcl``) therefore puts one ``sg13g2_buf_4`` between the capture
+gate and the root of its register tree before the 1.0 hook sets the taps.
+The capture branch runs on ``clk_adc``, whose 61 ns period leaves its paths
+far from any limit. The ECO stage's tap session of 2.0
+(``flow/eco_taps_r2.tcl``) then trims the taps as in 1.0, but on the
+extraction with its capacitance times 1.12, as sign-off times the slow
+corner, because the flow's nominal extraction had put both pins inside the
+window.
 
 The distribution stays within its budget, so the Metal5 trunks that the plan
 keeps in reserve were not built. Insertion and skew in both switch positions

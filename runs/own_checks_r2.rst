@@ -136,23 +136,27 @@ netlists every group matched, so no verdict changed:
      - PASS
    * - 2.0 trial, 32 taps
      - 5,888
-     - FAIL, as before the change
+     - FAIL, as before the change, then PASS with the rule below
 
-The 2.0 trial fails on one register outside the allowed groups:
+The 2.0 trial failed on one register outside the allowed groups:
 
 .. code-block:: text
 
    check_gating: u_correlator.dump_count_q: 1 flops hold by a recirculating mux outside the allowed groups
 
-It was left out of the rule, because whether that count may hold by a mux is
-a question for the 2.0 RTL. The check judges groups, not single names,
-because one name can hold in one synthesis and not in the next
-(``u_replay.slot_q`` holds in the 1.1 routed netlist but not in the
-synthesized one). Seven names of the recirculating groups match no holding
-flop in any of the five netlists: ``u_scheduler.state_q``,
-``u_validate.count_q``, ``u_validate.judge_index_q``, ``u_capture.armed_q``,
-``u_regs.mem_wait_q``, ``u_replica.gen_quarter_q`` and ``u_regs.block_q``.
-They are still listed.
+At 32 taps the dump count stops at 32 after its last tap, so its top bit
+holds a 1 between dumps through a multiplexer. At 26 taps the count stops at
+26 and that bit stays 0, which synthesis ties off. The name was added to the
+group of small control counts, whose gate would cost more than the hold it
+replaces, and the check then passed on the synthesized and routed netlists
+of 2.0. The check judges groups, not single names, because one name can hold
+in one synthesis and not in the next (``u_replay.slot_q`` holds in the 1.1
+routed netlist but not in the synthesized one). Seven names of the
+recirculating groups match no holding flop in any of the five netlists:
+``u_scheduler.state_q``, ``u_validate.count_q``, ``u_validate.judge_index_q``,
+``u_capture.armed_q``, ``u_regs.mem_wait_q``, ``u_replica.gen_quarter_q`` and
+``u_regs.block_q``. They are still listed, a weakness of the rule that the
+group-level check does not catch.
 
 Size check
 ----------
@@ -202,13 +206,14 @@ With scratch rows in a file under ``build/checks2/runner`` the runner printed:
    own-checks: comino_acq_eco1: 0 of 1 passed, listed miss: check-size
    own-checks: check-gating passed, but build/checks2/runner/pending_gating lists it as a miss: remove the row comino_acq/check-gating
 
-The project has no ``signoff/pending`` file now, so the size check fails
-``make own-checks``, ``make eco1-own-checks`` and the CI step ``check-size``
-on both releases. With ``--release`` the sign-off command refuses ``--only``
-at once (``a release runs every check: drop --only``). A whole release run
-started with a scratch row of this kind passed its first checks without a
-complaint and was stopped after them. Whether the row counts in the verdict
-of a release run was not seen.
+``signoff/pending`` now holds the rows ``comino_acq/check-size`` and
+``comino_acq_eco1/check-size`` with the figures above, so ``make own-checks``
+and ``make eco1-own-checks`` show the size check as a listed miss and pass
+on their other checks, and CI runs the size check on revision 2.0 alone.
+With ``--release`` the sign-off command refuses ``--only`` at once (``a
+release runs every check: drop --only``), so whether such a row counts in a
+release verdict is seen only in a whole release run; the run record Sign-off
+runs says what the release run gave.
 
 Seen to fail
 ------------
@@ -234,6 +239,7 @@ Each changed check was run on bad inputs, all of them copies under
   out or unloaded buffers added: 27,899 and 34,101 cells fail, 27,900 and
   34,100 pass.
 
-Not checked here: the clock check on 1.0 with corner parasitics, and the
+Not checked here: the clock check on 1.0 with corner parasitics, which the
+record run of revision 2.0 gives (run record Sign-off runs), and the
 remaining own checks (floorplan, scan shift, clock switch, four-state run and
-idle power), which did not change and were not run again.
+idle power), which did not change and were not run again here.

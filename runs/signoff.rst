@@ -373,3 +373,37 @@ each configuration with V4's record:
 The project's own scripts passed on both layouts (9 of 9 each), and so did
 the ECO's path report, the excerpts and the views of both revisions. The
 make target ended without error after 52 minutes.
+
+Run R1: the first layout of revision 2.0
+----------------------------------------
+
+The first 2.0 layout (the flow and settings of commit 83eb20f, built in the
+working build folder) was given to the sign-off command with the revision's
+configuration ``comino_acq_r2``. Every check passed but ``record``, since
+``runs/signoff.csv`` had no row for the revision yet:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 190 s
+   PASS  slack        69 of 69 items passed, 177 s
+   PASS  power        5 of 5 items passed, 847 s
+   SIGNOFF FAIL comino_acq_r2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Setup slack was +1.040, +6.047 and +3.005 ns at the slow corner in the fast,
+slow and shift modes, hold +0.100 ns at the fast corner, and the clock
+network drew 7.433 mW of 33.93 mW on the workload at the typical corner.
+The project's own scripts passed 8 of 9 on the same layout. The clock check
+failed on two SRAM clock taps, read on the run's slow-corner parasitics:
+
+.. code-block:: text
+
+   u_cap_ram0 A_CLK ahead of clk_capture     0.289  0.3-0.5  FAIL
+   u_cap_ram1 A_CLK ahead of clk_capture     0.271  0.3-0.5  FAIL
+
+Both pins are fed straight from the capture gate over about 600 um of wire,
+and the ECO stage, judging on the flow's nominal extraction, had put them at
+0.339 and 0.328 ns. Commit 0671e3b delays the capture branch's registers by
+one buffer behind the gate and has the revision's tap session judge on the
+capacitance times 1.12. On the same placement the two leads came to 0.363
+and 0.375 ns on the flow's extraction scaled the same way, with insertion
+and skew unchanged within 0.02 ns (run record Clock tree of revision 2.0).
