@@ -230,14 +230,61 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 629,802 / 630,018
      - signoff
+   * - T2, trial syntheses at 26, 31, 32 and 33 taps
+     - 994df7c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - synthesis
+   * - C1 to C8, clock tree trials of 2.0
+     - 78f03b8
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_r2
+   * - R1, first 2.0 layout
+     - 83eb20f
+     - sign-off, 2.0
+     - +1.040
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 686,351
+     - signoff, clock_tree_r2
+   * - V6, three revisions, recorded
+     - cb9c333
+     - sign-off, 1.0, 1.1 and 2.0
+     - +1.042 (2.0)
+     - 0
+     - +0.090 (2.0)
+     - 1 (2.0)
+     - 0
+     - 686,110 (2.0)
+     - signoff, release, clock_tree_r2
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
 nothing (``drc_violations`` 0). Run D stopped at global placement on 78
 maximum-capacitance violations. Runs G1, G2 and P give the flow's own
 extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
-``signoff.csv`` holds the figures of run V4 for both configurations,
-``comino_acq`` (equal to those of V2) and ``comino_acq_eco1``, which later
-runs are compared with. E1 is the first sign-off run of the revision 1.1
-layout, on the same DEF as V4. It failed only its record check, because no
-figures of the revision were recorded yet.
+``signoff.csv`` holds the figures of run V6 for the three configurations,
+``comino_acq`` and ``comino_acq_eco1`` (equal to those of V4 and V2, since
+their layouts are the same byte for byte) and ``comino_acq_r2``, which later
+runs are compared with. E1 and R1 are the first sign-off runs of the
+revision 1.1 and 2.0 layouts. Each failed only its record check, because no
+figures of the revision were recorded yet; R1's own clock check also failed
+on two SRAM clock taps (``runs/signoff.rst``). The 2.0 rows give the
+revision's figures; the cell area is that of 2.0, and the 1.0 and 1.1 areas
+are those of V4. Runs T2 and C1 to C8 stopped at synthesis and at the clock
+tree stage by design. The global route of the released 2.0 layout ends
+with one overflowing Metal3 cell (none in R1), which detailed routing
+resolved with no violation.

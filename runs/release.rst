@@ -127,3 +127,45 @@ On the 1.0 layout the same run gave 4.65% again (31.539 against 1.466 mW),
 so the revision draws 0.022 mW more in the idle window and 0.023 mW more in
 the search window. The cause of that difference was not traced. The limits of the 1.0 figure (no glitch
 power, no decap leakage) hold for this one too.
+
+Revision 2.0 measurements
+=========================
+
+Run V6 (commit cb9c333, ``make signoff`` with ``--record`` from a clean
+clone with an empty build folder) built and signed off the three layouts and
+ran the project's own scripts on each. On revision 2.0 all nine passed.
+
+Clock switch in one dwell
+-------------------------
+
+On the revision 2.0 RTL, with the same two search blocks on one capture:
+
+.. code-block:: text
+
+   clock_switch: ID c0a10220, reports carry the block count
+   clock_switch: 16946 high and 16945 low pulses, 0 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock_switch: both switches inside pass 1
+   clock_switch: 16946 high and 16945 low pulses, 72 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock-switch: 7 peak reports identical in both runs
+   clock-switch: reversal: obey=1 phase=0.0 ns: 0 of 155 changes enabled both branches
+   clock-switch: reversal: obey=0 phase=28.8 ns: 88 of 155 changes enabled both branches
+
+The narrowest pulses are those of 1.0 and 1.1, and the seven reports of the
+two blocks are the same words as in 1.1 (the reason was not traced). With the ``clk_sel`` rule kept, no change
+enabled both branches at any of the four phases, against 77 to 88 of 155
+with it broken.
+
+Idle power
+----------
+
+.. code-block:: text
+
+   window        from ns        to ns  total mW   SRAM mW  cells mW  clock mW  leakage mW
+   search    4042192.016  5273307.164    34.604     0.227    34.377     7.669      0.0083
+   idle      5273632.190  5306968.190     1.505     0.002     1.503     0.689      0.0082
+   idle-power: standard cells: search 34.377 mW, idle 1.503 mW, ratio 4.37% (limit 15%)
+
+Search power rose by 2.8 mW over 1.1 with the six added taps, while the
+clock network fell by 0.9 mW with the new tree, and idle power stayed within
+0.02 mW of 1.1's, so the ratio fell from 4.71% to 4.37%. The limits of the
+1.0 figure (no glitch power, no decap leakage) hold for this one too.

@@ -41,3 +41,24 @@ comino_acq_eco1,setup_slack_ns,1.08112
 comino_acq_eco1,synth_cells,27644
 comino_acq_eco1,timed_endpoints,54940
 comino_acq_eco1,wire_length_um,1.96575e+06
+comino_acq_r2,bench_capture_cycles,480040
+comino_acq_r2,bench_dwell_cycles,16414
+comino_acq_r2,bench_idle_end_ns,5.30697e+06
+comino_acq_r2,bench_idle_start_ns,5.27363e+06
+comino_acq_r2,bench_search_end_ns,5.2733e+06
+comino_acq_r2,bench_search_start_ns,4.04219e+06
+comino_acq_r2,bench_taps,32
+comino_acq_r2,cell_area_um2,686110
+comino_acq_r2,core_area_um2,3.23338e+06
+comino_acq_r2,die_area_um2,3.31273e+06
+comino_acq_r2,dwell_overhead_cycles,16382
+comino_acq_r2,excepted_endpoints,224
+comino_acq_r2,exceptions,43
+comino_acq_r2,hold_slack_ns,0.090085
+comino_acq_r2,max_delays_ns,8.333
+comino_acq_r2,period_ns,8.333
+comino_acq_r2,power_mw,33.9332
+comino_acq_r2,setup_slack_ns,1.04226
+comino_acq_r2,synth_cells,31083
+comino_acq_r2,timed_endpoints,59740
+comino_acq_r2,wire_length_um,2.10748e+06

@@ -407,3 +407,52 @@ one buffer behind the gate and has the revision's tap session judge on the
 capacitance times 1.12. On the same placement the two leads came to 0.363
 and 0.375 ns on the flow's extraction scaled the same way, with insertion
 and skew unchanged within 0.02 ns (run record Clock tree of revision 2.0).
+
+Run V6: three revisions recorded
+--------------------------------
+
+On commit cb9c333, ``make signoff`` with ``SIGNOFF_FLAGS=--record`` and
+``SIGNOFF_JOBS=2`` from a clean clone with an empty build folder built the
+three layouts one after the other, then signed off 1.0 and 1.1 in turn and
+2.0 beside them, and ended with exit 0 after 104 minutes. The 1.0 and 1.1
+DEFs are those of V4 and V5 byte for byte (sha256 58081c0aa617 and
+c3cc1b2cb4d0). The 2.0 DEF is 646f25d7aeb9, the same as the layout built in
+the working folder from the same settings.
+
+.. code-block:: text
+
+   SIGNOFF PASS comino_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 274 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS comino_acq_r2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS comino_acq_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The revision's frozen check compared its ports, pins, pin order and outline
+with the 1.0 layout's and found them equal, and its goals include the tap
+figure at 32, the dwell overhead (16,382 against 16,392) and the die area.
+The whole report of 2.0 is kept beside this record as its console lines
+(``signoff_r2_report.txt``) and its figures (``signoff_r2_report.json``).
+
+The project's own scripts passed 9 of 9 on 2.0, and 8 of 9 on 1.0 and on
+1.1, with the size check a listed miss on both. The views of the three
+layouts were written, and the ECO path report of 1.1 passed. In the fast
+mode the worst setup paths of 2.0 are the non-coherent SRAM's read data into
+the flops at its pins, as in 1.0:
+
+.. code-block:: text
+
+   fast mode, slow corner, three worst setup paths:
+     slack +1.042 ns, clk_core: u_nc_ram.u_sram -> u_nc_ram.dout_q[3]$_DFF_P_
+   slow mode, slow corner, three worst setup paths:
+     slack +6.057 ns, path delay: u_scheduler.snap_len_q[0]$_DFF_PN0_ -> u_capture.last_word_q[10]$_DFF_PN0_
+   shift mode, slow corner, three worst setup paths:
+     slack +3.013 ns, gated clock: u_clock_switch.pll_enable_q$_DFF_NN0_ -> u_clock_switch.u_nand_pll
+   fast mode, fast corner, worst hold path:
+     slack +0.097 ns, clk_core: u_metric.ps_wr_data_q[23]$_DFF_PN0_ -> u_ps_ram1.u_sram
+   shift mode, fast corner, worst hold path:
+     slack +0.090 ns, clk_core: u_capture.busy_q$_DFF_PN1_ -> u_scheduler.u_busy_sync.meta_q$_DFF_PN1_
+
+The global route of 2.0 used 28.6% of Metal2, 20.5% of Metal3, 20.2% of
+Metal4 and 10.1% of Metal5, with one overflowing cell on Metal3 that
+detailed routing resolved; the router and the kit's deck found no
+violation.
