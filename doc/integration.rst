@@ -788,3 +788,150 @@ your patterns from the revision's scan netlist and chain description.
 
 ``scan_en`` still reaches 5,438 scan-enable pins, since the revision adds
 three scan flops and removes three.
+
+Revision 2.0
+------------
+
+Revision 2.0 has 32 correlator taps where 1.0 and 1.1 have 26, so a search
+pass tests 32 code phases of one bin in the same dwell, and a search block
+covers 16 bins (the Comino-ACQ interface, section Revision 2.0). ``ID``
+[7:0] reads 0x20, and everything of revision 1.1 stays. The block was laid
+out anew in the same outline and pin plan. The figures in this section come
+from run V6 on commit cb9c333, and ``make r2-views`` writes the revision's
+views to ``build/r2/flow/final/views``, with the same files and names as for
+1.0.
+
+What stays as in 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's frozen check compared the 2.0 layout with the 1.0
+layout and found every port, pin shape and pin order, the die and the core
+unchanged, so the block drops into the slot of 1.0. The supply pins, the
+power grid and its feed points, the mode constraints and the port budgets
+are those of 1.0, and the sections above on placement, power, clock
+switching, power-up and budgets hold for 2.0. The block's own static drop
+is 0.104% of 1.2 V at the workload's search power, against 0.079% for 1.0,
+well inside the share of the drop that the Power section leaves to your
+grid.
+
+Power
+~~~~~
+
+At the typical corner in the fast mode the block draws 33.9 mW in the
+workload's search window, against 31.4 mW in 1.0, because six more taps
+accumulate in every cycle. The clock network takes 7.4 mW of it, less than
+the 8.4 mW of 1.0, and the SRAMs 0.23 mW (the sign-off power check). With no
+search queued and capture stopped the standard cells draw 1.503 mW against
+34.377 mW, which is 4.37% (the project's idle-power check, limit 15%). The
+decap leakage is not included, as for 1.0.
+
+Clock output latency
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree of 2.0 is new, so ``clk_core_out`` and the register mean have
+new latencies. They are taken as in Clocks above, from the revision's
+hand-off constraints of each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Mode, source
+     - Corner
+     - ``clk_core_out`` (ns)
+     - Register mean (ns)
+     - ``clk_core_out`` after the mean (ns)
+   * - fast, ``clk_pll``
+     - slow
+     - 2.121 to 2.411
+     - 2.129
+     - +0.137
+   * -
+     - typical
+     - 1.315 to 1.505
+     - 1.337
+     - +0.073
+   * -
+     - fast
+     - 0.865 to 0.996
+     - 0.888
+     - +0.042
+   * - slow, ``clk_tcxo``
+     - slow
+     - 2.146 to 2.435
+     - 2.154
+     - +0.137
+   * -
+     - typical
+     - 1.331 to 1.519
+     - 1.352
+     - +0.073
+   * -
+     - fast
+     - 0.875 to 1.004
+     - 0.897
+     - +0.042
+   * - shift, ``scan_clk``
+     - slow
+     - 2.053 to 2.311
+     - 2.045
+     - +0.137
+   * -
+     - typical
+     - 1.256 to 1.423
+     - 1.266
+     - +0.073
+   * -
+     - fast
+     - 0.814 to 0.926
+     - 0.828
+     - +0.042
+
+``clk_core_out`` now reaches its pin up to 0.137 ns after the block's
+registers see the edge at the slow corner, where 1.0 gives 0.053 ns. The
+register mean moved 0.068 ns later than in 1.0 and ``clk_core_out`` 0.152 ns
+later. Take the larger figure from the budget of the
+block's inputs if your host or allocator runs from ``clk_core_out``. The
+sign-off command's port checks passed on the revision with these latencies.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by the same rule as in 1.0 and hold the 480 more
+flops of the added taps. Regenerate your patterns from the revision's scan
+netlist and chain description: each pattern needs 734 shift cycles where
+1.0 needs 674.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 1.0 flops
+     - 674
+     - 673
+     - 674
+     - 673
+     - 674
+     - 673
+     - 674
+     - 673
+   * - 2.0 flops
+     - 734
+     - 733
+     - 734
+     - 733
+     - 734
+     - 733
+     - 734
+     - 733
+
+``scan_en`` reaches 5,918 scan-enable pins, and every chain shifts in the
+scan shift run of the final netlist.

@@ -463,6 +463,11 @@ leaves it as it is.
 the other bank. ``STATUS.PS_BANK`` is the partial-sum bank that the host
 reads. ``STATUS.SNAPSHOT`` and ``STATUS.BIN`` give the snapshot and bin of the
 pass under way, and ``STATUS.CANDIDATES`` the entries of the best-peak list.
+Between the snapshots of a block, ``STATUS.SNAPSHOT`` already gives the next
+snapshot one cycle before ``CAPTURING`` rises for its capture, while
+``STATUS.BIN`` still gives the last bin of the snapshot before. To wait for a
+snapshot's passes, you should therefore wait for ``CAPTURING`` to rise and
+fall, or for ``SNAP_VALID``, rather than for ``SNAPSHOT`` and ``BIN`` alone.
 
 Commands
 ~~~~~~~~

@@ -1322,7 +1322,7 @@ and 511.
        after the last sample
      - 50
      - 56
-   * - Next-bin pass at full length, 16,368 + TAPS + 20
+   * - Next-bin pass at full length, at most 16,368 + TAPS + 20
      - 16,414
      - 16,420
    * - Dwell cycles that the goal allows, 16,392 + TAPS
@@ -1446,7 +1446,7 @@ The macros, pins, keep-outs, SRAM read flops, scan chains and power grid are
 placed by the 1.0 hooks, unchanged, since none of them takes the tap count
 as a setting. The chains are stitched by the same hook, but they are longer
 with 480 more registers: eight chains of 733 or 734 flops, where 1.0 has
-671 to 676. The picture is the placed design of revision 2.0 coloured by
+673 or 674. The picture is the placed design of revision 2.0 coloured by
 unit (``make r2-unit-picture``), and the tables give the cells of each unit
 and the centres of the tap groups in the placed designs of 1.0 and 2.0
 (die coordinates, the core starting 10 um in).
@@ -1571,9 +1571,10 @@ therefore stays at eight sinks, and the tree was designed around that limit
 rather than by relaxing it. No design rule of 2.0 differs from 1.0, so
 revision 2.0 adds no constraint file.
 
-Most of the clock power of 1.0 is in the leaf level. A power run of the 1.1
-layout on the workload's search window gave 5.4 of its 8.5 mW in the 790
-buffers that drive registers and SRAM clock pins, and 2.5 mW of that is the
+Most of the clock power of 1.0 is in the leaf level. A breakdown by cell of
+the 1.1 layout's power on the workload's search window (run record Clock
+tree of revision 2.0) gave 5.4 of its 8.5 mW in the 790
+buffers and inverters that drive registers and SRAM clock pins, and 2.5 mW of that is the
 buffers' internal power, mostly in sizes 4, 8 and 16 that the tree builder
 chose for wire lengths that a leaf does not have. A leaf net carries eight
 register clock pins of 2.9 fF each at the typical corner (``sg13g2_sdfrbpq_1``),
@@ -1592,8 +1593,9 @@ hundreds of microns long. In ``flow/config_r2.mk`` the tree builder is given:
    * - ``-sink_clustering_size``
      - 8, the fanout limit
    * - ``-sink_clustering_buffer``
-     - ``sg13g2_buf_2``, the smallest size whose register edges stay inside
-       the slew limit with margin; the clock check reports the largest edge
+     - ``sg13g2_buf_2``, the leaf size with the least clock power of the
+       trials, whose register edges stay inside the slew limit; the clock
+       check reports the largest edge
    * - ``-tree_buf``
      - ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the
        levels above the leaves
@@ -1604,7 +1606,8 @@ The trials behind these settings were judged at the clock tree stage, and
 the chosen one and the settings of 1.0 through routing. They are in the run
 record Clock tree of revision 2.0. Cluster drivers of size 1 gave edges of
 190 ps at the slow corner and more power, with 1,640 drivers against 918. A
-bound of 60 um on a cluster's span gave 1,471 clusters and more power.
+bound of 60 um on a cluster's span, tried without inverters, gave 1,471
+clusters and more power.
 Upper levels of sizes 4 and 8 only gave more cells and more power. On the
 workload the chosen tree draws 18% less clock power per register than the
 tree of 1.1.
