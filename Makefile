@@ -99,7 +99,8 @@ picture: r2-final
 
 # Every check of the sign-off command on the routed design, then the
 # project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"
-# for a release run)
+# for a release run). Each run's lines go to a log beside its folder, printed
+# when it ends, since the runs of 1.0 and 2.0 may run side by side.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG = signoff/comino_acq_eco1.toml
 
@@ -117,8 +118,9 @@ signoff:
 SIGNOFF_JOBS ?= 1
 
 signoff-releases: final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/full.log; \
 	$(MAKE) signoff-excerpt || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
@@ -128,8 +130,9 @@ signoff-releases: final
 # Revision 1.1 from the 1.0 layout: the ECO stage, the sign-off command on
 # its configuration, then the same own checks and views as for 1.0
 eco1-signoff: eco1-sources eco1-final
-	status=0; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1_full || status=1; \
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1_full > $(SIGNOFF_OUT)/eco1_full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/eco1_full.log; \
 	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/eco1_full $(FLOW_BUILD)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
 	    $(SIGNOFF_OUT)/eco1_excerpt.txt || status=1; \
 	$(MAKE) eco1-paths || status=1; \
@@ -305,8 +308,9 @@ R2_RESULTS_DIR = $(R2_FLOW_DIR)/results/ihp-sg13g2/comino_acq/base
 R2_CHECKS = $(R2)/checks
 
 r2-signoff: r2-sources r2-final
-	status=0; \
-	signoff run $(R2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r2_full || status=1; \
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(R2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r2_full > $(SIGNOFF_OUT)/r2_full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/r2_full.log; \
 	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/r2_full $(R2_FLOW_DIR)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
 	    $(SIGNOFF_OUT)/r2_excerpt.txt || status=1; \
 	$(MAKE) r2-own-checks || status=1; \
