@@ -239,7 +239,12 @@ Each changed check was run on bad inputs, all of them copies under
   out or unloaded buffers added: 27,899 and 34,101 cells fail, 27,900 and
   34,100 pass.
 
-Not checked here: the clock check on 1.0 with corner parasitics, which the
-record run of revision 2.0 gives (run record Sign-off runs), and the
-remaining own checks (floorplan, scan shift, clock switch, four-state run and
-idle power), which did not change and were not run again here.
+Run V6 then ran the changed clock check on the release 1.0 layout with the
+parasitics of its own sign-off run. It gave the figures of 1.1 within 1 ps:
+insertion 2.545 and 2.584 ns and skew 0.401 ns at the slow corner, 1.106 and
+1.124 ns and 0.208 ns at the fast corner, and SRAM clock leads of 0.362 to
+0.447 ns.
+
+Not checked here: the remaining own checks (floorplan, scan shift, clock
+switch, four-state run and idle power), which did not change and were not
+run again for this record.
