@@ -796,8 +796,9 @@ Revision 2.0 has 32 correlator taps where 1.0 and 1.1 have 26, so a search
 pass tests 32 code phases of one bin in the same dwell, and a search block
 covers 16 bins (the Comino-ACQ interface, section Revision 2.0). ``ID``
 [7:0] reads 0x20, and everything of revision 1.1 stays. The block was laid
-out anew in the same outline and pin plan. The figures in this section come
-from run V6 on commit cb9c333, and ``make r2-views`` writes the revision's
+out anew in the same outline and pin plan. Release 2.0 is commit 00566e3,
+whose release run V7 rebuilt the layout of run V6 byte for byte. The figures
+in this section come from run V6 on commit cb9c333, and ``make r2-views`` writes the revision's
 views to ``build/r2/flow/final/views``, with the same files and names as for
 1.0.
 

@@ -270,6 +270,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 686,110 (2.0)
      - signoff, release, clock_tree_r2
+   * - V7, three revisions, release compared
+     - 00566e3
+     - sign-off, 1.0, 1.1 and 2.0
+     - +1.042 (2.0)
+     - 0
+     - +0.090 (2.0)
+     - 1 (2.0)
+     - 0
+     - 686,110 (2.0)
+     - signoff
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found

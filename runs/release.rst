@@ -169,3 +169,8 @@ Search power rose by 2.8 mW over 1.1 with the six added taps, while the
 clock network fell by 0.9 mW with the new tree, and idle power stayed within
 0.02 mW of 1.1's, so the ratio fell from 4.71% to 4.37%. The limits of the
 1.0 figure (no glitch power, no decap leakage) hold for this one too.
+
+Release run V7 (commit 00566e3, ``make signoff`` with ``--release``) rebuilt
+the same three layouts and gave the same figures: the narrowest pulses of
+4,167 and 4,166 ps with seven identical reports on every revision, and idle
+ratios of 4.37% (2.0), 4.71% (1.1) and 4.65% (1.0).

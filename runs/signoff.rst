@@ -456,3 +456,28 @@ The global route of 2.0 used 28.6% of Metal2, 20.5% of Metal3, 20.2% of
 Metal4 and 10.1% of Metal5, with one overflowing cell on Metal3 that
 detailed routing resolved; the router and the kit's deck found no
 violation.
+
+Run V7: release 2.0 compared with its record
+--------------------------------------------
+
+On commit 00566e3, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` and
+``SIGNOFF_JOBS=2`` from a clean clone with an empty build folder rebuilt the
+three layouts byte for byte as V6 (DEF sha256 58081c0aa617, c3cc1b2cb4d0 and
+646f25d7aeb9) and compared every figure of each configuration with V6's
+record:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed, 286 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq_r2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS comino_acq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own scripts passed 9 of 9 on 2.0 and 8 of 9 on 1.0 and 1.1,
+with the size check a listed miss of both releases. The release runs took
+the rows of ``signoff/pending`` that name those misses without a complaint.
+The views of the three layouts and the ECO path report of 1.1 passed, and
+the make target ended with exit 0 after 76 minutes.
