@@ -158,31 +158,49 @@ OWN_CHECKS = check-size check-gating check-gating-final check-floorplan clock-ch
 own-checks: final
 	$(MAKE) --no-print-directory own-checks-run OWN_SYNTH_STAGE= OWN_FINAL_STAGE= FLOORPLAN_STAGE= CLOCK_CHECK_STAGE=
 
-# A check that fails while OWN_PENDING holds a row with the key
-# OWN_NAME/CHECK is a listed miss. It is printed with the row's reason and
-# does not fail the run. A listed check that passes fails the run until its
-# row is removed, as a sign-off row under which nothing fails must go.
+# A failed check is a listed miss only where OWN_PENDING holds a row with
+# the key OWN_NAME/CHECK/FIGURE for each figure that the check names in a
+# line ending in "FAIL FIGURE", and where it printed no other FAIL line. Any
+# other failure of that check still fails the run. A row whose figure did not
+# fail, and a row with no figure, fail the run until they are removed. Each
+# check's output is kept in OWN_OUT/own_checks.
 OWN_NAME ?= comino_acq
 OWN_PENDING ?= signoff/pending
 
 own-checks-run:
-	@passed=0; failures=""; listed=""; \
+	@passed=0; failures=""; listed=""; mkdir -p $(OWN_OUT)/own_checks; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
-	    reason=$$(awk -v key="$(OWN_NAME)/$$check" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print; exit }' \
-	        $(wildcard $(OWN_PENDING)) /dev/null); \
-	    if $(MAKE) --no-print-directory $$check; then \
-	        if [ -n "$$reason" ]; then \
-	            failures="$$failures $$check"; \
-	            echo "own-checks: $$check passed, but $(OWN_PENDING) lists it as a miss: remove the row $(OWN_NAME)/$$check"; \
-	        else \
-	            passed=$$((passed + 1)); echo "own-checks: $$check passed"; \
-	        fi; \
-	    elif [ -n "$$reason" ]; then \
-	        listed="$$listed $$check"; echo "own-checks: $$check listed miss: $$reason"; \
-	    else \
-	        failures="$$failures $$check"; echo "own-checks: $$check FAILED"; \
-	    fi; \
+	    log=$(OWN_OUT)/own_checks/$$check.log; \
+	    { PYTHONUNBUFFERED=1 $(MAKE) --no-print-directory $$check; echo $$? > $$log.status; } 2>&1 | tee $$log; \
+	    awk -v key="$(OWN_NAME)/$$check" -v status="$$(cat $$log.status)" -v pending="$(or $(wildcard $(OWN_PENDING)),/dev/null)" \
+	        -v check="$$check" -v file="$(OWN_PENDING)" ' \
+	        FILENAME == pending && $$1 == key { bare = 1; next } \
+	        FILENAME == pending && index($$1, key "/") == 1 { \
+	            figure = substr($$1, length(key) + 2); $$1 = ""; sub(/^ +/, ""); row[figure] = $$0; rows++; next } \
+	        FILENAME == pending { next } \
+	        /(^|[^A-Za-z])FAIL(ED)?([^A-Za-z]|$$)/ { \
+	            if (match($$0, /FAIL [a-z][a-z0-9_]*$$/)) { named[substr($$0, RSTART + 5)] = 1; naming++ } else unnamed++ } \
+	        END { \
+	            if (bare) { print "own-checks: " check ": the row " key " in " file " names no figure"; exit 1 } \
+	            if (status == 0) { \
+	                if (!rows) exit 0; \
+	                for (figure in row) print "own-checks: " check " passed, but " file " lists " key "/" figure ": remove the row"; \
+	                exit 1 } \
+	            if (!rows) exit 1; \
+	            problem = 0; \
+	            if (!naming) { print "own-checks: " check ": no FAIL line names a figure"; problem = 1 } \
+	            if (unnamed) { print "own-checks: " check ": " unnamed " FAIL lines name no figure"; problem = 1 } \
+	            for (figure in named) if (!(figure in row)) { print "own-checks: " check ": figure " figure " failed and is not listed"; problem = 1; } \
+	            for (figure in row) if (!(figure in named)) { print "own-checks: " check ": " file " lists " key "/" figure ", which did not fail: remove the row"; problem = 1 } \
+	            if (problem) exit 1; \
+	            for (figure in row) print "own-checks: " check " listed miss " figure ": " row[figure]; \
+	            exit 2 }' $(or $(wildcard $(OWN_PENDING)),/dev/null) $$log; \
+	    case $$? in \
+	        0) passed=$$((passed + 1)); echo "own-checks: $$check passed";; \
+	        2) listed="$$listed $$check";; \
+	        *) failures="$$failures $$check"; echo "own-checks: $$check FAILED";; \
+	    esac; \
 	done; \
 	echo "own-checks: $(OWN_NAME): $$passed of $(words $(OWN_CHECKS)) passed$${listed:+, listed miss:$$listed}$${failures:+, failed:$$failures}"; \
 	[ -z "$$failures" ]

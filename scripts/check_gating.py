@@ -387,6 +387,14 @@ def holds_own_value(design, flop, depth_limit, self_limit):
     return (low & ~high & mask) == 0 and (high & ~low & mask) != 0
 
 
+def is_constant(design, source):
+    """Whether a clock source is a tie cell or a literal."""
+    kind, name = source
+    if kind == "port":
+        return bool(re.match(r"\d+'[bh][01]$", name))
+    return kind == "cell" and design.kind(name) == "tie"
+
+
 def base_name(name):
     """Register name without bit indices and the synthesis suffix."""
     name = name.split("$", 1)[0]
@@ -422,9 +430,16 @@ def main():
         root_patterns = list(rule["root_gates"])
         recirculating = list(rule["recirculating"])
         ungated = list(rule["ungated"])
+        spare_patterns = list(rule["spares"]["flops"])
+        if not spare_patterns or not rule["spares"].get("reason"):
+            raise ValueError("the spares table needs flops and a reason")
         for group in recirculating + ungated:
             if not group.get("names") or not group.get("reason"):
                 raise ValueError(f"group {group} needs names and a reason")
+            for key in ("sometimes", "newer"):
+                stray = [name for name in group.get(key, []) if name not in group["names"]]
+                if stray:
+                    raise ValueError(f"{key} names {stray} are not among the names of group {group['names']}")
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read the rule {arguments.rule}: {error}")
     say(f"rule {arguments.rule}: smallest gated group {smallest} flops, "
@@ -465,12 +480,16 @@ def main():
     cache = {}
     behind = defaultdict(list)
     kind_of = {}
+    constant = {}
     for flop in flops:
         clock = design.instances[flop][1].get("CLK")
         if clock is None:
             fail(f"{flop} has no clock")
         source = clock_source(design, clock, cache)
-        if source[0] == "gate":
+        if is_constant(design, source):
+            constant[flop] = source[1]
+            kind_of[flop] = "constant"
+        elif source[0] == "gate":
             behind[source[1]].append(flop)
             kind_of[flop] = "leaf" if source[1] in leaves else "root"
         else:
@@ -486,19 +505,30 @@ def main():
             subtree[step] += len(behind[gate])
             step = parent[step]
 
+    # Set the spare flops apart
+    spares = {flop for flop in flops if matches(flop, spare_patterns)}
+    unclocked_spares = sorted(flop for flop in spares if flop in constant)
+    used_spares = sorted(spares - set(unclocked_spares))
+    design_flops = [flop for flop in flops if flop not in spares]
+
     # Find the flops that hold by a recirculating mux
-    holding = [flop for flop in flops if holds_own_value(design, flop, depth_limit, self_limit)]
+    holding = [flop for flop in design_flops if holds_own_value(design, flop, depth_limit, self_limit)]
 
     # Table of counts and fractions
-    total = len(flops)
-    counts = Counter(kind_of.values())
+    total = len(design_flops)
+    counts = Counter(kind_of[flop] for flop in design_flops)
     print()
     print(f"{'flops':36s} {'count':>7s} {'share':>7s}")
     for label, key in (("behind a leaf gate", "leaf"), ("behind a root gate only", "root"),
-                       ("on an ungated clock", "ungated")):
+                       ("on an ungated clock", "ungated"), ("on a constant clock", "constant")):
         print(f"{label:36s} {counts[key]:7d} {100.0 * counts[key] / total:6.1f}%")
     print(f"{'holding by a recirculating mux':36s} {len(holding):7d} {100.0 * len(holding) / total:6.1f}%")
-    print(f"{'all':36s} {total:7d} {100.0:6.1f}%")
+    print(f"{'all but the spares':36s} {total:7d} {100.0:6.1f}%")
+    print(f"{'spare flops, clock tied off':36s} {len(unclocked_spares):7d}")
+    print(f"{'spare flops in use, clocked':36s} {len(used_spares):7d}")
+    for flop in used_spares:
+        where = "on an ungated clock" if kind_of[flop] == "ungated" else f"behind a {kind_of[flop]} gate"
+        print(f"  in use: {flop} {where}")
     leaf_sizes = sorted((len(behind[gate]), gate) for gate in leaves)
     print()
     print(f"clock gates: {len(roots)} root, {len(leaves)} leaf")
@@ -510,8 +540,8 @@ def main():
     print()
 
     if arguments.list:
-        for key in ("leaf", "root", "ungated"):
-            groups = Counter(base_name(flop) for flop in flops if kind_of[flop] == key)
+        for key in ("leaf", "root", "ungated", "constant"):
+            groups = Counter(base_name(flop) for flop in design_flops if kind_of[flop] == key)
             print(f"{key}: " + ", ".join(f"{name} ({count})" for name, count in sorted(groups.items())))
         groups = Counter(base_name(flop) for flop in holding)
         print("recirculating: " + ", ".join(f"{name} ({count})" for name, count in sorted(groups.items())))
@@ -526,31 +556,43 @@ def main():
     for name, count in sorted(loose.items()):
         failures.append(f"{name}: {count} flops hold by a recirculating mux outside the allowed groups")
     free = Counter()
-    for flop in flops:
+    for flop in design_flops:
         if kind_of[flop] == "ungated" and find_group(base_name(flop), ungated) is None:
             free[base_name(flop)] += 1
     for name, count in sorted(free.items()):
         failures.append(f"{name}: {count} flops on an ungated clock outside the allowed groups")
+    for flop in sorted(set(design_flops) & set(constant)):
+        failures.append(f"{flop}: clock tied to a constant by {constant[flop]}, and not a spare flop")
     for size, gate in leaf_sizes:
         if size < smallest:
             failures.append(f"{gate}: leaf gate with {size} flops, fewer than the smallest group of {smallest}")
 
-    used = Counter()
-    for flop in holding:
-        group = find_group(base_name(flop), recirculating)
-        if group is not None:
-            used[id(group)] += 1
-    for flop in flops:
-        if kind_of[flop] == "ungated":
-            group = find_group(base_name(flop), ungated)
+    # Refuse an allowed group or name that no flop falls under. A stale or
+    # misspelt name would otherwise let a later register through unseen.
+    present = Counter(base_name(flop) for flop in design_flops)
+    notes = []
+    for kind, groups, members in (("recirculating", recirculating, holding),
+                                  ("ungated", ungated, [flop for flop in design_flops if kind_of[flop] == "ungated"])):
+        claimed = defaultdict(list)
+        for flop in members:
+            group = find_group(base_name(flop), groups)
             if group is not None:
-                used[id(group)] += 1
-    # Refuse an allowed group that matches nothing. A stale or misspelt group
-    # would otherwise let a later register through unseen.
-    for kind, groups in (("recirculating", recirculating), ("ungated", ungated)):
+                claimed[id(group)].append(base_name(flop))
         for group in groups:
-            if not used[id(group)]:
+            if not claimed[id(group)]:
                 failures.append(f"{kind} group {group['names']}: no flop falls in it")
+            for name in group["names"]:
+                if any(fnmatch.fnmatchcase(member, name) for member in claimed[id(group)]):
+                    continue
+                anywhere = sum(count for register, count in present.items() if fnmatch.fnmatchcase(register, name))
+                if name in group.get("newer", []) and anywhere == 0:
+                    notes.append(f"{kind} name {name}: no such register in this netlist, allowed as newer")
+                elif name in group.get("sometimes", []) and anywhere > 0:
+                    notes.append(f"{kind} name {name}: {anywhere} flops, none falls under it here, allowed as sometimes")
+                else:
+                    failures.append(f"{kind} name {name}: no flop falls under it ({anywhere} flops of that name)")
+    for text in notes:
+        say(f"note: {text}")
 
     for text in failures:
         say(text)

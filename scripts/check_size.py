@@ -9,9 +9,9 @@ TOLERANCE = 0.10
 CELL = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(")
 
 
-def fail(text):
+def fail(text, figure=None):
     print(f"check_size: {text}")
-    print("check_size: FAIL")
+    print(f"check_size: FAIL {figure}" if figure else "check_size: FAIL")
     sys.exit(1)
 
 
@@ -47,11 +47,11 @@ def main():
     print(f"check_size: {cells} cells and {macros} SRAM macros, {change:+.1f}% against the planned {PLANNED} "
           f"({low} to {high})")
     if macros != 9:
-        fail(f"{macros} SRAM macros, the design has 9")
+        fail(f"{macros} SRAM macros, the design has 9", "macros")
     if cells < low:
-        fail(f"{cells} cells lie below {low}")
+        fail(f"{cells} cells lie below {low}", "lower_bound")
     if cells > high:
-        fail(f"{cells} cells lie above {high}")
+        fail(f"{cells} cells lie above {high}", "upper_bound")
     print("check_size: PASS")
 
 
