@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff-releases r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: signoff-releases r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -378,6 +378,55 @@ r2-placed-check: r2-place
 
 r2-scan-shift-placed: r2-place
 	SCAN_SHIFT_BUILD=$(abspath $(R2_CHECKS))/scan_shift_placed $(PYTHON) tests/scan_shift/run.py $(R2_PLACE_DEF)
+
+# Revision 2.1: the revision 2.0 sources with the stepping field, and the
+# rehearsal of a metal-only fix on top of them, each in a copy under build/.
+# A patch that no longer applies exactly fails.
+R21 = build/r21
+R21_SRC = $(R21)/src
+R21_CONFIG = signoff/comino_acq_r21.toml
+R21_PATCHES = $(R2_PATCHES) eco/stepping.patch eco/tb_stepping.patch
+R21M = build/r21m
+R21M_SRC = $(R21M)/src
+R21M_CONFIG = signoff/comino_acq_r21_metal.toml
+R21M_PATCHES = $(R21_PATCHES) eco/rehearsal.patch eco/tb_rehearsal.patch
+
+r21-sources: $(R21_SRC)/applied
+
+$(R21_SRC)/applied: $(R21_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(R21_SRC)
+	mkdir -p $(R21_SRC)
+	cp -r rtl tb $(R21_SRC)/
+	for patch in $(R21_PATCHES); do \
+	    echo "r21-sources: applying $$patch"; \
+	    patch -p1 -F0 --no-backup-if-mismatch -d $(R21_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Revision 2.1 testbench on the patched RTL, with the lock and design checks
+r21-bench: r21-sources
+	signoff run $(R21_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/r21_bench
+
+# Coverage and mutants on the patched RTL
+r21-mutants: r21-sources
+	signoff run $(R21_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/r21_mutants
+
+# Sources of the rehearsal, which is not released
+r21m-sources: $(R21M_SRC)/applied
+
+$(R21M_SRC)/applied: $(R21M_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(R21M_SRC)
+	mkdir -p $(R21M_SRC)
+	cp -r rtl tb $(R21M_SRC)/
+	for patch in $(R21M_PATCHES); do \
+	    echo "r21m-sources: applying $$patch"; \
+	    patch -p1 -F0 --no-backup-if-mismatch -d $(R21M_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Rehearsal testbench on its patched RTL, with the lock and design checks
+r21m-bench: r21m-sources
+	signoff run $(R21M_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/r21m_bench
 
 clean:
 	rm -rf build/flow build/signoff build/eco1 build/r2
