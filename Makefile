@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff-releases r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: signoff-releases signoff-r2-lane r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -41,6 +41,20 @@ mutants:
 clock-switch:
 	RTL_DIR=$(abspath $(OWN_RTL_DIR)) CLOCK_SWITCH_BUILD=$(abspath $(OWN_OUT))/clock_switch tests/clock_switch/run.sh
 
+# Gate-level clock switch
+# The same run on a routed netlist, with SDF delays from the parasitics of
+# that layout's sign-off run at the slow and fast corners. GLS_SPEF_DIR is the
+# run's parasitics folder. Revision 2.0 is the default.
+GLS_NETLIST ?= build/r2/flow/final/comino_acq.v
+GLS_SPEF_DIR ?= $(SIGNOFF_OUT)/r2_full/parasitics
+GLS_OUT ?= build/gls/r2
+
+.PHONY: clock-switch-gates
+clock-switch-gates:
+	$(MAKE) --no-print-directory gate-sdf GATE_SDF_NETLIST=$(abspath $(GLS_NETLIST)) \
+	    GATE_SDF_PARASITICS=$(abspath $(GLS_SPEF_DIR)) GATE_SDF_DIR=$(abspath $(GLS_OUT))/sdf
+	$(PYTHON) tests/clock_switch/run_routed.py $(GLS_NETLIST) $(GLS_OUT)/sdf $(GLS_OUT)
+
 # No unknown control output after reset, in four states
 four-state:
 	RTL_DIR=$(abspath $(OWN_RTL_DIR)) FOUR_STATE_BUILD=$(abspath $(OWN_OUT))/four_state tests/four_state/run.sh
@@ -69,10 +83,12 @@ scan-shift-placed: place
 
 # The test command: every CI step in turn, counted, so that one failure
 # does not hide the next
-# The design in work is revision 2.0; 1.0 and 1.1 keep only their bench
-# runs here, since make signoff rebuilds and signs off both.
-CI_STEPS = bench eco1-bench r2-mutants r2-flow-ci r2-check-size r2-check-gating r2-early r2-placed-check \
-    r2-scan-shift-placed r2-clock-switch r2-four-state
+# Revision 2.0 is the layout in work; 1.0 and 1.1 keep only their bench
+# runs here, since make signoff rebuilds and signs off both. Revision 2.1 and
+# its rehearsal add their patched sources with the lock, design and bench
+# checks, and 2.1 its coverage and mutants.
+CI_STEPS = bench eco1-bench r2-mutants r21-mutants r21m-bench r2-flow-ci r2-check-size r2-check-gating r2-early \
+    r2-placed-check r2-scan-shift-placed r2-clock-switch r2-four-state
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -92,10 +108,12 @@ ci:
 sources:
 	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
-# Small layout picture for the README, of the revision 2.0 layout, from the
-# flow's picture
-picture: r2-final
-	convert build/r2/flow/final/layout.png -resize 600x -colors 64 doc/layout.png
+# Small layout picture for the README, of the revision 2.1 layout with its
+# spare clusters marked
+picture: r21-final
+	cd build/r21/final && QT_QPA_PLATFORM=offscreen FINAL_DIR=$(CURDIR)/build/r21/final IMAGE_FILE=$(CURDIR)/build/r21/final/die.png \
+	    openroad -no_init -exit $(CURDIR)/flow/spare_image.tcl > spare_image.log 2>&1 || { tail -20 spare_image.log; exit 1; }
+	$(PYTHON) scripts/spare_picture.py build/r21/final/die.png build/r21/final/comino_acq.def doc/layout.png
 
 # Every check of the sign-off command on the routed design, then the
 # project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"
@@ -105,17 +123,24 @@ SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG = signoff/comino_acq_eco1.toml
 
 signoff:
-	$(MAKE) --no-print-directory final eco1-final r2-final
+	$(MAKE) --no-print-directory final eco1-final r2-final r21-synth r21-final
 	status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-releases r2-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-releases signoff-r2-lane || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; fi; \
 	exit $$status
 
-# Release 1.0 and its ECO revision 1.1, one after the other; revision 2.0
-# only reads the 1.0 layout's final DEF, so SIGNOFF_JOBS=2 runs it beside
-# them. The three layouts are built first, one after the other, since the
-# flow's stages are steps of one folder.
+# Release 1.0 and its ECO revision 1.1, one after the other, and beside them
+# with SIGNOFF_JOBS=2 revision 2.0 and its base-layer revision 2.1, one after
+# the other; 2.0 only reads the 1.0 layout's final DEF. The four layouts are
+# built first, one after the other, since each revision starts from the
+# layout before it.
 SIGNOFF_JOBS ?= 1
+
+signoff-r2-lane: r2-final r21-final
+	status=0; \
+	$(MAKE) --no-print-directory r2-signoff || status=1; \
+	$(MAKE) --no-print-directory r21-signoff || status=1; \
+	exit $$status
 
 signoff-releases: final
 	status=0; mkdir -p $(SIGNOFF_OUT); \
@@ -428,5 +453,86 @@ $(R21M_SRC)/applied: $(R21M_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 r21m-bench: r21m-sources
 	signoff run $(R21M_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/r21m_bench
 
+# Revision 2.1 from its base-layer stage on the 2.0 layout: the sign-off
+# command on its configuration, then the own checks of 2.0 with the spare
+# check and the clock switch at gate level, and the views with the spare list
+R21_FLOW_DIR = $(R21)/flow
+R21_RESULTS_DIR = $(R21_FLOW_DIR)/results/ihp-sg13g2/comino_acq/base
+R21_CHECKS = $(R21)/checks
+R21_CLUSTERS = 74
+R21_OWN_CHECKS = $(OWN_CHECKS) check-spares clock-switch-gates
+
+r21-signoff: r21-sources r21-synth r21-final
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(R21_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r21_full > $(SIGNOFF_OUT)/r21_full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/r21_full.log; \
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/r21_full $(R2_FLOW_DIR)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
+	    $(SIGNOFF_OUT)/r21_excerpt.txt || status=1; \
+	$(MAKE) r21-own-checks || status=1; \
+	$(MAKE) r21-views || status=1; \
+	exit $$status
+
+r21-own-checks: r21-final
+	$(MAKE) --no-print-directory own-checks-run OWN_NAME=comino_acq_r21 OWN_CHECKS="$(R21_OWN_CHECKS)" \
+	    OWN_RTL_DIR=$(R21_SRC)/rtl OWN_BENCH=$(R21_SRC)/tb/comino_acq_tb.sv \
+	    OWN_SYNTH=$(R21)/synth/comino_acq.v OWN_NETLIST=$(R21)/final/comino_acq.v \
+	    OWN_DEF=$(R21)/final/comino_acq.def OWN_OUT=$(R21_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(R21)/final/comino_acq.def) FLOORPLAN_STAGE= \
+	    CLOCK_CHECK_DB=$(abspath $(R21_RESULTS_DIR))/6_final.odb CLOCK_CHECK_DEF=$(abspath $(R21_RESULTS_DIR))/6_final.def \
+	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/r21_full) \
+	    CLOCK_CHECK_DIR=$(abspath $(R21_CHECKS))/clock_check CLOCK_CHECK_STAGE= \
+	    SPARE_CLUSTERS=$(R21_CLUSTERS) SPARE_STEPPING=1 \
+	    GLS_NETLIST=$(R21)/final/comino_acq.v GLS_SPEF_DIR=$(SIGNOFF_OUT)/r21_full/parasitics \
+	    GLS_OUT=$(R21_CHECKS)/clock_switch_gates
+
+# Hand-off views of revision 2.1, by the recipe of make views, and the list
+# of spare cells for the chip's metal-only fixes
+r21-views:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
+	    VIEWS_RESULTS=$(abspath $(R21_RESULTS_DIR)) VIEWS_SCAN_DB=$(abspath $(R21_RESULTS_DIR))/6_final.odb \
+	    VIEWS_DIR=$(CURDIR)/$(R21)/final/views VIEWS_LOGS=$(CURDIR)/$(R21)/final/views_logs \
+	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/r21_full \
+	    VIEWS_LABEL="of revision 2.1 with DEF sha256 $$(sha256sum $(R21_RESULTS_DIR)/6_final.def 2>/dev/null | cut -c1-12)"
+	$(PYTHON) scripts/spare_list.py $(R21)/final/comino_acq.def --out $(R21)/final/views/comino_acq_spares.csv
+
+# The rehearsal of a metal-only revision, outside make signoff: its stage on
+# the 2.1 layout, the sign-off command, and the own checks of 2.1 with the
+# spares that the change file uses
+R21M_FLOW_DIR = $(R21M)/flow
+R21M_RESULTS_DIR = $(R21M_FLOW_DIR)/results/ihp-sg13g2/comino_acq/base
+R21M_CHECKS = $(R21M)/checks
+R21M_OWN_CHECKS = $(OWN_CHECKS) check-spares
+
+r21m-signoff: r21m-sources r21m-synth r21m-final
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(R21M_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r21m_full > $(SIGNOFF_OUT)/r21m_full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/r21m_full.log; \
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/r21m_full $(R2_FLOW_DIR)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
+	    $(SIGNOFF_OUT)/r21m_excerpt.txt || status=1; \
+	$(MAKE) r21m-own-checks || status=1; \
+	exit $$status
+
+r21m-own-checks: r21m-final
+	$(MAKE) --no-print-directory own-checks-run OWN_NAME=comino_acq_r21_metal OWN_CHECKS="$(R21M_OWN_CHECKS)" \
+	    OWN_RTL_DIR=$(R21M_SRC)/rtl OWN_BENCH=$(R21M_SRC)/tb/comino_acq_tb.sv \
+	    OWN_SYNTH=$(R21M)/synth/comino_acq.v OWN_NETLIST=$(R21M)/final/comino_acq.v \
+	    OWN_DEF=$(R21M)/final/comino_acq.def OWN_OUT=$(R21M_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(R21M)/final/comino_acq.def) FLOORPLAN_STAGE= \
+	    CLOCK_CHECK_DB=$(abspath $(R21M_RESULTS_DIR))/6_final.odb CLOCK_CHECK_DEF=$(abspath $(R21M_RESULTS_DIR))/6_final.def \
+	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/r21m_full) \
+	    CLOCK_CHECK_DIR=$(abspath $(R21M_CHECKS))/clock_check CLOCK_CHECK_STAGE= \
+	    SPARE_CLUSTERS=$(R21_CLUSTERS) SPARE_STEPPING=2 SPARE_USED=$(R21M)/final/used.txt
+
+# Spare cells and stepping ties in the final DEF of revision 2.1 and its
+# rehearsal. SPARE_USED names the spares that a metal-only change uses.
+SPARE_CLUSTERS ?=
+SPARE_STEPPING ?= 1
+SPARE_USED ?=
+
+check-spares: $(OWN_FINAL_STAGE)
+	$(PYTHON) scripts/check_spares.py $(OWN_DEF) --clusters $(SPARE_CLUSTERS) --stepping $(SPARE_STEPPING) \
+	    $(if $(SPARE_USED),--used $(SPARE_USED))
+
+
 clean:
-	rm -rf build/flow build/signoff build/eco1 build/r2
+	rm -rf build/flow build/signoff build/eco1 build/r2 build/r21 build/r21m build/gls

@@ -14,6 +14,7 @@ CONFIG = ROOT / "scripts" / "check_spares.toml"
 SPARE = re.compile(r"spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
+HELD = re.compile(r"\b(Metal5|Via4\w*|TopVia\w*|TopMetal\w*)\b")
 PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
 
@@ -93,6 +94,7 @@ def read_def(path):
     statement = []
     connections = []
     in_connections = False
+    held = set()
     with open(path) as stream:
         for line in stream:
             stripped = line.strip()
@@ -125,6 +127,8 @@ def read_def(path):
                 in_connections = True
                 connections = []
                 stripped = stripped.split(None, 2)[2] if len(stripped.split(None, 2)) > 2 else ""
+            if statement and HELD.search(stripped):
+                held.add(statement[0])
             if in_connections:
                 head = re.split(r"(?:^|\s)\+\s", stripped, maxsplit=1)
                 connections.append(head[0])
@@ -141,7 +145,7 @@ def read_def(path):
         raise ValueError("no COMPONENTS section")
     if not nets:
         raise ValueError("no NETS section")
-    return units, components, nets
+    return units, components, nets, held
 
 
 def read_used(text):
@@ -198,7 +202,7 @@ def main():
 
     say(f"reading {arguments.def_file}")
     try:
-        units, components, nets = read_def(arguments.def_file)
+        units, components, nets, held = read_def(arguments.def_file)
     except (OSError, ValueError) as error:
         fail(f"cannot read {arguments.def_file}: {error}")
     say(f"{len(components)} components, {len(nets)} nets, {units} units a micron")
@@ -391,15 +395,26 @@ def main():
     if arguments.stepping is not None and value != arguments.stepping:
         misses["stepping"].append(f"the ties give {value}, the revision must read {arguments.stepping}")
 
+    # Nets that a metal-only fix moves
+    # A fix moves the tie nets of the spares it takes and the stepping bits'
+    # nets, and the metal-only stage reroutes no net with wiring on Metal5 or
+    # above, so none of them may have any.
+    movable = {net_of[(name, pin)] for name in spares for pin in lef.get(components[name][0], {}).get("inputs", [])
+               if (name, pin) in net_of}
+    movable |= {stepping["net"].format(k=bit) for bit in range(bits)}
+    for net in sorted(movable & held):
+        misses["held"].append(f"{net} has wiring on Metal5 or above, which a metal-only fix cannot reroute")
+    say(f"{len(movable)} tie and stepping nets, {len(movable & held)} with wiring on Metal5 or above")
+
     # Verdict
     print()
-    for figure in ("counts", "ties", "distance", "stepping", "used"):
+    for figure in ("counts", "ties", "distance", "stepping", "used", "held"):
         for text in misses[figure][:20]:
             say(f"{figure}: {text}")
         if len(misses[figure]) > 20:
             say(f"{figure}: {len(misses[figure]) - 20} more")
     if any(misses.values()):
-        for figure in ("counts", "ties", "distance", "stepping", "used"):
+        for figure in ("counts", "ties", "distance", "stepping", "used", "held"):
             if misses[figure]:
                 say(f"FAIL {figure}")
         sys.exit(1)

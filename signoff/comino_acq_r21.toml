@@ -94,9 +94,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_c*_flop_0"]
 reason = "revision 2.1 is a base-layer change of the 2.0 layout that moves, resizes and removes no 2.0 cell and replaces none, and leaves its clock tree as it is; the clock-tree item counts every added flop, and the 74 spare flops are excepted from it because their clock pins are tied low and no tree reaches them (the spare check tests each one)"
 
-# 18 cells of the stepping field and 74 clusters of 13 cells (doc/plan.rst,
-# Revision 2.1), 980 in all. Sign-off counts 976: the four unused halves of
-# the stepping pairs connect to nothing and are left out of its count.
+# 18 cells of the stepping field and 74 clusters of 14 cells (doc/plan.rst,
+# Revision 2.1), 1,054 in all. Sign-off counts 976: the four unused halves
+# of the stepping pairs connect to nothing, and it counts the 74 spare
+# diodes with the physical cells, so neither is in its count.
 [[goal]]
 figure = "cells_added"
 min = 976
@@ -117,11 +118,11 @@ max = 0
 # 296 tie nets of the clusters, and 35 nets of the stepping logic: its 14
 # new nets, the 4 read-data inputs it takes over and the 17 flop outputs
 # that its decode reads. The router also moves neighbouring wires out of
-# the way of the new ones (166 nets in the first build), so the bound
-# allows as many neighbours as touched nets.
+# the way of the new ones: 154 nets in the recorded build, 485 in all. The
+# bound allows a quarter more for another router run.
 [[goal]]
 figure = "nets_rerouted"
-max = 662
+max = 606
 
 [[goal]]
 figure = "bench_taps"

@@ -90,9 +90,10 @@ reason = "power-on reset of the clock switch, asserted only at power-up; its rel
 # leaves them as they are.
 [frozen]
 start = "build/r21/flow/results/ihp-sg13g2/comino_acq/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only revision keeps every cell of 2.1 in its place, fill included, and changes no mask above Metal4"
+except = ["spare_c50_flop_0", "spare_c25_buf2_0", "spare_c25_flop_0", "u_correlator.g_group[0].g_tap[7].u_tap.qs_q[8]*"]
+reason = "a metal-only revision keeps every cell of 2.1 in its place, fill included, and changes no mask above Metal4; the clock tree changes only where the change file puts the new register spare_c50_flop_0 on a clk leaf, and where the trial splits a correlator leaf with spare_c25_buf2_0, which then drives qs_q[8] of tap 7 and spare_c25_flop_0"
 
 # The change file reconnects spare cells and tie cells only, so no cell is
 # added or removed. Sign-off counts a cell with no connection as absent, so
@@ -117,13 +118,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 18 nets that the change file touches: 5 new, 4 stepping bits, the 5 nets
-# it reads, the clock leaf, the read-data input it takes over, and the two
-# tie nets of each cluster that its spares leave. The router also moves
-# neighbouring wires, so the bound allows as many again.
+# 22 nets that the change file touches: 6 new, the 2 stepping bits that
+# change, the 5 nets it names (the read-data input among them), the two
+# clock leaves, and the 7 tie nets that its spares leave. The router also moved 2
+# neighbouring nets in the recorded build, 24 in all; the bound allows a
+# quarter more for another router run.
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 30
 
 [[goal]]
 figure = "bench_taps"
