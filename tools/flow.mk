@@ -144,6 +144,30 @@ clock-check: $(CLOCK_CHECK_STAGE)
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clock-check: FAILED"; else echo "clock-check: passed"; fi; exit $$status
 
+# SDF of a routed netlist at the slow and fast corners, for the gate-level
+# clock switch run. The delays come from the parasitics that sign-off
+# extracted from the same layout (GATE_SDF_PARASITICS), and the session fails
+# on any parasitics that do not fit the netlist.
+GATE_SDF_NETLIST ?= $(FLOW_FINAL)/comino_acq.v
+GATE_SDF_PARASITICS ?= $(FLOW_PROJECT)/build/signoff/full/parasitics
+GATE_SDF_DIR ?= $(FLOW_BUILD)/sdf
+.PHONY: gate-sdf
+gate-sdf:
+	@test -n "$(FLOW_LAYPNR)" || { echo "gate-sdf: laypnr is not installed"; exit 1; }
+	@mkdir -p $(GATE_SDF_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    echo "gate-sdf: $$corner corner, log in $(GATE_SDF_DIR)/$$corner.log"; \
+	    rm -f $(GATE_SDF_DIR)/$$corner.sdf; \
+	    SDF_CORNER=$$corner SDF_NETLIST=$(abspath $(GATE_SDF_NETLIST)) SDF_PARASITICS=$(abspath $(GATE_SDF_PARASITICS)) \
+	        SDF_OUT=$(abspath $(GATE_SDF_DIR))/$$corner.sdf \
+	        $(FLOW_LAYPNR) -threads 4 -exit $(FLOW_PROJECT)/flow/write_sdf.tcl > $(GATE_SDF_DIR)/$$corner.log 2>&1 \
+	        || { status=1; rm -f $(GATE_SDF_DIR)/$$corner.sdf; grep -E "^Error|ERROR|^\[WARNING STA" $(GATE_SDF_DIR)/$$corner.log | head -5; }; \
+	    grep "^write sdf: " $(GATE_SDF_DIR)/$$corner.log; \
+	    test -s $(GATE_SDF_DIR)/$$corner.sdf || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "gate-sdf: FAILED"; fi; exit $$status
+
 # Floorplan and scan targets on the placed design, or on the DEF that
 # FLOORPLAN_DEF names, which FLOORPLAN_STAGE builds
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
@@ -430,3 +454,174 @@ r2-clock-trial: r2-place
 	    $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/clock_trial.tcl > $(R2_TRIAL_BUILD)/figures.log 2>&1 \
 	    || { tail -20 $(R2_TRIAL_BUILD)/figures.log; exit 1; }
 	@grep "^clock trial:" $(R2_TRIAL_BUILD)/figures.log
+
+# Revision 2.1: the stepping field and spare clusters added to the routed
+# revision 2.0 database by a scripted stage in a flow folder of its own, and
+# the 2.1 RTL synthesized by the same script as the reference netlist
+R21_SRC_DIR = build/r21/src
+R21_SYNTH = $(FLOW_PROJECT)/build/r21/synth
+R21_BUILD = $(FLOW_PROJECT)/build/r21/flow
+R21_RESULTS = $(R21_BUILD)/results/ihp-sg13g2/comino_acq/base
+R21_REPORTS = $(R21_BUILD)/reports/ihp-sg13g2/comino_acq/base
+R21_FINAL = $(FLOW_PROJECT)/build/r21/final
+R21_START = $(R2_RESULTS)/6_final.odb
+R21_STEPPING = 1
+R21_REACH_UM = 140
+ORFS_R21 = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 1; }; \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config_r2.mk WORK_HOME=$(R21_BUILD) FLOW_BUILD=$(R21_BUILD) \
+    OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS)
+R21_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco1_common.tcl r21_base.tcl eco1_repair.tcl eco_fill.tcl)
+
+.PHONY: r21-synth r21-sites r21 r21-finish r21-final
+
+# Synthesis of the 2.1 RTL with gatesyn, the reference netlist of the change
+r21-synth: $(R21_SYNTH)/comino_acq.v
+
+$(R21_SYNTH)/comino_acq.v: $(R21_SRC_DIR)/applied $(FLOW_PROJECT)/constraints/fast.sdc $(FLOW_PROJECT)/tools/synth.tcl
+	@mkdir -p $(R21_SYNTH)
+	@echo "r21-synth: gatesyn on the 2.1 sources, log in $(R21_SYNTH)/synth.log"
+	cd $(FLOW_PROJECT) && gatesyn tools/synth.tcl $(R21_SYNTH) $$(ls $(R21_SRC_DIR)/rtl/*.sv | sort) \
+	    > $(R21_SYNTH)/synth.log 2>&1 || { tail -30 $(R21_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|^worst slack" $(R21_SYNTH)/synth.log
+	cp $(FLOW_PROJECT)/constraints/fast.sdc $(R21_SYNTH)/comino_acq.sdc
+
+# Spare cluster centres from the registers of the 2.0 layout
+r21-sites: $(R21_BUILD)/spare_centres_$(R21_REACH_UM).txt
+
+$(R21_BUILD)/spare_centres_$(R21_REACH_UM).txt: $(R2_RESULTS)/6_final.def $(FLOW_PROJECT)/scripts/spare_sites.py
+	@mkdir -p $(R21_BUILD)
+	$(PYTHON) $(FLOW_PROJECT)/scripts/spare_sites.py $(R2_RESULTS)/6_final.def --radius $(R21_REACH_UM) --out $@
+
+# Edits, repair in each mode and fill, each a laypnr session that writes
+# its database; the record goes to 5_4_eco.txt among the reports.
+r21: $(R21_RESULTS)/6_1_fill.odb
+
+$(R21_RESULTS)/6_1_fill.odb: $(R21_START) $(R21_BUILD)/spare_centres_$(R21_REACH_UM).txt $(R21_SCRIPTS)
+	@mkdir -p $(R21_RESULTS) $(R21_REPORTS)
+	rm -f $(R21_REPORTS)/5_4_eco.txt $(R21_RESULTS)/r21_*.odb $(R21_RESULTS)/6_*
+	$(ORFS_R21) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/r21_base.tcl RUN_LOG_NAME_STEM=r21_1_base \
+	    ECO_IN=$(R21_START) ECO_OUT=$(R21_RESULTS)/r21_1_base.odb STEPPING=$(R21_STEPPING) \
+	    SPARE_CENTRES=$(R21_BUILD)/spare_centres_$(R21_REACH_UM).txt > /dev/null
+	test -f $(R21_RESULTS)/r21_1_base.odb
+	previous=r21_1_base; for mode in fast slow shift; do \
+	    $(ORFS_R21) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=r21_2_repair_$$mode \
+	        ECO_MODE=$$mode ECO_IN=$(R21_RESULTS)/$$previous.odb ECO_OUT=$(R21_RESULTS)/r21_2_repair_$$mode.odb \
+	        > /dev/null || exit 1; \
+	    test -f $(R21_RESULTS)/r21_2_repair_$$mode.odb || exit 1; \
+	    previous=r21_2_repair_$$mode; \
+	done
+	$(ORFS_R21) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=r21_3_fill \
+	    ECO_IN=$(R21_RESULTS)/r21_2_repair_shift.odb ECO_OUT=$(R21_RESULTS)/6_1_fill.odb.tmp > /dev/null
+	cp $(R2_RESULTS)/6_1_fill.sdc $(R21_RESULTS)/6_1_fill.sdc
+	mv $(R21_RESULTS)/6_1_fill.odb.tmp $@
+	@cat $(R21_REPORTS)/5_4_eco.txt
+
+# Final database, reports and GDS of revision 2.1
+r21-finish: $(R21_RESULTS)/6_final.def
+
+$(R21_RESULTS)/6_final.def: $(R21_RESULTS)/6_1_fill.odb
+	$(ORFS_R21) do-6_report do-gds
+
+# Hand-off files of revision 2.1, as final writes them for 1.0
+r21-final: r21-finish
+	@mkdir -p $(R21_FINAL)
+	cp $(R21_RESULTS)/6_final.def $(R21_FINAL)/comino_acq.def
+	cp $(R21_RESULTS)/6_final.gds $(R21_FINAL)/comino_acq.gds
+	cp $(R21_RESULTS)/6_final.v $(R21_FINAL)/comino_acq.v
+	cp $(R21_REPORTS)/5_4_eco.txt $(R21_FINAL)/eco.txt
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-image FLOW_FINAL=$(R21_FINAL)
+	@ls -l $(R21_FINAL)
+
+# Rehearsal of a metal-only revision on the 2.1 layout: the change file's
+# connections made on the final 2.1 database, which adds, removes and moves
+# no cell; the changed nets routed below the held masks in a scratch design
+# where every other net is fixed special wiring, their wiring spliced back
+# into the DEF and read into a new database; then the stock reports and GDS. The rehearsal RTL is synthesized as its reference netlist.
+R21M_SRC_DIR = build/r21m/src
+R21M_SYNTH = $(FLOW_PROJECT)/build/r21m/synth
+R21M_BUILD = $(FLOW_PROJECT)/build/r21m/flow
+R21M_RESULTS = $(R21M_BUILD)/results/ihp-sg13g2/comino_acq/base
+R21M_REPORTS = $(R21M_BUILD)/reports/ihp-sg13g2/comino_acq/base
+R21M_FINAL = $(FLOW_PROJECT)/build/r21m/final
+R21M_CHANGE = $(FLOW_PROJECT)/eco/rehearsal.change
+R21M_TOP_LAYER = Metal4
+ORFS_R21M = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 1; }; \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config_r2.mk WORK_HOME=$(R21M_BUILD) FLOW_BUILD=$(R21M_BUILD) \
+    OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS)
+R21M_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco1_common.tcl metal_eco.tcl metal_route.tcl metal_load.tcl)
+
+.PHONY: r21m-synth r21m r21m-finish r21m-final
+
+r21m-synth: $(R21M_SYNTH)/comino_acq.v
+
+$(R21M_SYNTH)/comino_acq.v: $(R21M_SRC_DIR)/applied $(FLOW_PROJECT)/constraints/fast.sdc $(FLOW_PROJECT)/tools/synth.tcl
+	@mkdir -p $(R21M_SYNTH)
+	@echo "r21m-synth: gatesyn on the rehearsal sources, log in $(R21M_SYNTH)/synth.log"
+	cd $(FLOW_PROJECT) && gatesyn tools/synth.tcl $(R21M_SYNTH) $$(ls $(R21M_SRC_DIR)/rtl/*.sv | sort) \
+	    > $(R21M_SYNTH)/synth.log 2>&1 || { tail -30 $(R21M_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|^worst slack" $(R21M_SYNTH)/synth.log
+	cp $(FLOW_PROJECT)/constraints/fast.sdc $(R21M_SYNTH)/comino_acq.sdc
+
+r21m: $(R21M_RESULTS)/6_1_fill.odb
+
+$(R21M_RESULTS)/6_1_fill.odb: $(R21_RESULTS)/6_final.def $(R21M_CHANGE) $(R21M_SCRIPTS) $(FLOW_PROJECT)/scripts/metal_route.py
+	@mkdir -p $(R21M_RESULTS) $(R21M_REPORTS)
+	rm -f $(R21M_REPORTS)/5_4_eco.txt $(R21M_RESULTS)/6_* $(R21M_RESULTS)/r21m_*
+	$(PYTHON) $(FLOW_PROJECT)/scripts/metal_route.py held $(R21_RESULTS)/6_final.def --out $(R21M_RESULTS)/r21m_0_held.txt
+	$(ORFS_R21M) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=r21m_1_change \
+	    ECO_HELD=$(R21M_RESULTS)/r21m_0_held.txt \
+	    ECO_IN=$(R21_RESULTS)/6_final.odb ECO_OUT=$(R21M_RESULTS)/r21m_1_change.odb ECO_CHANGE=$(R21M_CHANGE) \
+	    ECO_DEF=$(R21M_RESULTS)/r21m_1_change.def ECO_NETS=$(R21M_RESULTS)/r21m_1_nets.txt \
+	    ECO_USED=$(R21M_REPORTS)/metal_eco_used.txt > /dev/null \
+	    || { tail -20 $(R21M_BUILD)/logs/ihp-sg13g2/comino_acq/base/r21m_1_change.log; exit 1; }
+	$(PYTHON) $(FLOW_PROJECT)/scripts/metal_route.py hold $(R21M_RESULTS)/r21m_1_change.def \
+	    $(R21M_RESULTS)/r21m_1_nets.txt --out $(R21M_RESULTS)/r21m_2_scratch.def
+	$(ORFS_R21M) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_route.tcl RUN_LOG_NAME_STEM=r21m_2_route \
+	    ECO_SCRATCH=$(R21M_RESULTS)/r21m_2_scratch.def ECO_ROUTED=$(R21M_RESULTS)/r21m_2_routed.def \
+	    ECO_TOP_LAYER=$(R21M_TOP_LAYER) > /dev/null \
+	    || { tail -20 $(R21M_BUILD)/logs/ihp-sg13g2/comino_acq/base/r21m_2_route.log; exit 1; }
+	$(PYTHON) $(FLOW_PROJECT)/scripts/metal_route.py splice $(R21M_RESULTS)/r21m_1_change.def \
+	    $(R21M_RESULTS)/r21m_2_routed.def $(R21M_RESULTS)/r21m_1_nets.txt --held $(R21M_RESULTS)/r21m_0_held.txt \
+	    --drc $(R21M_REPORTS)/metal_eco_drc.rpt --out $(R21M_RESULTS)/r21m_3_spliced.def
+	$(ORFS_R21M) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_load.tcl RUN_LOG_NAME_STEM=r21m_3_load \
+	    ECO_SPLICED=$(R21M_RESULTS)/r21m_3_spliced.def ECO_OUT=$(R21M_RESULTS)/6_1_fill.odb.tmp > /dev/null \
+	    || { tail -20 $(R21M_BUILD)/logs/ihp-sg13g2/comino_acq/base/r21m_3_load.log; exit 1; }
+	cp $(R21_RESULTS)/6_1_fill.sdc $(R21M_RESULTS)/6_1_fill.sdc
+	mv $(R21M_RESULTS)/6_1_fill.odb.tmp $@
+	@cat $(R21M_REPORTS)/5_4_eco.txt
+	@grep -E "violations|ANT-000" $(R21M_BUILD)/logs/ihp-sg13g2/comino_acq/base/r21m_2_route.log \
+	    $(R21M_BUILD)/logs/ihp-sg13g2/comino_acq/base/r21m_3_load.log | tail -4
+
+r21m-finish: $(R21M_RESULTS)/6_final.def
+
+$(R21M_RESULTS)/6_final.def: $(R21M_RESULTS)/6_1_fill.odb
+	$(ORFS_R21M) do-6_report do-gds
+
+r21m-final: r21m-finish
+	@mkdir -p $(R21M_FINAL)
+	cp $(R21M_RESULTS)/6_final.def $(R21M_FINAL)/comino_acq.def
+	cp $(R21M_RESULTS)/6_final.gds $(R21M_FINAL)/comino_acq.gds
+	cp $(R21M_RESULTS)/6_final.v $(R21M_FINAL)/comino_acq.v
+	cp $(R21M_REPORTS)/5_4_eco.txt $(R21M_FINAL)/eco.txt
+	cp $(R21M_REPORTS)/metal_eco_used.txt $(R21M_FINAL)/used.txt
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-image FLOW_FINAL=$(R21M_FINAL)
+	@ls -l $(R21M_FINAL)
+
+# The clock leaf that the rehearsal's register joins, before (2.1) and after
+# (rehearsal), at both corners on each layout's sign-off parasitics
+R21M_LEAF ?= clknet_leaf_22_net2620
+.PHONY: r21m-leaf
+r21m-leaf:
+	@mkdir -p $(R21M_FINAL)/leaf
+	@status=0; for corner in slow fast; do \
+	    for layout in r21 r21m; do \
+	        db=$(FLOW_PROJECT)/build/$$layout/flow/results/ihp-sg13g2/comino_acq/base/6_final.odb; \
+	        run=$$( [ $$layout = r21 ] && echo r21_full || echo r21m_full ); \
+	        LEAF_NET=$(R21M_LEAF) LEAF_DB=$$db LEAF_PARASITICS=$(FLOW_PROJECT)/build/signoff/$$run/parasitics \
+	            LEAF_CORNER=$$corner $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_PROJECT)/flow/leaf_report.tcl \
+	            > $(R21M_FINAL)/leaf/$${layout}_$$corner.log 2>&1 || { status=1; tail -5 $(R21M_FINAL)/leaf/$${layout}_$$corner.log; }; \
+	        echo "$$layout: $$(grep '^leaf report: $(R21M_LEAF)' $(R21M_FINAL)/leaf/$${layout}_$$corner.log)"; \
+	    done; \
+	done; exit $$status
