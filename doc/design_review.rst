@@ -579,3 +579,141 @@ patches were not changed by the review.
      - low
      - Reworded.
      - documents only
+
+Revision 2.1
+------------
+
+The review of revision 2.1 was independent of the writing of the revision.
+It read the customer's requirements, the sections Revision 2.1 of the
+interface and the plan, the stage scripts, the spare check, the patches, the
+change file and both sign-off configurations, and tested its cases on the
+final DEFs of the first build of 2.1 and of the rehearsal. It ran the
+equivalence check on a copy of the 2.1 DEF with a wrong stepping tie, and
+the structure and equivalence checks on the rehearsal. It ran no full
+sign-off, no clock check and no test-pattern generation, and it did not
+measure the rehearsal's timing on sign-off's extraction, the SRAM tap
+window, the NDR spacing of the rehearsal's wiring or a fix that needs
+Metal5. It found 11 faults (F-1 to F-11), one of them high, and confirmed
+the first build's spare mix and area, the tie-low fanout, the spare leakage
+(about 2% of the idle leakage of 2.0) and the tied pins of every unused
+spare. Rows that stay open say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - A spare flop could only join a leaf of its register's root and depth
+       with fewer than eight sinks and no held wiring. In the correlator 3
+       of 322 leaves qualified, and the nearest lay a median 676 um from a
+       spare flop, with no bound on distance, load or skew.
+     - high
+     - Partly fixed. The cluster's buffer is now an ``sg13g2_buf_2``, the
+       leaf-driver size and the most used repair size (1,331 in 2.0). A fix
+       can split a full leaf with it, the buffer taking one sink's place and
+       driving that sink and the spare flop one level deeper. The plan gives
+       the leaf counts and the rule, which takes a leaf with room whose
+       driver is within 150 um, else splits the nearest full leaf without
+       held wiring, else finds no metal-only fix. Still open, the stage
+       enforces no distance bound beyond that written rule.
+     - the rehearsal's split of ``clknet_leaf_56__00594_`` by
+       ``spare_c25_buf2_0`` for ``spare_c25_flop_0`` in the correlator
+       domain, its sign-off and its clock check
+   * - F-2
+     - The bound of 150 um held for the nearest cluster only. A fix that
+       needs two cells of a kind takes a second cluster, up to 505.2 um away
+       (median 134.9 um), and 1,854 registers lie farther than 150 um from
+       theirs.
+     - medium
+     - Documented, and open as a limit. The plan gives the second-cluster
+       figures, and a fix that reaches a second cluster must be timed with
+       the sign-off timing of its own layout.
+     - the rehearsal's sign-off timing, whose fix takes c50 and c70
+   * - F-3
+     - A held net can neither gain nor lose a pin, which shuts out 466
+       ``D`` nets, 726 ``Q`` nets, 1,495 registers on held leaves and 11 of
+       the 32 read-data inputs.
+     - medium
+     - Documented, and open. The plan gives the counts. Keeping the held
+       wiring and routing again only the part on Metal1 to Metal4 is not
+       built.
+     - documents only, and the held-net list of each stage run
+   * - F-4
+     - The metal-only stage runs no antenna repair and the clusters had no
+       diode, while one small gate input allows about 240 um of new wire on
+       one layer.
+     - medium
+     - Fixed. Each cluster has an ``sg13g2_antennanp``, tied low like the
+       other inputs, that a fix moves onto a long new net. The stage still
+       runs no antenna repair, and its antenna report and sign-off's antenna
+       check judge the result.
+     - the spare check (one diode in each cluster), the rehearsal's antenna
+       report and sign-off's antenna check
+   * - F-5
+     - A used spare flop is a non-scan flop that captures in scan capture
+       through the ``clk_core`` test mux and feeds a scan flop (the
+       rehearsal's feeds ``rdata_q[8]``), so the patterns of 2.1 no longer
+       match a fixed die.
+     - medium
+     - Documented. The plan and the integration notes say that a used spare
+       flop stays off the chains and that the test patterns are generated
+       again for each metal-only revision.
+     - scan shift run on the rehearsal's netlist (``make
+       r21m-own-checks``), chains unchanged
+   * - F-6
+     - The tie pairs and the read decode exist only in the layout stage. A
+       layout built anew from the RTL drops them, and the hand-made decode
+       must follow every change to the read branch.
+     - medium
+     - Documented, and open. A new layout from the RTL runs the same
+       base-layer stage after routing, which finds the flops by name on any
+       routed database. Tie pairs in the RTL behind a wrapper of kit cells
+       are not built.
+     - equivalence check: a copy of the 2.1 DEF with ``step_bit0`` on its
+       tie-low cell failed on ``rdata_q[0]``
+   * - F-7
+     - Nothing kept the tie nets and the stepping nets below Metal5, and
+       4 of the 14 new stepping-logic nets had wiring on Metal5 or Via4.
+     - low
+     - Partly fixed. The spare check fails (figure ``held``) on a spare's
+       tie net or a stepping bit's net with wiring on Metal5 or above. The
+       four held nets are decode nets, which a stepping change does not
+       move. The stage does not route those nets below Metal5 by force.
+     - spare check: a copy of the rehearsal's DEF with a Via4 added to
+       ``step_bit0`` failed on ``held``
+   * - F-8
+     - The scratch route draws held clock nets without their non-default
+       rule, so a new wire may pass a clock trunk at the LEF's spacing.
+     - low
+     - Documented, and open. Sign-off also checks nets with a non-default
+       rule at the LEF's spacing and says so in its report.
+     - documents only
+   * - F-9
+     - The ``nets_rerouted`` bounds were twice the touched nets, not a
+       measured figure, and the rehearsal did not keep the clock tree.
+     - low
+     - Fixed. Each bound is the stage's measured count of the recorded
+       build with a margin that the configuration states. The rehearsal
+       keeps ``clock_tree`` and excepts only the spare flops and the buffer
+       that the change puts on the tree, with the reason.
+     - sign-off's frozen check of ``comino_acq_r21`` and
+       ``comino_acq_r21_metal``
+   * - F-10
+     - The integration notes had nothing on 2.1 and no metal-only procedure
+       for the chip.
+     - low
+     - Fixed. The integration notes have a section Revision 2.1 with the
+       spare list, the held-net list, the masks and the procedure.
+     - documents only
+   * - F-11
+     - The interface did not say what follows ``STEPPING`` 15.
+     - low
+     - Fixed. The interface says that the four bits hold 2.1 and up to 14
+       metal-only revisions after it, and that a revision past 15, or one
+       that changes the base layers, sets the field anew.
+     - documents only

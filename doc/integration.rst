@@ -936,3 +936,143 @@ netlist and chain description: each pattern needs 734 shift cycles where
 
 ``scan_en`` reaches 5,918 scan-enable pins, and every chain shifts in the
 scan shift run of the final netlist.
+
+Revision 2.1
+------------
+
+Revision 2.1 is revision 2.0 with spare cells in its free sites and one more
+read-only register, ``STEPPING`` at 0x12, which tells one mask set of the
+block from the next (the Comino-ACQ interface, section Revision 2.1). With
+them a later fix can be made in the metal masks alone. The revision was
+built on the routed 2.0 database, and no cell of 2.0 was moved, resized or
+removed. The sign-off figures of 2.1 in this section come from run V8, and
+``make r21-views`` writes the revision's views to ``build/r21/final/views``,
+with the same files and names as for 1.0 and a spare-cell list.
+
+What stays as in 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's frozen check holds the 2.1 layout to the 2.0 layout
+in every port, pin shape and pin order, the outline, the place of every 2.0
+cell and the clock tree, so the block drops into the slot of 2.0. The
+abstract, the supply pins, the power grid and its feed points, the mode
+constraints and the port budgets are those of 2.0, and the section Revision
+2.0 above holds for 2.1. The timing at the ports and the latency of
+``clk_core_out`` stay those of 2.0 to within the sign-off figures of run V8,
+which its run record gives beside those of 2.0 from run V6. The spare cells
+add leakage, which is in the power figures of V8.
+
+The spares are on no scan chain, so the chain lengths and the scan-enable
+load of 2.0 stay. The stepping field's decode changes the
+capture logic of ``rdata_q[3:0]``, so generate the patterns of 2.1 from its
+own scan netlist and chain description.
+
+The STEPPING register
+~~~~~~~~~~~~~~~~~~~~~
+
+``STEPPING`` [3:0] reads 1 on 2.1 and one more on each metal-only revision
+after it, and 2.0 reads 0 at that address. Record the value with each mask
+set that you release, so that software and test can tell the dies apart.
+The Comino-ACQ interface (section Revision 2.1) gives the register and what
+follows the value 15.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 74 clusters of 14 spare cells, placed so that every
+register lies within 150 um of a cluster's centre. The mix and its reasons
+are in the Comino-ACQ plan (section Revision 2.1). ``make r21-views`` writes
+``build/r21/final/views/comino_acq_spares.csv`` from the final DEF
+(``scripts/spare_list.py``), with one row for each spare cell and each
+stepping tie cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - instance name (``spare_c<NN>_<kind>_<i>``, ``step_bit<k>_hi``,
+       ``step_bit<k>_lo``)
+   * - ``cell``
+     - kit cell
+   * - ``x_um``, ``y_um``, ``orient``
+     - the cell's lower-left corner from the die's lower-left corner, and
+       its orientation
+   * - ``group``
+     - cluster (``c<NN>``), or ``stepping bit k``
+   * - ``pins``
+     - each connected pin with its net (``PIN=NET``), which for an unused
+       spare is a tie net of its cluster
+
+``scripts/spare_list.py`` writes the same list from the final DEF of a fix,
+with the new nets of the spares that it used.
+
+Masks of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix changes only Metal1 to Metal4 and Via1 to Via3 of the
+block. The base layers, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 stay as in 2.1. A net with wiring on Via4 or Metal5 (a held net)
+can neither gain nor lose a pin in a fix. The metal-only stage writes the
+held nets of its starting layout to
+``build/r21m/flow/results/ihp-sg13g2/comino_acq/base/r21m_0_held.txt``
+(``scripts/metal_route.py held``). Check the nets of a fix against this list
+before you write the change file. A fix that needs a held net, or a route on
+Metal5, is not metal-only, and the masks that it changes are then for the
+chip to decide.
+
+Metal-only procedure
+~~~~~~~~~~~~~~~~~~~~
+
+A fix is made in the steps below, which the rehearsal of the Comino-ACQ
+plan (section Revision 2.1) went through once on the 2.1 layout.
+
+1. Write the fix as an RTL patch and a testbench patch on the sources of
+   the released revision, with a check that fails on the released revision
+   and passes on the fix. Synthesis of the patched sources is the reference
+   of the equivalence check.
+2. Step ``STEPPING`` by one in the RTL patch, and check the new value in
+   the testbench patch.
+3. Choose the spares from the spare list, nearest the logic that the fix
+   changes, and check their nets against the held-net list. Clock a spare
+   flop by the leaf rule of the Comino-ACQ plan (section Revision 2.1),
+   which may split a full leaf with the cluster's buffer. Connect the
+   cluster's diode to a new net that runs far to a small input. A fix that
+   takes cells from a second cluster must be timed on its own layout before
+   it is taken.
+4. Write the change file. Its statements (``stepping``, ``net``, ``new`` and
+   ``connect``) are given in the same section of the plan, and
+   ``eco/rehearsal.change`` is an example, with these lines among others:
+
+   .. code-block:: text
+
+      stepping 2
+
+      net error reg:u_regs.irq_status_q[4]/Q
+      new seen spare_c50_flop_0/Q
+      connect spare_c50_flop_0/CLK leaf:u_regs.start_q
+
+5. Run the stage with ``make r21m-final R21M_CHANGE=`` and the absolute
+   path of the change file, or by the same recipe with another build
+   folder. Read its record (``eco.txt``) for the leaf that each spare flop
+   took and its distance, the used spares (``used.txt``), the routed and
+   moved nets, and the antenna report.
+6. Sign off with a configuration like ``signoff/comino_acq_r21_metal.toml``.
+   Its ``[frozen]`` start is the final DEF of the released layout, it keeps
+   the ports, pins, pin order, outline, base layers and clock tree (except
+   the spares that the fix puts on the tree), and its ``layers`` are the
+   held masks. Run the own checks on the new layout as ``make
+   r21m-own-checks`` does, with the spare check given the used spares and
+   the new ``STEPPING``, and the clock check for the load and skew of the
+   leaf that changed.
+7. Generate the test patterns again from the new netlist, and measure their
+   coverage. A used spare flop stays off the scan chains but captures in
+   every scan capture cycle, so the patterns of the released revision no
+   longer match the fixed die.
+8. Write the views of the new layout as ``make r21-views`` does, and time
+   the chip with its Liberty models, SPEF and constraints.
+9. Release the changed masks, Metal1 to Metal4 and Via1 to Via3, with the
+   new ``STEPPING`` value. Run the chip's metal fill and LVS over the block
+   again on them.

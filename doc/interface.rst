@@ -985,3 +985,78 @@ At full snapshot length a pass covers 32 code phases of one bin in at most
 more code phases a second than the 26 phases in 16,414 cycles of revision
 1.1. A block of 16 bins searches the 512 cells of one window in 16 passes for
 each snapshot.
+
+Revision 2.1
+------------
+
+Revision 2.1 has the function of revision 2.0 and one more register,
+``STEPPING``, that tells one mask set of the block from the next. Everything
+above stays true of revision 2.1, and ``ID`` still reads 0xC0A1_0220 with the
+interface revision 0x02 in [15:8]. A later revision that changes only the
+metal masks steps ``STEPPING`` and leaves ``ID`` as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x12
+     - ``STEPPING``
+     - RO
+     - 0x0000_0001, fixed
+     - [3:0] ``STEPPING``, the mask set, [31:4] read 0
+
+You read ``STEPPING`` like every other register, and it is acknowledged in
+the second cycle after ``reg_req`` is first sampled high. Its value is fixed
+by the layout, so it does not depend on ``rst_n`` or on any state of the
+block. A write to it is acknowledged, has no effect and sets no
+``IRQ_STATUS`` bit, as for the other read-only registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Revision
+     - ``STEPPING`` reads
+   * - 1.0, 1.1 and 2.0
+     - 0, because 0x12 is an undefined address
+   * - 2.1
+     - 0x0000_0001
+   * - each later metal-only revision of 2.1
+     - one more in [3:0] than the revision before it
+
+Software that must tell the mask sets apart reads ``ID`` first, for the
+interface revision and TAPS, and then ``STEPPING``. Because every undefined
+address reads 0, a ``STEPPING`` of 0 means revision 2.0 or earlier.
+
+The four bits hold the values 1 to 15 on the base layers of 2.1, which are
+revision 2.1 and up to 14 metal-only revisions after it. A metal-only
+revision that would need the value 16 cannot step the field in the metal
+masks. That revision, like any revision that changes the base layers, sets
+the field anew, and the plan of that revision says how.
+
+Rehearsal
+~~~~~~~~~
+
+The rehearsal of a metal-only revision in the Comino-ACQ plan (section
+Revision 2.1) builds a layout that is not released and is not part of
+revision 2.1, which reads 0 in ``STEPPING`` [31:4]. In the rehearsal
+``STEPPING`` [3:0] reads 2, bit 8 reads ``CMD_ERROR_SEEN`` and the other bits
+read 0. ``CMD_ERROR_SEEN`` behaves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - ``CMD_ERROR_SEEN``
+   * - ``rst_n``
+     - 0
+   * - ``IRQ_STATUS.CMD_ERROR`` at 1
+     - 1 from the next rising edge of ``clk_core``, so every access after
+       the one that set ``CMD_ERROR`` reads it as 1
+   * - a write that clears ``IRQ_STATUS.CMD_ERROR``
+     - stays 1 until the next ``rst_n``

@@ -1634,3 +1634,646 @@ the clock power per register against 1.1 are given in the run record, from
 the clock check on sign-off's own extraction of each corner and from the
 sign-off power check on the workload.
 
+Revision 2.1
+------------
+
+Revision 2.1 lets the block be fixed after tape-out in its metal masks
+alone. It adds spare cells and a stepping field, which tells one mask set
+from the next, to the routed 2.0 database without moving, resizing or
+removing a cell of 2.0. A metal-only ECO stage then reconnects those cells on
+the routed database, and it was proven once by a rehearsal that is not
+released. The function is that of 2.0 with one more read-only register,
+``STEPPING``, given in the Comino-ACQ interface (section Revision 2.1).
+Release 2.0 (commit 00566e3) stays buildable, and its sources and layout
+settings are frozen with those of 1.0 and 1.1.
+
+The figures of the layouts, of the stages' records and of the sign-off runs
+are in the run records. A figure below that is marked as of the first build
+comes from the first build of the base-layer stage on the 2.0 final DEF
+(sha256 646f25d7aeb9), whose clusters had an ``sg13g2_buf_4`` and no diode,
+or from the rehearsal built on it. The review of revision 2.1 measured that
+build.
+
+Sources
+~~~~~~~
+
+``make r21-sources`` copies ``rtl/`` and ``tb/`` to ``build/r21/src`` and
+applies the patches of revision 2.0 in their order, then:
+
+* ``eco/stepping.patch``, which adds ``STEPPING`` to the read multiplexer of
+  ``acq_regs`` as a constant of value 1,
+* ``eco/tb_stepping.patch``, which adds the testbench's checks of the
+  register and removes none.
+
+The bench, coverage and mutants run on these sources with the bars of 1.0
+(``make r21-bench`` and ``make r21-mutants``). Synthesis of the 2.1 sources
+folds the constant into the read logic of ``rdata_q``, and that netlist is
+the reference of the equivalence check for the 2.1 layout.
+
+Stepping field
+~~~~~~~~~~~~~~
+
+In the layout each bit ``k`` of the field has its own pair of tie cells,
+``step_bit<k>_hi`` (``sg13g2_tiehi``) and ``step_bit<k>_lo``
+(``sg13g2_tielo``), placed side by side next to the gate that reads the bit.
+The bit's net ``step_bit<k>`` is on one cell of the pair, and the output of
+the other cell stays open. Revision 2.1 puts bit 0 on its tie-high cell and
+bits 1 to 3 on their tie-low cells, so the field reads 1. A later revision
+steps the field by moving the net of each bit that changes to the other cell
+of its pair. That moves one short connection beside the pair, in the metal
+masks only, and no cell.
+
+The base-layer stage builds the register's read logic in front of the
+inputs of ``rdata_q[3:0]``, from the read-word branch of ``rdata_q`` in the
+RTL. The old input of each of these four flops passes through an added
+``sg13g2_a21o_1``, which ORs in the bit while the port reads address 0x12,
+so no 2.0 cell is replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Instance
+     - Cell
+     - Output
+   * - ``step_address_high_zero_gate``
+     - ``sg13g2_nor3_1``
+     - ``addr_q[7:5]`` all 0
+   * - ``step_address_low_zero_gate``
+     - ``sg13g2_nor3_1``
+     - ``addr_q[3]``, ``addr_q[2]`` and ``addr_q[0]`` all 0
+   * - ``step_read_port_free_gate``
+     - ``sg13g2_nor4_1``
+     - none of ``ack_q``, ``ack_prev_q``, ``mem_wait_q`` and ``we_q``
+   * - ``step_read_host_idle_gate``
+     - ``sg13g2_a22oi_1``
+     - no host memory acknowledge (``code_req_q`` with
+       ``u_replica.host_stage_q[2]``, ``sums_req_q`` with
+       ``u_metric.host_stage_q[2]``)
+   * - ``step_read_word_gate``
+     - ``sg13g2_and4_1``
+     - ``req_q`` with the port free, no host memory acknowledge and
+       ``addr_q[7:5]`` zero
+   * - ``step_read_stepping_gate``
+     - ``sg13g2_and4_1``
+     - the above with ``addr_q[4]`` and ``addr_q[1]`` set and the other low
+       address bits zero, a read of 0x12
+   * - ``step_rdata_next<k>_gate``, ``k`` from 0 to 3
+     - ``sg13g2_a21o_1``
+     - old input of ``rdata_q[k]``, or the read of 0x12 with
+       ``step_bit<k>``
+   * - ``step_bit<k>_hi`` and ``step_bit<k>_lo``, ``k`` from 0 to 3
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - the bit
+
+These are 18 cells of 177.8 um2 in all. The tie pairs exist only in the
+layout. Synthesis sees a constant and folds it, so it has no tie cell to
+merge or remove, and the stage marks the tie cells dont_touch for its own
+repair sessions. The equivalence check takes each tie cell as a constant and
+proves the final netlist equal, register by register, to the synthesis in
+which the constant was folded, so it compares the stepping bits. A copy of
+the 2.1 final DEF with ``step_bit0`` moved to its tie-low cell failed it on
+``rdata_q[0]``. A metal-only revision that steps the field changes the
+constant by an RTL patch of its own, and the synthesis of that patch is the
+reference for its layout.
+
+A layout built anew from the RTL has no tie pairs until the base-layer stage
+runs on it after routing. The stage finds the register port's flops by name
+on any routed database, so it can be run again, but its decode is a copy of
+the read-word branch of ``rdata_q`` made by hand and must follow every
+change to that branch. Tie pairs written into the RTL behind a wrapper of
+kit cells, as the clock gates are, with the bit chosen by a parameter and
+kept through synthesis by dont_touch, would make the RTL's read multiplexer
+the decode. That is not built in 2.1.
+
+A stepping change moves the four ``step_bit<k>`` nets, so none of them may
+have wiring on Via4 or above, which the metal-only stage cannot route again.
+The spare check fails on such wiring (see Verification). The base-layer
+stage does not keep its nets below Metal5 by force, and in the first build
+four nets of the decode had wiring on Metal5 or Via4
+(``step_address_high_zero``, ``step_read_host_idle``,
+``step_read_port_free`` and ``step_read_word``). A stepping change leaves
+the decode as it is. A fix that reads a decode net, as the rehearsal reads
+``step_read_stepping``, is bound by the held-net rule below.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are placed in clusters of 14 cells. The mix follows the functions
+that the 2.0 netlist uses most, with one cell of each function rather than
+one of each cell, because a fix is usually one or two gates and an inverter
+turns one function into the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 22 38
+
+   * - Cell
+     - In a cluster
+     - In 74 clusters
+     - In the 2.0 netlist
+     - Reason
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 74
+     - 5,771
+     - the design's register, with asynchronous reset and scan input
+   * - ``sg13g2_inv_1``
+     - 2
+     - 148
+     - 3,898
+     - completes most other functions (OR from the NOR, AND from the NAND,
+       XOR from the XNOR, AND-OR from the a22oi), and a fix often needs two
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 74
+     - 2,284
+     - NAND, and AND with an inverter
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 74
+     - 1,023
+     - NOR, and OR with an inverter
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 74
+     - 5,328
+     - the most used gate, AND-OR for a new term or enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 74
+     - 6 ``mux2`` cells, all in clock, test and reset bypass logic
+     - a select between an old and a new value in one cell
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 74
+     - 3,369, and 1,548 ``xor2_1``
+     - compares and counter bits
+   * - ``sg13g2_buf_2``
+     - 1
+     - 74
+     - 1,331, the most used repair size and the clock tree's leaf driver
+     - drives a run back from the cluster or a new load, and splits a full
+       clock leaf for a spare flop (see Metal-only stage)
+   * - ``sg13g2_antennanp``
+     - 1
+     - 74
+     - 9, placed by the router
+     - a diode that a fix connects to a long new net, because the
+       metal-only stage adds no cell
+   * - ``sg13g2_tielo``
+     - 3
+     - 222
+     -
+     - the 21 pins tied low, at most 8 loads each, the library's fanout
+       limit
+   * - ``sg13g2_tiehi``
+     - 1
+     - 74
+     -
+     - the flop's ``RESET_B``
+   * - All
+     - 14
+     - 1,036
+     -
+     -
+
+Two of the most used cells of 2.0 have no spare of their own. Every one of
+the 3,843 ``sg13g2_buf_1`` was placed by repair, by the scan-enable
+buffering or at a port, and the ``sg13g2_buf_2`` stands in for them. An
+``sg13g2_o21ai_1`` (3,509 in 2.0) is built from the cluster's NOR, an
+inverter and the NAND. A fix may also connect a spare input to its
+cluster's tie-high net, as the rehearsal below does.
+
+A cluster takes 175.99 um2, and the 74 clusters take 13,023.8 um2, which is
+1.90% of the 686,110 um2 of standard cells in 2.0 (run V6). Their number
+follows from the distance below.
+
+Unused spares
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins of an unused spare
+     - Connection
+   * - every gate input, and the diode's pin
+     - tied low by a tie-low cell of its cluster
+   * - flop ``CLK``, ``D``, ``SCE``, ``SCD``
+     - tied low by a tie-low cell of its cluster
+   * - flop ``RESET_B``
+     - tied high by the cluster's tie-high cell
+   * - every output
+     - open
+
+In scan shift the spare flop's clock stays low. It is on no scan chain, so
+the chain lengths of 2.0 stay as they are. It is not reset, and its state
+after power-up and after any reset is unknown, but no cell reads it. It is
+not a sink of any clock tree until a fix uses it. Sign-off's frozen check of
+the clock tree counts every added flop, so the configuration excepts the 74
+spare flops by name with that reason. The gating check counts a spare flop
+whose clock is tied off apart from the gated groups. The spares are in the
+final netlist, so their leakage is in the power figures.
+
+The stage marks every spare and every stepping tie cell dont_touch as it
+adds them, and each of its repair sessions marks every cell that it starts
+with, so no optimizer of the stage can size, move or remove them. Note that
+the mark does not stay in the final database, because each repair session
+clears it on the cells that it started with. No optimizer runs after the
+stage, and the metal-only stage runs none, but a flow that runs one on the
+2.1 database must mark the spares again first.
+
+Distance to a cluster
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix takes a signal from its net out to a cluster, passes it through one or
+two spare gates, and brings the result back to a register, so it adds two
+wire runs of the distance to a cluster to its path. Every register of 2.0
+must therefore lie within a distance whose added delay a path can afford at
+8.333 ns. The estimate below uses the slow corner's Liberty tables
+(interpolated in input edge and load), an input edge of 0.2 ns, and the
+flow's layer RC for the run (2.54 ohm/um of Metal2 and 0.183 fF/um of
+Metal3, the larger of each). It adds the delay that the outward run's load
+puts on an ``sg13g2_sdfrbpq_1`` output, the Elmore delay of each run, and a
+spare ``sg13g2_nand2_1`` at the cluster followed by a spare ``sg13g2_inv_1``
+that drives the run back into a flop's ``D`` pin (2.6 fF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Distance to the cluster (um)
+     - Wire, each way (fF)
+     - Delay added by the fix (ns)
+   * - 100
+     - 18.3
+     - 0.40
+   * - 150
+     - 27.4
+     - 0.50
+   * - 200
+     - 36.6
+     - 0.61
+   * - 300
+     - 54.8
+     - 0.82
+   * - 400
+     - 73.1
+     - 1.04
+
+At 150 um the wire RC itself is 6 ps each way, and the delay is that of the
+gates charging the wire. The worst setup slack of 2.0 is +1.042 ns (fast
+mode, slow corner, run V6), on the read flops of the non-coherent SRAM,
+which a fix does not usually touch. A two-gate fix 150 um away costs about
+half of it, so a fix fits even on the worst path with room for the logic
+that it changes, where at 400 um it would take all of it. The paths that a
+fix usually touches have more room. On sign-off's timing of the 2.0 layout
+the inputs of the register port's read data have at least 1.92 ns (2.79 to
+3.08 ns for bits 0 to 8) and ``IRQ_STATUS.CMD_ERROR`` has 4.16 ns. With
+the technology LEF's RC, which gives about half the capacitance, the fix at
+150 um costs 0.34 ns, so the estimate errs on the safe side. It is an
+estimate only. The timer judges every fix on its own extracted layout.
+
+The largest distance is therefore 150 um (Manhattan, from a register's
+centre to a cluster's centre, the mean of its cells' centres).
+``scripts/spare_sites.py`` chooses the centres from the 2.0 final DEF by a
+greedy cover of its 5,888 registers. The candidates lie on a 10 um grid,
+20 um clear of the die edge and of the macros, and each reaches 140 um. It
+takes the candidate that reaches most of the registers still uncovered until
+none is left, which gave 74 centres. The stage places each cell of a cluster
+at the free sites nearest its centre and lifts only fill and decap, so a
+cluster's centre moves when the free sites lie to one side of it. The 10 um
+between the reach and the limit covers that shift. A placement at a reach of
+145 um measured 153.4 um on its final DEF, which is why the reach is
+140 um. ``scripts/check_spares.py`` measures the distance on each final DEF,
+and the run record gives it.
+
+The bound of 150 um holds for the nearest cluster only. A cluster has one
+cell of most kinds, so a fix that needs more cells of a kind than a cluster
+has, or a register and a read path, takes cells from a second cluster, as
+the rehearsal takes c50 and c70. In the first build the second cluster lay
+up to 505.2 um from a register (``u_nc_ram.dout_q[31]``), with a median of
+134.9 um, and 1,854 registers lay farther than 150 um from their second
+cluster. By the table above 400 um alone costs about the worst setup slack
+of 2.0. The estimate therefore does not cover a fix that reaches a second
+cluster, and such a fix must be timed with the sign-off timing of its own
+layout before it is taken, as the rehearsal was. This stays a limit of 2.1.
+
+Base-layer stage
+~~~~~~~~~~~~~~~~
+
+``make r21`` runs the stage on a copy of the 2.0 final database as the ECO
+stage of 1.1 does, each step a session of its own that appends to the stage
+record (``eco.txt`` beside the final views). No cell of 2.0 is moved,
+resized or removed. A new cell goes into the free sites nearest its place,
+where only fill and decap are lifted, and the fill step fills what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Step
+     - What it does
+   * - sites
+     - ``scripts/spare_sites.py`` writes the cluster centres from the 2.0
+       final DEF (``make r21-sites``).
+   * - base
+     - ``flow/r21_base.tcl`` finds the register-port flops by name, adds the
+       stepping field's read logic and tie pairs beside ``rdata_q``, then
+       each cluster about its centre with its ties, marks the spares and the
+       tie pairs dont_touch, and routes the touched nets with incremental
+       global routing and detailed routing.
+   * - repair
+     - In each mode, fast, slow and shift, times the extracted layout at the
+       slow and fast corners and repairs as in 1.1, where only buffers can
+       be added.
+   * - fill
+     - Fills the lifted sites with decap and fill cells again.
+   * - finish
+     - Writes the final database, DEF, netlist and GDS (``make r21-final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure of the stage
+     - Value
+   * - Cells added
+     - 1,054 (18 of the stepping field, 1,036 in the clusters)
+   * - Cells moved, resized or removed
+     - 0
+   * - Nets touched by the change
+     - 331 (296 tie nets of the clusters, 35 of the stepping field)
+
+The 296 tie nets are those of the four tie cells of each cluster. The 35
+nets of the stepping field are its 14 new nets, the 4 read-data inputs that
+it takes over and the 17 flop outputs that its decode reads. The run record
+gives the fill and decap that the stage lifted and put back, the nets that
+the router moved out of the way, the cells added by repair and the worst
+setup and hold before and after repair, on the flow's extraction and on
+sign-off's.
+
+The revision is signed off by ``signoff/comino_acq_r21.toml``
+(``comino_acq_r21``), which includes the locked limits and names the 2.1
+design and testbench. Its ``[frozen]`` table starts from the 2.0 final DEF
+as the router wrote it and keeps the ports, pins, pin order, outline,
+placement and clock tree. No 2.0 cell is replaced, so only the 74 spare
+flops are excepted, from the clock-tree item. Its goals are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Goal
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - exactly 1,050
+     - the 1,054 added cells less the four unused halves of the stepping
+       pairs, which connect to nothing and which sign-off does not count
+   * - ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - no 2.0 cell changes
+   * - ``nets_rerouted``
+     - the count of the recorded build and a margin
+     - the 331 touched nets and the neighbours that the router moved. The
+       configuration gives the measured count and the margin, so a stage
+       that disturbs more of the 2.0 wiring than the recorded build fails.
+   * - ``bench_taps``
+     - exactly 32
+     - as in 2.0
+
+The figures of 2.0 must hold on 2.1: setup and hold in every mode at both
+corners, insertion, skew and the SRAM clock taps by the clock check, idle
+power and static IR drop. The run records say what moved and why.
+
+Masks of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix may change Metal1 to Metal4 and Via1 to Via3. Cont and the
+base layers below it never change. Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2 are held, because the grid's straps and the long routes lie
+there.
+
+A net with wiring on Via4 or Metal5 (a held net) may neither gain nor lose a
+pin in a fix, because the stage routes every changed net again from the
+start, and the stage fails on that change. ``scripts/metal_route.py held``
+lists the held nets of the stage's starting DEF, and the stage writes the
+list to ``r21m_0_held.txt`` among its results. In the first build 2,202 of
+the 38,937 nets were held. Of the registers, clock gates and latches of
+2.0, 466 had a held ``D`` net, 726 a held ``Q`` net and 1,495 a held clock
+leaf, and the inputs of 11 of the 32 read-data flops (``rdata_q`` bits 4, 5,
+11, 12, 13, 15, 19, 20, 23, 24 and 27) were held. A fix on such a pin has no
+metal-only path in 2.1. Keeping a changed net's held wiring and routing
+again only its part on Metal1 to Metal4 would open most of them, and that is
+not built.
+
+When a fix's route needs Metal5, you first choose another spare, another
+clock leaf or another read-data bit whose nets are not held. If none
+serves, the fix is no longer metal-only on Metal1 to Metal4. Its
+configuration must then name the masks that it changes, a full metal set
+for a route on Metal5, and that is a decision for the chip.
+
+In the stage's scratch route the held nets are fixed wiring without their
+non-default rule, so a new wire may pass a clock trunk at the LEF's spacing
+rather than at the wider spacing of the trunk's rule. Sign-off's routing
+check also holds nets with a non-default rule to the LEF's spacing only, and
+it says so in its report. This stays open.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+The stage reads a change file, which says which spares are used, which pins
+they drive and read, and which tie each stepping bit takes. It reconnects
+those pins on the routed database, routes again only the nets that it
+touched, and never adds, removes, moves or resizes a cell, fill included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Statement of the change file
+     - Meaning
+   * - ``stepping N``
+     - puts each stepping net on the tie cell of its pair that gives ``N``
+   * - ``net NAME PIN``
+     - names the net that is on ``PIN`` now
+   * - ``new NAME PIN``
+     - puts a new net on the free output ``PIN`` of a spare
+   * - ``connect PIN NET``
+     - moves ``PIN`` to a named net, or with ``leaf:REGISTER`` to the
+       nearest clock leaf like that register's
+
+A pin is ``INSTANCE/PIN``, or ``reg:REGISTER/PIN`` for a register by its
+RTL name. A pin may leave only a net that a tie cell drives or a net that the
+change file has named. With ``leaf:REGISTER`` the stage takes the leaf
+nearest the flop with the same root and depth as the named register's, with
+fewer than eight sinks and no held wiring, and the stage record gives its
+driver's distance.
+
+A spare flop is clocked from the first of these leaves that serves:
+
+1. the nearest leaf of its domain's root at the leaf depth with room and no
+   held wiring, whose driver lies within 150 um of the flop
+   (``leaf:REGISTER``),
+2. the nearest full leaf without held wiring, split by the cluster's
+   ``sg13g2_buf_2``. The buffer's input takes the place of one of the leaf's
+   sinks, and the buffer drives that sink and the spare flop, which are
+   then one level deeper and one buffer delay later than the rest of the
+   leaf. The change file writes the split with ``net``, ``new`` and
+   ``connect`` statements.
+
+If neither serves, the fix is not metal-only. The stage does not enforce the
+150 um of the first rule. Read the distance in the stage record, and write a
+split when it is larger. A split is needed most in the correlator domain,
+where in the first build 318 of the 322 leaves carried eight sinks. The 2.1
+layout has 933 clock leaves, of which 519 have fewer than eight sinks and
+332 of those have no held wiring. A new leaf cannot usually be hung one
+level higher, because 165 of the 178 nets above the leaves are held.
+
+The stage adds no diode and runs no antenna repair, because either would be
+a new cell. A new net that runs far to a small gate input can break the
+antenna ratio. The metal layers allow 200 times the gate area, which for
+the input of an ``sg13g2_inv_1`` or the ``CLK`` of the spare flop is about
+240 um of minimum-width wire on one layer. A fix with such a net connects
+its cluster's ``sg13g2_antennanp`` to it in the change file. The stage's
+antenna report and sign-off's antenna check judge the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Step
+     - What it does
+   * - held
+     - ``scripts/metal_route.py`` lists the held nets of the starting DEF.
+   * - change
+     - ``flow/metal_eco.tcl`` applies the change file to the starting
+       database, checks that no cell was added, removed, moved or resized,
+       takes the wires off every net whose pins changed, and writes the
+       patched DEF.
+   * - route
+     - In a scratch copy every held net is fixed special wiring, and every
+       other net may be moved by the router below Metal5.
+       ``flow/metal_route.tcl`` routes it with Metal4 as the top layer and
+       no antenna repair.
+   * - splice
+     - ``scripts/metal_route.py`` puts the new wiring of the changed nets
+       and of the nets that the router moved into the patched DEF. It fails
+       on a net left unrouted, on held-mask wiring in a net that changed,
+       and on any violation of the scratch route that is not between two
+       held nets. Those come from the held wiring drawn as special shapes,
+       which the splice does not use.
+   * - load
+     - ``flow/metal_load.tcl`` reads the spliced DEF into a database of its
+       own and reports antennas. A violation is left for sign-off to fail.
+   * - finish
+     - Writes the reports, the final views and the used spares
+       (``used.txt``).
+
+Each fix is signed off by a configuration of its own, as the rehearsal's
+below. Its ``[frozen]`` table starts from the released layout's final DEF
+and keeps the ports, pins, pin order, outline, base layers and clock tree,
+and its ``layers`` are the held masks. The clock-tree item excepts only the
+spare flops and buffers that the fix puts on the tree, with that reason.
+
+Scan test after a fix
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop that a fix uses stays on no scan chain, because its ``SCE``
+and ``SCD`` stay tied low and the chains of 2.1 are not changed. It is
+clocked from a leaf of the tree, which carries ``scan_clk`` through the
+``clk_core`` test mux in test mode, so it captures in every scan capture
+cycle and can feed scan flops (the rehearsal's feeds ``rdata_q[8]``). Its
+state is then unknown to test-pattern generation unless the patterns reset
+it through ``rst_n``. The capture function of the scan flops that a fix
+touches also changes. The test patterns of 2.1 must therefore be generated
+again from the netlist of each metal-only revision, and their coverage
+measured again. The scan shift run of the own checks runs on the
+rehearsal's netlist, whose chains are those of 2.1.
+
+Rehearsal
+~~~~~~~~~
+
+The rehearsal ``comino_acq_r21_metal`` applies ``eco/rehearsal.change`` to
+the 2.1 layout. It is not released. Its sources in ``build/r21m/src`` are
+those of 2.1 with ``eco/rehearsal.patch``, which sets ``STEPPING`` to 2 and
+adds ``CMD_ERROR_SEEN`` at ``STEPPING[8]``, and ``eco/tb_rehearsal.patch``,
+whose checks expect both, so they fail on 2.1. ``CMD_ERROR_SEEN`` is a
+register on ``clk`` and ``rst_n`` of ``acq_regs``, reset to 0 and set while
+``IRQ_STATUS.CMD_ERROR`` is 1 (``cmd_error_seen_q | irq_status_q[4]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Part of the change
+     - Connections
+   * - ``STEPPING`` from 1 to 2
+     - ``step_bit0`` moves from its tie-high cell to its tie-low cell, and
+       ``step_bit1`` from its tie-low cell to its tie-high cell.
+   * - the register
+     - ``spare_c50_flop_0`` of cluster c50, near ``irq_status_q``, clocked
+       from ``clknet_leaf_22_net2620``, the nearest leaf like that of
+       ``start_q`` (5 sinks before and 6 after), and reset from
+       ``start_q``'s reset net
+   * - its next state
+     - ``spare_c50_nor2_0`` of the flop's output and ``irq_status_q[4]``,
+       then ``spare_c50_inv_0`` into the flop's ``D``
+   * - the read into ``rdata_q[8]``
+     - ``spare_c70_a22oi_0`` of the 0x12 read decode with the flop's
+       output, and of the old input of ``rdata_q[8]`` with the cluster's
+       tie-high net, then ``spare_c70_inv_0`` into ``rdata_q[8]``'s ``D``
+   * - a split leaf in the correlator domain
+     - ``spare_c25_buf2_0`` takes the place of
+       ``u_correlator.g_group[0].g_tap[7].u_tap.qs_q[8]`` on
+       ``clknet_leaf_56__00594_``, a full leaf 9.9 um from cluster c25, and
+       drives that register and ``spare_c25_flop_0``, whose ``D`` stays tied
+       low and whose output stays open
+
+The read gives the old input, or the read of 0x12 with the flop's output.
+Bits 4 and 5 could not carry the new bit, because the nets into their
+read-data flops are held. The nets into ``rdata_q[8]`` and the other nets
+of the change are not. The split leaves the function as it is. It tries the
+second leaf rule in the domain where the first rarely serves, and the
+rehearsal's sign-off and clock check measure the skew that it adds. The run
+record gives the nets that the change routed and moved, the scratch route's
+violations, the antenna check and the figures of the rehearsal against 2.1.
+
+Its configuration ``signoff/comino_acq_r21_metal.toml`` bounds
+``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at the
+count of the recorded build and a margin that the configuration gives.
+``cells_added`` and ``cells_removed`` are each exactly 2, because sign-off
+counts a cell with no connection as absent, so the two tie cells that the
+stepping nets now reach count as added and the two that they left as
+removed. Its base-layer item holds every cell in its place, and its
+clock-tree item excepts the two spare flops and the buffer that the change
+puts on the tree. ``make r21m-signoff`` builds and signs off the rehearsal
+by targets of its own, outside ``make signoff``.
+
+Verification
+~~~~~~~~~~~~
+
+The project's own checks run on the 2.1 layout as on 2.0 (``make
+r21-own-checks``), with two more: the clock-switch run on the routed
+netlist, and the spare check. ``make r21m-own-checks`` runs the own checks
+of 2.0 and the spare check on the rehearsal. ``scripts/check_spares.py``
+reads a final DEF and the plan's numbers in ``scripts/check_spares.toml``,
+counts the spares by cluster and type, checks the ties of every unused
+spare, reads the stepping field from its ties, and measures the largest
+distance from a register to a cluster's centre. It fails on:
+
+* a count other than the mix above in each of the 74 clusters,
+* a tie-low cell with more than 8 loads,
+* an unused spare that is not tied as above or whose output drives a net,
+* a register farther than 150 um from a cluster,
+* a stepping value other than the revision's (1 for 2.1, 2 for the
+  rehearsal),
+* a spare's tie net or a ``step_bit<k>`` net with wiring on Metal5 or above
+  (figure ``held``).
+
+On the rehearsal it is given the spares that the change used. A copy of the
+rehearsal's DEF with a Via4 added to ``step_bit0`` failed on ``held``. Its
+other failures on bad inputs are in the run record Own checks for revision
+2.1.
