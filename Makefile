@@ -8,7 +8,7 @@ SIGNOFF_OUT = build/signoff
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
-all: final eco1-final r2-final
+all: final eco1-final r2-final r21-final r21m-final
 
 include tools/flow.mk
 
@@ -455,7 +455,10 @@ r21m-bench: r21m-sources
 
 # Revision 2.1 from its base-layer stage on the 2.0 layout: the sign-off
 # command on its configuration, then the own checks of 2.0 with the spare
-# check and the clock switch at gate level, and the views with the spare list
+# check and the clock switch at gate level, and the views with the spare list.
+# Revision 2.1 and its rehearsal have no placement of their own: the
+# floorplan check reads the 2.0 placed design, whose cells sign-off's frozen
+# check holds in place, and the spare check covers what the stage adds.
 R21_FLOW_DIR = $(R21)/flow
 R21_RESULTS_DIR = $(R21_FLOW_DIR)/results/ihp-sg13g2/comino_acq/base
 R21_CHECKS = $(R21)/checks
@@ -477,7 +480,7 @@ r21-own-checks: r21-final
 	    OWN_RTL_DIR=$(R21_SRC)/rtl OWN_BENCH=$(R21_SRC)/tb/comino_acq_tb.sv \
 	    OWN_SYNTH=$(R21)/synth/comino_acq.v OWN_NETLIST=$(R21)/final/comino_acq.v \
 	    OWN_DEF=$(R21)/final/comino_acq.def OWN_OUT=$(R21_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
-	    FLOORPLAN_DEF=$(abspath $(R21)/final/comino_acq.def) FLOORPLAN_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(R2_RESULTS_DIR))/3_place.def FLOORPLAN_STAGE= \
 	    CLOCK_CHECK_DB=$(abspath $(R21_RESULTS_DIR))/6_final.odb CLOCK_CHECK_DEF=$(abspath $(R21_RESULTS_DIR))/6_final.def \
 	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/r21_full) \
 	    CLOCK_CHECK_DIR=$(abspath $(R21_CHECKS))/clock_check CLOCK_CHECK_STAGE= \
@@ -517,7 +520,7 @@ r21m-own-checks: r21m-final
 	    OWN_RTL_DIR=$(R21M_SRC)/rtl OWN_BENCH=$(R21M_SRC)/tb/comino_acq_tb.sv \
 	    OWN_SYNTH=$(R21M)/synth/comino_acq.v OWN_NETLIST=$(R21M)/final/comino_acq.v \
 	    OWN_DEF=$(R21M)/final/comino_acq.def OWN_OUT=$(R21M_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
-	    FLOORPLAN_DEF=$(abspath $(R21M)/final/comino_acq.def) FLOORPLAN_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(R2_RESULTS_DIR))/3_place.def FLOORPLAN_STAGE= \
 	    CLOCK_CHECK_DB=$(abspath $(R21M_RESULTS_DIR))/6_final.odb CLOCK_CHECK_DEF=$(abspath $(R21M_RESULTS_DIR))/6_final.def \
 	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/r21m_full) \
 	    CLOCK_CHECK_DIR=$(abspath $(R21M_CHECKS))/clock_check CLOCK_CHECK_STAGE= \

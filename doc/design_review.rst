@@ -700,7 +700,8 @@ spare. Rows that stay open say so.
      - Fixed. Each bound is the stage's measured count of the recorded
        build with a margin that the configuration states. The rehearsal
        keeps ``clock_tree`` and excepts only the spare flops and the buffer
-       that the change puts on the tree, with the reason.
+       that the change puts on the tree and the register that the split
+       moves behind the buffer, with the reason.
      - sign-off's frozen check of ``comino_acq_r21`` and
        ``comino_acq_r21_metal``
    * - F-10

@@ -2176,7 +2176,8 @@ Each fix is signed off by a configuration of its own, as the rehearsal's
 below. Its ``[frozen]`` table starts from the released layout's final DEF
 and keeps the ports, pins, pin order, outline, base layers and clock tree,
 and its ``layers`` are the held masks. The clock-tree item excepts only the
-spare flops and buffers that the fix puts on the tree, with that reason.
+spare flops and buffers that the fix puts on the tree and the registers that
+a split leaf moves behind its buffer, with that reason.
 
 Scan test after a fix
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2249,7 +2250,8 @@ counts a cell with no connection as absent, so the two tie cells that the
 stepping nets now reach count as added and the two that they left as
 removed. Its base-layer item holds every cell in its place, and its
 clock-tree item excepts the two spare flops and the buffer that the change
-puts on the tree. ``make r21m-signoff`` builds and signs off the rehearsal
+puts on the tree, and the correlator register that the split moves behind
+that buffer. ``make r21m-signoff`` builds and signs off the rehearsal
 by targets of its own, outside ``make signoff``.
 
 Verification

@@ -8,6 +8,10 @@ foreach name {VIEWS_DB VIEWS_CHAINS} {
     }
 }
 source [file dirname [info script]]/scan_rules.tcl
+
+# Spare flops of revision 2.1 stay off the chains, used or not
+lappend ::scan_excluded spare_c*_flop_*
+
 read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
 

@@ -46,15 +46,15 @@ set_load 0.020 [get_ports peak_*]
 
 # Read the parasitics
 # The netlist is written without the layout's physical cells, so the SPEF
-# pins of its antenna diodes find no instance, and their fraction of a fF is
-# left out. Any other complaint means that the SPEF does not fit the netlist.
+# pins of its antenna diodes, the spare diodes of 2.1 among them, find no
+# instance, and their fraction of a fF is left out. Any other complaint means that the SPEF does not fit the netlist.
 puts "write sdf: parasitics $spef"
 with_output_to_variable spef_messages { read_spef $spef }
 set diodes {}
 set complaints 0
 foreach line [split $spef_messages \n] {
     if {![string match {\[WARNING*} $line] && ![string match {\[ERROR*} $line]} continue
-    if {[regexp {has no (?:pin|node) (ANTENNA_\d+):\S+\.$} $line -> diode]
+    if {[regexp {has no (?:pin|node) (ANTENNA_\d+|spare_c\d+_diode_\d+):\S+\.$} $line -> diode]
         && [get_cells -quiet $diode] eq ""} {
         dict set diodes $diode 1
         continue

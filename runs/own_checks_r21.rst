@@ -240,13 +240,46 @@ its own figure:
    * - ``--used`` naming a spare that does not exist
      - ``named as used, but no such spare``, FAIL used
 
+Revision 2.1 and the rehearsal
+------------------------------
+
+On the 2.1 netlists the gating check failed at first on the synthesized
+2.1 netlist: ``recirculating name u_replay.lane_q: no flop falls under it (3
+flops of that name)``. The 2.1 synthesis builds that lane count without its
+hold multiplexer, while every other netlist keeps it, so the name moved to
+the group's ``sometimes`` list with that reason. The check then passed on
+all ten netlists of the working tree at commit e6714f8: 1.0, 1.1 and 2.0 as
+above, and the synthesized and routed netlists of 2.1 and of the rehearsal.
+On the routed rehearsal it counted 72 spare flops with their clock tied off
+and two in use, ``spare_c50_flop_0`` on an ungated clock (``CMD_ERROR_SEEN``)
+and ``spare_c25_flop_0`` behind the correlator's root gate (the split
+leaf's trial). ``u_regs.cmd_error_seen_q`` is a register of the rehearsal's
+synthesized netlist and falls under its groups there; in the routed netlist
+it is the spare flop, and the rule's ``newer`` entry notes its absence.
+
+The spare check passed on the final DEFs of 2.1 (74 clusters, stepping 1,
+largest distance 144.9 um, ``u_nc_ram.dout_q[31]`` to cluster c12) and of the
+rehearsal (stepping 2, with the spares of its change file as used). It gained
+a figure, ``held``: the tie nets of the spares and the nets of the stepping
+bits, which a metal-only fix moves, may have no wiring on Metal5, Via4 or
+above, since the metal-only stage reroutes no such net. Both DEFs have none
+(300 such nets on 2.1). A copy of the rehearsal's DEF with a Via4 added to
+``step_bit0`` failed with ``held: step_bit0 has wiring on Metal5 or above``
+and ``FAIL held``.
+
+The metal-only stage itself fails on a net that a change leaves with more
+than eight loads, the library's fanout limit. The rehearsal's first change
+file took the reset from ``start_q``'s branch, which had eight loads; the
+stage then stopped with ``FAIL: net5054 has 9 loads, over the library's
+fanout limit of 8``, and the change file now takes the reset branch of a
+nearby scheduler register, which has room. The first sign-off run of the
+rehearsal, before that check, had failed its electrical check on the same
+pin.
+
 Not checked
 -----------
 
-The gating and spare checks have not run on a netlist or DEF of 2.1 or of
-the rehearsal, which did not exist yet. Whether ``u_regs.cmd_error_seen_q``
-falls under its two groups in the rehearsal's synthesized netlist is
-therefore unseen. The names under ``newer`` are not caught when misspelt in a
+The names under ``newer`` are not caught when misspelt in a
 netlist that lacks the register. In one that has it, a misspelt name leaves
 the register outside every group, and the check fails. The complete own
 checks (``make own-checks`` and those of each revision) were not run. Only

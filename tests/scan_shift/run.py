@@ -14,6 +14,7 @@ BENCH = ROOT / "tests" / "scan_shift" / "scan_shift_tb.sv"
 CHAINS = 8
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
+SPARE_FLOP = re.compile(r"spare_c\d+_flop_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
@@ -385,7 +386,11 @@ def main():
     netlist = Netlist(netlist_path, read_cell_pins(models))
     netlist.find_drivers()
     scan_flops = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
-    say(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
+
+    # Spare flops of revision 2.1 stay off the chains
+    spares = [name for name in scan_flops if SPARE_FLOP.match(name)]
+    scan_flops = [name for name in scan_flops if not SPARE_FLOP.match(name)]
+    say(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops and {len(spares)} spare flops, "
         f"read in {time.monotonic() - reading:.1f} s")
 
     # Trace every chain through its SCD pins
