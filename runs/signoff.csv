@@ -62,3 +62,45 @@ comino_acq_r2,setup_slack_ns,1.04226
 comino_acq_r2,synth_cells,31083
 comino_acq_r2,timed_endpoints,59740
 comino_acq_r2,wire_length_um,2.10748e+06
+comino_acq_r21,bench_capture_cycles,480044
+comino_acq_r21,bench_dwell_cycles,16414
+comino_acq_r21,bench_idle_end_ns,5.30703e+06
+comino_acq_r21,bench_idle_start_ns,5.27369e+06
+comino_acq_r21,bench_search_end_ns,5.27336e+06
+comino_acq_r21,bench_search_start_ns,4.04225e+06
+comino_acq_r21,bench_taps,32
+comino_acq_r21,cell_area_um2,699311
+comino_acq_r21,core_area_um2,3.23338e+06
+comino_acq_r21,die_area_um2,3.31273e+06
+comino_acq_r21,dwell_overhead_cycles,16382
+comino_acq_r21,excepted_endpoints,224
+comino_acq_r21,exceptions,43
+comino_acq_r21,hold_slack_ns,0.090078
+comino_acq_r21,max_delays_ns,8.333
+comino_acq_r21,period_ns,8.333
+comino_acq_r21,power_mw,33.9371
+comino_acq_r21,setup_slack_ns,1.04232
+comino_acq_r21,synth_cells,30853
+comino_acq_r21,timed_endpoints,59740
+comino_acq_r21,wire_length_um,2.11912e+06
+comino_acq_r21_metal,bench_capture_cycles,480044
+comino_acq_r21_metal,bench_dwell_cycles,16414
+comino_acq_r21_metal,bench_idle_end_ns,5.30703e+06
+comino_acq_r21_metal,bench_idle_start_ns,5.27369e+06
+comino_acq_r21_metal,bench_search_end_ns,5.27336e+06
+comino_acq_r21_metal,bench_search_start_ns,4.04225e+06
+comino_acq_r21_metal,bench_taps,32
+comino_acq_r21_metal,cell_area_um2,699311
+comino_acq_r21_metal,core_area_um2,3.23338e+06
+comino_acq_r21_metal,die_area_um2,3.31273e+06
+comino_acq_r21_metal,dwell_overhead_cycles,16382
+comino_acq_r21_metal,excepted_endpoints,224
+comino_acq_r21_metal,exceptions,43
+comino_acq_r21_metal,hold_slack_ns,0.090065
+comino_acq_r21_metal,max_delays_ns,8.333
+comino_acq_r21_metal,period_ns,8.333
+comino_acq_r21_metal,power_mw,33.9535
+comino_acq_r21_metal,setup_slack_ns,1.04232
+comino_acq_r21_metal,synth_cells,30902
+comino_acq_r21_metal,timed_endpoints,59746
+comino_acq_r21_metal,wire_length_um,2.11967e+06
