@@ -47,16 +47,24 @@ set_load 0.020 [get_ports peak_*]
 # Read the parasitics
 # The netlist is written without the layout's physical cells, so the SPEF
 # pins of its antenna diodes, the spare diodes of 2.1 among them, find no
-# instance, and their fraction of a fF is left out. Any other complaint means that the SPEF does not fit the netlist.
+# instance, and their fraction of a fF is left out. The tie nets of the spare
+# clusters, which reach those diodes, carry constants, so the reader's
+# complaints about their nodes are counted apart. Any other complaint means
+# that the SPEF does not fit the netlist.
 puts "write sdf: parasitics $spef"
 with_output_to_variable spef_messages { read_spef $spef }
 set diodes {}
+set spare_ties {}
 set complaints 0
 foreach line [split $spef_messages \n] {
     if {![string match {\[WARNING*} $line] && ![string match {\[ERROR*} $line]} continue
     if {[regexp {has no (?:pin|node) (ANTENNA_\d+|spare_c\d+_diode_\d+):\S+\.$} $line -> diode]
         && [get_cells -quiet $diode] eq ""} {
         dict set diodes $diode 1
+        continue
+    }
+    if {[regexp {: net (spare_c\d+_low_\d+) has no (?:pin|node) } $line -> tie_net]} {
+        dict set spare_ties $tie_net 1
         continue
     }
     incr complaints
@@ -67,7 +75,7 @@ foreach line [split $spef_messages \n] {
 if {$complaints > 0} {
     error "write sdf: $complaints complaints about $spef"
 }
-puts "write sdf: [dict size $diodes] antenna diodes of the layout left out"
+puts "write sdf: [dict size $diodes] antenna diodes of the layout and [dict size $spare_ties] spare tie nets left out"
 
 # Refuse a wired net without parasitics
 # Nets with no wires (ties, unconnected macro outputs) are left out.
