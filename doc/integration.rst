@@ -959,8 +959,13 @@ abstract, the supply pins, the power grid and its feed points, the mode
 constraints and the port budgets are those of 2.0, and the section Revision
 2.0 above holds for 2.1. The timing at the ports and the latency of
 ``clk_core_out`` stay those of 2.0 to within the sign-off figures of run V8,
-which its run record gives beside those of 2.0 from run V6. The spare cells
-add leakage, which is in the power figures of V8.
+which its run record gives beside those of 2.0 from run V6: the worst setup
+and hold slacks move by less than 0.001 ns (+1.042 ns in fast mode at the
+slow corner, +0.090 ns hold), clk_core insertion is 2.427 / 2.450 ns at the
+slow corner as in 2.0, and the workload power is 33.937 mW against 33.933
+mW. The spares' leakage is in that figure; the block's leakage fell by
+0.0009 mW all the same, since the spares took the place of 1,142 decap
+cells.
 
 The spares are on no scan chain, so the chain lengths and the scan-enable
 load of 2.0 stay. The stepping field's decode changes the

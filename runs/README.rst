@@ -280,13 +280,45 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 686,110 (2.0)
      - signoff
+   * - V8, 2.1 and rehearsal, recorded
+     - 11464c7
+     - sign-off, 2.1 and rehearsal
+     - +1.042 (2.1)
+     - 0
+     - +0.090 (2.1)
+     - 1 (2.0 route)
+     - 0
+     - 699,311 (2.1)
+     - signoff, r21, rehearsal
+   * - K1, clock switch at gate level, 2.0
+     - before e6714f8
+     - routed netlist, both corners
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_switch_gates
+   * - K2, clock switch at gate level, 2.1
+     - b50a54f
+     - routed netlist, both corners
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_switch_gates
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
 nothing (``drc_violations`` 0). Run D stopped at global placement on 78
 maximum-capacitance violations. Runs G1, G2 and P give the flow's own
 extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
-``signoff.csv`` holds the figures of run V6 for the three configurations,
+``signoff.csv`` holds the figures of run V6 for the three configurations
+of 1.0, 1.1 and 2.0 and those of run V8 for ``comino_acq_r21`` and
+``comino_acq_r21_metal``. Of V6's three,
 ``comino_acq`` and ``comino_acq_eco1`` (equal to those of V4 and V2, since
 their layouts are the same byte for byte) and ``comino_acq_r2``, which later
 runs are compared with. E1 and R1 are the first sign-off runs of the

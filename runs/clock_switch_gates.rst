@@ -53,13 +53,16 @@ runs to them at each of the three points:
 The distortion itself is within the cells' minimum pulse widths, whose width
 checks at every register and clock gate reported no violation.
 
-Run G1: revision 2.0
+Run K1: revision 2.0
 --------------------
 
 The 2.0 layout (final DEF sha256 646f25d7aeb9, netlist c450efbe0676) with the
 parasitics of its sign-off run ``build/signoff/r2_full`` of ``make signoff``
-from 09c23f6, the layout of release 2.0. The target took about 2 minutes,
-with the two corners side by side on 2 threads each.
+from 09c23f6, the layout of release 2.0. The run was made in the working
+tree before commit e6714f8 landed its scripts, which then added the
+half-period figure below; it judged the pulses against the steady clock
+only. The target took about 2 minutes, with the two corners side by side on
+2 threads each.
 
 .. code-block:: text
 
@@ -144,6 +147,39 @@ In both directions of the switch no pulse came out narrower than a steady
 were identical in the unswitched and switched runs at both corners, and equal
 to those of the RTL run.
 
+Run K2: revision 2.1
+--------------------
+
+``make r21-own-checks`` runs the same target on the 2.1 layout (final DEF
+sha256 f7de6fd1c365) with the parasitics of its recorded sign-off run V8.
+It ran on the V8 layouts after commit b50a54f, whose SDF writer counts apart
+the reader's complaints about the spare clusters' tie nets: their SPEF
+reaches the spare diodes, which the netlist leaves out like the layout's
+other antenna diodes (83 diodes and 27 tie nets). The first run on V8 had
+failed on those 75 complaints.
+
+.. code-block:: text
+
+   slow corner (max delays): 36884/36893 instances fully annotated, 9 SRAMs without their 14 tied BIST clock paths, IOPATH 169379/169379, INTERCONNECT 102475/102475, checks 110734/110734, 0 timing-check violations
+     switch_output  steady high 4169 low 4164 ps, switched run narrowest high 4169 low 4164 ps
+     clk_core_root  steady high 4228 low 4105 ps, switched run narrowest high 4228 low 4105 ps
+     clk_core_out   steady high 4186 low 4147 ps, switched run narrowest high 4186 low 4147 ps
+   fast corner (min delays): 36884/36893 instances fully annotated, ..., checks 110738/110738, 0 timing-check violations
+     switch_output  steady high 4167 low 4166 ps, switched run narrowest high 4167 low 4166 ps
+     clk_core_root  steady high 4194 low 4139 ps, switched run narrowest high 4194 low 4139 ps
+     clk_core_out   steady high 4189 low 4144 ps, switched run narrowest high 4189 low 4144 ps
+   7 peak reports, identical unswitched and switched at both corners
+   relative to the steady clk_pll pulse at each point: PASS
+   FAIL half_period
+
+The run also holds every pulse to half a ``clk_pll`` period, the RTL run's
+own limit of 4,166 ps. That fails in the unswitched run as much as in the
+switched one, at both corners, from the duty-cycle distortion above, so it
+stands in ``signoff/pending`` as the listed miss
+``comino_acq_r21/clock-switch-gates/half_period``, and any other failure of
+the run still fails the own checks. The figures of 2.1 equal those of 2.0
+but for 1 to 2 ps at ``clk_core_out``.
+
 Bad inputs
 ----------
 
@@ -160,10 +196,6 @@ Each of the following was run once and failed as it must:
 Not checked
 -----------
 
-* Revision 2.1. The target takes its final netlist and the parasitics of its
-  sign-off run (``GLS_NETLIST=build/r21/final/comino_acq.v
-  GLS_SPEF_DIR=build/signoff/r21_full/parasitics GLS_OUT=build/gls/r21``),
-  which did not exist when this run was made.
 * The reversal sweep of the RTL run, which instantiates the switch module
   alone and has no routed counterpart.
 * The typical corner, and the 5% derates of sign-off.

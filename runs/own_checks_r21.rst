@@ -276,12 +276,46 @@ nearby scheduler register, which has room. The first sign-off run of the
 rehearsal, before that check, had failed its electrical check on the same
 pin.
 
+Spare flops in the floorplan check and scan shift run
+-----------------------------------------------------
+
+The first own checks of run V8 failed the floorplan check and the scan shift
+run on both layouts: ``74 scan flops are on no chain`` and ``scan_en reaches
+5918 scan enables of 5992``, the spare flops that stay off the chains by
+design. The floorplan check also read the routed DEF of 2.1, whose clock
+tree it takes for branches that the chains cross without a lockup latch.
+Both scripts now set spare flops apart by name, and 2.1 and the rehearsal,
+which have no placement of their own, read the 2.0 placed DEF for the
+floorplan check (commit a91023c). Each was then seen to fail on a stray scan
+flop that is not a spare: the scan shift run on the rehearsal's netlist with
+an unconnected ``stray_flop`` gave ``1 scan flops on no chain, first
+stray_flop`` and FAIL, and the floorplan check on the 2.0 placed DEF with
+the same flop added gave ``1 scan flops are on no chain``, ``scan_en reaches
+5918 scan enables of 5919`` and 2 failed.
+
+Results on the recorded layouts
+-------------------------------
+
+Rerun on the layouts and sign-off parasitics of run V8 after commits a91023c
+and b50a54f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Result
+   * - 2.1 (``make r21-own-checks``)
+     - 10 of 11 passed, listed miss ``clock-switch-gates`` on its figure
+       ``half_period`` (``runs/clock_switch_gates.rst``, run K2)
+   * - rehearsal (``make r21m-own-checks``)
+     - 10 of 10 passed
+
 Not checked
 -----------
 
-The names under ``newer`` are not caught when misspelt in a
-netlist that lacks the register. In one that has it, a misspelt name leaves
-the register outside every group, and the check fails. The complete own
-checks (``make own-checks`` and those of each revision) were not run. Only
-the size, gating and spare checks went through the changed runner, so the
-other checks' FAIL lines have not been read by it.
+The names under ``newer`` are not caught when misspelt in a netlist that
+lacks the register. In one that has it, a misspelt name leaves the register
+outside every group, and the check fails. The changed runner has read the
+output of every own check of 2.1 and the rehearsal (above), but only the size check's and the gate-level
+clock switch run's FAIL lines name a figure; a failure of any other check
+fails the run whatever its rows.

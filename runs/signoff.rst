@@ -481,3 +481,37 @@ with the size check a listed miss of both releases. The release runs took
 the rows of ``signoff/pending`` that name those misses without a complaint.
 The views of the three layouts and the ECO path report of 1.1 passed, and
 the make target ended with exit 0 after 76 minutes.
+
+Run V8: revision 2.1 and its rehearsal recorded
+-----------------------------------------------
+
+On a clean clone of commit 11464c7 with an empty build folder, ``make
+r2-final r21-synth r21m-synth r21-final r21m-final`` built the 2.0 layout
+(DEF sha256 646f25d7aeb9, as V6), the 2.1 layout (f7de6fd1c365) and the
+rehearsal's (9880ed4fa9f3), and ``make r21-signoff`` and ``make
+r21m-signoff`` with ``SIGNOFF_FLAGS=--record`` ran side by side. Both are
+``runs/signoff_r21_report.txt`` and ``runs/signoff_r21_metal_report.txt``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 313 s
+           note: clock_tree: frozen.except allows 74 changes
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS comino_acq_r21: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       13 of 13 items passed, 310 s
+           note: clock_tree: frozen.except allows 4 changes
+   PASS  goals        14 of 14 items passed, 0 s
+   SIGNOFF PASS comino_acq_r21_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Each run took about 43 minutes, DRC last. The own scripts then failed two checks on
+each layout, the floorplan check and the scan shift run, on the spare flops
+that are off the chains by design, and the 2.1 views stopped on the same
+flops in the chain description; the gate-level clock switch run failed on
+the SPEF of the spare clusters' tie nets. Commits a91023c and b50a54f set the
+spare flops apart in those scripts (each seen to fail on a stray flop that is
+not a spare) and count the tie nets' complaints apart. Rerun on the V8
+layouts and sign-off runs, the own scripts passed 10 of 11 on 2.1 with the
+gate-level run's ``half_period`` figure a listed miss, and 10 of 10 on the
+rehearsal (``runs/own_checks_r21.rst``), and ``make r21-views`` wrote the 2.1
+views with the spare-cell list. The record of both configurations is in
+``runs/signoff.csv``.
