@@ -2107,7 +2107,9 @@ touched, and never adds, removes, moves or resizes a cell, fill included.
 
 A pin is ``INSTANCE/PIN``, or ``reg:REGISTER/PIN`` for a register by its
 RTL name. A pin may leave only a net that a tie cell drives or a net that the
-change file has named. With ``leaf:REGISTER`` the stage takes the leaf
+change file has named. The stage fails on a net that the change leaves with
+more than eight loads, the library's fanout limit, and on a changed net with
+wiring on the held masks. With ``leaf:REGISTER`` the stage takes the leaf
 nearest the flop with the same root and depth as the named register's, with
 fewer than eight sinks and no held wiring, and the stage record gives its
 driver's distance.
@@ -2217,8 +2219,9 @@ register on ``clk`` and ``rst_n`` of ``acq_regs``, reset to 0 and set while
    * - the register
      - ``spare_c50_flop_0`` of cluster c50, near ``irq_status_q``, clocked
        from ``clknet_leaf_22_net2620``, the nearest leaf like that of
-       ``start_q`` (5 sinks before and 6 after), and reset from
-       ``start_q``'s reset net
+       ``start_q`` (5 sinks before and 6 after), and reset from the branch
+       of the core reset that feeds ``u_scheduler.calc_sum_q[3]``, which
+       has room for a load (``start_q``'s branch has eight)
    * - its next state
      - ``spare_c50_nor2_0`` of the flop's output and ``irq_status_q[4]``,
        then ``spare_c50_inv_0`` into the flop's ``D``
