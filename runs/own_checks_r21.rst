@@ -316,6 +316,8 @@ Not checked
 The names under ``newer`` are not caught when misspelt in a netlist that
 lacks the register. In one that has it, a misspelt name leaves the register
 outside every group, and the check fails. The changed runner has read the
-output of every own check of 2.1 and the rehearsal (above), but only the size check's and the gate-level
+output of every own check of 2.1 and the rehearsal (above), and of 1.0, 1.1
+and 2.0 in release run V9 (8 of 9, 8 of 9 and 9 of 9, the size check's
+``lower_bound`` a listed miss of 1.0 and 1.1), but only the size check's and the gate-level
 clock switch run's FAIL lines name a figure; a failure of any other check
 fails the run whatever its rows.

@@ -515,3 +515,37 @@ gate-level run's ``half_period`` figure a listed miss, and 10 of 10 on the
 rehearsal (``runs/own_checks_r21.rst``), and ``make r21-views`` wrote the 2.1
 views with the spare-cell list. The record of both configurations is in
 ``runs/signoff.csv``.
+
+Run V9: release 2.1 compared with its record
+--------------------------------------------
+
+On commit b50a54f, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` and
+``SIGNOFF_JOBS=2`` from a clean clone with an empty build folder rebuilt the
+four layouts byte for byte as V6 and V8 (DEF sha256 58081c0aa617,
+c3cc1b2cb4d0, 646f25d7aeb9 and f7de6fd1c365) and compared every figure of
+each configuration with the record, 1.0 then 1.1 in one lane and 2.0 then
+2.1 in the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed, 294 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq_r2: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 236 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 246 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq_r21: 31 passed; not applicable: rebuilt, levels, faults
+
+The own scripts passed 10 of 11 on 2.1 (the gate-level clock switch's
+``half_period`` figure a listed miss), 9 of 9 on 2.0 and 8 of 9 on 1.0 and
+1.1 (the size check's ``lower_bound`` a listed miss of each), the views of
+all four layouts passed their constraint checks in fresh sessions, the 2.1
+views include the spare-cell list (1,044 cells: 1,036 spares and the 8
+stepping ties), and the make target ended with exit 0 after 82 minutes. The
+rehearsal is outside ``make signoff``; its record is V8's.
