@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff-releases signoff-r2-lane r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean
+.PHONY: signoff-releases signoff-r2-lane r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean check-docs
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -81,13 +81,17 @@ placed-check: place
 scan-shift-placed: place
 	$(PYTHON) tests/scan_shift/run.py $(FLOW_RESULTS)/3_place.def
 
+# Citations, paths and make targets named in the documents
+check-docs:
+	$(PYTHON) scripts/check_docs.py
+
 # The test command: every CI step in turn, counted, so that one failure
 # does not hide the next
 # Revision 2.0 is the layout in work; 1.0 and 1.1 keep only their bench
 # runs here, since make signoff rebuilds and signs off both. Revision 2.1 and
 # its rehearsal add their patched sources with the lock, design and bench
 # checks, and 2.1 its coverage and mutants.
-CI_STEPS = bench eco1-bench r2-mutants r21-mutants r21m-bench r2-flow-ci r2-check-size r2-check-gating r2-early \
+CI_STEPS = check-docs bench eco1-bench r2-mutants r21-mutants r21m-bench r2-flow-ci r2-check-size r2-check-gating r2-early \
     r2-placed-check r2-scan-shift-placed r2-clock-switch r2-four-state
 
 ci:

@@ -1,0 +1,92 @@
+Document check
+==============
+
+``make check-docs`` runs ``scripts/check_docs.py``, the first step of
+``make ci``. It reads ``README.rst``, every ``doc/*.rst`` and ``runs/*.rst``,
+``tb/README.rst`` and ``tools/README.rst``, and fails on any of these:
+
+* a docutils message at warning level or above, with each include resolved
+  from the folder of its file, or a file that cannot be read or parsed,
+* a citation of a record by quoted title and section, or of a project
+  document by its title with a quoted section or a design review row, that
+  names a title, heading or row that does not exist,
+* a path in double backquotes that names a repository folder or a top-level
+  file and is neither tracked by git nor present (paths under ``build/`` are
+  skipped),
+* a name after ``make`` in double backquotes that is not a target of
+  ``Makefile`` or ``tools/flow.mk``, read from their text.
+
+In the README and the documents of ``doc/`` other than the design review,
+a record cited without its quoted title fails as well. In ``runs/`` and in
+the design review such a mention is counted and printed as not checked,
+since the records are kept as written. The script prints the counts of each
+file as it goes and ends with one line, ``check-docs: PASS`` or
+``check-docs: FAIL`` with the counts.
+
+Seen to fail
+------------
+
+The check was run on a scratch copy of the working tree without
+``build/``, first as it was, then with these changes:
+
+* a paragraph and a heading added to ``tb/README.rst`` with a record title
+  that does not exist, a section that the sign-off record lacks, a plan
+  section that does not exist, a design review row beyond the last, a
+  missing flow script, a misspelt make target and a heading whose underline
+  is too short,
+* the include of ``doc/integration.rst`` pointed at a file that does not
+  exist,
+* ``tools/README.rst`` replaced by a file that is not UTF-8.
+
+.. code-block:: text
+
+   check-docs: doc/integration.rst: 1 rst messages, citations 11 (8 failed, 0 not checked), paths 10 (0 failed, 7 under build/ skipped), make targets 12 (0 failed): FAIL
+   check-docs:   doc/integration.rst: rst: doc/integration.rst:82: (SEVERE/4) Problems with "include" directive path: InputError: [Errno 2] No such file or directory: 'doc/integration_pin.rst'.
+   check-docs: tb/README.rst: 1 rst messages, citations 5 (4 failed, 0 not checked), paths 32 (1 failed, 13 under build/ skipped), make targets 25 (1 failed): FAIL
+   check-docs:   tb/README.rst: rst: tb/README.rst:717: (WARNING/2) Title underline too short.
+   check-docs:   tb/README.rst:711: no run record is titled "Sign-off run"
+   check-docs:   tb/README.rst:712: run record "Sign-off runs" has no section "Run V10"
+   check-docs:   tb/README.rst:713: Comino-ACQ plan has no section "Spare cell"
+   check-docs:   tb/README.rst:713: row F-12 is not a row of the design review
+   check-docs:   tb/README.rst:714: ``flow/no_such_step.tcl`` is neither tracked nor present
+   check-docs:   tb/README.rst:714: make target r21-view is in neither Makefile nor tools/flow.mk
+   check-docs: tools/README.rst: FAIL, cannot read: 'utf-8' codec can't decode byte 0xff in position 13: invalid start byte
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - As copied
+     - With the changes
+   * - ``tb/README.rst``
+     - ok, 1 citation, 31 paths, 24 make targets
+     - FAIL, 1 rst message and 6 failed references
+   * - ``doc/integration.rst``
+     - FAIL, 8 citations in the old form
+     - FAIL, the same and the missing include
+   * - ``tools/README.rst``
+     - ok, 53 paths, 4 make targets
+     - FAIL, cannot read
+   * - Summary line
+     - FAIL, 9 failures in 2 of 28 files
+     - FAIL, 18 failures in 4 of 28 files
+
+The copy failed before the changes because ``doc/integration.rst`` and
+``doc/plan.rst`` were being rewritten at the time and still held citations in
+the old form or named a record without its quoted title. Every other file passed, the records under ``runs/`` among
+them.
+
+Not checked
+-----------
+
+* Citations that do not use the quoted form, such as a plan section named
+  without the document title, are not recognised. In ``runs/`` the four
+  citations of a record by its title without quotes, the plan section and
+  the testbench section that two records name, and the idle power record
+  that one names were checked by hand, and each resolves.
+* Paths without a slash, other than the top-level files, such as a report
+  named beside its record, and paths shortened with ``...``.
+* Log lines in code blocks, and make targets named outside double
+  backquotes.
+* Targets made by make functions other than ``addprefix`` and
+  ``addsuffix``. Such a target would fail the check, not pass it.
