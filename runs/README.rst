@@ -70,6 +70,16 @@ without fill. The records beside this table give the paths and reports.
      -
      - 639,264
      - placement
+   * - R1, SRAM clock taps
+     - not recorded
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_route
    * - R2
      - dc35e65
      - GDS
@@ -79,6 +89,26 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 0
      - 652,750
+     - clock_route
+   * - R3, tap tuning on global-route estimates
+     - not recorded
+     - routing, rejected
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_route
+   * - R4, tree and taps
+     - not recorded
+     - not recorded
+     -
+     -
+     -
+     -
+     -
+     -
      - clock_route
    * - R5
      - dc35e65
@@ -99,6 +129,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 0
      - 654,574
+     - signoff
+   * - S2, all but the record
+     - 4d33836
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
      - signoff
    * - S3, sign-off
      - a312c85
@@ -130,6 +170,26 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 656,368
      - signoff
+   * - F, decap as fill
+     - d19e20e
+     - fill, sign-off DRC and routing
+     - not run
+     -
+     - not run
+     -
+     - 0
+     - 656,368 (as S5)
+     - decap
+   * - D, decap before detailed routing
+     - 8161d6c
+     - GDS, sign-off checks in parts
+     - +1.112
+     -
+     - +0.088
+     -
+     - 0
+     - 656,360
+     - decap
    * - G1, leaf gates
      - 21b2336
      - final, clock check
@@ -320,6 +380,16 @@ without fill. The records beside this table give the paths and reports.
      -
      -
      - clock_switch_gates
+   * - Own checks of 2.1 and the rehearsal
+     - b50a54f
+     - own checks on the V8 layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - own_checks_r21
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
@@ -340,3 +410,24 @@ are those of V4. Runs T2 and C1 to C8 stopped at synthesis and at the clock
 tree stage by design. The global route of the released 2.0 layout ends
 with one overflowing Metal3 cell (none in R1), which detailed routing
 resolved with no violation.
+
+Two run names stand for two runs each. Run R1 of the run record "Clock tree
+and routing" fed the SRAM clock taps of the 1.0 flow, and run R1 of the run
+record "Sign-off runs" is the first 2.0 layout. Run D of the run record
+"Floorplan and placement" is the placement at 26 taps, and layout D of the run
+record "Decap in the fill" is the S5 layout with decap placed before detailed
+routing. The record of R1, R3 and R4 gives no commit, and that of R4 and S2
+gives no figures, so their cells are empty. The own checks of 2.1 and the
+rehearsal ran on the V8 layouts and sign-off parasitics after commits a91023c
+and b50a54f, and passed 10 of 11 on 2.1 (one listed miss) and 10 of 10 on the
+rehearsal.
+
+Some figures of this table are backed by no record. No record gives the cell
+area of runs S1 (654,574 um2), E (639,264 um2) and R1 of 2.0 (686,351 um2),
+or the slack, hold and overflow of runs G1, G2, S6 and P. Run G2 is named in
+no record. The run record "ECO stage and SRAM clock taps" gives commit d69726a
+for run G1, where its row gives 21b2336. The leaf gates came in with commit
+a3b3793, after d69726a, and which commit G1 was built from was not traced.
+The run record "Sign-off runs" gives 629,800 um2 for the cell area of V2,
+where its row, the run record "Revision 1.1 ECO" and ``runs/signoff.csv`` give
+629,802 um2.
