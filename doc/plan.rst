@@ -5,106 +5,207 @@ Comino-ACQ searches a 4 ms snapshot of the Galileo E1 signal for the pilot
 code of one satellite. The front end's samples (2-bit I and Q at 4.092 Msps on
 ``clk_adc``) are captured once into four two-port SRAMs and then replayed on
 ``clk_core``, once for each Doppler bin of a search block. In each replay pass
-(a dwell) the carrier of the bin under test is wiped off, and TAPS correlator
+(a dwell) the carrier of the bin under test is wiped off, and 32 correlator
 taps correlate the 16,368 samples with a sine-phased and a cosine-phased
 BOC(1,1) replica at quarter-chip spacing. At the end of the pass the tap sums
 are dumped, one tap a cycle, into a partial-sum SRAM and into the metric
 pipeline. The metric adds the sine and cosine powers, which cancels the side
 peaks half a chip out, and accumulates it into a non-coherent sum for each
 code phase and bin. The strongest cells of the last snapshot become
-candidates. Each candidate is dwelled again with the window centred on it,
-and those that pass the threshold and side-peak checks leave as 64-bit
-reports on the peak link to the channel allocator. A host controls the block
-through a request and acknowledge register port.
+candidates. Each candidate is dwelled again with the window centred on it, and
+those that pass the threshold and side-peak checks leave as 64-bit reports on
+the peak link to the channel allocator. Each report carries the count of the
+search block that found it. A host controls the block through a request and
+acknowledge register port.
 
-The design is one flat level, ``comino_acq``, of about 31,000 cells and nine
-SRAM macros in IHP SG13G2. It runs at 120 MHz from ``clk_pll`` at the slow
-corner (1.08 V, 125 C) in the fast mode, at 26 MHz from ``clk_tcxo`` with the
-PLL stopped in the slow mode, and from ``scan_clk`` in the shift mode, all on
-one layout. A flat layout of this size takes minutes, whereas a hardened
+This plan specifies revision 2.1, the released revision (commit b50a54f). The
+design is one flat level, ``comino_acq``, with nine SRAM macros in IHP SG13G2.
+Its RTL synthesizes to 30,853 cells at 32 taps (run V8), and the layout adds
+1,054 cells for a stepping field that tells one mask set from the next and for
+74 clusters of spare cells, so that a fault found after tape-out can be fixed
+in the metal masks alone. The block runs at 120 MHz from ``clk_pll`` at the
+slow corner (1.08 V, 125 C) in the fast mode, at 26 MHz from ``clk_tcxo`` with
+the PLL stopped in the slow mode, and from ``scan_clk`` in the shift mode, all
+on one layout. A flat layout of this size takes minutes, whereas a hardened
 correlator would add abstracts, boundary antenna work and an IR budget split
 between levels, for no gain.
 
-TAPS was planned at 32. The first synthesis gave 34,306 cells at 32 taps, and
-31,150 at 26 and 32,249 at 28 with every register kept, so TAPS is 26, the
-value in the accepted range of 24 to 48 that comes nearest 31,000 cells. A
-search block then covers floor(512 / 26) = 19 bins, and throughput scales
-with the tap count. The behaviour at the ports and registers is specified in the
-Comino-ACQ interface, and the signals between units in Comino-ACQ units and
-their interfaces. Where this plan differs from those two documents, they are
-right.
+The layout of 2.1 is the routed layout of revision 2.0 (final DEF sha256
+646f25d7aeb9), to which a base-layer stage adds the stepping field and the
+spares without moving, resizing or removing a cell of 2.0 (final DEF sha256
+f7de6fd1c365). What this plan says of the floorplan, placement, clock tree,
+power grid and scan chains of 2.0 therefore holds for 2.1. Run V8 recorded the
+figures of 2.1, and release run V9 rebuilt the layout byte for byte and signed
+it off against that record (the run record "Sign-off runs", section "Run V9:
+release 2.1 compared with its record").
+
+The behaviour at the ports and registers is specified in the
+Comino-ACQ interface, and the signals between units in the
+Comino-ACQ units and their interfaces. Where this plan differs from those two
+documents, they are right. What revisions 2.0 and 1.1 and release 1.0 do
+differently is given in the last section, Earlier revisions.
 
 Units
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 48 12
+   :widths: 20 16 40 12 12
 
    * - Module
      - Clock branch
      - Function
-     - Cells at 32 taps
+     - Cells planned
+     - Cells placed
    * - ``acq_capture``
      - ``clk_capture``, ``clk_adc_root``
      - sample counter, capture handshake, packs 8 samples a word into port A
        of the four capture SRAMs
      - 500
+     - 376
    * - ``acq_replay``
      - ``clk_replay``
      - reads port B, one word every 8 cycles, and presents one sample a cycle
      - 400
+     - 323
    * - ``acq_carrier``
      - ``clk_replay``
      - 32-bit carrier NCO for the bin under test, and the mixer
      - 600
+     - 230
    * - ``acq_replica``
      - ``clk_replay``
-     - two code banks (ping-pong), chip and subcarrier generation, TAPS-stage
+     - two code banks (ping-pong), chip and subcarrier generation, 32-stage
        delay line with a parallel load
      - 600
+     - 627
    * - ``acq_correlator``, ``acq_tap``
      - ``clk_corr``
-     - TAPS taps, each with a sine and a cosine complex accumulator,
+     - 32 taps, each with a sine and a cosine complex accumulator,
        registered sample broadcast, dump chain
      - 20,000
+     - 14,149
    * - ``acq_metric``
      - ``clk_metric``
      - partial-sum writes, four squarers, sine plus cosine power,
        non-coherent read-modify-write
      - 3,500
+     - 2,541
    * - ``acq_validate``
      - ``clk_metric``
      - best-peak list with one-cycle insertion, re-dwell sums, threshold and
        side-peak checks
      - 2,000
+     - 3,133
    * - ``acq_scheduler``
      - ``clk_root``
      - search sequencing, re-dwell, capture requests, root clock-gate enables
      - 800
+     - 941
    * - ``acq_regs``
      - ``clk_root``, ``clk_regfile``
-     - register port, registers, host access to the code, partial-sum and
-       non-coherent SRAMs
+     - register port, registers with the block count and ``STEPPING``, host
+       access to the code, partial-sum and non-coherent SRAMs
      - 2,000
+     - 997
    * - ``acq_report``
      - ``clk_root``
-     - peak-report link with a 4-entry FIFO
+     - peak-report link with a 4-entry FIFO, each entry tagged with the
+       block count
      - 400
+     - 635
    * - ``acq_clock_switch``, ``acq_reset_sync``, ``acq_sync``,
-       ``acq_clock_gate``, SRAM wrappers
+       ``acq_clock_gate``, SRAM wrappers, top level
      - all
      - clock switch, test muxes, resets, synchronizers, wrappers of kit cells
        and macros
      - 200
+     - 12,164 with the clock tree, scan and repair buffers
+
+The planned cells are the estimate made before the first synthesis. The placed
+cells are those of the placed 2.0 design, counted by ``make r2-unit-picture``,
+which 2.1 keeps in place. Every build of 2.0 gives the same placement, but no
+record in ``runs/`` keeps these counts. The synthesized correlator is smaller
+than its 20,000 and the other units larger than their 11,000 together, at
+about the planned total.
 
 Every SRAM, clock gate, clock mux and synchronizer is used through a wrapper
 that instantiates kit cells (``sg13g2_slgcp_1`` for the gates, plain
 ``sg13g2_*`` gates for the switch), so that synthesis cannot restructure the
-clock logic.
+clock logic. The read logic of ``STEPPING`` is the exception to the rule that
+every cell comes from synthesis. It is added to the routed layout beside the
+register port's read data, as given under Stepping field.
+
+The block count is ``block_q`` in ``acq_regs``, three flops beside ``start_q``
+on ``clk_root``, reset by the core reset. It adds 1 when the register port
+accepts a ``START`` write, from the same term that sets ``start_q``, so it
+steps on the edge that raises ``reg_ack`` for the write. ``STATUS`` [30:28]
+reads it. ``acq_report`` takes ``block_count`` into bits 63:61 of each FIFO
+entry at the push, in place of the report word's bits 63:61, and
+``comino_acq`` wires it from ``acq_regs`` to ``acq_report``. The scheduler
+raises ``busy_q`` on the edge after ``start_q``, and its restart after a
+capture-domain reset event does not pass through ``start_q``. ``busy_q`` falls
+two edges after the last push of a block (the push, ``judge_done`` from
+``acq_validate``, then ``busy_q``), so no ``START`` can step the count while a
+report of the block is still to be pushed. Nothing reads ``acq_validate``'s
+report bits 63:61, so synthesis removes those three flops as dead logic. What
+the host and the allocator see of the count is given in the
+Comino-ACQ interface, section "Block count".
+
+Tap count
+---------
+
+TAPS is 32, the count that the requirements planned. It was set by trial
+syntheses of the RTL of revision 1.1 at four tap counts, with the project's
+synthesis script at the slow corner and the fast-mode constraints
+(``make r2-trial``). The cell counts are those of the size check, from run T2
+in the run record "Synthesis and the tap count", section "Revision 2.0".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - TAPS
+     - Cells
+     - Registers
+     - Against 31,000
+   * - 26
+     - 27,644
+     - 5,408
+     - -10.8%
+   * - 31
+     - 30,510
+     - 5,808
+     - -1.6%
+   * - 32
+     - 31,083
+     - 5,888
+     - +0.3%
+   * - 33
+     - 31,510
+     - 5,980
+     - +1.6%
+
+32 is the count that comes nearest 31,000 cells, and it lies inside the
+accepted range of 24 to 48. Each tap adds about 570 cells and 80 registers
+(5,888 registers at 32 taps against 5,408 at 26). The 80 registers match the
+four 19-bit accumulators of a tap, its two replica flops and its sine and
+cosine bits of the delay line. At 32 taps one sample fans out to the 64
+complex accumulators that the requirements name as a hazard, and the layout of
+2.0 carries that load (see Placement by unit). ``ID`` [7:0] reads 0x20 and
+``ID`` [15:8] reads 0x02.
+
+Synthesis of the 2.1 sources folds the constant ``STEPPING`` into the read
+logic of ``rdata_q`` and gives 30,853 cells (run V8), inside the size check's
+27,900 to 34,100. No record traces the 230 cells between this count and the
+31,083 of the 2.0 sources.
 
 Datapath numbers
 ----------------
+
+Each unit that depends on the tap count takes TAPS from the top's parameter.
+The tap indices are 6 bits wide, the decision counter 7 bits and the cell
+address 9 bits, and at 32 taps they reach 31, 48 and 511.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +226,14 @@ Datapath numbers
      - 5-bit signed I and Q, largest magnitude 9 (3 x 2 + 3 x 1)
    * - Replica
      - code chip times the sine-phased or cosine-phased subcarrier, 4 samples
-       a chip, delay line of TAPS stages one sample apart
+       a chip, delay line of 32 stages one sample apart, loaded in parallel
+       from two code words
+   * - Sample broadcast
+     - two register levels, the first driving one copy for each group of 8
+       taps, four copies of 8 taps (16 complex accumulators) each
    * - Accumulator
-     - 19-bit signed, four a tap (sine I, sine Q, cosine I, cosine Q)
+     - 19-bit signed, four a tap (sine I, sine Q, cosine I, cosine Q), so each
+       sample feeds 64 complex accumulators
    * - Dump word
      - 64 bits a tap, four 16-bit values after a right shift of 0 to 3 with
        saturation
@@ -136,14 +242,24 @@ Datapath numbers
    * - Non-coherent sum
      - 32 bits, saturating, one per cell
    * - Cell address
-     - ``bin * TAPS + tap``, so a block holds floor(512 / TAPS) bins (16 at
-       32 taps)
+     - ``bin * 32 + tap``, so a block holds floor(512 / 32) = 16 bins in
+       cells 0 to 511, which fill the partial-sum and non-coherent SRAMs
+   * - Re-dwell centre taps
+     - TAPS / 2 - 2 to TAPS / 2 + 2, taps 14 to 18
 
 The accumulator width follows from the longest snapshot. A sum of 16,368
 products of magnitude at most 9 stays within 147,312, which needs 18 bits of
 magnitude, so the sums are exact in 19 bits. The code is 255 words and 12
 chips long, so the chip counters wrap at 4,092 and window starts at 16,368,
 and every pass crosses the wrap.
+
+The parallel load of the delay line reads two code words. With the window's
+quarter-chip offset, 32 stages span at most 9 chips from the start chip, so no
+stage needs a chip beyond the 24th of the 32 that the two words hold, or the
+20th of the 28 that words 255 and 0 hold at the code wrap.
+
+The copies of the sample broadcast stay apart in synthesis, so each of the
+four drives exactly 8 taps.
 
 Dwell pipeline and decision timing
 ----------------------------------
@@ -163,37 +279,36 @@ so the side-peak check reads nothing back from an SRAM.
 
    * - Event
      - Cycles after the pass's last sample
-     - At 26 taps
+     - At 32 taps
    * - Last dump word leaves the accumulators (``pass_acc_free``)
      - TAPS
-     - 26
+     - 32
    * - Decision taken (``pass_decided``)
      - at most TAPS + 16
-     - 42
+     - 48
    * - First sample of the next search pass, or of a re-dwell pass after a
        re-dwell pass
      - at most TAPS + 20
-     - 46
+     - 52
    * - First sample of the first re-dwell pass after the search
      - at most TAPS + 24
-     - 50
+     - 56
 
-The decision bound of TAPS + 16 cycles is held by an assertion in
-``acq_validate``. Because a full-length pass is exactly one code period, the
-delay line already holds the next window's first replica samples when a search
-pass ends, and the next pass needs no load. A re-dwell pass starts from a
-different window, so the delay line is loaded in parallel from two code words.
-Only the first re-dwell pass after the search waits for a decision, that on
-the last search pass, and it starts at most 8 cycles after it. A later
+The decision bound of TAPS + 16 cycles, 48 at 32 taps, is held by an assertion
+in ``acq_validate``. Because a full-length pass is exactly one code period,
+the delay line already holds the next window's first replica samples when a
+search pass ends, and the next pass needs no load. A re-dwell pass starts from
+a different window, so the delay line is loaded in parallel from two code
+words. Only the first re-dwell pass after the search waits for a decision,
+that on the last search pass, and it starts at most 8 cycles after it. A later
 re-dwell pass does not need the decision on the pass before it, because its
 window is already in the best-peak list, so its delay line is loaded as soon
-as the accumulators are free and it starts within TAPS + 20 cycles of the
-last sample. These are the bounds in the Comino-ACQ interface (section
-Throughput). The redwell bench run times every pass against them. On its
-cases at ``SNAP_LEN`` 16 (128 samples) and TAPS 26 the first re-dwell pass
-came at least 172 and 175 cycles after the first sample of the last search
-pass (limit 178), and every other interval, re-dwell to re-dwell included, at
-least 163 (limit 174).
+as the accumulators are free and it starts within TAPS + 20 cycles of the last
+sample. These are the bounds in the
+Comino-ACQ interface, section "Throughput". The redwell bench run times every
+pass against them, and it passes on 2.1 (runs V8 and V9). Its intervals at 32
+taps are kept in no record. Those measured at 26 taps are given under Release
+1.0.
 
 Throughput is measured on a held snapshot, because a capture cannot overlap
 the passes that read the same snapshot. A capture takes 8 x ``SNAP_LEN``
@@ -202,14 +317,19 @@ full length is 4 to 8 ms (480,000 to 960,000 core cycles at 120 MHz). The
 workload captures once, then runs a search block of at least 8 passes with
 ``USE_HELD`` set and ``NC_COUNT`` at 1. It prints ``FIGURE dwell_cycles N``
 (core cycles from the acknowledge of ``START`` to the done interrupt, divided
-by the passes), ``FIGURE taps N`` and ``FIGURE capture_cycles N``. The goal
-is ``dwell_cycles - taps`` of at most 16,392, that is 16,368 + 24.
+by the passes), ``FIGURE taps N`` and ``FIGURE capture_cycles N``. The goal is
+``dwell_cycles - taps`` of at most 16,392, that is 16,368 + 24, so a dwell may
+take 16,424 cycles at 32 taps.
 
-At 26 taps a search pass takes at most 16,414 cycles, 4 under the 16,418
-that the goal allows a pass on average. Those 4 cycles a search pass pay for
-the start of the block and for the judging and last reports at its end. Only
-the first re-dwell pass may use TAPS + 24, and later ones keep TAPS + 20. The workload must keep
-``peak_ready`` high, because a full peak FIFO holds back ``DONE``.
+A next-bin pass at full length takes at most 16,368 + TAPS + 20 = 16,420
+cycles, 4 under the 16,424 that the goal allows a pass on average. Those 4
+cycles a search pass pay for the start of the block and for the judging and
+last reports at its end. Both the pass bound and the goal grow with TAPS, so
+the 4 cycles do not depend on the tap count. Only the first re-dwell pass may
+use TAPS + 24, and later ones keep TAPS + 20. The workload must keep
+``peak_ready`` high, because a full peak FIFO holds back ``DONE``. On 2.1 the
+workload gave 16,414 dwell cycles, an overhead of 16,382 against the goal's
+16,392, and 480,044 capture cycles (run V8, ``runs/signoff.csv``).
 
 Memories
 --------
@@ -272,23 +392,49 @@ macro's pin edge, with no logic between. The read outputs allow only 64 fF,
 about 350 um of wire at 0.18 fF/um, which also keeps the flop at the pin. The
 SRAM inputs need 0.85 to 1.03 ns of hold at the slow corner. Each SRAM is
 therefore clocked from the same root gate as its own logic, with its clock pin
-tapped 0.3 to 0.5 ns ahead of that logic's registers. The early tap widens
-the read margin and takes the same amount off the hold that delay cells must
-make up. The offset is reported beside the register skew. The taps are
-placed after the clock tree on placement estimates (``flow/cts.tcl``) and
-trimmed on the routed, extracted layout in the ECO stage at the end of the
-flow (``flow/eco_taps.tcl``). That stage moves each tap along its branch's
-tree, then steps a pad cell at the macro pin until the pin leads by 0.42 ns
-on the late arrival, the middle of the window once the 5% late derate is
-counted, and writes each tap's lead to ``eco.txt`` beside the final views.
+tapped 0.3 to 0.5 ns ahead of that logic's registers. The early tap widens the
+read margin and takes the same amount off the hold that delay cells must make
+up. The offset is reported beside the register skew. The worst setup path of
+the block is an SRAM read into the flops at its pins, that of ``u_nc_ram``
+with +1.042 ns in the fast mode at the slow corner on 2.0 (run V6). Run V8
+gave 2.1 the same worst slack, and its worst paths are kept in no record.
+
+The taps are placed after the clock tree on placement estimates
+(``flow/cts.tcl``) and trimmed on the routed, extracted layout in the ECO
+stage at the end of the flow (``flow/eco_taps.tcl``). That stage moves each
+tap along its branch's tree, then steps a pad cell at the macro pin until the
+pin leads by 0.42 ns on the late arrival, the middle of the window once the 5%
+late derate is counted, and writes each tap's lead to ``eco.txt`` beside the
+final views. The layout of 2.0, and so of 2.1, needs two changes to this, both
+for the write clocks of the two lower capture SRAMs. The capture gate sits at
+the upper capture channel, and those two pins are fed from the gate's own
+output over some 600 um of wire, which is as early as that branch goes. Under
+the tree of 2.0 the capture registers came so early that the two pins led them
+by only 0.27 and 0.29 ns at sign-off's slow extraction (run R1 in
+the run record "Sign-off runs"). The hook after the tree (``flow/cts_r2.tcl``)
+therefore puts one ``sg13g2_buf_4`` between the capture gate and the root of
+its register tree before the common hook sets the taps. The capture branch
+runs on ``clk_adc``, whose 61 ns period leaves its paths far from any limit.
+The ECO stage's tap session (``flow/eco_taps_r2.tcl``) then trims the taps on
+the extraction with its capacitance times 1.12, as sign-off times the slow
+corner, because the flow's nominal extraction had put both pins inside the
+window. The run record "Clock tree of revision 2.0",
+section "The capture taps", gives the figures before and after. On 2.1 the
+fourteen pins lead their branches by 0.306 to 0.446 ns at the slow corner (run
+V8). The base-layer stage of 2.1 does not touch a tap.
+
 The window holds at the slow corner, where the read path binds. At the fast
-corner the same cells give about half the lead (0.145 to 0.185 ns on run R5,
-before the leaf gates, in the Clock tree and routing run record), so there
-the clock check requires only that each pin stays ahead of its branch.
+corner the same cells give about half the lead, so there the clock check
+requires only that each pin stays ahead of its branch. The fast-corner leads
+of 2.1 are kept in no record. Those of release 1.0 are in
+the run record "ECO stage and SRAM clock taps", section "The release layout",
+and run R5 gave 0.145 to 0.185 ns before the leaf gates
+(the run record "Clock tree and routing", section "Runs R4 and R5: tree, taps
+and shift-mode hold").
 
 The wrappers tie the BIST inputs inactive, the bit masks to write all bits and
-``A_DLY`` and ``B_DLY`` to 1. All signal pins lie on the macro's bottom edge in
-Metal2, the supply pins are vertical Metal4 stripes, and the macros block
+``A_DLY`` and ``B_DLY`` to 1. All signal pins lie on the macro's bottom edge
+in Metal2, the supply pins are vertical Metal4 stripes, and the macros block
 Metal1 to Metal4.
 
 Clocking
@@ -337,31 +483,46 @@ shift). Each mode has its own SDC, arranged by clock and then by interface.
 Setup uncertainty is 3% of each clock's period and hold uncertainty 50 ps. In
 fast and slow, case analysis on the switch's branch enables leaves one source
 on ``clk_core``. In shift the SDC defines ``scan_clk`` and, for the switch's
-own flops, ``clk_pll`` and ``clk_tcxo``.
+own flops, ``clk_pll`` and ``clk_tcxo``. The library gives every cell a fanout
+limit of 8, and the constraints hold every net to it with
+``set_max_fanout 8``, clock nets included. No design rule of 2.0 or 2.1
+differs from 1.0, so neither revision adds a constraint file.
 
 Clock switch
 ~~~~~~~~~~~~
 
 The clock switch is a glitch-free mux built from kit NAND gates. ``clk_sel``
 is synchronized into each source domain on the falling edge, and each branch
-is enabled only after the other has been seen off, so a change of
-``clk_sel`` leaves no pulse on ``clk_core`` narrower than half a ``clk_pll``
-period (4.17 ns). An assertion in the switch flags both branches enabled
-together.
+is enabled only after the other has been seen off, so a change of ``clk_sel``
+leaves no pulse on ``clk_core`` narrower than half a ``clk_pll`` period (4.17
+ns). An assertion in the switch flags both branches enabled together.
 
 The power-on reset ``por_n`` clears both branch enables asynchronously and is
 seen by the switch alone. An assertion in a high phase of ``clk_core`` cuts
 that pulse short, so the core state is undefined after ``por_n``, and
 ``por_n`` is asserted only at power-up or while ``rst_n`` holds the core in
 reset. Keeping the state through ``por_n`` would need the enables cleared
-through a falling-edge stage while the source runs, which the switch does
-not have. When ``por_n`` rises, the branch that ``clk_sel`` selects starts
-from its own clock, so the block comes out of power-on reset on ``clk_tcxo``
-with the PLL stopped. ``rst_n`` does not act on the switch, so ``clk_core`` and
+through a falling-edge stage while the source runs, which the switch does not
+have. When ``por_n`` rises, the branch that ``clk_sel`` selects starts from
+its own clock, so the block comes out of power-on reset on ``clk_tcxo`` with
+the PLL stopped. ``rst_n`` does not act on the switch, so ``clk_core`` and
 ``clk_core_out`` keep running through a core reset. The rules on holding
-``clk_sel`` stable and on stopping the PLL are stated in the Comino-ACQ
-interface (section Clocks and the clock switch), and the host must follow
-them.
+``clk_sel`` stable and on stopping the PLL are stated in the
+Comino-ACQ interface, section "Clocks and the clock switch", and the host must
+follow them.
+
+On the routed layout the switch's logic keeps this property, but the clock
+itself is not exactly symmetric. The cells of the switch and of the tree delay
+rising and falling edges differently, so the low phase of a steady ``clk_pll``
+arrives 61 ps narrower at the root of ``clk_core`` and 19 ps narrower at
+``clk_core_out`` at the slow corner (4,105 and 4,147 ps against 4,166 ps, run
+K2 in the run record "Clock switch at gate level",
+section "Run K2: revision 2.1"). No pulse of the switched run is narrower than
+the steady clock's at any point. This distortion is added by the block to the
+duty-cycle budget of ``clk_pll`` at the chip, and it stands in
+``signoff/pending`` as a listed miss of the gate-level run's half-period
+figure. It lies within the cells' minimum pulse widths, whose checks reported
+no violation.
 
 Test muxes and root gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,11 +572,11 @@ muxes, so the idle-power target is met by stopping whole branches.
 
 Each enable comes straight from its flop, with no logic between. The gate's
 clock arrives at the head of the tree, about 1.8 ns ahead of the launching
-flop's clock at the leaves, which leaves the enable path about 6.3 ns at
-120 MHz after setup uncertainty. ``clk_core_out`` is taken from ``clk_root``
-and driven to the north edge, so the register host and the channel allocator
-can run on ``clk_core``. Its latency at the pin is stated in the integration
-notes.
+flop's clock at the leaves, which leaves the enable path about 6.3 ns at 120
+MHz after setup uncertainty. ``clk_core_out`` is taken from ``clk_root`` and
+driven to the north edge, so the register host and the channel allocator can
+run on ``clk_core``. Its latency at the pin in each mode is stated in the
+Comino-ACQ integration notes, section "Clocks".
 
 Leaf clock gates
 ~~~~~~~~~~~~~~~~
@@ -426,7 +587,10 @@ The leaf gates are ``acq_clock_gate`` instances like the root gates, with
 ``scan_en`` on the test-enable pin, and sit behind the unit's root gate or on
 ``clk_root`` and ``clk_adc_root``. A gated group is written without a hold
 branch, so its flops take D in every cycle in which the gate opens. Where a
-group also has a synchronous clear, the clear is part of the enable.
+group also has a synchronous clear, the clear is part of the enable. The RTL
+has 46 leaf gates, and synthesis keeps 45 of them, because the 7-bit counter
+behind the decision-bound assertion feeds nothing else and is removed with its
+gate.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +623,7 @@ group also has a synchronous clear, the clear is part of the enable.
    * - ``acq_scheduler``
      - Doppler multiplier
      - 79
-     - ``busy_q`` or START; the multiplier keeps its holds
+     - ``busy_q`` or START, and the multiplier keeps its holds
    * - ``acq_validate``
      - fields of each list entry (4)
      - 52
@@ -557,16 +721,99 @@ Groups that are not gated keep their hold muxes or run on an ungated clock:
    * - clock switch flops
      - run on the source clocks, ahead of every gate
    * - control groups and counts of three bits or fewer, such as the block
-       count ``block_q`` of revision 1.1 on ``clk_root``
+       count ``block_q`` on ``clk_root`` and the correlator's dump count
+       ``dump_count_q``
      - a gate costs more than the hold it replaces
+
+The block count is a group of three bits, below the four bits of the rule, so
+it holds on ``clk_root``. The tag bits of the FIFO entries are written behind
+the entries' own leaf gates. At 32 taps the dump count stops at 32 after its
+last tap, so its top bit holds a 1 between dumps through a multiplexer, where
+at 26 taps it stays 0 and synthesis ties it off.
 
 ``scripts/check_gating.py`` holds a gate-level netlist to this rule. It
 follows each flop's clock through buffers and inverters to the first gate,
 finds the flops whose D passes their own Q through a mux or an and-or, and
 fails on such a flop, or on a flop of an ungated clock, outside the groups
 that ``scripts/check_gating.toml`` allows with their reasons, and on a leaf
-gate with fewer than four flops. The figures of the synthesized netlist are
-in the clock gating run record.
+gate with fewer than four flops. Every name of an allowed group must match a
+flop of its kind, so a stale or misspelt name fails. Names that hold in some
+netlists only stand under a key of their own with the netlists named, and
+names of registers that older revisions lack (``u_regs.block_q``) may match
+nothing. Spare flops are found by name and counted apart while their clock is
+tied off, and a spare flop that a metal-only fix clocks is listed by name,
+because such a fix cannot add a clock gate. Any other flop on a tie cell or a
+constant fails. The figures of the synthesized netlist are in
+the run record "Clock gating", section "After: leaf gates in the RTL", and
+those of 2.1 in the run record "Own checks for revision 2.1: gating names,
+listed misses by figure, spare cells",
+section "Revision 2.1 and the rehearsal".
+
+Clock tree
+~~~~~~~~~~
+
+The cells that the tree is built around are fixed by the RTL and the hooks:
+the clock switch and the core test mux, four root gates behind that mux and
+the capture gate behind the ``clk_adc`` test mux, the 45 leaf gates behind the
+root gates, the SRAM clock pins tapped ahead of their branch's registers, and
+the switch's own flops on short drivers of their own from the source pins,
+because the tree builder would otherwise balance them against the whole
+``clk_pll`` tree. The tree builder fills in the distribution between those
+cells, and it was given its settings from the leaf load.
+
+Most of the clock power is in the leaf level. A breakdown by cell of the 1.1
+layout's power on the workload's search window gave 5.4 of its 8.5 mW in the
+790 buffers and inverters that drive registers and SRAM clock pins (a count
+that no record keeps), and 2.5 mW of that is the buffers' internal power,
+mostly in sizes 4, 8 and 16 that the tree builder chose for wire lengths that
+a leaf does not have (the run record "Clock tree of revision 2.0",
+section "Where the power goes"). A leaf net carries eight register clock pins
+of 2.9 fF each at the typical corner (``sg13g2_sdfrbpq_1``), 23.5 fF before
+its wire. The library's size-2 buffer gives an edge of 150 ps, the sign-off
+limit at register clock pins at the typical corner, only at about 43 fF at the
+slow corner, so eight pins leave room for about 100 um of leaf wire. Sizes 4,
+8 and 16 are kept for the upper levels, whose nets are hundreds of microns
+long. A leaf cluster stays at eight sinks, the fanout limit, and the tree was
+designed around that limit rather than by relaxing it. In
+``flow/config_r2.mk`` the tree builder is given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Value and reason
+   * - ``-sink_clustering_size``
+     - 8, the fanout limit
+   * - ``-sink_clustering_buffer``
+     - ``sg13g2_buf_2``, the leaf size with the least clock power of the
+       trials, whose register edges stay inside the slew limit. The clock
+       check reports the largest edge
+   * - ``-tree_buf``
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the
+       levels above the leaves
+   * - ``-max_skew``
+     - 0.3 ns, half the limit, which leaves room for routing
+
+The trials behind these settings were judged at the clock tree stage, and the
+chosen one and the settings of 1.0 through routing, on one placement of 2.0
+(``make r2-clock-trial``). Their figures are in
+the run record "Clock tree of revision 2.0",
+section "Trials at the clock tree stage", and in its
+section "Through routing". Cluster drivers of size 1 gave edges of 189 ps at
+the slow corner and more power, with 1,640 drivers against 918. A bound of 60
+um on a cluster's span, tried without inverters, gave 1,471 clusters and more
+power, and upper levels of sizes 4 and 8 only gave more cells and more power.
+On the workload the chosen tree draws 18.4% less clock power per register than
+the tree of 1.1 (1.263 against 1.548 uW, run V6), above the 15% that was
+asked. On 2.1 the clock network draws 7.439 mW of the workload's 33.937 mW at
+the typical corner (run V8).
+
+The size-2 cluster drivers cost about 0.06 ns of insertion against the
+settings of 1.0 and give slower edges. The largest edge at a register clock
+pin is 107 ps at the typical corner on 2.0 (run V6), inside the limit of 150
+ps, and 0.173 ns at the slow corner on 2.1 (run V8,
+the run record "Rehearsal of a metal-only revision", section "Clock leaves").
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -591,12 +838,12 @@ at the south edge near x = 1,334 um, and the farthest registers (the west end
 of ``u_ps_ram0``'s read flops) are about 2.6 mm of Manhattan wire away.
 
 The first estimate took 0.69 ns/mm for the distribution and kept hand-placed
-Metal5 trunks in reserve. The routed tree without leaf gates ran at about
-0.43 ns/mm (2.03 ns at 2.6 mm, less the 0.9 ns head, on run R5 in the Clock
-tree and routing run record), so no trunk was built.
-The leaf gates add one stage for the flops behind them: an ``sg13g2_slgcp_1``
-and the buffer below it take 0.42 to 0.48 ns at the slow corner and 0.19 to
-0.22 ns at the fast corner. The budget with leaf gates is therefore
+Metal5 trunks in reserve. The routed tree of release 1.0 without leaf gates
+ran at about 0.43 ns/mm (2.03 ns at 2.6 mm, less the 0.9 ns head, on run R5 in
+the run record "Clock tree and routing"). The leaf gates add one stage for the
+flops behind them. An ``sg13g2_slgcp_1`` and the buffer below it take 0.42 to
+0.48 ns at the slow corner and 0.19 to 0.22 ns at the fast corner. No record
+gives that stage alone. The budget with leaf gates is therefore
 
 .. list-table::
    :header-rows: 1
@@ -615,19 +862,41 @@ and the buffer below it take 0.42 to 0.48 ns at the slow corner and 0.19 to
    * - With the 5% late derate
      - 2.63
 
-An ``sg13g2_slgcp_1`` has one drive strength and reaches the 150 ps clock
-slew limit at about five flops, so every leaf gate with more flops gets a
-buffer tree of its own from the tree builder. The tree builder, at clusters of
-eight sinks, balances the gated sinks against the ungated ones. On the routed
-layout, the clock check measures the insertion and the skew in both switch
-positions (figures in the run records and the README). The SRAM clock pins are
-tapped early as described under Memories. The clock switch's own flops get
-short drivers of their own from the source pins, because the tree builder
-would otherwise balance them against the whole ``clk_pll`` tree.
+An ``sg13g2_slgcp_1`` has one drive strength and reaches the 150 ps clock slew
+limit at about five flops, so every leaf gate with more flops gets a buffer
+tree of its own from the tree builder, which balances the gated sinks against
+the ungated ones. The distribution stays within its budget, so the Metal5
+trunks were not built.
 
-The leaf gates' enables are launched by flops of the same clock. A leaf
-gate's clock pin is one stage earlier than its flops, so its enable has about
-6.3 ns for logic in fast mode at the slow corner (8.333 ns, less 0.25 ns of
+On the routed layout the clock check measures the insertion and the skew in
+both switch positions, on sign-off's own extraction of each corner. On 2.1
+(run V8) they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Insertion, latest register, fast / slow switch position (limit 2.7 ns)
+     - 2.427 / 2.450 ns
+     - 1.028 / 1.036 ns
+   * - Skew over the registers (limit 0.6 ns)
+     - 0.254 ns
+     - 0.113 ns
+   * - SRAM clock pins ahead of their branch (0.3 to 0.5 ns)
+     - 0.306 to 0.446 ns
+     - ahead
+
+Insertion keeps 0.250 ns to its limit and skew 0.346 ns. The figures of 2.0
+differ from these by at most 0.002 ns
+(the run record "Revision 2.1 base-layer stage",
+section "Figures of 2.0 against 2.1").
+
+The leaf gates' enables are launched by flops of the same clock. A leaf gate's
+clock pin is one stage earlier than its flops, so its enable has about 6.3 ns
+for logic in fast mode at the slow corner (8.333 ns, less 0.25 ns of
 uncertainty, 0.6 ns of skew at the limit, 0.45 ns for the leaf stage, 0.12 ns
 of variation, 0.39 ns clock to output and about 0.2 ns of setup), some 0.4 ns
 less than the same logic into a flop. At the fast corner an enable that comes
@@ -670,9 +939,10 @@ while no register access is outstanding and ``peak_ready`` is low, or
 synchronously to ``clk_core_out`` within the output budgets, rather than
 giving those flops a synchronous reset of their own. ``rst_n`` also reaches
 the capture domain through a third reset synchronizer, on ``clk_adc``, which
-only sets the capture side's busy level (see Crossings). The exact behaviour of
-each reset alone, in mid-capture and in mid-replay, is specified in the
-Comino-ACQ interface (section Resets), and the testbench checks it from there.
+only sets the capture side's busy level (see Crossings). The exact behaviour
+of each reset alone, in mid-capture and in mid-replay, is specified in the
+Comino-ACQ interface, section "Resets", and the testbench checks it from
+there.
 
 Crossings
 ---------
@@ -730,13 +1000,13 @@ period. The capture side therefore drives ``cap_busy``, which is 1 from the
 moment it sees a request until it has seen the request low and returned to
 idle, and also while it holds ``cap_lost``. The core raises ``cap_req`` only
 while its synchronized ``cap_busy`` and ``cap_ack`` are 0. The core's
-synchronizer of ``cap_busy`` resets to 1, and ``rst_n`` also sets
-``cap_busy`` itself until two ``clk_adc`` edges after its release, so a
-request that was raised just before a core reset and is still in the capture
-side's synchronizer is seen low before the next one. ``CAPTURING`` stays 1
-while a request waits. ``snap_len`` is loaded in the scheduler with each
-accepted command, before the request rises, and the ``SNAP_LEN`` register is
-locked while ``CAPTURING`` is 1.
+synchronizer of ``cap_busy`` resets to 1, and ``rst_n`` also sets ``cap_busy``
+itself until two ``clk_adc`` edges after its release, so a request that was
+raised just before a core reset and is still in the capture side's
+synchronizer is seen low before the next one. ``CAPTURING`` stays 1 while a
+request waits. ``snap_len`` is loaded in the scheduler with each accepted
+command, before the request rises, and the ``SNAP_LEN`` register is locked
+while ``CAPTURING`` is 1.
 
 A capture-domain reset sets ``cap_lost``, which stays up until the capture
 side sees the core's ``lost_ack`` with its request low. The core sets
@@ -753,22 +1023,24 @@ fall. A reset of either side alone therefore returns the handshake to idle,
 never starts a capture over a snapshot that is being replayed, and never
 reports a capture that started before its request.
 
+
 Floorplan
 ---------
 
 Outline
 ~~~~~~~
 
-The core is a 1.4:1 rectangle, wider east to west, sized so that standard cells
-and macros fill 53% of it.
+The core is a 1.4:1 rectangle, wider east to west, sized so that standard
+cells and macros fill 53% of it. Before the first synthesis it was estimated
+as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
+   * - Item, estimate before the first synthesis
      - Value
-   * - Standard-cell area, estimate before scan
+   * - Standard-cell area before scan
      - 0.58 to 0.71 mm2
    * - Macro area (five 2P 512x32 at 0.1507, two 256x16 at 0.0281, two
        512x64 at 0.1501)
@@ -782,11 +1054,11 @@ and macros fill 53% of it.
    * - Core, rounded up
      - 2,120 to 2,200 um by 1,515 to 1,570 um
 
-.. note::
-
-   These outline figures are the pre-synthesis estimate. The outline below is
-   recomputed from the first synthesis at 26 taps, scan flops included, and
-   is the one that the floorplan uses.
+The outline was then recomputed from the first synthesis of release 1.0, at 26
+taps with scan flops included (run E in
+the run record "Floorplan and placement", section "Runs D and E, 26 taps: SRAM
+read flops"), and frozen with the 1.0 RTL. It is the outline of every revision
+since.
 
 .. list-table::
    :header-rows: 1
@@ -809,20 +1081,29 @@ and macros fill 53% of it.
    * - Die, with a 10 um margin on each side, on the row grid
      - 2,148.00 by 1,542.24 um
 
-This outline was frozen with the RTL and is held since, as ``CORE_OUTLINE``
-in ``flow/config.mk``. A later netlist changes the utilization, not the
-outline. On every run, ``flow/core.tcl`` prints the derivation for the
-netlist that it is given, then the frozen outline and the starting
-utilization that results, and the floorplan check fails if the placed core
-differs from the frozen outline.
+The outline is held as ``CORE_OUTLINE`` in ``flow/config.mk``, which
+``flow/config_r2.mk`` includes. A later netlist changes the utilization, not
+the outline. On every run, ``flow/core.tcl`` prints the derivation for the
+netlist that it is given, then the frozen outline and the starting utilization
+that results, and the floorplan check fails if the placed core differs from
+the frozen outline.
+
+The block takes the slot of release 1.0 in the chip, so the outline stayed
+when the tap count went to 32. With the 32-tap netlist the flow's core step
+gives a starting utilization of 53.8%, and placement reaches 55%. At sign-off
+the utilization of 2.1 is 55.9% (699,311 um2 of standard cells and 1,109,710
+um2 of macros in a core of 3,233,381 um2, run V8), against 55.5% for 2.0 (run
+V6). The requirements' 53% would need a core about 16 um wider and 12 um
+taller, which the chip's slot for the block does not allow, so the outline
+stays as frozen and the die area goal of the limits holds it.
 
 Macros
 ~~~~~~
 
 Coordinates are from the core's lower-left corner at 2,120 by 1,515 um. The
 floorplan script scales them to the frozen outline and snaps them to the site
-and row grid, keeping the macros on the north and east edges flush with
-them. Only R0 and MX are used. In R0 a macro's pins face south, and in MX north.
+and row grid, keeping the macros on the north and east edges flush with them.
+Only R0 and MX are used. In R0 a macro's pins face south, and in MX north.
 
 .. list-table::
    :header-rows: 1
@@ -871,16 +1152,12 @@ them. Only R0 and MX are used. In R0 a macro's pins face south, and in MX north.
 
 The capture SRAMs form a west column 1,120 um tall (four macros of 219.77 um,
 two channels of 110 um and a 20 um gap between backs), which leaves 203 um
-below ``u_ps_ram0``'s pins for its read flops and logic. On the frozen
-outline the partial-sum SRAMs top out at 1,518.1 um, 1.4 um below the core's
-top edge, and ``u_ps_ram1`` and ``u_nc_ram`` end less than 0.5 um inside the
-east edge. Replay and carrier sit east of the capture channels, and the
-replica above the code SRAMs. The correlator fills the centre as a row-major
-band, tap 0 at the west next to the replica, with the sample broadcast
-registered twice on the way (one copy for each group of 8 taps, kept apart in
-synthesis). The metric unit sits between the array's east end and
-``u_nc_ram``, and ``acq_regs``, ``acq_report`` and ``acq_validate`` sit below
-the north pins.
+below ``u_ps_ram0``'s pins for its read flops and logic. On the frozen outline
+the partial-sum SRAMs top out at 1,518.1 um, 1.4 um below the core's top edge,
+and ``u_ps_ram1`` and ``u_nc_ram`` end less than 0.5 um inside the east edge.
+The macros, pins, keep-outs, SRAM read flops, scan chains and power grid are
+placed by the same hooks in every revision, since none of them takes the tap
+count as a setting.
 
 Channels and halos
 ~~~~~~~~~~~~~~~~~~
@@ -888,9 +1165,13 @@ Channels and halos
 Each capture channel is 110 um tall and holds the read flops of both macros at
 their pins, with the tie cells. A pin-side halo of 15 um on each macro leaves
 80 um, which is 21 rows of 3.78 um, so every read output carries only a short
-stub. Backs of macros keep 20 um and other pin edges 60 um. This layout answers
-DR-4 of the Comino-ACQ design review, in which two 60 um halos had filled a
-70 um channel.
+stub. Backs of macros keep 20 um and other pin edges 60 um. This layout
+answers the Comino-ACQ design review, row DR-4, in which two 60 um halos had
+filled a 70 um channel. The read flops are held at their macro pins through
+global placement (``flow/read_flops.tcl``) and released for detailed
+placement, because the placer otherwise pulled them towards their loads and
+put 78 read outputs over their 64 fF limit (runs D and E in
+the run record "Floorplan and placement").
 
 Pin edges
 ~~~~~~~~~
@@ -917,68 +1198,135 @@ Pin edges
        clear of each, with the clock switch, test muxes and root gates just
        inside
 
+Sign-off's frozen check found the ports, pins, pin order and outline of the
+2.0 layout equal to those of 1.0 (run V6), and those of 2.1 equal to those of
+2.0 (run V8).
+
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 
-.. image:: placement_units.png
+.. image:: placement_units_r2.png
    :width: 100%
 
-The picture is the placed design coloured by unit (``make unit-picture``,
-from ``scripts/unit_picture.py``). Cells that synthesis named after their
-register take that register's unit, and the others take the unit of the nets
-and named cells around them. Grey cells are the clock tree, repair buffers,
-tap cells and the few cells that no unit claims.
+The picture is the placed design of 2.0 coloured by unit
+(``make r2-unit-picture``, from ``scripts/unit_picture.py``), which 2.1 keeps
+in place. Cells that synthesis named after their register take that register's
+unit, and the others take the unit of the nets and named cells around them.
+Grey cells are the clock tree, repair buffers, tap cells and the few cells
+that no unit claims. The cells of each unit are given under Units, and the
+centres of the units and of the tap groups in the placed design (die
+coordinates, the core starting 10 um in) are:
 
-The correlator taps fill the centre between the capture channels' mouths and
-the code SRAMs, since every tap takes the sample and the replica in every
-cycle. The metric sits north of them, beside ``u_ps_ram0`` and under the
-scheduler and the register port, and validate sits east of the metric towards
-``u_ps_ram1``. The report FIFO sits under the north pins, between the
-partial-sum SRAMs. This is the order of the data flow from the taps through
-the metric and validate to the peak-report link.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The east third between ``u_ps_ram1`` and ``u_nc_ram`` holds few cells. The
-placer pulls the metric towards the taps and ``u_ps_ram0``, which carry most
-of its nets, rather than towards ``u_nc_ram`` in the south-east corner. The
-non-coherent SRAM's read data is registered at the macro's pins, and its
-worst read path (access time into those flops) is the worst setup path of the
-block, so the 0.9 mm between those flops and the metric costs nothing there.
-Into the metric, validate and report, the worst setup slacks are
-1.30 to 1.53 ns on the flow's extraction of the release layout (run V2),
-0.25 to 0.48 ns more than the worst SRAM read path (+1.05 ns), and global
-routing finds Metal2 at 27% and the other layers at 19% or less, without
-overflow. Neither the centre's density nor its congestion limits timing, so
-the logic is left where the placer puts it.
+   * - Unit
+     - Centre (um)
+   * - ``u_correlator``
+     - (1,235, 564)
+   * - ``u_validate``
+     - (1,441, 1,076)
+   * - ``u_metric``
+     - (1,076, 1,111)
+   * - ``u_regs``
+     - (1,143, 1,103)
+   * - ``u_scheduler``
+     - (1,128, 999)
+   * - ``u_report``
+     - (1,218, 1,440)
+   * - ``u_replica``
+     - (1,222, 673)
+   * - ``u_capture``
+     - (438, 858)
+   * - ``u_replay``
+     - (429, 848)
+   * - ``u_carrier``
+     - (1,005, 953)
+   * - other (top level, clock and reset cells, scan and repair buffers)
+     - (1,095, 788)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Taps
+     - Registers
+     - Centre (um)
+   * - 0 to 7
+     - 624
+     - (906, 749)
+   * - 8 to 15
+     - 624
+     - (1,011, 429)
+   * - 16 to 23
+     - 624
+     - (1,378, 456)
+   * - 24 to 31
+     - 624
+     - (1,655, 573)
+
+The correlator fills the centre as a row-major band between the capture
+channels' mouths and the code SRAMs, since every tap takes the sample and the
+replica in every cycle. The band keeps the order of the data flow. Samples
+leave the replay unit in the capture channels, pass the carrier mixer and
+enter the band at tap 0 beside the replica, with the sample broadcast
+registered twice on the way, and the dump chain brings the sums back to tap 0
+and on to the metric under ``u_ps_ram0``. The correlator holds 14,149 cells
+and spans the core from the capture column to about x = 1,840 um. The metric
+sits under ``u_ps_ram0``, and validate sits east of the metric, under
+``u_ps_ram1``'s pins. The report FIFO sits under the north pins, between the
+partial-sum SRAMs. Replay and carrier sit east of the capture channels, and
+the replica above the code SRAMs.
+
+The strip east of the band, about 290 um wide between ``u_ps_ram1`` and
+``u_nc_ram``, stays empty. No unit has most of its nets there. The metric
+drives both SRAMs at its edges but sits under ``u_ps_ram0``, by tap 0's end of
+the dump chain, which carries most of its nets. Spreading the band into the
+strip would lengthen the sample broadcast and the leaf wires of the clock
+tree, which carry most of its power, for no timing gain, because the worst
+setup path is the non-coherent SRAM's read into the flops at its pins (+1.042
+ns on 2.0 in run V6, and the same worst slack on 2.1 in run V8). The global
+route of 2.0 used 28.6% of Metal2, 20.5% of Metal3, 20.2% of Metal4 and 10.1%
+of Metal5, with one overflowing cell on Metal3 that detailed routing resolved
+(run V6). Neither the centre's density nor its congestion limits timing, so
+the logic is left where the placer puts it. The strip is left to the router
+and to repair. The outline is frozen, so the core cannot shrink into it.
+
+The 74 spare clusters of 2.1 lie in free sites spread over the whole core,
+placed by the distance rule under Spare cells. The layout picture
+``doc/layout.png`` marks them.
 
 Power grid
 ----------
 
-Standard-cell rails are on Metal1 and join TopMetal1 straps 4 um wide, 75.6
-um apart, which run north to south and are the block's supply pins. TopMetal2
+Standard-cell rails are on Metal1 and join TopMetal1 straps 4 um wide, 75.6 um
+apart, which run north to south and are the block's supply pins. TopMetal2
 belongs to the chip. Metal5 carries horizontal straps over the SRAMs, where
 they cross the macros' Metal4 supply pins and join the TopMetal1 straps.
-Signals are routed on Metal2 to Metal5 (Metal1 holds the cell pins and
-rails), and over a macro only Metal5 is free, so the straps there leave
-tracks between them.
-
-The plan also had Metal5 straps across the standard-cell area. A trial with
-1.6 um straps every 75.6 um left the static drop where it was (0.04% of the
-supply, almost all of it in the Metal1 rails and their via stacks), took 4.6%
-of the Metal5 tracks and moved an SRAM clock tap out of its window, so the
-core grid has none.
+Signals are routed on Metal2 to Metal5 (Metal1 holds the cell pins and rails),
+and over a macro only Metal5 is free, so the straps there leave tracks between
+them.
 
 The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are vertical Metal4
 stripes over the macro's height, but ``VDD!`` covers only the 38.8 um next to
-the pin edge (47.0 um on the two-port macros) and ``VDDARRAY!`` the rest.
-The Metal5 straps are therefore placed for each macro, so that a VDD and a VSS
+the pin edge (47.0 um on the two-port macros) and ``VDDARRAY!`` the rest. The
+Metal5 straps are therefore placed for each macro, so that a VDD and a VSS
 strap cross each of the two bands.
+
+The core grid has no Metal5 straps over the standard cells, although the first
+plan had them. A trial with 1.6 um straps every 75.6 um left the static drop
+where it was (0.04% of the supply, almost all of it in the Metal1 rails and
+their via stacks), took 4.6% of the Metal5 tracks and moved an SRAM clock tap
+out of its window. These figures are kept in no record.
 
 The chip's TopMetal2 straps are assumed to cross the block every 150 um, the
 first 75 um above the core's lower edge, and sign-off feeds the grid at those
 crossings only (281 points on each rail, written by
 ``scripts/power_sources.py``). The static drop must stay within 3% of the
 supply on each rail (36 mV at 1.2 V) from those feed points, at the power of
-the workload's search window.
+the workload's search window. On 2.1 it is 0.104% (1.246 mV, run V8), the same
+as on 2.0.
 
 Decoupling
 ~~~~~~~~~~
@@ -986,29 +1334,48 @@ Decoupling
 Every gap in the rows that takes one holds a decap cell of the kit
 (``sg13g2_decap_8`` or ``sg13g2_decap_4``), and gaps of one to three sites
 hold plain fill. The decap is placed before detailed routing
-(``flow/decap.tcl``), so that the router treats its Metal1 as an
-obstruction, and the ECO stage lifts it while it moves cells and fills again
-with decap first. The kit gives no capacitance for these cells. An ngspice
-estimate of 35.5 fF for each ``sg13g2_decap_8`` and 17.9 fF for each
-``sg13g2_decap_4`` puts the total near 3.2 nF (run D of the run record
-"Decap in the fill"). Their leakage, about 72 uW at the typical corner by the
-Liberty, is left out of the power figures, because the final netlist holds no
-physical-only cells. The plan had kept plain fill only, on a report that the
-decap breaks the Metal1 spacing rule when it is placed after routing. That
-fault did not show on this layout, and placing the decap ahead of routing
-leaves no room for it.
+(``flow/decap.tcl``), so that the router treats its Metal1 as an obstruction.
+The ECO stage at the end of the flow lifts it while it moves cells and fills
+again with decap first, and so does the base-layer stage of 2.1, which lifted
+1,788 fill and decap cells for its new cells and left 88,572 decap cells after
+its fill, against 89,714 in 2.0
+(the run record "Revision 2.1 base-layer stage", section "Stage").
+
+The kit gives no capacitance for these cells. An ngspice estimate of 35.5 fF
+for each ``sg13g2_decap_8`` and 17.9 fF for each ``sg13g2_decap_4`` put the
+total at 3.16 nF on layout D of the run record "Decap in the fill",
+section "Results", which had 92,035 decap cells. The total was not computed
+again for the 2.0 or 2.1 layouts, whose decap counts are 2.5% and 3.8% lower,
+so take 3.2 nF as an estimate of release 1.0 and somewhat high for 2.1.
+
+The decap leakage, about 72 uW at the typical corner by the Liberty for the
+cells of release run V2, is left out of the power figures, because the final
+netlist holds no physical-only cells
+(the run record "Release 1.0 measurements", section "Idle power"). It was not
+computed for 2.1. Note that the run record "Revision 2.1 base-layer stage"
+explains the 0.0009 mW fall in leakage from 2.0 to 2.1 by the fewer decap
+cells, which disagrees with their leakage being left out. No run has settled
+which holds.
+
+The first plan had kept plain fill only, on a report that the decap breaks the
+Metal1 spacing rule when it is placed after routing. That fault did not show
+on this layout, and placing the decap ahead of routing leaves no room for it
+(the run record "Decap in the fill", section "Fault not reproduced").
 
 Scan
 ----
 
 Full scan uses eight chains of near-equal length, stitched by location after
-the first global placement. Each flop is swapped for its scan twin of the
-same size (``sg13g2_sdfrbpq_1`` or ``_2``, ``sg13g2_sdfrbp_1`` or ``_2``)
-after macro placement. In shift both clock test muxes select ``scan_clk``,
-and every clock gate takes ``scan_en`` on its test-enable pin, so all
-branches run while shifting.
+the first global placement. Each flop is swapped for its scan twin of the same
+size (``sg13g2_sdfrbpq_1`` or ``_2``, ``sg13g2_sdfrbp_1`` or ``_2``) after
+macro placement. In shift both clock test muxes select ``scan_clk``, and every
+clock gate takes ``scan_en`` on its test-enable pin, so all branches run while
+shifting. The chains of 2.0 and 2.1 hold the 480 registers of the six added
+taps besides those of 1.0, 733 or 734 flops each (run V6). On 2.1 ``scan_en``
+reaches 5,918 of the 5,992 scan-enable pins, all but those of the 74 spare
+flops (run V8).
 
-Two groups of flops stay off the chains:
+Three groups of flops stay off the chains:
 
 * The clock switch's flops run on the falling edges of ``clk_pll`` and
   ``clk_tcxo`` and hold the branch enables. Shifting them would change the
@@ -1016,664 +1383,24 @@ Two groups of flops stay off the chains:
 * The reset synchronizers' flops are bypassed when ``test_mode`` is 1, so
   nothing they hold is observed, and they are cleared asynchronously from the
   reset pins.
+* The 74 spare flops of 2.1 have their ``CLK``, ``SCE`` and ``SCD`` tied
+  low, so they neither shift nor capture, and the chains of 2.0 stay as they
+  are. A spare flop that a metal-only fix uses stays off the chains too (see
+  Scan test after a fix).
 
 A chain that crosses from the ``clk_adc`` branch to the ``clk_core`` branch
 gets a lockup latch, because the two trees are not balanced against each
-other. No chain ends on the first stage of a synchronizer, so that
+other. Chain 0 carries the capture branch's flops at its head, behind that
+latch. No chain ends on the first stage of a synchronizer, so that
 ``scan_out`` never comes from a flop that samples an asynchronous signal.
 
-Verification
-------------
-
-The specification and a bit-exact Python reference model come first. The
-model generates the test inputs (synthetic PRN codes and noisy snapshots with
-planted peaks) into ``tests/cases/``. The self-checking testbench
-``comino_acq_tb`` is written from the Comino-ACQ interface alone and compares
-the peak reports and the read-back sums with the model's. The workload runs at
-full snapshot length. The other runs use a short snapshot and a strobe in
-every ``clk_adc`` cycle, to stay within the run-time budget.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Bench run
-     - What it covers
-   * - workload
-     - held snapshot, at least 8 passes, throughput figures, search and idle
-       windows marked for the power run
-   * - reset_adc, reset_core
-     - each reset alone in mid-capture and in mid-replay, with an access in
-       the first cycle after it ends, ``clk_core_out`` running through
-       ``rst_n``, a restart of the block after a capture-domain reset,
-       ``SNAP_VALID`` cleared by a capture-domain reset while idle or
-       replaying, a 3 ns ``rst_n`` in mid-capture at the 61 ns ``clk_adc``
-       rate with ``CAPTURE`` in the first access, ``CAPTURE``, ``SNAP_LEN``
-       and ``CAPTURE`` back to back, and the first ``STATUS`` and
-       ``IRQ_STATUS`` reads after ``rst_n``
-   * - peaks, list
-     - peaks planted at taps 0, 1, TAPS - 2, TAPS - 1 and the centre, a
-       window across the code wrap, ``NC_COUNT`` of 4, list order and ties
-   * - redwell
-     - the time of every pass and of the first re-dwell, a secondary-code
-       sign flip in one snapshot with ``NC_COUNT`` above 1, a side peak that
-       the side-peak check rejects
-   * - collisions, backpressure, registers
-     - register and memory collisions, back-to-back auto-increment access,
-       refused commands, ``SNAP_LEN`` locked during a capture, ``SNAP_VALID``
-       through a block's capture and ``SNAP_LEN`` writes, link backpressure during a dump, a full peak FIFO
-   * - clock_switch, slow_start
-     - ``clk_sel`` switched both ways during a search with reports equal to
-       an unswitched run, a start in slow with ``clk_pll`` held low, the edge
-       on which ``clk_core`` starts after ``por_n`` (pulsed with ``rst_n``
-       low), an ``adc_rst_n`` pulse inside the gap of a switch with the block
-       restarted after it
-   * - scan_mode
-     - the functional logic clocked from ``scan_clk`` with the reset
-       synchronizers bypassed
-
-The project's own scripts cover what the sign-off command does not measure.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Script
-     - What it checks
-   * - floorplan check
-     - utilization, free rows in each pin-facing gap (fails on zero), halos,
-       pin sides, macro orientation, routing layers, scan chains (in CI)
-   * - trial clock tree
-     - insertion, skew and SRAM clock offset on the first placed database,
-       at the slow corner in both switch positions, before routing starts
-   * - four-state run
-     - no unknown control output after reset, and no unknown bit in read
-       data or in a report, in slow with ``clk_pll`` held low and ``rst_n``
-       pulsed mid-dwell
-   * - clock-switch run
-     - the switch moved both ways inside one pass in Icarus, no pulse on
-       ``clk_core`` under 4.17 ns, every report of two search blocks equal
-       to an unswitched run (the second block starts while the first
-       block's reports wait in the FIFO), and a sweep of an early return of
-       ``clk_sel`` at four phases of ``clk_tcxo``
-   * - clock check
-     - insertion, skew and SRAM clock offset on the routed design with
-       extracted parasitics, both switch positions, slow and fast corners
-   * - idle power
-     - standard-cell power with no search queued and capture stopped, at most
-       15% of the workload's search power, fast mode, typical corner
-   * - scan shift
-     - a pattern shifted through every chain
-   * - clock gating check
-     - every register group that loads on a shared enable behind a leaf gate,
-       with the allowed exceptions, on a synthesized, placed or routed
-       netlist
-
-Revision 1.1
-------------
-
-Revision 1.1 adds the block count of the Comino-ACQ interface (section
-Revision 1.1) to the frozen 1.0 design as a functional ECO. The 1.0 sources
-stay as they are, and the change is kept as patches in ``eco/`` that the build
-applies to a copy of them under ``build/eco1/src``. The 1.0 layout is still
-built by ``make final``, and the ECO stage starts from its final database.
-
-Logic
-~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Unit
-     - Change
-   * - ``acq_regs``
-     - ``block_q``, three flops beside ``start_q`` on ``clk_root``, reset by
-       the core reset. It adds 1 when the register port accepts a ``START``
-       write, from the same term that sets ``start_q``, so it steps on the
-       edge that raises ``reg_ack`` for the write. ``STATUS`` [30:28] reads
-       it, and the ``ID`` byte [15:8] reads 0x02.
-   * - ``acq_report``
-     - Each FIFO entry takes ``block_count`` into its bits 63:61 at the push,
-       in place of the report word's bits 63:61.
-   * - ``comino_acq``
-     - Wires ``block_count`` from ``acq_regs`` to ``acq_report``.
-
-The scheduler is not changed. It raises ``busy_q`` on the edge after
-``start_q``, and its restart after a capture-domain reset event does not pass
-through ``start_q``. ``busy_q`` falls two edges after the last push of a
-block (the push, ``judge_done`` from ``acq_validate``, then ``busy_q``), so no
-``START`` can step the count while a report of the block is still to be
-pushed.
-
-Synthesis keeps every register that something reads under its RTL name, even
-one that holds a constant. The 1.0 netlist therefore holds all 64 bits of the
-three FIFO entries and of the head register, and the head's read multiplexer
-for bits 63:61, with the entries' bits fed by ``acq_validate``'s constant
-report bits. This was read off the 1.0 final netlist before the ECO was
-written, and the ECO stage checks it again: it stops unless each entry's tag
-input is on the net of the matching ``acq_validate`` flop. The head loads only
-from the entries, and takes zero when it loads with an empty store, so the
-tag needs no new flop in the FIFO or the head. In 1.1 nothing reads
-``acq_validate``'s bits 63:61, so synthesis removes those three flops as dead
-logic, and the ECO removes them too.
-
-ECO stage
-~~~~~~~~~
-
-``make eco1`` runs the stage on a copy of the 1.0 final database, each step a
-session of its own that writes its database and appends to the stage's
-record. The cells of the 1.0 layout are never moved: a new cell goes into the
-nearest free sites beside the cells that it joins, where only fill and decap
-are lifted, and the fill step fills what is left over.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Step
-     - What it does
-   * - edit
-     - Finds the 1.0 registers by name. Adds the three count flops as scan
-       flops beside ``start_q``, each on the nearest ``clk_root`` leaf that
-       stays within the fanout limit of eight, and inserts them in the scan
-       chain just ahead of ``start_q``. Adds the increment, moves the nine tag
-       inputs of the FIFO entries to the count, removes the three unread
-       ``acq_validate`` flops from their chains and their tie cell, and
-       patches the ``rdata_q`` inputs of bits 8, 9 and 28 to 30 with a decode
-       of ``ID`` and ``STATUS`` reads. Then routes the touched nets with
-       incremental global routing and detailed routing.
-   * - repair
-     - In each mode, fast, slow and shift, times the extracted layout at the
-       slow and fast corners and repairs setup and hold to a margin of
-       0.03 ns. The 1.0 cells are marked so that the repair can only add
-       buffers, which go into free sites like the edit's cells.
-   * - fill
-     - Fills the lifted sites with decap and fill cells again.
-   * - finish
-     - Writes the final database, DEF, netlist and GDS as for 1.0.
-
-The new logic is written by hand from the patched RTL. The sign-off command's
-equivalence check then compares the ECO's final netlist, register by
-register, with the synthesis of the patched RTL, and its frozen check compares
-the final layout with the 1.0 one.
-
-Clock gating and scan
-~~~~~~~~~~~~~~~~~~~~~
-
-The count is a group of three bits, below the four bits of the leaf-gating
-rule, so it holds on ``clk_root`` as ``use_held_q`` does. The tag bits of the
-FIFO entries are written behind the entries' own leaf gates, as in 1.0. The
-three new flops join the core part of a chain ahead of ``start_q``, so no
-chain passes between clock domains at them and no chain ends on them. The
-three removed flops leave their chains, which close up behind them, so the
-chain lengths change by the counts in the ECO record.
-
-Timing
-~~~~~~
-
-Every new path starts and ends at a register inside the block. The ``START``
-decode that sets ``start_q`` now also feeds the count's increment. The count
-drives the nine tag inputs of the FIFO entries, and the read multiplexer of
-``rdata_q`` for bits 28 to 30. The ``ID`` bits 8 and 9 change only their
-constant term in that multiplexer. The ports keep the registers that bound
-their budgets in 1.0 (``addr_q``, ``we_q`` and ``wdata_q`` on the register
-port's inputs, ``rdata_q`` and ``ack_q`` on its outputs, and the head register
-on the peak link), so the port budgets of the specification see no new path.
-The count is launched from ungated ``clk_root`` leaves and captured behind the
-FIFO's and the read data's leaf gates, whose clocks arrive later, so these
-paths are checked for hold in all three modes, and repaired where they miss.
-
-Verification
-~~~~~~~~~~~~
-
-The reference model takes the revision as an option and gives the tag of
-each report, the count in ``STATUS`` and the ``ID`` byte. ``eco/tb.patch``
-turns the 1.0 testbench into the revision's, with the same twelve runs, and
-``tests/cases/rev1_1`` holds the test inputs that only the revision needs.
-The revision has a sign-off configuration of its own, ``comino_acq_eco1``,
-which includes the same specification limits, names the patched design and
-its testbench, takes the synthesis of the patched RTL as the reference
-netlist, and holds the 1.0 layout's ports, pins, pin order, outline and
-placement frozen. Its goals bound the cells that the ECO adds, removes,
-moves and resizes, and the nets it routes again. ``make signoff`` signs off
-both revisions and runs the project's own checks on each.
-
-Revision 2.0
-------------
-
-Revision 2.0 is the next tape-out. It keeps the function of revision 1.1 and
-sets the correlator tap count again by trial synthesis, to 32. The layout is
-built anew from synthesis in the frozen outline and pin plan of 1.0, with a
-clock tree designed for the new load. What changes at the ports and registers
-is given in the Comino-ACQ interface (section Revision 2.0).
-
-Tap count
-~~~~~~~~~
-
-Revision 1.0 took 26 taps from the first synthesis, which kept every register
-and gave 31,150 cells at 26 taps. The project's synthesis script gives fewer cells.
-The 1.0 RTL synthesizes to 27,630 cells and the 1.1 RTL to 27,644, which is
-10.9% and 10.8% under the planned 31,000. At 26 taps one sample also fans out to
-only 52 complex accumulators, so the fan-out hazard that the requirements
-name, 64 accumulators at 32 taps, was never exercised on a layout.
-
-The 1.1 RTL was therefore synthesized again at four tap counts, with the
-project's synthesis script at the slow corner and the fast-mode constraints.
-The cell counts below are those of the size check, from the trial syntheses
-of revision 2.0 in the run record Synthesis and the tap count.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 40 35
-
-   * - TAPS
-     - Cells
-     - Against 31,000
-   * - 26
-     - 27,644
-     - -10.8%
-   * - 31
-     - 30,510
-     - -1.6%
-   * - 32
-     - 31,083
-     - +0.3%
-   * - 33
-     - 31,510
-     - +1.6%
-
-TAPS is 32, the count that comes nearest 31,000 cells and the one that the
-requirements planned. It lies inside the accepted range of 24 to 48. Each
-tap adds about 570 cells and 80 registers (5,888 registers at 32 taps against
-5,408 at 26). The 80 registers match the four 19-bit accumulators of a tap,
-its two replica flops and its sine and cosine bits of the delay line. ``ID`` [7:0]
-reads 0x20 and ``ID`` [15:8] stays 0x02. The block count of revision 1.1
-stays in ``STATUS`` [30:28] and in report bits 63:61.
-
-Datapath at 32 taps
-~~~~~~~~~~~~~~~~~~~
-
-Each unit that depends on the tap count takes TAPS from the top's parameter,
-so the revision changes only that parameter. No field width changes. The tap indices are 6 bits wide, the
-decision counter 7 bits and the cell address 9 bits, and they reach 31, 48
-and 511.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Item
-     - 26 taps
-     - 32 taps
-   * - Dump, one tap a cycle, cycles after the last sample
-       (``pass_acc_free``)
-     - 26
-     - 32
-   * - Decision, at most TAPS + 16 cycles after the last sample
-       (``pass_decided``)
-     - 42
-     - 48
-   * - First sample of the next search pass, at most TAPS + 20 cycles after
-       the last sample
-     - 46
-     - 52
-   * - First sample of the first re-dwell pass, at most TAPS + 24 cycles
-       after the last sample
-     - 50
-     - 56
-   * - Next-bin pass at full length, at most 16,368 + TAPS + 20
-     - 16,414
-     - 16,420
-   * - Dwell cycles that the goal allows, 16,392 + TAPS
-     - 16,418
-     - 16,424
-   * - Complex accumulators fed by each sample, 2 x TAPS
-     - 52
-     - 64
-   * - Delay-line stages, loaded in parallel from two code words
-     - 26
-     - 32
-   * - Sample broadcast copies, one for each group of 8 taps
-     - 4 (taps 8, 8, 8, 2)
-     - 4 (taps 8, 8, 8, 8)
-   * - Bins per block, floor(512 / TAPS), and cells used
-     - 19, cells 0 to 493
-     - 16, cells 0 to 511
-   * - Re-dwell centre taps, TAPS / 2 - 2 to TAPS / 2 + 2
-     - 11 to 15
-     - 14 to 18
-
-The assertion in ``acq_validate`` holds the decision to 48 cycles. Both the
-pass bound and the throughput goal grow with TAPS, so a search pass keeps its
-4 cycles under the goal for the start and end of a block.
-
-The sample broadcast keeps its two register levels. The first level drives
-one copy for each group of 8 taps, and the four copies now each drive 8 taps
-(16 complex accumulators), where the last copy drove 2 at 26 taps. The copies
-stay apart in synthesis as before, so the load of the final group grows
-fourfold and the others keep theirs.
-
-The parallel load of the delay line still reads two code words. With the
-window's quarter-chip offset, 32 stages span at most 9 chips from the start
-chip, so no stage needs a chip beyond the 24th of the 32 that the two words
-hold, or the 20th of the 28 that words 255 and 0 hold at the code wrap.
-
-The cell address ``bin * 32 + tap`` fills the 512 entries of the partial-sum
-and non-coherent SRAMs exactly with 16 bins, where 19 bins of 26 taps left
-cells 494 to 511 unused.
-
-Sources
-~~~~~~~
-
-The frozen RTL and testbench stay as they are, and 1.0 and 1.1 are still built
-from them. ``make r2-sources`` copies ``rtl/`` and ``tb/`` to
-``build/r2/src`` and applies, in this order:
-
-* ``eco/rtl.patch`` and ``eco/tb.patch``, the changes of revision 1.1,
-* ``eco/taps.patch``, which sets TAPS from 26 to 32 in
-  ``rtl/comino_acq.sv``,
-* ``eco/tb_taps.patch``, the testbench's own patch for revision 2.0.
-
-Each patch must apply without fuzz, so a patch that no longer fits the frozen
-files stops the build. Unlike revision 1.1, revision 2.0 is not an ECO on the
-1.0 database. It is synthesized and laid out from these sources.
-
-The testbench reads TAPS from ``ID``, takes the bin count, the cell count and
-the cycle bounds from it, and stops when TAPS lies outside 24 to 48.
-``eco/tb_taps.patch`` makes it load its inputs from ``tests/cases/taps32``
-when TAPS is not 26, and name the command that regenerates them when they are
-missing or were made for another tap count. It also makes the collisions run
-wait until the second capture of its search has been taken before it reads
-the first snapshot's partial sums. ``STATUS.SNAPSHOT`` steps one cycle before
-``CAPTURING`` rises, and a poll in that cycle would start the reads too early.
-
-Verification
-~~~~~~~~~~~~
-
-The 26-tap inputs in ``tests/cases`` stay as they are for 1.0 and 1.1.
-``make cases-r2`` has the reference model generate the same cases, and the
-block-count case of revision 1.1, at 32 taps into ``tests/cases/taps32``. The
-generator checks each case's plan at the new count, for example that the
-edges case finds its candidates at taps 0, 1, 30 and 31, and that the wrap
-case's window crosses the end of the code.
-
-``make r2-bench`` runs the sign-off command's lock, design and bench checks on
-the configuration ``comino_acq_r2``, and ``make r2-mutants`` adds coverage and
-mutants. The configuration includes the same limits as 1.0, so the bench,
-coverage and mutant bars are the same, and a goal of its own holds the
-bench's tap figure at exactly 32. The workload run gives the dwell and
-capture cycles at 32 taps, and the goal allows a dwell of at most 16,424
-cycles. The figures are kept in the run record Sign-off runs.
-
-The project's own checks run on the 2.0 layout as on 1.0 (``make
-r2-own-checks``, after the sign-off run whose extraction the clock check
-reads): the size and gating checks on its synthesized netlist, the gating
-check on its final netlist, the floorplan and scan check on its placed
-design, the clock check in both switch positions at both corners, scan shift
-through all eight chains of its final netlist, the four-state and
-clock-switch runs on its RTL, and idle power on its routed netlist with the
-workload's activity. CI runs the size, gating, floorplan, scan-shift,
-four-state and clock-switch checks on 2.0 too. Their figures are in the run
-records Sign-off runs and Clock tree of revision 2.0.
-
-Layout
-~~~~~~
-
-Revision 2.0 takes the place of 1.0 in the chip, so it keeps the 1.0 outline
-(core 2,127.84 by 1,519.56 um, die 2,148.00 by 1,542.24 um) and pin plan. Its
-settings are in ``flow/config_r2.mk``, beside ``flow/config.mk``, which it
-includes and overrides only where the revision differs. With the 32-tap
-netlist the flow's core step gives a starting utilization of 53.8%, against
-the 53% from which the outline was derived at 26 taps, and placement reaches
-55%. The requirements' 53% would need a core about 16 um wider and 12 um
-taller, which the chip's slot for the block does not allow, so the outline
-stays as frozen and the die area goal of the limits holds it.
-
-The revision is signed off by its own configuration,
-``signoff/comino_acq_r2.toml``. It names the patched design and its
-testbench, includes the same limits, and its ``[frozen]`` table holds the
-ports, pins, pin order and outline to those of the 1.0 layout. Placement is
-not frozen, because every cell is placed anew.
-
-Floorplan
-~~~~~~~~~
-
-.. image:: placement_units_r2.png
-   :width: 100%
-
-The macros, pins, keep-outs, SRAM read flops, scan chains and power grid are
-placed by the 1.0 hooks, unchanged, since none of them takes the tap count
-as a setting. The chains are stitched by the same hook, but they are longer
-with 480 more registers: eight chains of 733 or 734 flops, where 1.0 has
-673 or 674. The picture is the placed design of revision 2.0 coloured by
-unit (``make r2-unit-picture``), and the tables give the cells of each unit
-and the centres of the tap groups in the placed designs of 1.0 and 2.0
-(die coordinates, the core starting 10 um in).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Unit
-     - Cells placed, 1.0
-     - Cells placed, 2.0
-     - Centre in 2.0 (um)
-   * - ``u_correlator``
-     - 11,511
-     - 14,149
-     - (1,235, 564)
-   * - ``u_validate``
-     - 3,149
-     - 3,133
-     - (1,441, 1,076)
-   * - ``u_metric``
-     - 2,528
-     - 2,541
-     - (1,076, 1,111)
-   * - ``u_regs``
-     - 983
-     - 997
-     - (1,143, 1,103)
-   * - ``u_scheduler``
-     - 898
-     - 941
-     - (1,128, 999)
-   * - ``u_report``
-     - 630
-     - 635
-     - (1,218, 1,440)
-   * - ``u_replica``
-     - 582
-     - 627
-     - (1,222, 673)
-   * - ``u_capture``
-     - 366
-     - 376
-     - (438, 858)
-   * - ``u_replay``
-     - 323
-     - 323
-     - (429, 848)
-   * - ``u_carrier``
-     - 243
-     - 230
-     - (1,005, 953)
-   * - other (top level, clock and reset cells, scan and repair buffers)
-     - 11,301
-     - 12,164
-     - (1,095, 788)
-
-The column of planned cells at 32 taps in Units is the estimate made before
-the first synthesis. The synthesized correlator is smaller than its 20,000
-and the other units larger than their 11,000 together, at about the planned
-total.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Taps
-     - Registers
-     - Centre in 1.0 (um)
-     - Centre in 2.0 (um)
-   * - 0 to 7
-     - 624
-     - (892, 760)
-     - (906, 749)
-   * - 8 to 15
-     - 624
-     - (1,056, 477)
-     - (1,011, 429)
-   * - 16 to 23
-     - 624
-     - (1,383, 453)
-     - (1,378, 456)
-   * - 24 to 31
-     - 156 in 1.0 (taps 24, 25), 624 in 2.0
-     - (1,580, 471)
-     - (1,655, 573)
-
-The band keeps the order of the data flow. Samples leave the replay unit in
-the capture channels, pass the carrier mixer and enter the band at tap 0
-beside the replica, and the dump chain brings the sums back to tap 0 and on
-to the metric under ``u_ps_ram0``. The six added taps complete the fourth
-group of eight at the east end of the band, where the placer put them with
-no guidance, and the other groups stay within 50 um of their 1.0 places in
-x and in y. The
-correlator now holds 14,149 cells and spans the core from the capture column
-to about x = 1,840 um.
-
-The strip east of the band, about 290 um wide between ``u_ps_ram1`` and
-``u_nc_ram``, stays empty. No unit has most of its nets there. The metric
-drives both SRAMs at its edges but sits under ``u_ps_ram0``, by tap 0's end
-of the dump chain, which carries most of its nets, and validate sits east of
-the metric, under ``u_ps_ram1``'s pins. Spreading the band into the strip
-would lengthen the sample broadcast and the leaf wires of the clock tree,
-which carry most of its power, for no timing gain, because the worst setup
-path is the non-coherent SRAM's read into the flops at its pins. The strip
-is left to the router and to repair. The outline is frozen, so the core
-cannot shrink into it.
-
-Clock tree
-~~~~~~~~~~
-
-The structure of 1.0 stays: the clock switch and the core test mux, four root
-gates behind that mux and the capture gate behind the ``clk_adc`` test mux,
-45 leaf gates behind the root gates, SRAM clock pins tapped ahead
-of their branch's registers, and the switch's own flops on their source
-pins. Revision 2.0 changes how the tree builder fills in the distribution
-between those fixed cells.
-
-The library gives every cell a fanout limit of 8, and sign-off holds clock
-nets to it as well as to the constraints' ``set_max_fanout 8``. A leaf cluster
-therefore stays at eight sinks, and the tree was designed around that limit
-rather than by relaxing it. No design rule of 2.0 differs from 1.0, so
-revision 2.0 adds no constraint file.
-
-Most of the clock power of 1.0 is in the leaf level. A breakdown by cell of
-the 1.1 layout's power on the workload's search window (run record Clock
-tree of revision 2.0) gave 5.4 of its 8.5 mW in the 790
-buffers and inverters that drive registers and SRAM clock pins, and 2.5 mW of that is the
-buffers' internal power, mostly in sizes 4, 8 and 16 that the tree builder
-chose for wire lengths that a leaf does not have. A leaf net carries eight
-register clock pins of 2.9 fF each at the typical corner (``sg13g2_sdfrbpq_1``),
-23.5 fF before its wire. The library's size-2 buffer gives an edge of 150 ps,
-the sign-off limit at register clock pins at the typical corner, only at about
-43 fF at the slow corner, so eight pins leave room for about 100 um of leaf
-wire. Sizes 4, 8 and 16 are kept for the upper levels, whose nets are
-hundreds of microns long. In ``flow/config_r2.mk`` the tree builder is given:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Setting
-     - Value and reason
-   * - ``-sink_clustering_size``
-     - 8, the fanout limit
-   * - ``-sink_clustering_buffer``
-     - ``sg13g2_buf_2``, the leaf size with the least clock power of the
-       trials, whose register edges stay inside the slew limit; the clock
-       check reports the largest edge
-   * - ``-tree_buf``
-     - ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the
-       levels above the leaves
-   * - ``-max_skew``
-     - 0.3 ns, as in 1.0, half the limit, which leaves room for routing
-
-The trials behind these settings were judged at the clock tree stage, and
-the chosen one and the settings of 1.0 through routing. They are in the run
-record Clock tree of revision 2.0. Cluster drivers of size 1 gave edges of
-190 ps at the slow corner and more power, with 1,640 drivers against 918. A
-bound of 60 um on a cluster's span, tried without inverters, gave 1,471
-clusters and more power.
-Upper levels of sizes 4 and 8 only gave more cells and more power. On the
-workload the chosen tree draws 18% less clock power per register than the
-tree of 1.1.
-
-Two of the SRAM clock taps needed more than the 1.0 hooks give. The capture
-gate sits at the upper capture channel, and the lower capture SRAMs' write
-clocks are fed from the gate's own output over some 600 um of wire, which is
-as early as that branch goes. Under the 2.0 tree the capture registers came
-so early that these two pins led them by only 0.27 and 0.29 ns at
-sign-off's slow extraction. The revision's hook after the tree
-(``flow/cts_r2.tcl``) therefore puts one ``sg13g2_buf_4`` between the capture
-gate and the root of its register tree before the 1.0 hook sets the taps.
-The capture branch runs on ``clk_adc``, whose 61 ns period leaves its paths
-far from any limit. The ECO stage's tap session of 2.0
-(``flow/eco_taps_r2.tcl``) then trims the taps as in 1.0, but on the
-extraction with its capacitance times 1.12, as sign-off times the slow
-corner, because the flow's nominal extraction had put both pins inside the
-window.
-
-The distribution stays within its budget, so the Metal5 trunks that the plan
-keeps in reserve were not built. Insertion and skew in both switch positions
-at both corners, the SRAM clock leads, the counts of buffers and levels and
-the clock power per register against 1.1 are given in the run record, from
-the clock check on sign-off's own extraction of each corner and from the
-sign-off power check on the workload.
-
-Revision 2.1
-------------
-
-Revision 2.1 lets the block be fixed after tape-out in its metal masks
-alone. It adds spare cells and a stepping field, which tells one mask set
-from the next, to the routed 2.0 database without moving, resizing or
-removing a cell of 2.0. A metal-only ECO stage then reconnects those cells on
-the routed database, and it was proven once by a rehearsal that is not
-released. The function is that of 2.0 with one more read-only register,
-``STEPPING``, given in the Comino-ACQ interface (section Revision 2.1).
-Release 2.0 (commit 00566e3) stays buildable, and its sources and layout
-settings are frozen with those of 1.0 and 1.1.
-
-The figures of the layouts, of the stages' records and of the sign-off runs
-are in the run records. A figure below that is marked as of the first build
-comes from the first build of the base-layer stage on the 2.0 final DEF
-(sha256 646f25d7aeb9), whose clusters had an ``sg13g2_buf_4`` and no diode,
-or from the rehearsal built on it. The review of revision 2.1 measured that
-build.
-
-Sources
-~~~~~~~
-
-``make r21-sources`` copies ``rtl/`` and ``tb/`` to ``build/r21/src`` and
-applies the patches of revision 2.0 in their order, then:
-
-* ``eco/stepping.patch``, which adds ``STEPPING`` to the read multiplexer of
-  ``acq_regs`` as a constant of value 1,
-* ``eco/tb_stepping.patch``, which adds the testbench's checks of the
-  register and removes none.
-
-The bench, coverage and mutants run on these sources with the bars of 1.0
-(``make r21-bench`` and ``make r21-mutants``). Synthesis of the 2.1 sources
-folds the constant into the read logic of ``rdata_q``, and that netlist is
-the reference of the equivalence check for the 2.1 layout.
-
 Stepping field
-~~~~~~~~~~~~~~
+--------------
 
-In the layout each bit ``k`` of the field has its own pair of tie cells,
+``STEPPING`` at address 0x12 reads the mask set of the block in bits 3:0,
+which is 1 in revision 2.1 (the Comino-ACQ interface, section "Stepping"). In
+the RTL it is a constant in the read multiplexer of ``acq_regs``. In the
+layout each bit ``k`` of the field has its own pair of tie cells,
 ``step_bit<k>_hi`` (``sg13g2_tiehi``) and ``step_bit<k>_lo``
 (``sg13g2_tielo``), placed side by side next to the gate that reads the bit.
 The bit's net ``step_bit<k>`` is on one cell of the pair, and the output of
@@ -1681,13 +1408,14 @@ the other cell stays open. Revision 2.1 puts bit 0 on its tie-high cell and
 bits 1 to 3 on their tie-low cells, so the field reads 1. A later revision
 steps the field by moving the net of each bit that changes to the other cell
 of its pair. That moves one short connection beside the pair, in the metal
-masks only, and no cell.
+masks only, and no cell. The four bits hold 2.1 and up to 14 metal-only
+revisions after it.
 
-The base-layer stage builds the register's read logic in front of the
-inputs of ``rdata_q[3:0]``, from the read-word branch of ``rdata_q`` in the
-RTL. The old input of each of these four flops passes through an added
-``sg13g2_a21o_1``, which ORs in the bit while the port reads address 0x12,
-so no 2.0 cell is replaced.
+The base-layer stage builds the register's read logic in front of the inputs
+of ``rdata_q[3:0]``, from the read-word branch of ``rdata_q`` in the RTL. The
+old input of each of these four flops passes through an added
+``sg13g2_a21o_1``, which ORs in the bit while the port reads address 0x12, so
+no 2.0 cell is replaced.
 
 .. list-table::
    :header-rows: 1
@@ -1727,42 +1455,44 @@ so no 2.0 cell is replaced.
      - the bit
 
 These are 18 cells of 177.8 um2 in all. The tie pairs exist only in the
-layout. Synthesis sees a constant and folds it, so it has no tie cell to
-merge or remove, and the stage marks the tie cells dont_touch for its own
-repair sessions. The equivalence check takes each tie cell as a constant and
-proves the final netlist equal, register by register, to the synthesis in
-which the constant was folded, so it compares the stepping bits. A copy of
-the 2.1 final DEF with ``step_bit0`` moved to its tie-low cell failed it on
-``rdata_q[0]``. A metal-only revision that steps the field changes the
-constant by an RTL patch of its own, and the synthesis of that patch is the
-reference for its layout.
+layout. Synthesis sees a constant and folds it, so it has no tie cell to merge
+or remove, and the stage marks the tie cells dont_touch for its own repair
+sessions. The equivalence check takes each tie cell as a constant and proves
+the final netlist equal, register by register, to the synthesis in which the
+constant was folded, so it compares the stepping bits. A copy of the 2.1 final
+DEF with ``step_bit0`` moved to its tie-low cell failed it on ``rdata_q[0]``
+(the Comino-ACQ design review, row F-6). A metal-only revision that steps the
+field changes the constant by an RTL patch of its own, and the synthesis of
+that patch is the reference for its layout.
 
 A layout built anew from the RTL has no tie pairs until the base-layer stage
-runs on it after routing. The stage finds the register port's flops by name
-on any routed database, so it can be run again, but its decode is a copy of
-the read-word branch of ``rdata_q`` made by hand and must follow every
-change to that branch. Tie pairs written into the RTL behind a wrapper of
-kit cells, as the clock gates are, with the bit chosen by a parameter and
-kept through synthesis by dont_touch, would make the RTL's read multiplexer
-the decode. That is not built in 2.1.
+runs on it after routing. The stage finds the register port's flops by name on
+any routed database, so it can be run again, but its decode is a copy of the
+read-word branch of ``rdata_q`` made by hand and must follow every change to
+that branch. Tie pairs written into the RTL behind a wrapper of kit cells, as
+the clock gates are, with the bit chosen by a parameter and kept through
+synthesis by dont_touch, would make the RTL's read multiplexer the decode.
+That is not built in 2.1.
 
 A stepping change moves the four ``step_bit<k>`` nets, so none of them may
 have wiring on Via4 or above, which the metal-only stage cannot route again.
-The spare check fails on such wiring (see Verification). The base-layer
-stage does not keep its nets below Metal5 by force, and in the first build
-four nets of the decode had wiring on Metal5 or Via4
-(``step_address_high_zero``, ``step_read_host_idle``,
-``step_read_port_free`` and ``step_read_word``). A stepping change leaves
-the decode as it is. A fix that reads a decode net, as the rehearsal reads
-``step_read_stepping``, is bound by the held-net rule below.
+The spare check fails on such wiring (see Verification). The base-layer stage
+does not keep its nets below Metal5 by force. In the first build of the stage
+(see Spare cells), four nets of the decode had wiring on Metal5 or Via4
+(``step_address_high_zero``, ``step_read_host_idle``, ``step_read_port_free``
+and ``step_read_word``). These are figures of the review of 2.1 on that build
+(the Comino-ACQ design review, row F-7), not measured again on the released
+layout. A stepping change leaves the decode as it is. A fix that reads a
+decode net, as the rehearsal reads ``step_read_stepping``, is bound by the
+held-net rule under Masks of a metal-only fix.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
-The spares are placed in clusters of 14 cells. The mix follows the functions
-that the 2.0 netlist uses most, with one cell of each function rather than
-one of each cell, because a fix is usually one or two gates and an inverter
-turns one function into the next.
+The spares are placed in 74 clusters of 14 cells. The mix follows the
+functions that the 2.0 netlist uses most, with one cell of each function
+rather than one of each cell, because a fix is usually one or two gates and an
+inverter turns one function into the next.
 
 .. list-table::
    :header-rows: 1
@@ -1838,16 +1568,29 @@ turns one function into the next.
      -
      -
 
-Two of the most used cells of 2.0 have no spare of their own. Every one of
-the 3,843 ``sg13g2_buf_1`` was placed by repair, by the scan-enable
+The counts of the 2.0 netlist were taken from the final netlist of 2.0 when
+the mix was chosen, and no record keeps them. Two of the most used cells of
+2.0 have no spare of their own. Every one of the 3,843 ``sg13g2_buf_1`` (also
+a count that no record keeps) was placed by repair, by the scan-enable
 buffering or at a port, and the ``sg13g2_buf_2`` stands in for them. An
-``sg13g2_o21ai_1`` (3,509 in 2.0) is built from the cluster's NOR, an
-inverter and the NAND. A fix may also connect a spare input to its
-cluster's tie-high net, as the rehearsal below does.
+``sg13g2_o21ai_1`` (3,509 in 2.0, likewise) is built from the cluster's NOR,
+an inverter and the NAND. A fix may also connect a spare input to its
+cluster's tie-high net, as the rehearsal does.
 
 A cluster takes 175.99 um2, and the 74 clusters take 13,023.8 um2, which is
-1.90% of the 686,110 um2 of standard cells in 2.0 (run V6). Their number
-follows from the distance below.
+1.90% of the 686,110 um2 of standard cells in 2.0 (run V6). With the 177.8 um2
+of the stepping field the stage adds 13,201.6 um2, 1.92% of 2.0 (run V8,
+the run record "Revision 2.1 base-layer stage",
+section "Figures of 2.0 against 2.1"). Their number follows from the distance
+below.
+
+The first build of the stage on the 2.0 final DEF had clusters of 13 cells,
+with an ``sg13g2_buf_4`` and no diode. The review of 2.1 measured that build
+and the rehearsal built on it (the
+Comino-ACQ design review, section "Revision 2.1"), and its findings F-1 and
+F-4 gave the clusters their ``sg13g2_buf_2`` and their diode. A figure below
+that is marked as of the first build was not measured again on the released
+layout.
 
 Unused spares
 ~~~~~~~~~~~~~
@@ -1867,37 +1610,37 @@ Unused spares
    * - every output
      - open
 
-In scan shift the spare flop's clock stays low. It is on no scan chain, so
-the chain lengths of 2.0 stay as they are. It is not reset, and its state
-after power-up and after any reset is unknown, but no cell reads it. It is
-not a sink of any clock tree until a fix uses it. Sign-off's frozen check of
-the clock tree counts every added flop, so the configuration excepts the 74
-spare flops by name with that reason. The gating check counts a spare flop
-whose clock is tied off apart from the gated groups. The spares are in the
-final netlist, so their leakage is in the power figures.
+In scan shift the spare flop's clock stays low. It is on no scan chain, so the
+chain lengths of 2.0 stay as they are. It is not reset, and its state after
+power-up and after any reset is unknown, but no cell reads it. It is not a
+sink of any clock tree until a fix uses it. Sign-off's frozen check of the
+clock tree counts every added flop, so the configuration excepts the 74 spare
+flops by name with that reason. The gating check counts a spare flop whose
+clock is tied off apart from the gated groups. The spares are in the final
+netlist, so their leakage is in the power figures.
 
-The stage marks every spare and every stepping tie cell dont_touch as it
-adds them, and each of its repair sessions marks every cell that it starts
-with, so no optimizer of the stage can size, move or remove them. Note that
-the mark does not stay in the final database, because each repair session
-clears it on the cells that it started with. No optimizer runs after the
-stage, and the metal-only stage runs none, but a flow that runs one on the
-2.1 database must mark the spares again first.
+The stage marks every spare and every stepping tie cell dont_touch as it adds
+them, and each of its repair sessions marks every cell that it starts with, so
+no optimizer of the stage can size, move or remove them. Note that the mark
+does not stay in the final database, because each repair session clears it on
+the cells that it started with. No optimizer runs after the stage, and the
+metal-only stage runs none, but a flow that runs one on the 2.1 database must
+mark the spares again first.
 
 Distance to a cluster
 ~~~~~~~~~~~~~~~~~~~~~
 
 A fix takes a signal from its net out to a cluster, passes it through one or
-two spare gates, and brings the result back to a register, so it adds two
-wire runs of the distance to a cluster to its path. Every register of 2.0
-must therefore lie within a distance whose added delay a path can afford at
-8.333 ns. The estimate below uses the slow corner's Liberty tables
-(interpolated in input edge and load), an input edge of 0.2 ns, and the
-flow's layer RC for the run (2.54 ohm/um of Metal2 and 0.183 fF/um of
-Metal3, the larger of each). It adds the delay that the outward run's load
-puts on an ``sg13g2_sdfrbpq_1`` output, the Elmore delay of each run, and a
-spare ``sg13g2_nand2_1`` at the cluster followed by a spare ``sg13g2_inv_1``
-that drives the run back into a flop's ``D`` pin (2.6 fF).
+two spare gates, and brings the result back to a register, so it adds two wire
+runs of the distance to a cluster to its path. Every register of 2.0 must
+therefore lie within a distance whose added delay a path can afford at 8.333
+ns. The estimate below uses the slow corner's Liberty tables (interpolated in
+input edge and load), an input edge of 0.2 ns, and the flow's layer RC for the
+run (2.54 ohm/um of Metal2 and 0.183 fF/um of Metal3, the larger of each). It
+adds the delay that the outward run's load puts on an ``sg13g2_sdfrbpq_1``
+output, the Elmore delay of each run, and a spare ``sg13g2_nand2_1`` at the
+cluster followed by a spare ``sg13g2_inv_1`` that drives the run back into a
+flop's ``D`` pin (2.6 fF).
 
 .. list-table::
    :header-rows: 1
@@ -1923,51 +1666,97 @@ that drives the run back into a flop's ``D`` pin (2.6 fF).
      - 1.04
 
 At 150 um the wire RC itself is 6 ps each way, and the delay is that of the
-gates charging the wire. The worst setup slack of 2.0 is +1.042 ns (fast
-mode, slow corner, run V6), on the read flops of the non-coherent SRAM,
-which a fix does not usually touch. A two-gate fix 150 um away costs about
-half of it, so a fix fits even on the worst path with room for the logic
-that it changes, where at 400 um it would take all of it. The paths that a
-fix usually touches have more room. On sign-off's timing of the 2.0 layout
-the inputs of the register port's read data have at least 1.92 ns (2.79 to
-3.08 ns for bits 0 to 8) and ``IRQ_STATUS.CMD_ERROR`` has 4.16 ns. With
-the technology LEF's RC, which gives about half the capacitance, the fix at
-150 um costs 0.34 ns, so the estimate errs on the safe side. It is an
+gates charging the wire. The worst setup slack of 2.0 is +1.042 ns (fast mode,
+slow corner, run V6), on the read flops of the non-coherent SRAM, which a fix
+does not usually touch. A two-gate fix 150 um away costs about half of it, so
+a fix fits even on the worst path with room for the logic that it changes,
+where at 400 um it would take all of it. The paths that a fix usually touches
+have more room. On sign-off's timing of the 2.0 layout the inputs of the
+register port's read data have at least 1.92 ns (2.79 to 3.08 ns for bits 0 to
+8) and ``IRQ_STATUS.CMD_ERROR`` has 4.16 ns. These slacks were read from the
+sign-off timing of 2.0 when the bound was chosen, and no record keeps them.
+With the technology LEF's RC, which gives about half the capacitance, the fix
+at 150 um costs 0.34 ns, so the estimate errs on the safe side. It is an
 estimate only. The timer judges every fix on its own extracted layout.
 
-The largest distance is therefore 150 um (Manhattan, from a register's
-centre to a cluster's centre, the mean of its cells' centres).
+The largest distance is therefore 150 um (Manhattan, from a register's centre
+to a cluster's centre, the mean of its cells' centres).
 ``scripts/spare_sites.py`` chooses the centres from the 2.0 final DEF by a
-greedy cover of its 5,888 registers. The candidates lie on a 10 um grid,
-20 um clear of the die edge and of the macros, and each reaches 140 um. It
-takes the candidate that reaches most of the registers still uncovered until
-none is left, which gave 74 centres. The stage places each cell of a cluster
-at the free sites nearest its centre and lifts only fill and decap, so a
-cluster's centre moves when the free sites lie to one side of it. The 10 um
-between the reach and the limit covers that shift. A placement at a reach of
-145 um measured 153.4 um on its final DEF, which is why the reach is
-140 um. ``scripts/check_spares.py`` measures the distance on each final DEF,
-and the run record gives it.
+greedy cover of its 5,888 registers. The candidates lie on a 10 um grid, 20 um
+clear of the die edge and of the macros, and each reaches 140 um. It takes the
+candidate that reaches most of the registers still uncovered until none is
+left, which gave 74 centres. The stage places each cell of a cluster at the
+free sites nearest its centre and lifts only fill and decap, so a cluster's
+centre moves when the free sites lie to one side of it. The 10 um between the
+reach and the limit covers that shift. A placement at a reach of 145 um took
+68 centres and measured 153.4 um on its final DEF, which is why the reach is
+140 um. ``scripts/check_spares.py`` measures the distance on each final DEF.
+On 2.1 every register lies within 144.9 um of a cluster's centre, the farthest
+being ``u_nc_ram.dout_q[31]`` to cluster c12
+(the run record "Revision 2.1 base-layer stage", section "Cluster centres").
 
-The bound of 150 um holds for the nearest cluster only. A cluster has one
-cell of most kinds, so a fix that needs more cells of a kind than a cluster
-has, or a register and a read path, takes cells from a second cluster, as
-the rehearsal takes c50 and c70. In the first build the second cluster lay
-up to 505.2 um from a register (``u_nc_ram.dout_q[31]``), with a median of
-134.9 um, and 1,854 registers lay farther than 150 um from their second
-cluster. By the table above 400 um alone costs about the worst setup slack
-of 2.0. The estimate therefore does not cover a fix that reaches a second
-cluster, and such a fix must be timed with the sign-off timing of its own
-layout before it is taken, as the rehearsal was. This stays a limit of 2.1.
+The bound of 150 um holds for the nearest cluster only. A cluster has one cell
+of most kinds, so a fix that needs more cells of a kind than a cluster has, or
+a register and a read path, takes cells from a second cluster, as the
+rehearsal takes c50 and c70. In the first build the second cluster lay up to
+505.2 um from a register (``u_nc_ram.dout_q[31]``), with a median of 134.9 um,
+and 1,854 registers lay farther than 150 um from their second cluster (the
+Comino-ACQ design review, row F-2). By the table above 400 um alone costs
+about the worst setup slack of 2.0. The estimate therefore does not cover a
+fix that reaches a second cluster, and such a fix must be timed with the
+sign-off timing of its own layout before it is taken, as the rehearsal was.
+This stays a limit of 2.1.
+
+Sources and layout
+------------------
+
+Sources
+~~~~~~~
+
+The RTL and testbench of release 1.0 in ``rtl/`` and ``tb/`` are frozen, and
+every later revision is a set of patches in ``eco/`` on a copy of them.
+``make r21-sources`` copies ``rtl/`` and ``tb/`` to ``build/r21/src`` and
+applies, in this order:
+
+* ``eco/rtl.patch`` and ``eco/tb.patch``, the block count and tag of
+  revision 1.1,
+* ``eco/taps.patch``, which sets TAPS from 26 to 32 in
+  ``rtl/comino_acq.sv``, and ``eco/tb_taps.patch``, the testbench's own
+  patch for 32 taps (revision 2.0),
+* ``eco/stepping.patch``, which adds ``STEPPING`` to the read multiplexer of
+  ``acq_regs`` as a constant of value 1, and ``eco/tb_stepping.patch``,
+  which adds the testbench's checks of the register and removes none.
+
+Each patch must apply without fuzz, so a patch that no longer fits the frozen
+files stops the build. Synthesis of these sources folds the constant into the
+read logic of ``rdata_q``, and that netlist is the reference of the
+equivalence check for the 2.1 layout.
+
+Layout
+~~~~~~
+
+The layout of 2.1 is built in two steps. The first is the flow of 2.0, RTL to
+GDS from the sources of 2.0 (the patch chain above without the stepping
+patches), with the settings of ``flow/config_r2.mk``. That file includes
+``flow/config.mk``, the settings of release 1.0, and overrides them only where
+2.0 differs: the tree builder's settings, the hook ``flow/cts_r2.tcl`` after
+the tree and the tap session ``flow/eco_taps_r2.tcl`` of the ECO stage. Every
+flow target has an ``r2-`` twin that runs it in ``build/r2/flow``. The second
+step is the base-layer stage below, on the final database of the first.
+
+Because 2.1 is built on the routed 2.0 database and not from its own
+synthesis, the layout holds the cells of the 2.0 netlist and the 1,054 cells
+of the stage. The equivalence check proves that layout's netlist equal,
+register by register, to the synthesis of the 2.1 sources.
 
 Base-layer stage
 ~~~~~~~~~~~~~~~~
 
-``make r21`` runs the stage on a copy of the 2.0 final database as the ECO
-stage of 1.1 does, each step a session of its own that appends to the stage
-record (``eco.txt`` beside the final views). No cell of 2.0 is moved,
-resized or removed. A new cell goes into the free sites nearest its place,
-where only fill and decap are lifted, and the fill step fills what is left.
+``make r21`` runs the stage on a copy of the 2.0 final database, each step a
+session of its own that writes its database and appends to the stage's record
+(``eco.txt`` beside the final views). No cell of 2.0 is moved, resized or
+removed. A new cell goes into the free sites nearest its place, where only
+fill and decap are lifted, and the fill step fills what is left.
 
 .. list-table::
    :header-rows: 1
@@ -1985,9 +1774,12 @@ where only fill and decap are lifted, and the fill step fills what is left.
        tie pairs dont_touch, and routes the touched nets with incremental
        global routing and detailed routing.
    * - repair
-     - In each mode, fast, slow and shift, times the extracted layout at the
-       slow and fast corners and repairs as in 1.1, where only buffers can
-       be added.
+     - In each mode, fast, slow and shift, in a session of its own, times
+       the extracted layout at the slow and fast corners and repairs setup
+       and hold to a margin of 0.03 ns, as the ECO stage of revision 1.1
+       does. The 2.0 cells are
+       marked so that the repair can only add buffers, which go into free
+       sites like the stage's cells.
    * - fill
      - Fills the lifted sites with decap and fill cells again.
    * - finish
@@ -2005,48 +1797,68 @@ where only fill and decap are lifted, and the fill step fills what is left.
      - 0
    * - Nets touched by the change
      - 331 (296 tie nets of the clusters, 35 of the stepping field)
+   * - Cells added by repair
+     - 0 in each mode
 
-The 296 tie nets are those of the four tie cells of each cluster. The 35
-nets of the stepping field are its 14 new nets, the 4 read-data inputs that
-it takes over and the 17 flop outputs that its decode reads. The run record
-gives the fill and decap that the stage lifted and put back, the nets that
-the router moved out of the way, the cells added by repair and the worst
-setup and hold before and after repair, on the flow's extraction and on
-sign-off's.
+The 296 tie nets are those of the four tie cells of each cluster. The 35 nets
+of the stepping field are its 14 new nets, the 4 read-data inputs that it
+takes over and the 17 flop outputs that its decode reads. The stage's own
+extraction gave the same worst slacks before and after its repair sessions, so
+repair added nothing. The run record "Revision 2.1 base-layer stage",
+section "Stage", gives the fill and decap that the stage lifted and put back
+and the slacks of each mode.
 
 The revision is signed off by ``signoff/comino_acq_r21.toml``
 (``comino_acq_r21``), which includes the locked limits and names the 2.1
-design and testbench. Its ``[frozen]`` table starts from the 2.0 final DEF
-as the router wrote it and keeps the ports, pins, pin order, outline,
-placement and clock tree. No 2.0 cell is replaced, so only the 74 spare
-flops are excepted, from the clock-tree item. Its goals are:
+design and testbench. Its ``[frozen]`` table starts from the 2.0 final DEF as
+the router wrote it and keeps the ports, pins, pin order, outline, placement
+and clock tree. No 2.0 cell is replaced, so only the 74 spare flops are
+excepted, from the clock-tree item. Its goals are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 26 20 34 20
 
    * - Goal
      - Bound
      - Reason
+     - Run V8
    * - ``cells_added``
-     - exactly 1,050
+     - exactly 976
      - the 1,054 added cells less the four unused halves of the stepping
-       pairs, which connect to nothing and which sign-off does not count
+       pairs, which connect to nothing, and less the 74 spare diodes, which
+       sign-off counts with the physical cells
+     - 976
    * - ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0
      - no 2.0 cell changes
+     - 0, 0, 0
    * - ``nets_rerouted``
-     - the count of the recorded build and a margin
-     - the 331 touched nets and the neighbours that the router moved. The
-       configuration gives the measured count and the margin, so a stage
-       that disturbs more of the 2.0 wiring than the recorded build fails.
+     - at most 606
+     - the 331 touched nets and the 154 neighbours that the router moved in
+       the recorded build, 485 in all, and a quarter more, so a stage that
+       disturbs more of the 2.0 wiring than the recorded build fails
+     - 485
    * - ``bench_taps``
      - exactly 32
      - as in 2.0
+     - 32
+
+The bound of ``cells_added`` was given here as exactly 1,050, the 1,054 added
+cells less the four unused halves. That figure is wrong, because sign-off
+counts the 74 spare diodes with the physical cells and leaves them out of
+``cells_added``. The configuration and run V8 hold 976.
 
 The figures of 2.0 must hold on 2.1: setup and hold in every mode at both
 corners, insertion, skew and the SRAM clock taps by the clock check, idle
-power and static IR drop. The run records say what moved and why.
+power and static IR drop. On run V8 they held. Setup and hold moved by under
+0.001 ns, since the stepping logic lies on register-port paths with 2.8 ns or
+more of slack, and the clock check by at most 0.002 ns
+(the run record "Revision 2.1 base-layer stage",
+section "Figures of 2.0 against 2.1").
+
+Metal-only fixes
+----------------
 
 Masks of a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2057,37 +1869,40 @@ and TopMetal2 are held, because the grid's straps and the long routes lie
 there.
 
 A net with wiring on Via4 or Metal5 (a held net) may neither gain nor lose a
-pin in a fix, because the stage routes every changed net again from the
-start, and the stage fails on that change. ``scripts/metal_route.py held``
-lists the held nets of the stage's starting DEF, and the stage writes the
-list to ``r21m_0_held.txt`` among its results. In the first build 2,202 of
-the 38,937 nets were held. Of the registers, clock gates and latches of
-2.0, 466 had a held ``D`` net, 726 a held ``Q`` net and 1,495 a held clock
-leaf, and the inputs of 11 of the 32 read-data flops (``rdata_q`` bits 4, 5,
-11, 12, 13, 15, 19, 20, 23, 24 and 27) were held. A fix on such a pin has no
-metal-only path in 2.1. Keeping a changed net's held wiring and routing
-again only its part on Metal1 to Metal4 would open most of them, and that is
-not built.
+pin in a fix, because the stage routes every changed net again from the start,
+and the stage fails on that change. ``scripts/metal_route.py`` with its
+command ``held`` lists the held nets of the stage's starting DEF, and the
+stage writes the list to ``r21m_0_held.txt`` among its results. On the 2.1
+layout 2,202 of the 38,937 nets are held
+(the run record "Rehearsal of a metal-only revision", section "Stage"). In the
+first build, of the registers, clock gates and latches of 2.0, 466 had a held
+``D`` net, 726 a held ``Q`` net and 1,495 a held clock leaf, and the inputs of
+11 of the 32 read-data flops (``rdata_q`` bits 4, 5, 11, 12, 13, 15, 19, 20,
+23, 24 and 27) were held (the Comino-ACQ design review, row F-3). On the
+released layout the rehearsal found the inputs of bits 4 and 5 held again, and
+the other counts were not taken again. A fix on such a pin has no metal-only
+path in 2.1. Keeping a changed net's held wiring and routing again only its
+part on Metal1 to Metal4 would open most of them, and that is not built.
 
-When a fix's route needs Metal5, you first choose another spare, another
-clock leaf or another read-data bit whose nets are not held. If none
-serves, the fix is no longer metal-only on Metal1 to Metal4. Its
-configuration must then name the masks that it changes, a full metal set
-for a route on Metal5, and that is a decision for the chip.
+When a fix's route needs Metal5, you first choose another spare, another clock
+leaf or another read-data bit whose nets are not held. If none serves, the fix
+is no longer metal-only on Metal1 to Metal4. Its configuration must then name
+the masks that it changes, a full metal set for a route on Metal5, and that is
+a decision for the chip.
 
 In the stage's scratch route the held nets are fixed wiring without their
 non-default rule, so a new wire may pass a clock trunk at the LEF's spacing
-rather than at the wider spacing of the trunk's rule. Sign-off's routing
-check also holds nets with a non-default rule to the LEF's spacing only, and
-it says so in its report. This stays open.
+rather than at the wider spacing of the trunk's rule. Sign-off's routing check
+also holds nets with a non-default rule to the LEF's spacing only, and it says
+so in its report. This stays open (the Comino-ACQ design review, row F-8).
 
 Metal-only stage
 ~~~~~~~~~~~~~~~~
 
 The stage reads a change file, which says which spares are used, which pins
 they drive and read, and which tie each stepping bit takes. It reconnects
-those pins on the routed database, routes again only the nets that it
-touched, and never adds, removes, moves or resizes a cell, fill included.
+those pins on the routed database, routes again only the nets that it touched,
+and never adds, removes, moves or resizes a cell, fill included.
 
 .. list-table::
    :header-rows: 1
@@ -2105,14 +1920,16 @@ touched, and never adds, removes, moves or resizes a cell, fill included.
      - moves ``PIN`` to a named net, or with ``leaf:REGISTER`` to the
        nearest clock leaf like that register's
 
-A pin is ``INSTANCE/PIN``, or ``reg:REGISTER/PIN`` for a register by its
-RTL name. A pin may leave only a net that a tie cell drives or a net that the
-change file has named. The stage fails on a net that the change leaves with
-more than eight loads, the library's fanout limit, and on a changed net with
-wiring on the held masks. With ``leaf:REGISTER`` the stage takes the leaf
-nearest the flop with the same root and depth as the named register's, with
-fewer than eight sinks and no held wiring, and the stage record gives its
-driver's distance.
+A pin is written as the instance and the pin joined by a slash, or with the
+prefix ``reg:`` and a register's RTL name in place of the instance
+(``reg:u_regs.irq_status_q[4]`` and ``Q``, for example, in the rehearsal). A
+pin may leave only a net that a tie cell drives or a net that the change file
+has named. The stage fails on a net that the change leaves with more than
+eight loads, the library's fanout limit, and on a changed net with wiring on
+the held masks. With ``leaf:REGISTER`` the stage takes the leaf nearest the
+flop with the same root and depth as the named register's, with fewer than
+eight sinks and no held wiring, and the stage record gives its driver's
+distance.
 
 A spare flop is clocked from the first of these leaves that serves:
 
@@ -2130,17 +1947,19 @@ If neither serves, the fix is not metal-only. The stage does not enforce the
 150 um of the first rule. Read the distance in the stage record, and write a
 split when it is larger. A split is needed most in the correlator domain,
 where in the first build 318 of the 322 leaves carried eight sinks. The 2.1
-layout has 933 clock leaves, of which 519 have fewer than eight sinks and
-332 of those have no held wiring. A new leaf cannot usually be hung one
-level higher, because 165 of the 178 nets above the leaves are held.
+layout has 933 clock leaves, of which 519 have fewer than eight sinks and 332
+of those have no held wiring. A new leaf cannot usually be hung one level
+higher, because 165 of the 178 nets above the leaves are held. These leaf
+counts were taken on the layouts when the rule was written, and no record
+keeps them.
 
-The stage adds no diode and runs no antenna repair, because either would be
-a new cell. A new net that runs far to a small gate input can break the
-antenna ratio. The metal layers allow 200 times the gate area, which for
-the input of an ``sg13g2_inv_1`` or the ``CLK`` of the spare flop is about
-240 um of minimum-width wire on one layer. A fix with such a net connects
-its cluster's ``sg13g2_antennanp`` to it in the change file. The stage's
-antenna report and sign-off's antenna check judge the result.
+The stage adds no diode and runs no antenna repair, because either would be a
+new cell. A new net that runs far to a small gate input can break the antenna
+ratio. The metal layers allow 200 times the gate area, which for the input of
+an ``sg13g2_inv_1`` or the ``CLK`` of the spare flop is about 240 um of
+minimum-width wire on one layer. A fix with such a net connects its cluster's
+``sg13g2_antennanp`` to it in the change file. The stage's antenna report and
+sign-off's antenna check judge the result.
 
 .. list-table::
    :header-rows: 1
@@ -2175,37 +1994,38 @@ antenna report and sign-off's antenna check judge the result.
        (``used.txt``).
 
 Each fix is signed off by a configuration of its own, as the rehearsal's
-below. Its ``[frozen]`` table starts from the released layout's final DEF
-and keeps the ports, pins, pin order, outline, base layers and clock tree,
-and its ``layers`` are the held masks. The clock-tree item excepts only the
-spare flops and buffers that the fix puts on the tree and the registers that
-a split leaf moves behind its buffer, with that reason.
+below. Its ``[frozen]`` table starts from the released layout's final DEF and
+keeps the ports, pins, pin order, outline, base layers and clock tree, and its
+``layers`` are the held masks. The clock-tree item excepts only the spare
+flops and buffers that the fix puts on the tree and the registers that a split
+leaf moves behind its buffer, with that reason.
 
 Scan test after a fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-A spare flop that a fix uses stays on no scan chain, because its ``SCE``
-and ``SCD`` stay tied low and the chains of 2.1 are not changed. It is
-clocked from a leaf of the tree, which carries ``scan_clk`` through the
-``clk_core`` test mux in test mode, so it captures in every scan capture
-cycle and can feed scan flops (the rehearsal's feeds ``rdata_q[8]``). Its
-state is then unknown to test-pattern generation unless the patterns reset
-it through ``rst_n``. The capture function of the scan flops that a fix
-touches also changes. The test patterns of 2.1 must therefore be generated
-again from the netlist of each metal-only revision, and their coverage
-measured again. The scan shift run of the own checks runs on the
-rehearsal's netlist, whose chains are those of 2.1.
+A spare flop that a fix uses stays on no scan chain, because its ``SCE`` and
+``SCD`` stay tied low and the chains of 2.1 are not changed. It is clocked
+from a leaf of the tree, which carries ``scan_clk`` through the ``clk_core``
+test mux in test mode, so it captures in every scan capture cycle and can feed
+scan flops (the rehearsal's feeds ``rdata_q[8]``). Its state is then unknown
+to test-pattern generation unless the patterns reset it through ``rst_n``. The
+capture function of the scan flops that a fix touches also changes. The test
+patterns of 2.1 must therefore be generated again from the netlist of each
+metal-only revision, and their coverage measured again (the
+Comino-ACQ design review, row F-5). The scan shift run of the own checks runs
+on the rehearsal's netlist, whose chains are those of 2.1.
 
 Rehearsal
 ~~~~~~~~~
 
-The rehearsal ``comino_acq_r21_metal`` applies ``eco/rehearsal.change`` to
-the 2.1 layout. It is not released. Its sources in ``build/r21m/src`` are
-those of 2.1 with ``eco/rehearsal.patch``, which sets ``STEPPING`` to 2 and
-adds ``CMD_ERROR_SEEN`` at ``STEPPING[8]``, and ``eco/tb_rehearsal.patch``,
-whose checks expect both, so they fail on 2.1. ``CMD_ERROR_SEEN`` is a
-register on ``clk`` and ``rst_n`` of ``acq_regs``, reset to 0 and set while
-``IRQ_STATUS.CMD_ERROR`` is 1 (``cmd_error_seen_q | irq_status_q[4]``).
+The rehearsal ``comino_acq_r21_metal`` applies ``eco/rehearsal.change`` to the
+2.1 layout once, to prove the metal-only stage. It is not released. Its
+sources in ``build/r21m/src`` are those of 2.1 with ``eco/rehearsal.patch``,
+which sets ``STEPPING`` to 2 and adds ``CMD_ERROR_SEEN`` at ``STEPPING[8]``,
+and ``eco/tb_rehearsal.patch``, whose checks expect both, so they fail on 2.1.
+``CMD_ERROR_SEEN`` is a register on ``clk`` and ``rst_n`` of ``acq_regs``,
+reset to 0 and set while ``IRQ_STATUS.CMD_ERROR`` is 1 (``cmd_error_seen_q |
+irq_status_q[4]``).
 
 .. list-table::
    :header-rows: 1
@@ -2219,9 +2039,10 @@ register on ``clk`` and ``rst_n`` of ``acq_regs``, reset to 0 and set while
    * - the register
      - ``spare_c50_flop_0`` of cluster c50, near ``irq_status_q``, clocked
        from ``clknet_leaf_22_net2620``, the nearest leaf like that of
-       ``start_q`` (5 sinks before and 6 after), and reset from the branch
-       of the core reset that feeds ``u_scheduler.calc_sum_q[3]``, which
-       has room for a load (``start_q``'s branch has eight)
+       ``start_q`` (5 sinks before and 6 after, its driver 102.9 um away),
+       and reset from the branch of the core reset that feeds
+       ``u_scheduler.calc_sum_q[3]``, which has room for a load
+       (``start_q``'s branch has eight)
    * - its next state
      - ``spare_c50_nor2_0`` of the flop's output and ``irq_status_q[4]``,
        then ``spare_c50_inv_0`` into the flop's ``D``
@@ -2236,49 +2057,597 @@ register on ``clk`` and ``rst_n`` of ``acq_regs``, reset to 0 and set while
        drives that register and ``spare_c25_flop_0``, whose ``D`` stays tied
        low and whose output stays open
 
-The read gives the old input, or the read of 0x12 with the flop's output.
-Bits 4 and 5 could not carry the new bit, because the nets into their
-read-data flops are held. The nets into ``rdata_q[8]`` and the other nets
-of the change are not. The split leaves the function as it is. It tries the
-second leaf rule in the domain where the first rarely serves, and the
-rehearsal's sign-off and clock check measure the skew that it adds. The run
-record gives the nets that the change routed and moved, the scratch route's
-violations, the antenna check and the figures of the rehearsal against 2.1.
+The read gives the old input, or the read of 0x12 with the flop's output. Bits
+4 and 5 could not carry the new bit, because the nets into their read-data
+flops are held. The nets into ``rdata_q[8]`` and the other nets of the change
+are not. The split leaves the function as it is. It tries the second leaf rule
+in the domain where the first rarely serves, and the rehearsal's sign-off and
+clock check measure the skew that it adds. The run record "Rehearsal of a
+metal-only revision" gives the nets that the change routed and moved, the
+scratch route's violations, the antenna check, the clock leaves before and
+after, and the figures of the rehearsal against 2.1.
 
-Its configuration ``signoff/comino_acq_r21_metal.toml`` bounds
-``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at the
-count of the recorded build and a margin that the configuration gives.
-``cells_added`` and ``cells_removed`` are each exactly 2, because sign-off
-counts a cell with no connection as absent, so the two tie cells that the
-stepping nets now reach count as added and the two that they left as
-removed. Its base-layer item holds every cell in its place, and its
-clock-tree item excepts the two spare flops and the buffer that the change
-puts on the tree, and the correlator register that the split moves behind
-that buffer. ``make r21m-signoff`` builds and signs off the rehearsal
-by targets of its own, outside ``make signoff``.
+Its configuration ``signoff/comino_acq_r21_metal.toml`` bounds ``cells_moved``
+and ``cells_resized`` at 0, and ``nets_rerouted`` at 30, the 22 touched nets
+and 2 moved neighbours of the recorded build and a quarter more (run V8 gave
+24). ``cells_added`` and ``cells_removed`` are each exactly 2, because
+sign-off counts a cell with no connection as absent, so the two tie cells that
+the stepping nets now reach count as added and the two that they left as
+removed. Its base-layer item holds every cell in its place, and its clock-tree
+item excepts the two spare flops and the buffer that the change puts on the
+tree, and the correlator register that the split moves behind that buffer. The
+frozen check passed all 13 items in run V8, so the rehearsal changed only
+Metal1 to Metal4 and Via1 to Via3. ``make r21m-signoff`` builds and signs off
+the rehearsal by targets of its own, outside ``make signoff``.
 
 Verification
+------------
+
+The specification and a bit-exact Python reference model come first. The model
+generates the test inputs (synthetic PRN codes and noisy snapshots with
+planted peaks) into ``tests/cases/``. The self-checking testbench
+``comino_acq_tb`` is written from the Comino-ACQ interface alone and compares
+the peak reports and the read-back sums with the model's. The workload runs at
+full snapshot length. The other runs use a short snapshot and a strobe in
+every ``clk_adc`` cycle, to stay within the run-time budget.
+
+The reference model takes the tap count and the revision as options, and gives
+the tag of each report, the block count in ``STATUS`` and the ``ID`` byte.
+``make cases-r2`` has it generate the cases at 32 taps into
+``tests/cases/taps32``, with the block-count case of revision 1.1. The
+generator checks each case's plan at the tap count, for example that the edges
+case finds its candidates at taps 0, 1, 30 and 31, and that the wrap case's
+window crosses the end of the code.
+
+The testbench of 2.1 is the frozen testbench with ``eco/tb.patch``,
+``eco/tb_taps.patch`` and ``eco/tb_stepping.patch`` applied. It reads TAPS
+from ``ID``, takes the bin count, the cell count and the cycle bounds from it,
+and stops when TAPS lies outside 24 to 48. It loads its inputs from
+``tests/cases/taps32`` when TAPS is not 26, and names the command that
+regenerates them when they are missing or were made for another tap count. Its
+collisions run waits until the second capture of its search has been taken
+before it reads the first snapshot's partial sums, because ``STATUS.SNAPSHOT``
+steps one cycle before ``CAPTURING`` rises, and a poll in that cycle would
+start the reads too early. It reads ``STEPPING`` after power-up and after
+every reset, and again across writes to it. The
+Comino-ACQ testbench, section "Revision 2.1", gives each check and the fault
+that it was seen to fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bench run
+     - What it covers
+   * - workload
+     - held snapshot, at least 8 passes, throughput figures, search and idle
+       windows marked for the power run
+   * - reset_adc, reset_core
+     - each reset alone in mid-capture and in mid-replay, with an access in
+       the first cycle after it ends, ``clk_core_out`` running through
+       ``rst_n``, a restart of the block after a capture-domain reset,
+       ``SNAP_VALID`` cleared by a capture-domain reset while idle or
+       replaying, a 3 ns ``rst_n`` in mid-capture at the 61 ns ``clk_adc``
+       rate with ``CAPTURE`` in the first access, ``CAPTURE``, ``SNAP_LEN``
+       and ``CAPTURE`` back to back, and the first ``STATUS`` and
+       ``IRQ_STATUS`` reads after ``rst_n``
+   * - peaks, list
+     - peaks planted at taps 0, 1, TAPS - 2, TAPS - 1 and the centre, a
+       window across the code wrap, ``NC_COUNT`` of 4, list order and ties
+   * - redwell
+     - the time of every pass and of the first re-dwell, a secondary-code
+       sign flip in one snapshot with ``NC_COUNT`` above 1, a side peak that
+       the side-peak check rejects
+   * - collisions, backpressure, registers
+     - register and memory collisions, back-to-back auto-increment access,
+       refused commands, ``SNAP_LEN`` locked during a capture, ``SNAP_VALID``
+       through a block's capture and ``SNAP_LEN`` writes, link backpressure
+       during a dump, a full peak FIFO
+   * - clock_switch, slow_start
+     - ``clk_sel`` switched both ways during a search with reports equal to
+       an unswitched run, a start in slow with ``clk_pll`` held low, the edge
+       on which ``clk_core`` starts after ``por_n`` (pulsed with ``rst_n``
+       low), an ``adc_rst_n`` pulse inside the gap of a switch with the block
+       restarted after it
+   * - scan_mode
+     - the functional logic clocked from ``scan_clk`` with the reset
+       synchronizers bypassed
+
+``make r21-bench`` runs the sign-off command's lock, design and bench checks
+on the configuration ``comino_acq_r21``, and ``make r21-mutants`` adds
+coverage and mutants. The configuration includes the same limits as 1.0, so
+the bench, coverage and mutant bars are the same, and its goal holds the
+bench's tap figure at exactly 32. In run V8 all twelve runs passed, lines were
+99.33% covered (1,188 of 1,196) and branches 98.73% (468 of 474), and 29 of 30
+mutants were caught, 20 of 20 in control logic
+(``runs/signoff_r21_report.txt``). The survivor is the stuck
+``u_clock_switch.pll_por_meta_q``, which no port can show in a run that starts
+with ``por_n`` low.
+
+The project's own scripts cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - What it checks
+   * - size check
+     - the synthesized cell count within 27,900 to 34,100, 10% either side
+       of the planned 31,000
+   * - clock gating check
+     - every register group that loads on a shared enable behind a leaf gate,
+       with the allowed exceptions, on the synthesized and the routed
+       netlist (see Leaf clock gates)
+   * - floorplan check
+     - utilization, free rows in each pin-facing gap (fails on zero), halos,
+       pin sides, macro orientation, routing layers, scan chains, with spare
+       flops set apart by name (in CI)
+   * - trial clock tree
+     - insertion, skew and SRAM clock offset on the first placed database,
+       at the slow corner in both switch positions, before routing starts
+   * - four-state run
+     - no unknown control output after reset, and no unknown bit in read
+       data or in a report, in slow with ``clk_pll`` held low and ``rst_n``
+       pulsed mid-dwell
+   * - clock-switch run
+     - the switch moved both ways inside one pass in Icarus Verilog on the
+       RTL, no pulse on ``clk_core`` under 4.17 ns, every report of two
+       search blocks equal to an unswitched run (the second block starts
+       while the first block's reports wait in the FIFO), and a sweep of an
+       early return of ``clk_sel`` at four phases of ``clk_tcxo``
+   * - gate-level clock-switch run
+     - the same testbench on the routed netlist with sign-off's delays at
+       the slow and fast corners (``make clock-switch-gates``), every pulse
+       held to the steady clock's at the switch output, the ``clk_core``
+       root and ``clk_core_out``, and to half a ``clk_pll`` period
+   * - clock check
+     - insertion, skew and SRAM clock offset on the routed design with
+       sign-off's extraction of each corner, both switch positions, slow and
+       fast corners
+   * - idle power
+     - standard-cell power with no search queued and capture stopped, at most
+       15% of the workload's search power, fast mode, typical corner
+   * - scan shift
+     - a pattern shifted through every chain, with spare flops set apart by
+       name
+   * - spare check
+     - the spare clusters and stepping ties of a final DEF (below)
+
+``make r21-own-checks`` runs all eleven on the 2.1 layout, after the sign-off
+run whose extraction the clock check and the gate-level run read. 2.1 has no
+placement of its own, so its floorplan check reads the placed DEF of 2.0.
+``make r21m-own-checks`` runs the same checks but the gate-level run on the
+rehearsal. A failed check is a listed miss only when each of its FAIL lines
+names a figure that has a row in ``signoff/pending``, keyed by the
+configuration, the check and the figure joined by slashes, and any other
+failure fails the run (the run record "Own checks for revision 2.1: gating
+names, listed misses by figure, spare cells",
+section "Listed misses by figure"). On the layouts of run V8, and again in
+release run V9, 2.1 passed 10 of 11 with the gate-level run's ``half_period``
+figure a listed miss (see Clock switch), and the rehearsal passed 10 of 10.
+The idle ratio of 2.1 is 4.37% (1.503 mW idle, run V8), against the limit of
+15%.
+
+``scripts/check_spares.py`` reads a final DEF and the plan's numbers in
+``scripts/check_spares.toml``, counts the spares by cluster and type, checks
+the ties of every unused spare, reads the stepping field from its ties, and
+measures the largest distance from a register to a cluster's centre. It fails
+on:
+
+* a count other than the mix above in each of the 74 clusters (figure
+  ``counts``),
+* a tie-low cell with more than 8 loads, or an unused spare that is not tied
+  as above or whose output drives a net (``ties``),
+* a register farther than 150 um from a cluster (``distance``),
+* a stepping value other than the revision's, 1 for 2.1 and 2 for the
+  rehearsal (``stepping``),
+* a spare named as used that does not exist (``used``),
+* a spare's tie net or a ``step_bit<k>`` net with wiring on Metal5 or above
+  (``held``).
+
+On the rehearsal it is given the spares that the change used. On 2.1 it passed
+with a largest distance of 144.9 um, and none of its 300 tie and stepping nets
+has held wiring (run V8). A copy of the rehearsal's DEF with a Via4 added to
+``step_bit0`` failed on ``held``. Its other failures on bad inputs are in
+the run record "Own checks for revision 2.1: gating names, listed misses by
+figure, spare cells", section "Spare-cell check".
+
+CI runs on every landing and checks the documents, the benches of 1.0 and 1.1,
+the bench, coverage and mutants of 2.0 and 2.1, and the rehearsal's bench. It
+then runs the flow of 2.0 through global placement with the equivalence proof,
+and the size, gating, early sign-off, floorplan and grid, scan-shift,
+clock-switch and four-state checks on 2.0 (``make ci``). The base-layer stage
+runs only after routing, so CI has no placed design of 2.1 of its own.
+
+Earlier revisions
+-----------------
+
+Release 1.0 and revisions 1.1 and 2.0 stay buildable from the same checkout.
+Their sources, patches and layout settings are frozen, ``make final``,
+``make eco1-final`` and ``make r2-final`` build their layouts byte for byte as
+released, and ``make signoff`` signs off all four revisions. Each revision
+below is described by what differs from the one after it. What the earlier
+revisions read differently at the ports and registers is given in the
+Comino-ACQ interface, section "Earlier revisions".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - Revision
+     - Commit
+     - Runs
+     - Layout
+   * - 2.1
+     - b50a54f
+     - V8 (record), V9 (release)
+     - the 2.0 layout with the stepping field and spares (base-layer stage)
+   * - 2.0
+     - 00566e3
+     - V6 (record), V7 (release)
+     - built anew from RTL in the outline and pins of 1.0
+   * - 1.1
+     - 65a6ba5
+     - V4 (record), V5 (release)
+     - a functional ECO on the routed 1.0 layout
+   * - 1.0
+     - 6b9a32a
+     - V2 (record and release), V3
+     - built from RTL
+
+Revision 2.0
 ~~~~~~~~~~~~
 
-The project's own checks run on the 2.1 layout as on 2.0 (``make
-r21-own-checks``), with two more: the clock-switch run on the routed
-netlist, and the spare check. ``make r21m-own-checks`` runs the own checks
-of 2.0 and the spare check on the rehearsal. ``scripts/check_spares.py``
-reads a final DEF and the plan's numbers in ``scripts/check_spares.toml``,
-counts the spares by cluster and type, checks the ties of every unused
-spare, reads the stepping field from its ties, and measures the largest
-distance from a register to a cluster's centre. It fails on:
+Revision 2.0 has the function of 2.1 without ``STEPPING``. Address 0x12 is
+undefined in 2.0 and reads 0, so 2.0 reads as stepping 0. Its layout is the
+layout that 2.1 starts from, without the base-layer stage, so it has no
+stepping tie pairs, no read decode of 0x12 and no spare cells, and a fault in
+it cannot be fixed in the metal masks alone. Its sources are those of 2.1
+without ``eco/stepping.patch`` and ``eco/tb_stepping.patch``
+(``make r2-sources`` writes them to ``build/r2/src``), and its synthesis gives
+31,083 cells.
 
-* a count other than the mix above in each of the 74 clusters,
-* a tie-low cell with more than 8 loads,
-* an unused spare that is not tied as above or whose output drives a net,
-* a register farther than 150 um from a cluster,
-* a stepping value other than the revision's (1 for 2.1, 2 for the
-  rehearsal),
-* a spare's tie net or a ``step_bit<k>`` net with wiring on Metal5 or above
-  (figure ``held``).
+Revision 2.0 was the first layout at 32 taps and the first with the clock tree
+under Clock tree, both built anew from synthesis in the frozen outline and pin
+plan of 1.0. It is signed off by ``signoff/comino_acq_r2.toml``, which names
+the patched design and its testbench and includes the same limits. Its
+``[frozen]`` table holds the ports, pins, pin order and outline to those of
+the 1.0 layout, and not the placement, because every cell is placed anew. Its
+goals hold the bench's tap figure at exactly 32, the dwell overhead and the
+die area. ``make r2-bench`` and ``make r2-mutants`` run its bench, coverage
+and mutants on ``comino_acq_r2``, and the 26-tap inputs in ``tests/cases``
+stay as they are for 1.0 and 1.1. The own checks of 2.0 are nine
+(``make r2-own-checks``), without the spare check and the gate-level
+clock-switch run. The gate-level run was made on 2.0 once, as run K1, before
+its half-period figure existed, and judged the pulses against the steady clock
+only (the run record "Clock switch at gate level",
+section "Run K1: revision 2.0").
 
-On the rehearsal it is given the spares that the change used. A copy of the
-rehearsal's DEF with a Via4 added to ``step_bit0`` failed on ``held``. Its
-other failures on bad inputs are in the run record Own checks for revision
-2.1.
+The figures of 2.0 (run V6, and V7 on the same layout) that differ from those
+of 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 2.0 (V6)
+     - 2.1 (V8)
+   * - Synthesized cells
+     - 31,083
+     - 30,853
+   * - Standard-cell area (um2), utilization at sign-off
+     - 686,110, 55.5%
+     - 699,311, 55.9%
+   * - Wire length (um)
+     - 2,107,480
+     - 2,119,119
+   * - Workload power, of it clock (mW)
+     - 33.933, 7.436
+     - 33.937, 7.439
+   * - Skew over the registers, slow (fast) corner (ns)
+     - 0.256 (0.114)
+     - 0.254 (0.113)
+   * - Decap cells after fill
+     - 89,714
+     - 88,572
+   * - Narrowest low pulse at ``clk_core_out``, slow corner (ps)
+     - 4,145 (run K1)
+     - 4,147 (run K2)
+
+Setup (+1.042 / +6.057 / +3.013 ns in the fast, slow and shift modes), hold
+(+0.090 ns), insertion, the SRAM clock leads, the static drop and the idle
+ratio (4.37%) are the same. On the RTL the clock-switch run of 2.0 gave the
+narrowest pulses of 4,167 ps high and 4,166 ps low and seven identical reports
+of two blocks (the run record "Release 1.0 measurements", which holds the
+measurements of 1.0, 1.1 and 2.0).
+
+Revision 1.1
+~~~~~~~~~~~~
+
+Revision 1.1 has 26 correlator taps, so ``ID`` reads 0xC0A1_021A, a search
+block covers 19 bins and its datapath numbers are those of release 1.0 below.
+It has the block count and the tag of 2.1 in the same bits, and no
+``STEPPING``. Its layout is a functional ECO on the routed 1.0 database. The
+1.0 sources stay as they are, the change is kept as ``eco/rtl.patch`` and
+``eco/tb.patch``, which the build applies to a copy under ``build/eco1/src``,
+and the ECO stage starts from the final database of ``make final``.
+
+Synthesis keeps every register that something reads under its RTL name, even
+one that holds a constant. The 1.0 netlist therefore holds all 64 bits of the
+three FIFO entries and of the head register, and the head's read multiplexer
+for bits 63:61, with the entries' bits fed by ``acq_validate``'s constant
+report bits. This was read off the 1.0 final netlist before the ECO was
+written, and the ECO stage checks it again. It stops unless each entry's tag
+input is on the net of the matching ``acq_validate`` flop. The head loads only
+from the entries, and takes zero when it loads with an empty store, so the tag
+needs no new flop in the FIFO or the head. The ECO removes the three
+``acq_validate`` flops that 1.1 no longer reads, as synthesis does.
+
+``make eco1`` runs the stage on a copy of the 1.0 final database, each step a
+session of its own that writes its database and appends to the stage's record.
+The cells of the 1.0 layout are never moved. A new cell goes into the nearest
+free sites beside the cells that it joins, where only fill and decap are
+lifted, and the fill step fills what is left over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - edit
+     - Finds the 1.0 registers by name. Adds the three count flops as scan
+       flops beside ``start_q``, each on the nearest ``clk_root`` leaf that
+       stays within the fanout limit of eight, and inserts them in the scan
+       chain just ahead of ``start_q``. Adds the increment, moves the nine tag
+       inputs of the FIFO entries to the count, removes the three unread
+       ``acq_validate`` flops from their chains and their tie cell, and
+       patches the ``rdata_q`` inputs of bits 8, 9 and 28 to 30 with a decode
+       of ``ID`` and ``STATUS`` reads. Then routes the touched nets with
+       incremental global routing and detailed routing.
+   * - repair
+     - In each mode, fast, slow and shift, times the extracted layout at the
+       slow and fast corners and repairs setup and hold to a margin of
+       0.03 ns. The 1.0 cells are marked so that the repair can only add
+       buffers, which go into free sites like the edit's cells.
+   * - fill
+     - Fills the lifted sites with decap and fill cells again.
+   * - finish
+     - Writes the final database, DEF, netlist and GDS as for 1.0.
+
+The new logic is written by hand from the patched RTL. The sign-off command's
+equivalence check compares the ECO's final netlist, register by register, with
+the synthesis of the patched RTL, and its frozen check compares the final
+layout with the 1.0 one. The stage added 23 cells (22 written by hand and one
+repair buffer), removed 4, moved none and routed 80 nets again
+(the run record "Revision 1.1 ECO", section "Synthesized difference").
+
+The three new flops join the core part of chain 3 ahead of ``start_q``, so no
+chain passes between clock domains at them and no chain ends on them. The
+three removed flops leave chain 4, which closes up behind them, so the chains
+hold 671 to 676 flops. Every new path starts and ends at a register inside the
+block. The ``START`` decode that sets ``start_q`` also feeds the count's
+increment. The count drives the nine tag inputs of the FIFO entries, and the
+read multiplexer of ``rdata_q`` for bits 28 to 30. The ``ID`` bits 8 and 9
+change only their constant term in that multiplexer. The ports keep the
+registers that bound their budgets in 1.0 (``addr_q``, ``we_q`` and
+``wdata_q`` on the register port's inputs, ``rdata_q`` and ``ack_q`` on its
+outputs, and the head register on the peak link), so the port budgets see no
+new path. The count is launched from ungated ``clk_root`` leaves and captured
+behind the FIFO's and the read data's leaf gates, whose clocks arrive later,
+so these paths are checked for hold in all three modes, and repaired where
+they miss. ``make eco1-paths`` reports the worst paths through the added
+cells.
+
+The reference model gives the revision's tags, count and ``ID`` byte, the 1.1
+testbench runs the same twelve runs, and ``tests/cases/rev1_1`` holds the test
+inputs that only the revision needs. The revision is signed off by
+``signoff/comino_acq_eco1.toml``, which includes the same limits, names the
+patched design and its testbench, takes the synthesis of the patched RTL as
+the reference netlist, and holds the 1.0 layout's ports, pins, pin order,
+outline and placement frozen. Its goals bound the cells that the ECO adds,
+removes, moves and resizes, and the nets it routes again. The synthesized
+netlist has 27,644 cells, 10.8% under the planned 31,000 and under the size
+check's 27,900, which stands as a listed miss of 1.1 in ``signoff/pending``,
+since the revision keeps its tap count.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 has the function of 1.1 without the block count. ``ID`` reads
+0xC0A1_011A, and report bits 63:61 come from ``acq_validate``'s constant
+report bits. Its RTL and testbench are the frozen sources in ``rtl/`` and
+``tb/``, and its layout is built from them by ``make final`` with the settings
+of ``flow/config.mk``.
+
+The tap count of 1.0 was set from the first synthesis, which kept every
+register and still held about 3,400 hold multiplexers that the leaf gates
+later replaced. It gave 34,306 cells at 32 taps, 32,249 at 28 and 31,150 at
+26, so TAPS was set to 26, the value in the accepted range of 24 to 48 that
+came nearest 31,000 cells (the run record "Synthesis and the tap count"). With
+the leaf gates the 1.0 RTL synthesizes to 27,630 cells, 10.9% under the
+planned 31,000, which stands as a listed miss of 1.0 in ``signoff/pending``.
+At 26 taps one sample fans out to only 52 complex accumulators, so the fan-out
+hazard of 64 accumulators was not exercised on a 1.0 layout.
+
+No field width differs between 26 and 32 taps. The numbers that do are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 26 taps (1.0, 1.1)
+     - 32 taps (2.0, 2.1)
+   * - Dump, cycles after the last sample (``pass_acc_free``)
+     - 26
+     - 32
+   * - Decision, at most TAPS + 16 cycles after the last sample
+     - 42
+     - 48
+   * - First sample of the next search pass, at most TAPS + 20
+     - 46
+     - 52
+   * - First sample of the first re-dwell pass, at most TAPS + 24
+     - 50
+     - 56
+   * - Next-bin pass at full length, at most 16,368 + TAPS + 20
+     - 16,414
+     - 16,420
+   * - Dwell cycles that the goal allows, 16,392 + TAPS
+     - 16,418
+     - 16,424
+   * - Complex accumulators fed by each sample, 2 x TAPS
+     - 52
+     - 64
+   * - Delay-line stages, loaded in parallel from two code words
+     - 26
+     - 32
+   * - Sample broadcast copies, one for each group of 8 taps
+     - 4 (taps 8, 8, 8, 2)
+     - 4 (taps 8, 8, 8, 8)
+   * - Bins per block, floor(512 / TAPS), and cells used
+     - 19, cells 0 to 493
+     - 16, cells 0 to 511
+   * - Re-dwell centre taps, TAPS / 2 - 2 to TAPS / 2 + 2
+     - 11 to 15
+     - 14 to 18
+
+At 26 taps the last copy of the sample broadcast drove 2 taps, so the load of
+the final group grew fourfold at 32 taps and the others kept theirs. The 19
+bins of 26 taps left cells 494 to 511 of the sum SRAMs unused. The workload
+gave 16,408 dwell cycles at 26 taps, the same overhead of 16,382 as at 32. On
+the redwell run's cases at ``SNAP_LEN`` 16 (128 samples) and TAPS 26 the first
+re-dwell pass came at least 172 and 175 cycles after the first sample of the
+last search pass (limit 178), and every other interval, re-dwell to re-dwell
+included, at least 163 (limit 174). No record keeps these intervals.
+
+The clock tree of 1.0 has the same fixed cells as that of 2.0, but the tree
+builder chose its own cell sizes (1 to 16) for clusters of eight, with
+``-max_skew`` 0.3 ns, and 1.0 has neither ``flow/cts_r2.tcl`` nor
+``flow/eco_taps_r2.tcl``. The ECO stage of 1.0 trimmed the SRAM taps on the
+flow's nominal extraction, and two taps of the capture SRAMs' read ports hang
+on the output of ``u_gate_replay``, which made the replay branch the latest in
+the tree (the run record "ECO stage and SRAM clock taps",
+section "The release layout"). Sign-off's extraction of each corner gave these
+figures for 1.0 (run V6, on the layout of V2), where the figures of 1.1 differ
+by at most 0.001 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Insertion, fast / slow switch position
+     - 2.545 / 2.584 ns
+     - 1.106 / 1.124 ns
+   * - Skew over the registers
+     - 0.401 ns
+     - 0.208 ns
+   * - SRAM clock pins ahead of their branch
+     - 0.362 to 0.447 ns
+     -
+
+On the flow's nominal extraction the clock check of run V2 had given 2.460 /
+2.497 ns and 0.397 ns, and leads of 0.337 to 0.420 ns. The clock network of
+1.1 drew 8.372 mW on the workload, 1.548 uW a register (run V4).
+
+.. image:: placement_units.png
+   :width: 100%
+
+The picture is the placed design of 1.0 coloured by unit
+(``make unit-picture``). The correlator taps fill the centre between the
+capture channels' mouths and the code SRAMs. The metric sits north of them,
+beside ``u_ps_ram0`` and under the scheduler and the register port, and
+validate sits east of the metric towards ``u_ps_ram1``. The report FIFO sits
+under the north pins, between the partial-sum SRAMs. The east third between
+``u_ps_ram1`` and ``u_nc_ram`` holds few cells, because the placer pulls the
+metric towards the taps and ``u_ps_ram0``, which carry most of its nets,
+rather than towards ``u_nc_ram`` in the south-east corner, so about 0.9 mm lie
+between the non-coherent SRAM's read flops and the metric. This is the order
+of the data flow from the taps through the metric and validate to the
+peak-report link. Into the metric, validate and report, the worst setup slacks
+are 1.30 to 1.53 ns on the flow's extraction of the release layout (run V2),
+0.25 to 0.48 ns more than the worst SRAM read path (+1.05 ns). These slacks
+are kept in no record. Global routing found Metal2 at 27% and the other layers
+at 19% or less, without overflow (the run record "Sign-off runs",
+section "Runs V1 and V2: the release layouts"). In 1.0 the worst setup path of
+the fast mode is a capture SRAM's read into its read flops, +1.081 ns at
+sign-off on ``u_cap_ram0`` (run V2). This plan had called the non-coherent
+SRAM's read the worst setup path of 1.0 as well, and
+the run record "Sign-off runs" says the same in its section on run V6, but the
+excerpt of run V2 shows the capture SRAM's path, so that statement was wrong
+for 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells placed, 1.0
+   * - ``u_correlator``
+     - 11,511
+   * - ``u_validate``
+     - 3,149
+   * - ``u_metric``
+     - 2,528
+   * - ``u_regs``
+     - 983
+   * - ``u_scheduler``
+     - 898
+   * - ``u_report``
+     - 630
+   * - ``u_replica``
+     - 582
+   * - ``u_capture``
+     - 366
+   * - ``u_replay``
+     - 323
+   * - ``u_carrier``
+     - 243
+   * - other (top level, clock and reset cells, scan and repair buffers)
+     - 11,301
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Taps
+     - Registers in 1.0
+     - Centre in 1.0 (um)
+     - Centre in 2.0 (um)
+   * - 0 to 7
+     - 624
+     - (892, 760)
+     - (906, 749)
+   * - 8 to 15
+     - 624
+     - (1,056, 477)
+     - (1,011, 429)
+   * - 16 to 23
+     - 624
+     - (1,383, 453)
+     - (1,378, 456)
+   * - 24 to 31
+     - 156 (taps 24 and 25)
+     - (1,580, 471)
+     - (1,655, 573)
+
+The six taps of 2.0 complete the fourth group of eight at the east end of the
+band, where the placer put them with no guidance, and the other groups stay
+within 50 um of their 1.0 places in x and in y. Like those of 2.0, the placed
+counts of 1.0 (``make unit-picture``) are kept in no record.
+
+The 1.0 layout has 27,630 synthesized cells, 629,800 um2 of standard cells and
+a utilization of 53.8% at sign-off, and its eight chains hold 673 or 674
+flops. Its worst slacks at sign-off are +1.081 / +4.607 / +3.066 ns in the
+fast, slow and shift modes and +0.081 ns of hold, its static drop is 0.079%,
+and its idle ratio 4.65% (1.466 against 31.539 mW, run V2). Its 94,166 decap
+cells leak the 72 uW given under Decoupling, and the 3.2 nF given there is the
+estimate of layout D, an earlier build of 1.0. On the RTL the clock-switch run
+of 1.0 compared one report, and that of 1.1 and later seven reports of two
+search blocks (the run record "Release 1.0 measurements").
