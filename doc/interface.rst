@@ -610,9 +610,9 @@ Rehearsal
 
 The rehearsal of a metal-only revision (the Comino-ACQ plan, section
 "Rehearsal", and the run record "Rehearsal of a metal-only revision") builds
-a layout that is not released and is not part of revision 2.1, in which
-``STEPPING`` [31:4] reads 0. In the rehearsal ``STEPPING`` [3:0] reads 2,
-bit 8 reads ``CMD_ERROR_SEEN``, and the other bits read 0. ``CMD_ERROR_SEEN`` behaves as follows:
+a layout that is not released and is not part of revision 2.1. In the
+rehearsal ``STEPPING`` [3:0] reads 2, bit 8 reads ``CMD_ERROR_SEEN``, and
+bits 7:4 and 31:9 read 0. ``CMD_ERROR_SEEN`` behaves as follows:
 
 .. list-table::
    :header-rows: 1

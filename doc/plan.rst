@@ -494,8 +494,9 @@ Clock switch
 The clock switch is a glitch-free mux built from kit NAND gates. ``clk_sel``
 is synchronized into each source domain on the falling edge, and each branch
 is enabled only after the other has been seen off, so a change of ``clk_sel``
-leaves no pulse on ``clk_core`` narrower than half a ``clk_pll`` period (4.17
-ns). An assertion in the switch flags both branches enabled together.
+leaves no pulse on ``clk_core`` narrower than half a ``clk_pll`` period (4,166
+ps low and 4,167 ps high on the simulator's 1 ps grid). An assertion in the
+switch flags both branches enabled together.
 
 The power-on reset ``por_n`` clears both branch enables asynchronously and is
 seen by the switch alone. An assertion in a high phase of ``clk_core`` cuts
@@ -1371,9 +1372,13 @@ size (``sg13g2_sdfrbpq_1`` or ``_2``, ``sg13g2_sdfrbp_1`` or ``_2``) after
 macro placement. In shift both clock test muxes select ``scan_clk``, and every
 clock gate takes ``scan_en`` on its test-enable pin, so all branches run while
 shifting. The chains of 2.0 and 2.1 hold the 480 registers of the six added
-taps besides those of 1.0, 733 or 734 flops each (run V6). On 2.1 ``scan_en``
-reaches 5,918 of the 5,992 scan-enable pins, all but those of the 74 spare
-flops (run V8).
+taps besides those of 1.0, 733 or 734 flops each. No record under ``runs/``
+gives these lengths, and the scan shift run passes through all eight chains
+on the layouts of runs V6 and V8. On 2.1 ``scan_en`` reaches 5,918 of the
+5,992 scan-enable pins, all but those of the 74 spare flops (run V8, the run
+record "Own checks for revision 2.1: gating names, listed misses by figure,
+spare cells", section "Spare flops in the floorplan check and scan shift
+run").
 
 Three groups of flops stay off the chains:
 
@@ -1459,11 +1464,12 @@ layout. Synthesis sees a constant and folds it, so it has no tie cell to merge
 or remove, and the stage marks the tie cells dont_touch for its own repair
 sessions. The equivalence check takes each tie cell as a constant and proves
 the final netlist equal, register by register, to the synthesis in which the
-constant was folded, so it compares the stepping bits. A copy of the 2.1 final
-DEF with ``step_bit0`` moved to its tie-low cell failed it on ``rdata_q[0]``
-(the Comino-ACQ design review, row F-6). A metal-only revision that steps the
-field changes the constant by an RTL patch of its own, and the synthesis of
-that patch is the reference for its layout.
+constant was folded, so it compares the stepping bits. The Comino-ACQ design
+review, row F-6, gives a copy of the 2.1 final DEF with ``step_bit0`` moved to
+its tie-low cell that failed the check on ``rdata_q[0]``. No record under
+``runs/`` keeps that run. A metal-only revision that steps the field changes
+the constant by an RTL patch of its own, and the synthesis of that patch is
+the reference for its layout.
 
 A layout built anew from the RTL has no tie pairs until the base-layer stage
 runs on it after routing. The stage finds the register port's flops by name on
@@ -1577,12 +1583,11 @@ buffering or at a port, and the ``sg13g2_buf_2`` stands in for them. An
 an inverter and the NAND. A fix may also connect a spare input to its
 cluster's tie-high net, as the rehearsal does.
 
-A cluster takes 175.99 um2, and the 74 clusters take 13,023.8 um2, which is
-1.90% of the 686,110 um2 of standard cells in 2.0 (run V6). With the 177.8 um2
-of the stepping field the stage adds 13,201.6 um2, 1.92% of 2.0 (run V8,
-the run record "Revision 2.1 base-layer stage",
-section "Figures of 2.0 against 2.1"). Their number follows from the distance
-below.
+A cluster takes about 176.0 um2, and the 74 clusters take 13,023.8 um2, which
+is 1.90% of the 686,110 um2 of standard cells in 2.0 (run V6). With the 177.8
+um2 of the stepping field the stage adds 13,201.6 um2, 1.92% of 2.0 (run V8,
+the run record "Revision 2.1 base-layer stage", section "Figures of 2.0
+against 2.1"). Their number follows from the distance below.
 
 The first build of the stage on the 2.0 final DEF had clusters of 13 cells,
 with an ``sg13g2_buf_4`` and no diode. The review of 2.1 measured that build
@@ -2053,7 +2058,8 @@ irq_status_q[4]``).
    * - a split leaf in the correlator domain
      - ``spare_c25_buf2_0`` takes the place of
        ``u_correlator.g_group[0].g_tap[7].u_tap.qs_q[8]`` on
-       ``clknet_leaf_56__00594_``, a full leaf 9.9 um from cluster c25, and
+       ``clknet_leaf_56__00594_``, a full leaf 9.9 um from cluster c25 (a
+       distance that no record keeps), and
        drives that register and ``spare_c25_flop_0``, whose ``D`` stays tied
        low and whose output stays open
 
@@ -2160,9 +2166,9 @@ the bench, coverage and mutant bars are the same, and its goal holds the
 bench's tap figure at exactly 32. In run V8 all twelve runs passed, lines were
 99.33% covered (1,188 of 1,196) and branches 98.73% (468 of 474), and 29 of 30
 mutants were caught, 20 of 20 in control logic
-(``runs/signoff_r21_report.txt``). The survivor is the stuck
-``u_clock_switch.pll_por_meta_q``, which no port can show in a run that starts
-with ``por_n`` low.
+(``runs/signoff_r21_report.json``). The survivor is the stuck
+``u_clock_switch.pll_por_meta_q`` (``runs/signoff_r21_report.txt``), which no
+port can show in a run that starts with ``por_n`` low.
 
 The project's own scripts cover what the sign-off command does not measure.
 
@@ -2192,7 +2198,8 @@ The project's own scripts cover what the sign-off command does not measure.
        pulsed mid-dwell
    * - clock-switch run
      - the switch moved both ways inside one pass in Icarus Verilog on the
-       RTL, no pulse on ``clk_core`` under 4.17 ns, every report of two
+       RTL, no pulse on ``clk_core`` under half a ``clk_pll`` period
+       (4,166 ps low, 4,167 ps high), every report of two
        search blocks equal to an unswitched run (the second block starts
        while the first block's reports wait in the FIFO), and a sweep of an
        early return of ``clk_sel`` at four phases of ``clk_tcxo``
@@ -2214,15 +2221,17 @@ The project's own scripts cover what the sign-off command does not measure.
    * - spare check
      - the spare clusters and stepping ties of a final DEF (below)
 
-``make r21-own-checks`` runs all eleven on the 2.1 layout, after the sign-off
-run whose extraction the clock check and the gate-level run read. 2.1 has no
-placement of its own, so its floorplan check reads the placed DEF of 2.0.
-``make r21m-own-checks`` runs the same checks but the gate-level run on the
-rehearsal. A failed check is a listed miss only when each of its FAIL lines
-names a figure that has a row in ``signoff/pending``, keyed by the
-configuration, the check and the figure joined by slashes, and any other
-failure fails the run (the run record "Own checks for revision 2.1: gating
-names, listed misses by figure, spare cells",
+The trial clock tree is a stage of the flow (``make cts-trial``). The other
+scripts are the eleven own checks of 2.1, the gating check counting once for
+the synthesized and once for the routed netlist, and ``make r21-own-checks``
+runs them on the 2.1 layout after the sign-off run whose extraction the clock
+check and the gate-level run read. 2.1 has no placement of its own, so its
+floorplan check reads the placed DEF of 2.0. ``make r21m-own-checks`` runs the
+same checks but the gate-level run on the rehearsal. A failed check is a
+listed miss only when each of its FAIL lines names a figure that has a row in
+``signoff/pending``, keyed by the configuration, the check and the figure
+joined by slashes, and any other failure fails the run (the run record "Own
+checks for revision 2.1: gating names, listed misses by figure, spare cells",
 section "Listed misses by figure"). On the layouts of run V8, and again in
 release run V9, 2.1 passed 10 of 11 with the gate-level run's ``half_period``
 figure a listed miss (see Clock switch), and the rehearsal passed 10 of 10.
@@ -2642,7 +2651,8 @@ band, where the placer put them with no guidance, and the other groups stay
 within 50 um of their 1.0 places in x and in y. Like those of 2.0, the placed
 counts of 1.0 (``make unit-picture``) are kept in no record.
 
-The 1.0 layout has 27,630 synthesized cells, 629,800 um2 of standard cells and
+The 1.0 layout has 27,630 synthesized cells, 629,802 um2 of standard cells
+(``runs/signoff.csv``, where the run record "Sign-off runs" gives 629,800) and
 a utilization of 53.8% at sign-off, and its eight chains hold 673 or 674
 flops. Its worst slacks at sign-off are +1.081 / +4.607 / +3.066 ns in the
 fast, slow and shift modes and +0.081 ns of hold, its static drop is 0.079%,
