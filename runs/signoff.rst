@@ -549,3 +549,63 @@ all four layouts passed their constraint checks in fresh sessions, the 2.1
 views include the spare-cell list (1,044 cells: 1,036 spares and the 8
 stepping ties), and the make target ended with exit 0 after 82 minutes. The
 rehearsal is outside ``make signoff``; its record is V8's.
+
+Run V10: release 2.1 rebuilt for its hand-off views
+---------------------------------------------------
+
+On commit ede254c, whose layout inputs are those of release 2.1 (the commits
+after b50a54f change documents and records only), ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` and ``SIGNOFF_JOBS=2`` from a clean clone with an
+empty build folder rebuilt the four layouts byte for byte as V9 (DEF sha256
+58081c0aa617, c3cc1b2cb4d0, 646f25d7aeb9 and f7de6fd1c365) and compared every
+figure with the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS comino_acq_r2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS comino_acq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS comino_acq_r21: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: comino_acq: 8 of 9 passed, listed miss: check-size
+   own-checks: comino_acq_r2: 9 of 9 passed
+   own-checks: comino_acq_eco1: 8 of 9 passed, listed miss: check-size
+   own-checks: comino_acq_r21: 10 of 11 passed, listed miss: clock-switch-gates
+
+The views of all four layouts were written and passed their constraint
+checks, and the make target ended with exit 0 after 56 minutes. The run was
+made to keep the figures of 2.1 that the own scripts print but no earlier
+record kept, and the 2.1 views that the integration notes describe. From
+the own scripts on the 2.1 layout:
+
+.. code-block:: text
+
+   clock gate enables, setup / hold slack    2.644    0.855  50 gates     (fast mode, slow corner)
+   clock gate enables, setup / hold slack    3.655    0.311  50 gates     (fast mode, fast corner)
+   largest edge at a register clock pin      0.173           u_regs.irq_enable_q[2]$_DFF_PN0_/CLK
+   clock gates: 5 root, 45 leaf
+   search    4042250.354  5273361.335    34.609     0.227    34.383     7.673      0.0084
+   idle-power: standard cells: search 34.383 mW, idle 1.503 mW, ratio 4.37% (limit 15%)
+   scan-shift: traced 5868 of 5868 scan flops on 8 chains
+   scan_shift: 8 chains, longest 734 flops, 2936 shift cycles of 40 ns
+   clock_switch: 16946 high and 16945 low pulses, 72 at clk_tcxo's rate, narrowest high 4167 ps, low 4166 ps
+   clock-switch-gates: 7 peak reports, identical unswitched and switched at both corners
+   clock-switch-gates: relative to the steady clk_pll pulse at each point: PASS
+   clock-switch-gates: under half a clk_pll period (4166 ps): slow corner, switched low pulse at clk_core_root: 4105 ps
+   clock-switch-gates: under half a clk_pll period (4166 ps): slow corner, switched low pulse at clk_core_out: 4147 ps
+   clock-switch-gates: under half a clk_pll period (4166 ps): fast corner, switched low pulse at clk_core_out: 4144 ps
+   check_spares: 300 tie and stepping nets, 0 with wiring on Metal5 or above
+
+The scan shift run lists chains 0, 2, 4 and 6 with 734 flops and chains 1,
+3, 5 and 7 with 733, each with its first and last flop. The spare-cell list of the 2.1 views has 1,044 rows, as
+in V9. Sign-off's equivalence of the RTL with the final netlist passed as in
+every earlier run with two notes that no document had carried: it compares
+with ``scan_en`` at 0 only, and 24 of its 20,075 compare points
+(``u_metric.high_low_1_q`` bits among them) rest on 20,000 random cycles
+rather than a proof.
+
+Two differences from the record run V8 show in the sign-off report of 2.1.
+Its DRC ran 590 rules, with the note "the kit's extra rules were not run:
+this is a release of over 10,000 cells", where V8, a recorded run, ran 862
+rules with the extra ones. The GDS's sha256 differs from V8's, since the GDS
+header carries the time it was written (21:05 on the day of the run); the
+DEF is the file compared byte for byte.
