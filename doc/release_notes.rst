@@ -78,6 +78,15 @@ figure, spare cells", section "Results on the recorded layouts"). V8
 recorded only the two new configurations, so the records of 1.0, 1.1 and
 2.0 in ``runs/signoff.csv`` stay those of run V6.
 
+Run V10 repeated V9 on commit ede254c, whose layout inputs are those of
+b50a54f, with the same DEFs, the same four SIGNOFF PASS lines and the same
+own-script results, in 56 minutes. It keeps the 2.1 figures that the own
+scripts print and no earlier record kept (the clock gate enable slacks, the
+search power, the chain lengths, the gate counts and the RTL clock switch's
+pulses), and the 2.1 views that the integration notes describe (the run
+record "Sign-off runs", section "Run V10: release 2.1 rebuilt for its
+hand-off views").
+
 The commits after b50a54f change documents and records only, apart from the
 reason text of one row of ``signoff/pending``, which now names run K2, and a
 document check added to CI (``make check-docs``). ``make ci`` passed on a
@@ -166,6 +175,16 @@ Open items of 2.1
 * A used spare flop stays off the scan chains and changes the capture logic,
   so test patterns are generated again for each metal-only revision, and
   none were generated here (the Comino-ACQ design review, row F-5).
+* Sign-off's equivalence of the RTL with the netlist compares with
+  ``scan_en`` at 0 only, and 24 of its 20,075 compare points rest on 20,000
+  random cycles rather than a proof, as in every release (run V10, and the
+  sign-off reports under ``runs/``).
+* The release runs V9 and V10 ran sign-off's DRC without the kit's extra
+  rules, which sign-off leaves out of a release run of this size. The record
+  run V8 ran them and found nothing.
+* ``reg_irq`` follows its cause one ``clk_core`` cycle later, and the
+  testbench does not check that cycle (the Comino-ACQ interface, section
+  "Registers").
 * The open items of 2.0 below still hold for 2.1, except the two own-check
   weaknesses that 2.1 fixes and the clock switch run, which now runs on the
   routed netlist too. On 2.1 the largest register clock edge is 173 ps at
