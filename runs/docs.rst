@@ -90,3 +90,40 @@ Not checked
   backquotes.
 * Targets made by make functions other than ``addprefix`` and
   ``addsuffix``. Such a target would fail the check, not pass it.
+
+Tried from a clean checkout
+---------------------------
+
+The README was followed on a clone of commit 2d6dd28 with an empty
+``build/`` folder. ``make -n`` still runs a recipe line that names
+``$(MAKE)``, and the stage targets call make again for each layout, so
+in the clone (and only there) every ``$(MAKE)`` of ``Makefile`` and
+``tools/flow.mk`` was replaced by ``$(DRY_SUBMAKE)``, and each target was
+tried with ``make -n DRY_SUBMAKE=make``. The recursive lines are then
+printed and not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Empty ``build/``
+     - With three placeholder files
+   * - ``ci``, ``check-docs``, ``r2-final``, ``r21-bench``,
+       ``r21-mutants``, ``r21-views``, ``signoff``
+     - exit 0
+     - not needed
+   * - ``all``, ``picture``, ``r21-final``, ``r21-signoff``,
+       ``r21m-final``, ``r21m-signoff``
+     - exit 2, no rule for ``6_final.odb`` of the 1.0 or 2.0 layout
+     - exit 0 (137, 31, 28, 50, 56 and 77 lines)
+
+The six targets that stop do so because the final database of the 1.0 and
+2.0 layouts is written by a recursive make of the layout flow, which a dry
+run does not enter. With empty files in place of the two ``6_final.odb``
+files and the 2.0 ``6_final.def`` under ``build/``, every target that the
+README names resolves. An earlier dry run of the same 13 targets, against
+the build folder of run V10 on commit ede254c, exited 0 for each without
+placeholders.
+
+The dry run shows that the targets and their inputs exist. It does not show
+that the recipes succeed, which the sign-off runs and CI show.
