@@ -153,7 +153,7 @@ Open items of 2.1
   ``clk_core_out`` at the slow corner, against 4,166 ps), from the tree
   cells' unequal rise and fall delays. The switch adds no narrower pulse.
   The gate-level run keeps the figure as a listed miss of 2.1 (the run
-  record "Clock switch at gate level", section "Duty-cycle distortion").
+  record "Clock switch at gate level", section "Run K2: revision 2.1").
 * A net with wiring on Metal5 or above can neither gain nor lose a pin in a
   metal-only fix, since the stage reroutes a changed net whole. On the 2.1
   layout 2,202 of 38,937 nets are such nets (the run record "Rehearsal of a
@@ -185,11 +185,17 @@ Open items of 2.1
 * ``reg_irq`` follows its cause one ``clk_core`` cycle later, and the
   testbench does not check that cycle (the Comino-ACQ interface, section
   "Registers").
+* Whether sign-off's power figure holds the decap leakage is open. The run
+  record "Decap in the fill", section "Not checked", leaves it out, while the
+  run record "Revision 2.1 base-layer stage", section "Figures of 2.0 against
+  2.1", explains the fall in leakage from 2.0 to 2.1 by the fewer decap cells
+  (the Comino-ACQ integration notes, section "Power").
 * The open items of 2.0 below still hold for 2.1, except the two own-check
-  weaknesses that 2.1 fixes and the clock switch run, which now runs on the
-  routed netlist too. On 2.1 the largest register clock edge is 173 ps at
-  the slow corner (the run record "Rehearsal of a metal-only revision",
-  section "Clock leaves") and 107 ps at the typical corner
+  weaknesses that 2.1 fixes, the clock switch run, which now runs on the
+  routed netlist too, and the decap leakage, which is open as above. On 2.1
+  the largest register clock edge is 173 ps at the slow corner (the run
+  record "Rehearsal of a metal-only revision", section "Clock leaves") and
+  107 ps at the typical corner
   (``clock_slew_ps`` in ``runs/signoff_r21_report.json``), both from run V8.
 
 Release 2.0
