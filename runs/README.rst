@@ -370,6 +370,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 699,311 (2.1)
      - signoff
+   * - V11, four revisions, release compared, views of all four
+     - 2d6dd28
+     - sign-off, 1.0, 1.1, 2.0 and 2.1
+     - +1.042 (2.1)
+     - 0
+     - +0.090 (2.1)
+     - 1 (2.0 route)
+     - 0
+     - 699,311 (2.1)
+     - views
    * - K1, clock switch at gate level, 2.0
      - before e6714f8
      - routed netlist, both corners
@@ -440,4 +450,5 @@ for run G1, where its row gives 21b2336. The leaf gates came in with commit
 a3b3793, after d69726a, and which commit G1 was built from was not traced.
 The run record "Sign-off runs" gives 629,800 um2 for the cell area of V2,
 where its row, the run record "Revision 1.1 ECO" and ``runs/signoff.csv`` give
-629,802 um2.
+629,802 um2. Run V11 gave 629,801.8 um2 on the same DEF (the run record
+"Hand-off views of the four layouts").
