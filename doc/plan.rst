@@ -1372,12 +1372,11 @@ size (``sg13g2_sdfrbpq_1`` or ``_2``, ``sg13g2_sdfrbp_1`` or ``_2``) after
 macro placement. In shift both clock test muxes select ``scan_clk``, and every
 clock gate takes ``scan_en`` on its test-enable pin, so all branches run while
 shifting. The chains of 2.0 and 2.1 hold the 480 registers of the six added
-taps besides those of 1.0, 733 or 734 flops each. Run V10 gives these
-lengths for 2.1, 734 flops on chains 0, 2, 4 and 6 and 733 on chains 1, 3, 5
-and 7 (the run record "Sign-off runs", section "Run V10: release 2.1 rebuilt
-for its hand-off views"). No record under ``runs/`` gives them for 2.0. The
-scan shift run passes through all eight chains on the layouts of runs V6 and
-V8. On 2.1 ``scan_en`` reaches 5,918 of the 5,992 scan-enable pins, all but
+taps besides those of 1.0: 734 flops on chains 0, 2, 4 and 6 and 733 on
+chains 1, 3, 5 and 7, in 2.0 and 2.1 alike (run V11, the run record
+"Hand-off views of the four layouts", section "Scan"). Run V10 gave the same
+lengths for 2.1. The scan shift run passes through all eight chains on the
+layouts of runs V6 and V8. On 2.1 ``scan_en`` reaches 5,918 of the 5,992 scan-enable pins, all but
 those of the 74 spare flops (run V8, the run record "Own checks for revision
 2.1: gating names, listed misses by figure, spare cells", section "Spare
 flops in the floorplan check and scan shift run").

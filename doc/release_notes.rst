@@ -85,7 +85,12 @@ scripts print and no earlier record kept (the clock gate enable slacks, the
 search power, the chain lengths, the gate counts and the RTL clock switch's
 pulses), and the 2.1 views that the integration notes describe (the run
 record "Sign-off runs", section "Run V10: release 2.1 rebuilt for its
-hand-off views").
+hand-off views"). Run V11 repeated it on commit 2d6dd28 in 51 minutes, again
+with the same DEFs and results, and keeps the figures of the views of all
+four layouts (the abstract and pins, the clock arrivals and budget
+references, the timing models, the constraint sessions, the scan chains and
+the decap and fill counts), which no earlier record kept (the run record
+"Hand-off views of the four layouts").
 
 The commits after b50a54f change documents and records only, apart from the
 reason text of one row of ``signoff/pending``, which now names run K2, and a
@@ -93,7 +98,9 @@ document check added to CI (``make check-docs``). ``make ci`` passed on a
 clean clone with an empty home folder on commit 11464c7 (13 passed, 0
 failed, in about 20 minutes), and on b58eb72 and 1963210 (13 passed, 0
 failed, in 15 minutes each). CI passed on ede254c when that commit landed
-(804 s). No record under ``runs/`` keeps these CI runs.
+(804 s), and ``.ci/run`` passed on a clean clone of 2d6dd28 with an empty
+home folder (14 passed, 0 failed, the document check among them, in 8
+minutes). No record under ``runs/`` keeps these CI runs.
 
 Releases 2.0, 1.1 and 1.0 stay buildable from the same checkout. Their
 sources, patches and layout settings are unchanged, ``make final``, ``make
@@ -179,7 +186,7 @@ Open items of 2.1
   ``scan_en`` at 0 only, and 24 of its 20,075 compare points rest on 20,000
   random cycles rather than a proof, as in every release (run V10, and the
   sign-off reports under ``runs/``).
-* The release runs V9 and V10 ran sign-off's DRC without the kit's extra
+* The release runs V9, V10 and V11 ran sign-off's DRC without the kit's extra
   rules, which sign-off leaves out of a release run of this size. The record
   run V8 ran them and found nothing.
 * ``reg_irq`` follows its cause one ``clk_core`` cycle later, and the
