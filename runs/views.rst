@@ -410,10 +410,143 @@ routed netlist repeated the figures of run K2:
 
 The last line is the listed miss ``comino_acq_r21/clock-switch-gates/half_period``.
 
+Seen to fail
+------------
+
+Each check of ``make r21-views`` was run again on the 2.1 layout of run V11
+(commit 2d6dd28), once on the good input and once or more on a bad one. The
+sessions were started as the recipe in ``tools/flow.mk`` starts them, with the
+same environment variables, outside the build folder: ``laypnr -threads 4
+-exit`` for ``flow/scan_chains.tcl``, ``flow/abstract.tcl`` and
+``flow/timing_model.tcl``, ``sta -no_init -no_splash -exit
+scripts/check_handoff_sdc.tcl`` for the constraints, and ``python3
+scripts/signoff_layout.py build/signoff/r21_full DEF`` for the digest. The
+good inputs are the files of that build: the database and DEF in
+``build/r21/flow/results/ihp-sg13g2/comino_acq/base``, the views in
+``build/r21/final/views``, the model constraints in
+``build/r21/final/views_logs`` and the sign-off run ``build/signoff/r21_full``.
+Each bad input is a copy of one of them with a single fault. The broken
+database was written by a laypnr session that disconnected one SCD pin. A
+timing model or an abstract can only be spoiled after the script writes it,
+so for those a copy of the script made the change between writing the file
+and reading it back, and the checks that follow ran as they are.
+
+The good runs printed the same lines as the V11 logs. The chain description,
+the abstract and the fast model at the fast corner that they wrote are the
+same files, byte for byte, as those in ``build/r21/final/views``. The
+constraint check also passed for the other eight combinations of mode and
+corner, with the lines of the V11 logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/signoff_layout.py``
+     - None (``6_final.def``, sha256 f7de6fd1c365)
+     - ``signoff_layout: the run in build/signoff/r21_full (verdict PASS)
+       read this layout as build/r21/final/comino_acq.def, sha256
+       f7de6fd1c365``
+   * - ``scripts/signoff_layout.py``
+     - ``6_final.def`` with one digit changed in the first placed component
+       (sha256 c7a8ddf60699)
+     - ``signoff_layout: FAIL: the run in build/signoff/r21_full read
+       build/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
+       646f25d7aeb9), build/r21/final/comino_acq.def (sha256 f7de6fd1c365),
+       not build/r21/flow/results/ihp-sg13g2/comino_acq/base/6_final.def
+       (sha256 c7a8ddf60699)``
+   * - ``scripts/signoff_layout.py``
+     - The 2.0 layout's ``6_final.def`` (sha256 646f25d7aeb9) in place of
+       2.1's
+     - Passed, exit 0: ``signoff_layout: the run in build/signoff/r21_full
+       (verdict PASS) read this layout as
+       build/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def, sha256
+       646f25d7aeb9``
+   * - ``flow/scan_chains.tcl``
+     - None (``6_final.odb``)
+     - ``scan chains: 94 flops off the chains, each under a scan rule``
+   * - ``flow/scan_chains.tcl``
+     - ``6_final.odb`` with the SCD pin of
+       ``u_metric.nc_wr_addr_q[5]$_DFF_PN0_`` (chain 7, position 400)
+       disconnected
+     - ``Error: scan_chains.tcl, 83 scan chains: chain 7 is open after 334
+       members``
+   * - ``scripts/check_handoff_sdc.tcl``
+     - None (``comino_acq_fast.sdc``, fast corner)
+     - ``check-sdc: comino_acq_fast.sdc, fast corner: PASS``
+   * - ``scripts/check_handoff_sdc.tcl``
+     - ``comino_acq_fast.sdc`` with ``reg_req`` spelt ``reg_rqe`` on line 63
+     - ``check-sdc: comino_acq_fast_reg_rqe.sdc, fast corner: FAIL: read_sdc:
+       Warning 366: comino_acq_fast_reg_rqe.sdc line 63, port 'reg_rqe' not
+       found.``
+   * - ``scripts/check_handoff_sdc.tcl``
+     - ``comino_acq_fast.sdc`` with ``reg_wdata[*]`` spelt ``reg_wdta[*]``
+     - ``check-sdc: comino_acq_fast_reg_wdta.sdc, fast corner: FAIL:
+       read_sdc: Error: stoi``
+   * - ``flow/abstract.tcl``
+     - None
+     - ``abstract: nothing on TopMetal2 or TopVia2``
+   * - ``flow/abstract.tcl``
+     - ``comino_acq.lef`` with an obstruction on TopMetal2 (10 by 10 um at
+       1000, 700)
+     - ``abstract: FAIL: the abstract has shapes or obstructions on
+       TopMetal2``
+   * - ``flow/abstract.tcl``
+     - ``comino_acq.lef`` with the pin of ``rst_n`` moved 20 um in from the
+       south edge
+     - ``abstract: FAIL: pin rst_n is on the inside edge, not the south edge
+       of the port table``
+   * - ``flow/timing_model.tcl``
+     - None (fast mode, fast corner)
+     - ``timing model: clk_pll to reg_ack 1.230 ns at 10 fF, session 1.176 to
+       1.347 ns``
+   * - ``flow/timing_model.tcl``
+     - Fast model with the group of pin ``reg_ack`` deleted after writing
+     - ``timing model: FAIL: ports missing from the model: reg_ack``
+   * - ``flow/timing_model.tcl``
+     - The slow corner's libraries loaded with ``VIEWS_CORNER=fast``
+     - Passed, exit 0: ``timing model: clk_pll to clk_core_out 1.999 ns at 10
+       fF, session 1.904 to 2.160 ns``
+   * - ``flow/timing_model.tcl``
+     - ``VIEWS_MODE=slow`` with the fast model constraints
+     - ``timing model: FAIL: no arc from clk_tcxo to clk_core_out in the
+       model``
+
+Two bad inputs passed. The digest check accepts any DEF that the sign-off run
+lists among its inputs. The 2.1 run also lists the 2.0 layout's DEF, because
+that DEF is the start of its frozen check, so the 2.0 layout passes as if
+2.1's sign-off run and parasitics belonged to it. The model check compares
+the model with the session that wrote it. A model written entirely at the
+wrong corner agrees with its own session, so the check cannot see it. The
+model of that run is named ``comino_acq_fast_fast_1p32V_m40C`` but holds
+``nom_voltage : 1.08`` and ``nom_temperature : 125.0``, and its
+``clk_pll`` to ``clk_core_out`` arc is 1.999 ns against 0.877 ns in the good
+fast model. The failure on a fast model from the slow corner that the
+Comino-ACQ integration notes give in section "How the views are checked"
+(1.810 ns against 0.722 to 0.831 ns) needs a session at another corner than
+the model's, and the present ``flow/timing_model.tcl`` loads only the
+model's corner.
+
+Not tested:
+
+* The abstract check has no input of its own. It reads back the LEF that
+  ``write_abstract_lef`` has just written from the database, so a faulty LEF
+  reaches it only through a copy of the script, as above.
+  ``scripts/pin_table.py``, the only other reader of the abstract, wrote its
+  table from the TopMetal2 copy and exited 0, since it reads pins alone. It
+  failed on the ``rst_n`` copy with ``pin_table: FAIL: pin rst_n does not
+  touch the die edge``.
+* The comparison of the scan database's chains with the final database's
+  was not given a bad input. For 2.1 both are ``6_final.odb``, and with the
+  cut SCD pin the recipe stops at the trace before the comparison.
+* The spare-cell list, the netlists and the GDS copy have no check in the
+  recipe and were not run.
+
 Not kept
 --------
 
 The views themselves stay in the build folder and are not committed. The
-path report of 1.1 on the three block-count bits of ``peak_data``, and the
-runs of the views' checks on bad input, are not part of this run, and this
-record does not give them.
+path report of 1.1 on the three block-count bits of ``peak_data`` is not part
+of this run, and this record does not give it.
