@@ -46,8 +46,9 @@ Hand-off files
 ``build/r21/final/views_logs``. It reads the routed 2.1 database that ``make
 r21-final`` builds and the parasitics of the sign-off run on the same layout,
 which ``make r21-signoff`` writes to ``build/signoff/r21_full``. It stops if
-that run read another DEF, so you must run sign-off before the views. ``make
-r21-signoff`` runs the sign-off command, the own checks and then the views,
+that run read another DEF, so you must run sign-off before the views, but it
+does not tell the 2.0 DEF from the 2.1 DEF (see How the views are checked).
+``make r21-signoff`` runs the sign-off command, the own checks and then the views,
 and ``make signoff`` does the same for all four revisions. Runs V8 to V11
 wrote the views of 2.1 this way.
 
@@ -1168,20 +1169,34 @@ wiring), and it passed on the V8 layout (the run record "Own checks for
 revision 2.1: gating names, listed misses by figure, spare cells", section
 "Results on the recorded layouts").
 
-Each check was seen to fail once on a bad input, on the layouts of release
-1.0. A copy of the fast constraints with ``reg_req`` misspelt failed with
-``Warning 366: ... port 'reg_rqe' not found``, and one with ``reg_wdata[*]``
-misspelt failed on an error from the reader. A fast model written from the
-slow corner failed with ``clk_pll to clk_core_out is 1.810 ns in the model,
-against 0.722 to 0.831 ns`` (on the layout of run S5, commit 97a03f0). An
-abstract with a TopMetal2 obstruction and ``rst_n`` moved off its edge failed
-on both, a database with one SCD pin cut failed with ``chain 7 is open``, and
-a sign-off run on an earlier layout failed the digest check. A copy of
-``flow/timing_model.tcl`` that deleted the group of pin ``reg_ack`` from the
-shift model at the typical corner, after writing it and before checking it,
-failed with ``ports missing from the model: reg_ack``, and a slow-mode model
-written from the fast constraints failed with ``no arc from clk_tcxo to
-clk_core_out in the model``. No record keeps these runs.
+Each check was run on the 2.1 layout of run V11 once on its good input and
+once or more on a bad one (the run record "Hand-off views of the four
+layouts", section "Seen to fail"). Constraints with ``reg_req`` or
+``reg_wdata[*]`` misspelt, a model with the pin group of ``reg_ack``
+deleted, a slow-mode model written from the fast constraints, an abstract
+with a TopMetal2 obstruction or with ``rst_n`` moved off its edge, a
+database with one SCD pin cut, and a DEF with one digit changed each failed.
+Two bad inputs passed, and you must check for them yourself:
+
+* A model written wholly at the wrong corner passes, because the model
+  check compares the model only with the session that wrote it, which
+  loads one corner. Check that the ``nom_voltage`` and ``nom_temperature``
+  of each Liberty file are those of the corner in its name (1.08 V and
+  125 C for ``slow_1p08V_125C``, 1.20 V and 25 C for ``typ_1p20V_25C``,
+  1.32 V and -40 C for ``fast_1p32V_m40C``).
+* The digest check accepts any DEF that the sign-off run lists among its
+  inputs, and the sign-off run of 2.1 also lists the 2.0 DEF as the start of
+  its frozen check. Check that the line ``signoff_layout: ... read this
+  layout as build/r21/final/comino_acq.def, sha256 f7de6fd1c365`` names the
+  2.1 DEF.
+
+An earlier text of these notes gave a fast model written from the slow
+corner as failing the model check, with ``clk_pll to clk_core_out is 1.810
+ns in the model, against 0.722 to 0.831 ns`` on the layout of run S5 (commit
+97a03f0). No record keeps that run or says how its session was set up, and
+the present script cannot give that failure, since it times the model's own
+corner only. The comparison of the scan database's chains with the
+final database's had no bad input, since for 2.1 both are the same database.
 
 Earlier revisions
 -----------------

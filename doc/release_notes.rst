@@ -192,6 +192,13 @@ Open items of 2.1
 * ``reg_irq`` follows its cause one ``clk_core`` cycle later, and the
   testbench does not check that cycle (the Comino-ACQ interface, section
   "Registers").
+* Two checks of the views pass a bad input. The model check compares a
+  model only with the session that wrote it, so a model written wholly at
+  another corner than its name passes, and the digest check accepts any DEF
+  that the sign-off run lists, the 2.0 DEF among those of the 2.1 run (the
+  run record "Hand-off views of the four layouts", section "Seen to fail").
+  The integration notes, section "How the views are checked", say how to
+  check both by hand.
 * Whether sign-off's power figure holds the decap leakage is open. The run
   record "Decap in the fill", section "Not checked", leaves it out, while the
   run record "Revision 2.1 base-layer stage", section "Figures of 2.0 against
