@@ -98,9 +98,9 @@ document check added to CI (``make check-docs``). ``make ci`` passed on a
 clean clone with an empty home folder on commit 11464c7 (13 passed, 0
 failed, in about 20 minutes), and on b58eb72 and 1963210 (13 passed, 0
 failed, in 15 minutes each). CI passed on ede254c when that commit landed
-(804 s), and ``.ci/run`` passed on a clean clone of 2d6dd28 with an empty
-home folder (14 passed, 0 failed, the document check among them, in 8
-minutes). No record under ``runs/`` keeps these CI runs.
+(804 s), and ``.ci/run`` passed on clean clones of 2d6dd28 and 395a5c8
+with an empty home folder (14 passed, 0 failed, the document check among
+them, in 8 minutes each). No record under ``runs/`` keeps these CI runs.
 
 Releases 2.0, 1.1 and 1.0 stay buildable from the same checkout. Their
 sources, patches and layout settings are unchanged, ``make final``, ``make
