@@ -283,6 +283,42 @@ def case_redwell(engine, rng):
     return case
 
 
+def case_redwell_edges(engine, rng):
+    taps = engine.taps
+    last = taps - 1
+    centre = taps // 2
+    s = acq.Settings(snap_len=64, nc_count=2, bin_count=6, dopp_first=-2 * bin_step(64),
+                     dopp_step=bin_step(64), window=(4 - taps) % acq.CODE_PHASES,
+                     dump_shift=1, side_shift=0, prn_tag=52, use_held=False)
+    code = random_code(rng)
+    chips = acq.code_words_to_chips(code)
+
+    # Two satellites on the edge taps, two just outside the block
+    # The block ends four phases past the code wrap, so the last tap's
+    # re-dwell window crosses it.
+    plan = [(0, 0), (2, last), (3, -1), (5, taps)]
+    signals = [Signal(s.window + offset, s.freq(b), 0.6) for b, offset in plan]
+    captures = [synthesize(rng, s.snap_len, chips, signals, c) for c in range(3)]
+    first = s.window
+    final = (s.window + last) % acq.CODE_PHASES
+    case = Case("redwell_edges", taps, s, code, captures, [
+        f"bin 0: satellite at tap 0, the block's first phase {first}, reported",
+        f"bin 2: satellite at tap {last}, the block's last phase {final} past the code wrap, "
+        f"re-dwelled from {(final - centre) % acq.CODE_PHASES} across the wrap, reported",
+        "bin 3: satellite one phase below the block, seen at tap 0, refused because S1 exceeds S2",
+        f"bin 5: satellite one phase past the block, seen at tap {last}, refused because S3 exceeds S2"])
+    settle_thresholds(case, engine, [b for b, _ in plan])
+    by_bin = {c["bin"]: c for c in case.result["candidates"]}
+    assert sorted(by_bin) == [0, 2, 3, 5], sorted(by_bin)
+    assert [by_bin[b]["tap"] for b in (0, 2, 3, 5)] == [0, last, 0, last]
+    assert [by_bin[b]["passed"] for b in (0, 2, 3, 5)] == [True, True, False, False]
+    assert not by_bin[3]["checks"]["maximum"] and int(by_bin[3]["S"][1]) > int(by_bin[3]["S"][2])
+    assert not by_bin[5]["checks"]["maximum"] and int(by_bin[5]["S"][3]) > int(by_bin[5]["S"][2])
+    assert s.window + taps > acq.CODE_PHASES and (final - centre) % acq.CODE_PHASES + taps > acq.CODE_PHASES
+    assert len(case.result["reports"]) == 2
+    return case
+
+
 def case_ties(engine, rng):
     taps = engine.taps
     s = acq.Settings(snap_len=32, nc_count=1, bin_count=6, dopp_first=5 * bin_step(32),
@@ -421,6 +457,7 @@ CASES = [
     ("full", case_full, 111),
     ("upper", case_upper, 112),
     ("upper_last", case_upper_last, 112),
+    ("redwell_edges", case_redwell_edges, 114),
 ]
 
 # Revision 1.1 writes its own cases beside those of 1.0
