@@ -414,7 +414,7 @@ r2-scan-shift-placed: r2-place
 R21 = build/r21
 R21_SRC = $(R21)/src
 R21_CONFIG = signoff/comino_acq_r21.toml
-R21_PATCHES = $(R2_PATCHES) eco/stepping.patch eco/tb_stepping.patch
+R21_PATCHES = $(R2_PATCHES) eco/stepping.patch eco/tb_stepping.patch eco/tb_irq_edges.patch
 R21M = build/r21m
 R21M_SRC = $(R21M)/src
 R21M_CONFIG = signoff/comino_acq_r21_metal.toml
