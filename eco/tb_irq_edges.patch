@@ -27,12 +27,13 @@
    // Channel allocator
    typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
    ready_mode_t ready_mode = READY_ALWAYS;
-@@ -521,6 +541,14 @@
+@@ -521,6 +541,15 @@
                          waited - 1, taps + 24));
        end
  
-+      // reg_irq comes from the same IRQ_STATUS as the read data, one flop
-+      // later, so in the cycle of reg_ack the two must agree
++      // Hold reg_irq to the read data of IRQ_STATUS
++      // Both are loaded from the same IRQ_STATUS at the edge that raises
++      // reg_ack, so they must agree in that cycle.
 +      if (!host_write && host_addr == ADDR_IRQ_STATUS && reg_irq !== |(host_rdata[4:0] & irq_enable_written)) begin
 +        error($sformatf("reg_irq is %b in the cycle of an IRQ_STATUS read of %h with IRQ_ENABLE %h",
 +                        reg_irq, host_rdata, irq_enable_written));
@@ -42,7 +43,7 @@
        // Hold the request through the edge at which a clocked host sees the acknowledge
        @(negedge clk_core_out);
        {reg_we, reg_addr} <= next_noise();
-@@ -1830,6 +1858,7 @@
+@@ -1830,6 +1859,7 @@
  
    task automatic test_redwell();
      run_case("redwell");
@@ -50,7 +51,7 @@
  
      // Time the first re-dwell after a best candidate in a high bin
      prepare_case("upper", 1'b0);
-@@ -2041,6 +2070,188 @@
+@@ -2041,6 +2071,188 @@
      check_sums();
    endtask
  
@@ -239,7 +240,7 @@
    task automatic test_registers();
      logic [31:0] value;
      logic [31:0] status_start;
-@@ -2204,6 +2415,8 @@
+@@ -2204,6 +2416,8 @@
      reg_read(ADDR_STATUS, value);
      if (value[ST_SNAP_VALID]) error("SNAP_VALID set again by restoring SNAP_LEN");
      progress("SNAP_VALID followed through a block capture and SNAP_LEN writes");
