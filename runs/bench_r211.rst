@@ -12,7 +12,10 @@ model. The checks and the case are described in ``tb/README.rst``, section
 "Interrupt timing and re-dwell at the block edges".
 
 Every run below used the sources that ``make r21-sources`` and ``make
-r21m-sources`` wrote into ``build/``, with the 2.1 RTL unchanged. Runs of the
+r21m-sources`` wrote into ``build/``, with the 2.1 RTL unchanged. The
+coverage, mutant and gate-level runs used the patch of commit 85742dc, and
+the bench runs were repeated on 99179c8, which changes one of its comments
+only. Runs of the
 faulty copies were built and run like the bench, with the simulator command
 lines of the sign-off command's run folder, in ``build/scratch/``, which is
 not kept in the repository.
