@@ -460,6 +460,9 @@ CASES = [
     ("redwell_edges", case_redwell_edges, 114),
 ]
 
+# The block-edge re-dwell case is written for the 32-tap bench of 2.1 only
+CASE_TAPS = {"redwell_edges": 32}
+
 # Revision 1.1 writes its own cases beside those of 1.0
 CASES_BY_REVISION = {
     "1.0": CASES,
@@ -570,6 +573,9 @@ def main():
     engine = acq.Engine(args.taps, args.revision)
     for name, builder, seed in CASES_BY_REVISION[args.revision]:
         if args.only and name not in args.only:
+            continue
+        if CASE_TAPS.get(name, args.taps) != args.taps:
+            print(f"case {name}: skipped, written at {CASE_TAPS[name]} taps only", flush=True)
             continue
         print(f"case {name}: building", flush=True)
         case = builder(engine, np.random.default_rng(seed))
