@@ -454,8 +454,28 @@ acknowledged, has no effect and sets ``IRQ_STATUS.CMD_ERROR``.
 
 ``reg_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. The OR is taken
 through one flop (``irq_q`` in ``acq_regs``), so ``reg_irq`` follows a change
-of either register one ``clk_core`` cycle later. The testbench checks the OR
-some cycles after each access, not the cycle in which ``reg_irq`` changes.
+of either register one ``clk_core`` cycle later. A write to ``IRQ_STATUS``
+takes effect at the edge that raises its ``reg_ack``, and a write to
+``IRQ_ENABLE`` one edge later, because the register file's clock opens in the
+cycle after the write is sampled. A read returns the registers as they stood
+in the cycle before its ``reg_ack`` edge, which is the value that ``irq_q``
+takes at that edge. In the cycle of ``reg_ack`` of an ``IRQ_STATUS`` read,
+``reg_irq`` is therefore the OR of the read data and ``IRQ_ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cause
+     - First cycle in which ``reg_irq`` shows it
+   * - A write that sets ``CMD_ERROR`` or clears a pending bit
+     - the cycle after ``reg_ack``
+   * - A write to ``IRQ_ENABLE`` that enables or disables a pending bit
+     - the second cycle after ``reg_ack``
+   * - A bit set by the engine (``DONE``, ``REPORT``, ``SNAP_LOST``,
+       ``CAPTURE_DONE``)
+     - the cycle after the bit is set, which is also the first cycle in
+       which a read acknowledged then returns the bit
 
 Status
 ~~~~~~
