@@ -26,6 +26,7 @@ RUN_LIMIT = 240
 EXTRACT_LIMIT = 420
 POWER_LIMIT = 360
 
+NETLIST_INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 SAIF_NET = re.compile(r"\((\S+) ((?:\(T[A-Z0-9]+ \d+\) ?)+)\)")
 SAIF_FIELD = re.compile(r"\((T[A-Z0-9]+) (\d+)\)")
 
@@ -139,6 +140,53 @@ def read_saif(path, duration_ps):
     return nets
 
 
+def read_layout(path):
+    """Masters of the DEF's components by instance name without escapes."""
+    text = need_file(path, "the DEF").read_text()
+    match = re.search(r"^COMPONENTS (\d+) ;$(.*?)^END COMPONENTS$", text, flags=re.MULTILINE | re.DOTALL)
+    if not match:
+        raise Failure(f"{path} has no COMPONENTS section")
+    declared = int(match.group(1))
+    instances = {}
+    for statement in match.group(2).split(";"):
+        fields = statement.split()
+        if not fields:
+            continue
+        if len(fields) < 3 or fields[0] != "-":
+            raise Failure(f"{path}: cannot parse the component '{' '.join(fields)[:60]}'")
+        name = fields[1].replace("\\", "")
+        if name in instances:
+            raise Failure(f"{path} lists the component {name} twice")
+        instances[name] = fields[2]
+    if len(instances) != declared:
+        raise Failure(f"{path} declares {declared} components but lists {len(instances)}")
+    return instances
+
+
+def read_netlist(path):
+    """Masters of the netlist's cells by instance name without escapes."""
+    instances = {}
+    for line in path.read_text().splitlines():
+        match = NETLIST_INSTANCE.match(line)
+        if match and match.group(1) != "module":
+            instances[match.group(2).replace("\\", "")] = match.group(1)
+    if not instances:
+        raise Failure(f"{path} holds no cells")
+    return instances
+
+
+def physical_cells(layout, netlist, layout_path, netlist_path):
+    """The DEF's components that the netlist leaves out, after a check that it holds every netlist cell."""
+    missing = [name for name in netlist if name not in layout]
+    if missing:
+        raise Failure(f"{len(missing)} cells of {netlist_path} are not in {layout_path}, {missing[0]} first")
+    changed = [name for name, master in netlist.items() if layout[name] != master]
+    if changed:
+        raise Failure(f"{len(changed)} cells have another master in {layout_path} than in {netlist_path}, "
+                      f"{changed[0]} first")
+    return {name: master for name, master in layout.items() if name not in netlist}
+
+
 def write_table(window, start, duration_ps, path):
     """Transitions per ns and duty of each net over the window, for the power script."""
     lines = []
@@ -156,6 +204,56 @@ def write_table(window, start, duration_ps, path):
         lines.append(f"{name}\t{count / (duration_ps / 1000.0):.9g}\t{high / duration_ps:.6f}")
     path.write_text("\n".join(lines) + "\n")
     return toggles
+
+
+def read_masters(path):
+    """Instances and power of each master from the power script, netlist and physical-only cells apart."""
+    rows = need_file(path, "the power result").read_text().splitlines()
+    if not rows or rows[0].split("\t") != ["master", "kind", "liberty", "instances", "internal_w", "switching_w",
+                                          "leakage_w"]:
+        raise Failure(f"{path} has an unexpected header")
+    masters = []
+    for number, row in enumerate(rows[1:], 2):
+        fields = row.split("\t")
+        try:
+            master, kind, liberty, count = fields[:4]
+            power = [float(value) for value in fields[4:]]
+            count = int(count)
+        except ValueError:
+            fields = []
+        if len(fields) != 7 or kind not in ("netlist", "physical") or liberty not in ("yes", "no"):
+            raise Failure(f"{path}:{number}: cannot parse '{row[:60]}'")
+        masters.append({"master": master, "kind": kind, "liberty": liberty == "yes", "instances": count,
+                        "mw": 1000.0 * sum(power), "leakage_mw": 1000.0 * power[2]})
+    return masters
+
+
+def count_faults(name, result, layout, physical):
+    """Faults of one window's cell count against the DEF, and of masters without a Liberty cell."""
+    faults = []
+    counted = {}
+    for row in result["masters"]:
+        key = (row["master"], row["kind"])
+        counted[key] = counted.get(key, 0) + row["instances"]
+        if not row["liberty"]:
+            faults.append(f"{name}: {row['instances']} {row['kind']} instances of {row['master']} have no Liberty "
+                          f"cell, so the power tool gives them nothing")
+    wanted = {}
+    for instance, master in layout.items():
+        key = (master, "physical" if instance in physical else "netlist")
+        wanted[key] = wanted.get(key, 0) + 1
+    total = sum(counted.values())
+    if result["instances"] != len(layout) or total != len(layout):
+        faults.append(f"{name}: the power tool read {result['instances']} instances and summed {total}, "
+                      f"against {len(layout)} in the DEF")
+    for key in sorted(set(counted) | set(wanted)):
+        if counted.get(key, 0) != wanted.get(key, 0):
+            faults.append(f"{name}: {counted.get(key, 0)} {key[1]} instances of {key[0]} counted, "
+                          f"{wanted.get(key, 0)} in the DEF")
+    summed = sum(row["mw"] for row in result["masters"])
+    if abs(summed - result["total_mw"]) > 1e-6 + 1e-4 * result["total_mw"]:
+        faults.append(f"{name}: the instances add up to {summed:.4f} mW, the total is {result['total_mw']:.4f} mW")
+    return faults
 
 
 def power_result(build, name):
@@ -190,6 +288,10 @@ def power_result(build, name):
     result["cell_leakage_mw"] = group_mw("Total", "leakage") - group_mw("Macro", "leakage") \
         - group_mw("Pad", "leakage")
     result["sram_mw"] = 1000.0 * sum(instance["total"] for instance in parts["srams"])
+    result["masters"] = read_masters(build / f"{name}_masters.tsv")
+    physical = [row for row in result["masters"] if row["kind"] == "physical"]
+    result["physical_mw"] = sum(row["mw"] for row in physical)
+    result["physical_leakage_mw"] = sum(row["leakage_mw"] for row in physical)
     return result
 
 
@@ -205,7 +307,7 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the search and the idle window")
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/flow/final/comino_acq.v")
     parser.add_argument("--def", dest="layout", type=Path, default=ROOT / "build/flow/final/comino_acq.def",
-                        help="routed DEF, extracted when no SPEF is given")
+                        help="routed DEF of the netlist, whose every component is counted")
     parser.add_argument("--spef", type=Path, help="typical-corner SPEF of the same layout")
     parser.add_argument("--bench", type=Path, default=ROOT / "tb/comino_acq_tb.sv",
                         help="testbench of the netlist's revision")
@@ -236,11 +338,26 @@ def main():
     power_script = need_file(ROOT / "scripts/idle_power.tcl", "the power script")
     if not os.access(simulator, os.X_OK):
         raise Failure(f"{simulator} is not executable")
-    need_tool("sta")
+    need_tool("openroad")
+    layout = need_file(options.layout.absolute(), "the DEF")
+    lefs = [need_file(kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", "the LEF"),
+            *(need_file(kit / f"sg13g2_sram/lef/{name}.lef", "the LEF") for name in MACROS)]
+    tech_lef = need_file(platform / "lef/sg13g2_tech.lef", "the LEF")
     build = options.out.absolute()
     build.mkdir(parents=True, exist_ok=True)
-    for old in [*build.glob("*.saif"), *build.glob("*.activity"), *build.glob("*.json"), build / "idle_power.txt"]:
+    for old in [*build.glob("*.saif"), *build.glob("*.activity"), *build.glob("*.json"), *build.glob("*.tsv"),
+                build / "physical.txt", build / "idle_power.txt"]:
         old.unlink(missing_ok=True)
+
+    # Find the layout's physical-only cells, which the netlist leaves out
+    components = read_layout(layout)
+    physical = physical_cells(components, read_netlist(netlist), layout, netlist)
+    (build / "physical.txt").write_text("".join(f"{name}\n" for name in physical))
+    census = {}
+    for master in physical.values():
+        census[master] = census.get(master, 0) + 1
+    say(f"{layout}: {len(components)} components, {len(components) - len(physical)} of them in the netlist, "
+        f"{len(physical)} physical-only ({', '.join(f'{count} {master}' for master, count in sorted(census.items()))})")
 
     try:
         # Extract the typical parasitics unless a SPEF is given
@@ -249,15 +366,10 @@ def main():
             spef = need_file(options.spef.absolute(), "the SPEF")
             say(f"parasitics from {spef}")
         else:
-            need_tool("openroad")
-            layout = need_file(options.layout.absolute(), "the DEF")
             extract_script = need_file(ROOT / "scripts/idle_power_extract.tcl", "the extraction script")
-            lefs = [need_file(kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", "the LEF"),
-                    *(need_file(kit / f"sg13g2_sram/lef/{name}.lef", "the LEF") for name in MACROS)]
             spef = build / f"{CORNER}.spef"
             spef.unlink(missing_ok=True)
-            environment = dict(os.environ,
-                               POWER_TECH_LEF=str(need_file(platform / "lef/sg13g2_tech.lef", "the LEF")),
+            environment = dict(os.environ, POWER_TECH_LEF=str(tech_lef),
                                POWER_CELL_LEFS=" ".join(map(str, lefs)), POWER_DEF=str(layout),
                                POWER_RC_RULES=str(need_file(platform / "IHP_rcx_patterns.rules", "the rules")),
                                POWER_SPEF=str(spef))
@@ -323,14 +435,15 @@ def main():
             extraction.wait()
         need_file(spef, "the SPEF")
 
-        # Report the power of both windows side by side
+        # Report the power of both windows side by side, on the layout with every cell
         sessions = {}
         for name in WINDOWS:
-            environment = dict(os.environ, POWER_LIBERTY=" ".join(map(str, liberty)), POWER_NETLIST=str(netlist),
+            environment = dict(os.environ, POWER_TECH_LEF=str(tech_lef), POWER_CELL_LEFS=" ".join(map(str, lefs)),
+                               POWER_LIBERTY=" ".join(map(str, liberty)), POWER_DEF=str(layout),
                                POWER_SPEF=str(spef), POWER_SDC=str(sdc), POWER_ACTIVITY=str(build / f"{name}.activity"),
-                               POWER_RESULT=str(build / name))
+                               POWER_PHYSICAL=str(build / "physical.txt"), POWER_RESULT=str(build / name))
             say(f"timing the {name} window's power, log in {build / name}_power.log")
-            sessions[name] = Job(f"{name} power", ["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
+            sessions[name] = Job(f"{name} power", ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
                                                    str(power_script)],
                                  build / f"{name}_power.log", POWER_LIMIT, env=environment)
             jobs.append(sessions[name])
@@ -344,9 +457,13 @@ def main():
         for job in jobs:
             job.stop()
 
-    # Judge the annotation of activity and parasitics
+    # Judge the cell count, and the annotation of activity and parasitics
     faults = []
     for name, result in results.items():
+        counted = sum(row["instances"] for row in result["masters"])
+        say(f"{name}: {counted} of {len(components)} DEF components counted, {len(physical)} of them physical-only "
+            f"with {result['physical_mw']:.4f} mW, {result['physical_leakage_mw']:.4f} mW of it leakage")
+        faults.extend(count_faults(name, result, components, physical))
         if result["pins"] == 0 or result["drivers"] == 0:
             raise Failure(f"the {name} power script found no pins")
         share = result["unannotated_pins"] / result["pins"]
@@ -367,22 +484,32 @@ def main():
     # Print both windows and the ratio
     print()
     print(f"{'window':8} {'from ns':>12} {'to ns':>12} {'total mW':>9} {'SRAM mW':>9} {'cells mW':>9} "
-          f"{'clock mW':>9} {'leakage mW':>11}")
+          f"{'clock mW':>9} {'leakage mW':>11} {'physical mW':>12}")
     for name, result in results.items():
         opened, closed = windows[name]
         print(f"{name:8} {opened / 1000.0:>12.3f} {closed / 1000.0:>12.3f} {result['total_mw']:>9.3f} "
               f"{result['macro_mw']:>9.3f} {result['cell_mw']:>9.3f} {result['clock_mw']:>9.3f} "
-              f"{result['cell_leakage_mw']:>11.4f}")
+              f"{result['cell_leakage_mw']:>11.4f} {result['physical_mw']:>12.4f}")
     print()
     search = results["search"]["cell_mw"]
     idle = results["idle"]["cell_mw"]
     if not search > 0.0:
         raise Failure(f"search power of {search} mW")
     ratio = idle / search
+
+    # Print the ratio without the physical-only cells too, for comparison with the netlist's figure
+    search_netlist = search - results["search"]["physical_mw"]
+    idle_netlist = idle - results["idle"]["physical_mw"]
+    say(f"netlist cells alone: search {search_netlist:.3f} mW, idle {idle_netlist:.3f} mW, "
+        f"ratio {idle_netlist / search_netlist:.2%}")
     say(f"standard cells: search {search:.3f} mW, idle {idle:.3f} mW, ratio {ratio:.2%} "
-        f"(limit {RATIO_LIMIT:.0%})")
+        f"(limit {RATIO_LIMIT:.0%}), every one of {len(components)} DEF components counted")
     (build / "idle_power.txt").write_text(
         f"search_mw {search:.4f}\nidle_mw {idle:.4f}\nratio_pct {100.0 * ratio:.3f}\n"
+        f"search_physical_mw {results['search']['physical_mw']:.4f}\n"
+        f"idle_physical_mw {results['idle']['physical_mw']:.4f}\n"
+        f"netlist_ratio_pct {100.0 * idle_netlist / search_netlist:.3f}\n"
+        f"components {len(components)}\nphysical_only {len(physical)}\n"
         f"search_window_ns {windows['search'][0] / 1000.0:.3f} {windows['search'][1] / 1000.0:.3f}\n"
         f"idle_window_ns {windows['idle'][0] / 1000.0:.3f} {windows['idle'][1] / 1000.0:.3f}\n")
     say(f"finished in {time.monotonic() - start:.0f} s")
