@@ -215,6 +215,7 @@ PYTHON ?= python3
 # The parasitics are those that sign-off extracted on this layout, one file
 # per corner; VIEWS_SIGNOFF names that run's folder.
 VIEWS_SIGNOFF ?= $(FLOW_PROJECT)/build/signoff/full
+VIEWS_SIGNOFF_CONFIG ?= signoff/comino_acq.toml
 VIEWS_SPEF_slow = slow_1p08V_125C
 VIEWS_SPEF_typ = typ_1p20V_25C
 VIEWS_SPEF_fast = fast_1p32V_m40C
@@ -231,6 +232,12 @@ VIEWS_SESSION = $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit
 # hand-off netlist and parasitics at every corner. Each timing model is
 # written in a session of its own, with one corner loaded, from its mode's
 # hand-off constraints without the driving cells.
+# The DEF and the GDS must be the [files] entries of the sign-off run's own
+# configuration (VIEWS_SIGNOFF_CONFIG). The netlists written from the final
+# database are compared with sign-off's export of its DEF, the chain
+# description with the chains traced in that DEF and in the scan netlist,
+# and each timing model with an OpenSTA session at the corner of its name.
+VIEWS_SCAN_FINAL = $(if $(filter $(VIEWS_RESULTS)/6_final.odb,$(VIEWS_SCAN_DB)),$(VIEWS_DIR)/comino_acq_scan.v)
 .PHONY: views
 views: $(VIEWS_LAYOUT_TARGET)
 	@for file in $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.def $(VIEWS_RESULTS)/6_final.gds $(VIEWS_SCAN_DB); do \
@@ -239,15 +246,20 @@ views: $(VIEWS_LAYOUT_TARGET)
 	@rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	@echo "views: from $(VIEWS_RESULTS), layout $(VIEWS_LABEL)"
-	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(VIEWS_RESULTS)/6_final.def
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(VIEWS_RESULTS)/6_final.def \
+	    --config $(VIEWS_SIGNOFF_CONFIG)
 	@echo "views: layout and netlists, logs in $(VIEWS_LOGS)"
 	@cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(VIEWS_DIR)/comino_acq.gds \
+	    --config $(VIEWS_SIGNOFF_CONFIG) --file gds
 	@NETLIST_DB=$(VIEWS_RESULTS)/6_final.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq.v \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/netlist.log; exit 1; }
 	@NETLIST_DB=$(VIEWS_SCAN_DB) NETLIST_FILE=$(VIEWS_DIR)/comino_acq_scan.v \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/scan_netlist.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/scan_netlist.log; exit 1; }
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/check_views.py --netlist $(VIEWS_DIR)/comino_acq.v \
+	    $(addprefix --netlist ,$(VIEWS_SCAN_FINAL)) --export $(VIEWS_SIGNOFF)/layout/final.v
 	@echo "views: scan chains of $(notdir $(VIEWS_SCAN_DB)), compared with the final layout's"
 	@VIEWS_DB=$(VIEWS_SCAN_DB) VIEWS_CHAINS=$(VIEWS_DIR)/comino_acq_scan_chains.txt \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains.log 2>&1 \
@@ -263,6 +275,8 @@ views: $(VIEWS_LAYOUT_TARGET)
 	         diff $(VIEWS_DIR)/comino_acq_scan_chains.txt.order $(VIEWS_LOGS)/scan_chains_final.txt.order | head; exit 1; }
 	@mv $(VIEWS_DIR)/comino_acq_scan_chains.txt.order $(VIEWS_LOGS)/scan_chains.txt.order
 	@echo "views: the final layout holds the same chains in the same order"
+	@$(PYTHON) $(FLOW_PROJECT)/scripts/scan_trace.py $(VIEWS_DIR)/comino_acq_scan_chains.txt \
+	    $(VIEWS_RESULTS)/6_final.def $(VIEWS_DIR)/comino_acq_scan.v
 	@echo "views: parasitics of each corner from $(VIEWS_SIGNOFF)/parasitics"
 	@for corner in $(VIEWS_CORNERS); do \
 	    case $$corner in slow) file=$(VIEWS_SPEF_slow);; typ) file=$(VIEWS_SPEF_typ);; fast) file=$(VIEWS_SPEF_fast);; esac; \
@@ -295,6 +309,13 @@ views: $(VIEWS_LAYOUT_TARGET)
 	        grep "^timing model:" $(VIEWS_LOGS)/timing_model_$${mode}_$$corner.log; \
 	    done; \
 	done
+	@echo "views: each timing model against a separate OpenSTA session at the corner of its name, logs in $(VIEWS_LOGS)/model_check"
+	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    case $$corner in slow) suffix=$(VIEWS_SPEF_slow);; typ) suffix=$(VIEWS_SPEF_typ);; fast) suffix=$(VIEWS_SPEF_fast);; esac; \
+	    $(PYTHON) $(FLOW_PROJECT)/scripts/check_timing_model.py $(VIEWS_DIR)/comino_acq_$${mode}_$$suffix.lib --mode $$mode \
+	        --netlist $(VIEWS_DIR)/comino_acq.v --parasitics $(VIEWS_SIGNOFF)/parasitics \
+	        --sdc $(VIEWS_LOGS)/$${mode}_model.sdc --work $(VIEWS_LOGS)/model_check || status=1; \
+	done; done; exit $$status
 	@echo "views: each constraint file in a fresh session on the hand-off netlist and parasitics, one corner a session"
 	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    CHECK_SDC=$(VIEWS_DIR)/comino_acq_$$mode.sdc CHECK_CORNER=$$corner CHECK_NETLIST=$(VIEWS_DIR)/comino_acq.v \
