@@ -289,13 +289,21 @@ eco1-mutants: eco1-sources
 # revision's final database and its sign-off run. The revision has no
 # placement stage of its own, so its scan netlist and chain description come
 # from the final database too, and the chain comparison of the recipe then
-# only checks that database against itself.
+# only checks that database against itself; the trace in the final DEF and
+# the netlist comparison with sign-off's export check them apart from it.
+# VIEWS_FROM names the build folder that the layouts and sign-off runs of
+# eco1-views, r2-views and r21-views are read from, and VIEWS_TO the one
+# that their views are written to.
+VIEWS_FROM ?= $(CURDIR)/build
+VIEWS_TO ?= $(CURDIR)/build
+ECO1_VIEWS_RESULTS = $(VIEWS_FROM)/eco1/results/ihp-sg13g2/comino_acq/base
+
 eco1-views:
 	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
-	    VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_SCAN_DB=$(ECO1_RESULTS)/6_final.odb \
-	    VIEWS_DIR=$(CURDIR)/$(ECO1)/final/views VIEWS_LOGS=$(CURDIR)/$(ECO1)/final/views_logs \
-	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1_full \
-	    VIEWS_LABEL="of revision 1.1 with DEF sha256 $$(sha256sum $(ECO1_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)"
+	    VIEWS_RESULTS=$(ECO1_VIEWS_RESULTS) VIEWS_SCAN_DB=$(ECO1_VIEWS_RESULTS)/6_final.odb \
+	    VIEWS_DIR=$(VIEWS_TO)/eco1/final/views VIEWS_LOGS=$(VIEWS_TO)/eco1/final/views_logs \
+	    VIEWS_SIGNOFF=$(VIEWS_FROM)/signoff/eco1_full VIEWS_SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
+	    VIEWS_LABEL="of revision 1.1 with DEF sha256 $$(sha256sum $(ECO1_VIEWS_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)"
 
 # The project's own checks on revision 1.1: the patched RTL and bench, the
 # synthesized netlist and the layout of the ECO stage. The floorplan check
@@ -378,12 +386,14 @@ r2-own-checks: r2-final
 	    CLOCK_CHECK_DIR=$(abspath $(R2_CHECKS))/clock_check CLOCK_CHECK_STAGE=
 
 # Hand-off views of revision 2.0, by the recipe of make views
+R2_VIEWS_RESULTS = $(VIEWS_FROM)/r2/flow/results/ihp-sg13g2/comino_acq/base
+
 r2-views:
 	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
-	    VIEWS_RESULTS=$(abspath $(R2_RESULTS_DIR)) VIEWS_SCAN_DB=$(abspath $(R2_RESULTS_DIR))/3_3_place_gp.odb \
-	    VIEWS_DIR=$(CURDIR)/$(R2_FLOW_DIR)/final/views VIEWS_LOGS=$(CURDIR)/$(R2_FLOW_DIR)/final/views_logs \
-	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/r2_full \
-	    VIEWS_LABEL="of revision 2.0 with DEF sha256 $$(sha256sum $(R2_RESULTS_DIR)/6_final.def 2>/dev/null | cut -c1-12)"
+	    VIEWS_RESULTS=$(R2_VIEWS_RESULTS) VIEWS_SCAN_DB=$(R2_VIEWS_RESULTS)/3_3_place_gp.odb \
+	    VIEWS_DIR=$(VIEWS_TO)/r2/flow/final/views VIEWS_LOGS=$(VIEWS_TO)/r2/flow/final/views_logs \
+	    VIEWS_SIGNOFF=$(VIEWS_FROM)/signoff/r2_full VIEWS_SIGNOFF_CONFIG=$(R2_CONFIG) \
+	    VIEWS_LABEL="of revision 2.0 with DEF sha256 $$(sha256sum $(R2_VIEWS_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)"
 
 # Revision 2.0 in CI: the same checks as those of 1.0 above, on its patched
 # RTL, synthesis and placed design
@@ -493,14 +503,22 @@ r21-own-checks: r21-final
 	    GLS_OUT=$(R21_CHECKS)/clock_switch_gates
 
 # Hand-off views of revision 2.1, by the recipe of make views, and the list
-# of spare cells for the chip's metal-only fixes
+# of spare cells for the chip's metal-only fixes. The list is checked against
+# the DEF that sign-off read, with the 2.0 layout that the stage started from.
+R21_VIEWS_RESULTS = $(VIEWS_FROM)/r21/flow/results/ihp-sg13g2/comino_acq/base
+R21_VIEWS_DIR = $(VIEWS_TO)/r21/final/views
+
 r21-views:
 	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
-	    VIEWS_RESULTS=$(abspath $(R21_RESULTS_DIR)) VIEWS_SCAN_DB=$(abspath $(R21_RESULTS_DIR))/6_final.odb \
-	    VIEWS_DIR=$(CURDIR)/$(R21)/final/views VIEWS_LOGS=$(CURDIR)/$(R21)/final/views_logs \
-	    VIEWS_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/r21_full \
-	    VIEWS_LABEL="of revision 2.1 with DEF sha256 $$(sha256sum $(R21_RESULTS_DIR)/6_final.def 2>/dev/null | cut -c1-12)"
-	$(PYTHON) scripts/spare_list.py $(R21)/final/comino_acq.def --out $(R21)/final/views/comino_acq_spares.csv
+	    VIEWS_RESULTS=$(R21_VIEWS_RESULTS) VIEWS_SCAN_DB=$(R21_VIEWS_RESULTS)/6_final.odb \
+	    VIEWS_DIR=$(R21_VIEWS_DIR) VIEWS_LOGS=$(VIEWS_TO)/r21/final/views_logs \
+	    VIEWS_SIGNOFF=$(VIEWS_FROM)/signoff/r21_full VIEWS_SIGNOFF_CONFIG=$(R21_CONFIG) \
+	    VIEWS_LABEL="of revision 2.1 with DEF sha256 $$(sha256sum $(R21_VIEWS_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)"
+	$(PYTHON) scripts/signoff_layout.py $(VIEWS_FROM)/signoff/r21_full $(VIEWS_FROM)/r21/final/comino_acq.def --config $(R21_CONFIG)
+	$(PYTHON) scripts/spare_list.py $(VIEWS_FROM)/r21/final/comino_acq.def --out $(R21_VIEWS_DIR)/comino_acq_spares.csv
+	$(PYTHON) scripts/check_views.py --spares $(R21_VIEWS_DIR)/comino_acq_spares.csv \
+	    --def $(VIEWS_FROM)/r21/final/comino_acq.def --start $(VIEWS_FROM)/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def \
+	    --clusters $(R21_CLUSTERS)
 
 # The rehearsal of a metal-only revision, outside make signoff: its stage on
 # the 2.1 layout, the sign-off command, and the own checks of 2.1 with the
