@@ -237,6 +237,8 @@ VIEWS_SESSION = $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit
 # database are compared with sign-off's export of its DEF, the chain
 # description with the chains traced in that DEF and in the scan netlist,
 # and each timing model with an OpenSTA session at the corner of its name.
+# A GDS that differs from sign-off's fails the recipe at its end, so that
+# the other views are still written and checked.
 VIEWS_SCAN_FINAL = $(if $(filter $(VIEWS_RESULTS)/6_final.odb,$(VIEWS_SCAN_DB)),$(VIEWS_DIR)/comino_acq_scan.v)
 .PHONY: views
 views: $(VIEWS_LAYOUT_TARGET)
@@ -251,7 +253,7 @@ views: $(VIEWS_LAYOUT_TARGET)
 	@echo "views: layout and netlists, logs in $(VIEWS_LOGS)"
 	@cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/comino_acq.gds
 	@$(PYTHON) $(FLOW_PROJECT)/scripts/signoff_layout.py $(VIEWS_SIGNOFF) $(VIEWS_DIR)/comino_acq.gds \
-	    --config $(VIEWS_SIGNOFF_CONFIG) --file gds
+	    --config $(VIEWS_SIGNOFF_CONFIG) --file gds || touch $(VIEWS_LOGS)/gds_differs
 	@NETLIST_DB=$(VIEWS_RESULTS)/6_final.odb NETLIST_FILE=$(VIEWS_DIR)/comino_acq.v \
 	    $(VIEWS_SESSION) $(FLOW_PROJECT)/flow/write_netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/netlist.log; exit 1; }
@@ -326,6 +328,7 @@ views: $(VIEWS_LAYOUT_TARGET)
 	done; done; exit $$status
 	@echo "views: wrote"
 	@cd $(VIEWS_DIR) && for file in *; do printf 'views:   %-36s %12s bytes\n' $$file $$(stat -c %s $$file); done
+	@! test -f $(VIEWS_LOGS)/gds_differs || { echo "views: FAIL: $(VIEWS_DIR)/comino_acq.gds is not the GDS that the sign-off run read"; exit 1; }
 
 # Revision 1.1: the patched RTL synthesized by the same script, then an ECO
 # stage on the routed 1.0 database. The stage runs in a flow folder of its
