@@ -544,6 +544,266 @@ Not tested:
 * The spare-cell list, the netlists and the GDS copy have no check in the
   recipe and were not run.
 
+Checks against independent sources
+----------------------------------
+
+The two bad inputs that passed above, and the views that had no check, led
+to five checks that compare each view with a file that the session writing
+it did not make. Each was run on the good input of all four layouts of run
+V11 and on bad inputs, with the V11 build read in place: ``make r21-views``
+at commit faeaa76, and ``make r2-views``, ``make eco1-views`` and ``make
+views`` (with the ``VIEWS_*`` variables of 1.0) at commit 4fcafe8, which
+differs only in that a GDS mismatch stops the recipe at its end. Each had
+``VIEWS_FROM`` set to the V11 build and ``FLOW_THREADS=4``, two layouts ran
+at a time, and the views went to a build folder of their own.
+
+* ``scripts/signoff_layout.py`` accepts a DEF or GDS only as the ``[files]``
+  entry of the run's own configuration (``VIEWS_SIGNOFF_CONFIG``, or the
+  file in ``signoff/`` whose name the run carries), with its ``[vars]`` and
+  any ``-D`` values applied, and compares the digest with that entry of the
+  run's ``report.json``. The recipe checks the DEF and the copied GDS so.
+* ``scripts/check_views.py`` compares each netlist written from the final
+  database with ``layout/final.v``, which sign-off exported from the DEF it
+  read. The two writers order wires differently, so both are reduced to a
+  canonical form (each logical instance with its master and the net on each
+  pin, and each port's net, sorted, fill and decap left out) and compared by
+  digest. The scan netlist is compared so only where it comes from the final
+  database (1.1 and 2.1).
+* ``scripts/scan_trace.py`` traces every chain from ``scan_out`` to
+  ``scan_in`` in the final DEF (the file that sign-off read, by digest) and
+  in the scan netlist, with the pin directions of the kit's LEF, and
+  compares the members, their order, the lockup latch, inversion and the
+  flops off the chains with the chain description.
+* ``scripts/check_views.py --spares`` takes as spares the cells named
+  ``spare_c<NN>_<kind>_<i>`` and ``step_bit<k>_hi`` or ``_lo`` in the DEF
+  that sign-off read, requires each to be absent from the 2.0 start layout,
+  counts 74 clusters of the mix in ``scripts/check_spares.toml`` and the
+  eight stepping ties, and compares the list row by row (cell, place,
+  orientation and pins).
+* ``scripts/check_timing_model.py`` reads the mode and corner from the
+  model's file name, requires the library name and the ``nom_voltage`` and
+  ``nom_temperature`` to agree with it, and times the same ports in an
+  OpenSTA session (``scripts/model_reference.tcl``) that loads that
+  corner's Liberty, the hand-off netlist and sign-off's parasitics of that
+  corner, with the mode's model constraints and 10 fF on every output.
+  Every clock-to-output arc from the mode's source of ``clk_core`` is
+  compared at no input slew and 10 fF with the early or late arrival of the
+  same edge, and every setup and hold value of an input at no slew with the
+  data arrival less the capture clock arrival plus the flop's check, from an
+  input delay of 0 on the model's related clock.
+
+Timing model against its corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits come from the 36 models of the four V11 layouts (good) and from
+30 models written at one corner and renamed as another, with the library
+name, ``nom_voltage``, ``nom_temperature`` and ``voltage_map`` rewritten to
+match (bad: all six directions in each mode of 2.1, and in the fast and
+shift modes of 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Good models
+     - Renamed models
+     - Limit
+   * - Median ratio of model arc to reference arrival
+     - 0.967 to 0.988
+     - 0.383 to 0.648, and 1.479 to 2.567
+     - 0.85 to 1.15
+   * - Widest single arc off its reference
+     - 7.6 to 11.0%
+     - 40.1% and more
+     - 20%
+   * - Widest input check off its reference, share of the limit
+     - 0.67 (``scan_en`` setup, shift mode, slow corner, 1.0 and 1.1: 5.136
+       against 4.533 ns)
+     - 1.57 and more
+     - 20% of the reference, at least 0.20 ns
+
+The good models lie below their reference because the reference session
+applies the 5% derate of the constraints to each arrival and the model's
+arcs lie between the early and late figures. Adjacent corners lie at least
+1.48 times apart, so each limit sits near the geometric middle between the
+worst good figure and the nearest renamed one: 3.3% against 48% for the
+ratio, 11% against 40% for one arc, and 0.67 against 1.57 of the limit for
+the input checks. The reset inputs are left out of the input sample, since
+the reference session finds no removal path from ``adc_rst_n``.
+
+Results on the four layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 2.1
+     - 2.0
+     - 1.1
+     - 1.0
+   * - DEF as the configuration's entry
+     - f7de6fd1c365
+     - 646f25d7aeb9
+     - c3cc1b2cb4d0
+     - 58081c0aa617
+   * - Views' GDS against the run's entry
+     - 1e4fcb3041bb, equal
+     - FAIL: a7dada214e3e against 9d469559d2a5
+     - 65e3538233f6, equal
+     - FAIL: e1a9d6aa0926 against 4678f6ab7399
+   * - Final netlist, canonical, against sign-off's export
+     - equal, 39,327 lines
+     - equal, 38,273 lines
+     - equal, 34,744 lines
+     - equal, 34,725 lines
+   * - Scan netlist against the export
+     - equal
+     - not compared (global placement)
+     - equal
+     - not compared (global placement)
+   * - Chains traced in the final DEF and the scan netlist
+     - 8 chains, 5,868 flops, 94 off
+     - 8 chains, 5,868 flops, 20 off
+     - 8 chains, 5,388 flops, 20 off
+     - 8 chains, 5,388 flops, 20 off
+   * - Spare list
+     - 1,044 rows, 1,044 cells, 74 clusters; 1,054 cells added to 2.0, 10
+       of them not spares (the stepping read logic)
+     - none
+     - none
+     - none
+   * - Timing models against their corner
+     - 9 PASS, ratio 0.967 to 0.980
+     - 9 PASS, ratio 0.967 to 0.980
+     - 9 PASS, ratio 0.967 to 0.988
+     - 9 PASS, ratio 0.967 to 0.988
+
+The other views of 2.1 are the same files, byte for byte, as those of V11
+(the spare list differs only in the comment line that names the DEF). The
+constraint checks passed in all nine sessions of each layout.
+
+The GDS of 1.0 and 2.0 fails. In the V11 build the two sign-off runs ended at
+22:38:43 and 22:40:26, and ``6_final.gds`` and ``6_1_merged.gds`` of both
+layouts were written again after that (22:43:07 for 1.0 and 22:40:41 for
+2.0), with ``final/comino_acq.gds`` copied from them (22:38:59 and 22:40:43).
+The DEF and database of both are those of 22:20. The final copy and
+``6_final.gds`` of 1.0 differ in 1,680 bytes, all in the time stamps of the
+library and structure records. The GDS that sign-off read is kept in
+neither build folder, so the hand-off GDS of 1.0 and 2.0 was not compared
+with it. The views recipe lists the fault and fails at its end, after the
+other views are written.
+
+New rows of the table above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 40 12
+
+   * - Check
+     - Bad input
+     - Result
+     - Commit
+   * - ``scripts/signoff_layout.py``
+     - The 2.0 DEF (``r2/.../6_final.def``, 646f25d7aeb9) against the 2.1 run
+     - ``signoff_layout: FAIL: the run in .../signoff/r21_full read
+       build/r21/final/comino_acq.def (sha256 f7de6fd1c365) as its def, not
+       .../r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
+       646f25d7aeb9); the run lists it as
+       build/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def, which
+       is not its def``
+     - e472d33
+   * - ``scripts/signoff_layout.py``
+     - The 1.0 DEF (58081c0aa617) against the 1.1 run
+     - ``signoff_layout: FAIL: the run in .../signoff/eco1_full read
+       build/eco1/final/comino_acq.def (sha256 c3cc1b2cb4d0) as its def, not
+       .../flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
+       58081c0aa617); the run lists it as build/flow/final/comino_acq.def,
+       which is not its def``
+     - e472d33
+   * - ``scripts/signoff_layout.py --file gds``
+     - The 2.0 views' GDS against the 2.1 run, and the 1.0 views' GDS
+       against the 1.1 run
+     - ``signoff_layout: FAIL: the run in .../signoff/r21_full read
+       build/r21/final/comino_acq.gds (sha256 1e4fcb3041bb) as its gds, not
+       .../r2/flow/final/views/comino_acq.gds (sha256 a7dada214e3e)``, and
+       the same line with 65e3538233f6 and e1a9d6aa0926
+     - e472d33, 20fd3ae
+   * - ``scripts/check_views.py --netlist``
+     - The 2.0 final netlist against the 2.1 export, and the 1.0 one against
+       the 1.1 export
+     - ``check views: FAIL: comino_acq.v: canonical sha256 203d2ae221fb
+       (38273 instances and ports), not that of the layout sign-off read
+       (ffa2b734783e, 39327)``, and ``02f96e2f20da (34725 ...), not ...
+       (ca3a5b125dbf, 34744)``
+     - 09f3b34
+   * - ``scripts/check_views.py --spares``
+     - The 2.1 list without the row of ``spare_c37_nand2_0``
+     - ``check views: FAIL: spares_missing.csv: spare_c37_nand2_0
+       (sg13g2_nand2_1) is placed in the DEF and not listed``
+     - 09f3b34
+   * - ``scripts/check_views.py --spares``
+     - The 2.1 list with an added row ``spare_c74_nand2_0``
+     - ``check views: FAIL: spares_extra.csv: spare_c74_nand2_0 is listed and
+       is no spare or stepping tie of the DEF``
+     - 09f3b34
+   * - ``scripts/scan_trace.py``
+     - The 2.1 chain description with positions 400 and 401 of chain 7
+       swapped
+     - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
+       733: u_metric.nc_wr_addr_q[5]$_DFF_PN0_ in the netlist,
+       u_metric.cell_2_q[1]$_DFF_PN0_ in the description``, and the same
+       line for ``comino_acq_scan.v``
+     - 201fd0a
+   * - ``scripts/scan_trace.py``
+     - The 2.1 chain description without position 400 of chain 7 (732
+       flops, later positions renumbered)
+     - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
+       732: ...``, as above
+     - 201fd0a
+   * - ``scripts/check_timing_model.py``
+     - The fast-corner model of the 2.1 fast mode renamed as the slow one
+     - ``timing model check: comino_acq_fast_slow_1p08V_125C.lib: FAIL: the
+       model's clock-to-output arcs are 0.399 times the slow corner's
+       arrivals (limits 0.85 to 1.15), so the model is not of that corner``,
+       with the arc (-63.1%) and input check (0.817 ns) failures
+     - e0151d5
+   * - ``scripts/check_timing_model.py``
+     - The typical-corner model of the 2.1 fast mode renamed as the fast one,
+       the nearest pair
+     - ``... comino_acq_fast_fast_1p32V_m40C.lib: FAIL: the model's
+       clock-to-output arcs are 1.487 times the fast corner's arrivals``,
+       ``an arc is +61.9% off the reference (limit 20%): early rise at
+       reg_ack, 1.902 ns in the model, 1.175 ns in the reference`` and ``an
+       input check is 0.314 ns off the reference``
+     - e0151d5
+   * - ``scripts/check_timing_model.py``
+     - The other 28 renamed models of the derivation above
+     - Each failed on all three counts
+     - e0151d5
+
+The bad inputs were run with the scripts as the recipe calls them, outside
+the recipe. The bad files stay in the build folder and are not committed.
+
+Not checked:
+
+* The GDS that sign-off read for 1.0 and 2.0 is gone from the V11 build, so
+  those two hand-off GDS files are compared with nothing. The GDS check
+  compares files by digest alone, not their geometry.
+* The scan netlists of 1.0 and 2.0 come from global placement and are
+  checked only through their chains.
+* The spares are found by their names. A spare cell named otherwise would
+  count among the cells added to 2.0 that are not spares (10 on the V11
+  layout), which the check prints and does not judge.
+* The model check samples the clock-to-output arcs from the source of
+  ``clk_core`` and the input checks of the data inputs. The arcs from
+  ``clk_adc`` to outputs, the reset inputs, the minimum period and pulse
+  width groups and the clock tree path groups are not compared, and the
+  tables are compared at no input slew and 10 fF only.
+* The model check and the constraint check read the model constraints and
+  the hand-off netlist that the views wrote, so a fault shared by those and
+  the model would not show.
+
 Not kept
 --------
 
