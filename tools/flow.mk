@@ -87,8 +87,14 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	mv $(FLOW_RESULTS)/6_1_fill.odb.tmp $@
 	@cat $(FLOW_REPORTS)/5_4_eco.txt
 
-# Final database, reports and GDS
+# Final database, reports and GDS. The stock finish target merges the GDS
+# again at every call, with a new time stamp in its header, so it runs only
+# when the GDS is missing or older than the filled database. Otherwise a later
+# target would replace the GDS that sign-off read.
 finish: eco
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) finish
 
 # Hand-off files: DEF, GDS and netlists, and a picture of the layout
