@@ -410,6 +410,46 @@ without fill. The records beside this table give the paths and reports.
      -
      -
      - own_checks_r21
+   * - B1, testbench checks of 2.1.1
+     - 85742dc, 99179c8
+     - bench, coverage and mutants of 2.1 and the rehearsal
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_r211
+   * - P1, idle power with every cell
+     - c6860db
+     - idle-power check on the V11 layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - idle_power
+   * - P2, sign-off power with and without decap
+     - none, session script not kept
+     - two power sessions on the V11 2.1 database
+     -
+     -
+     -
+     -
+     -
+     -
+     - idle_power
+   * - W1, view checks against independent sources
+     - 2bcdaa5, 23296ca
+     - views of the V11 layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - views
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found

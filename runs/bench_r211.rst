@@ -23,6 +23,8 @@ not kept in the repository.
 Runs
 ----
 
+The runs below are run B1 of the run table.
+
 .. list-table::
    :header-rows: 1
 

@@ -70,7 +70,7 @@ clock group. The column rose by 0.067 mW on 2.1 for that reason alone.
 Runs on the four layouts
 ------------------------
 
-The inputs were the final DEFs, final netlists and testbenches of the
+Run P1 read the final DEFs, final netlists and testbenches of the
 four layouts from the build of run V11 (commit 2d6dd28, layouts identical to
 the release), called with the arguments that ``make own-checks-run`` gives
 each level. No level sets ``IDLE_POWER_SPEF``, so the check extracted its
@@ -193,7 +193,7 @@ which lists all 143,969 components:
 The idle check's earlier 0.0084 mW is the first row alone, which explains
 the whole gap between the two figures.
 
-To settle it with one direct run, two power sessions were run on sign-off's
+To settle it with one direct run (run P2), two power sessions were run on sign-off's
 final database of 2.1 from V11, with the same Liberty, typical SPEF, port
 loads and workload activity as sign-off's. The second removed the 104,899
 decap, fill and antenna instances before the parasitics were read. Both

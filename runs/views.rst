@@ -549,13 +549,15 @@ Checks against independent sources
 
 The two bad inputs that passed above, and the views that had no check, led
 to five checks that compare each view with a file that the session writing
-it did not make. Each was run on the good input of all four layouts of run
-V11 and on bad inputs, with the V11 build read in place: ``make r21-views``
-at commit faeaa76, and ``make r2-views``, ``make eco1-views`` and ``make
-views`` (with the ``VIEWS_*`` variables of 1.0) at commit 4fcafe8, which
+it did not make. In run W1 each was run on the good input of all four
+layouts of run V11 and on bad inputs, with the V11 build read in place: ``make r21-views``
+at commit 2bcdaa5, and ``make r2-views``, ``make eco1-views`` and ``make
+views`` (with the ``VIEWS_*`` variables of 1.0) at commit 23296ca, which
 differs only in that a GDS mismatch stops the recipe at its end. Each had
 ``VIEWS_FROM`` set to the V11 build and ``FLOW_THREADS=4``, two layouts ran
-at a time, and the views went to a build folder of their own.
+at a time, and the views went to a build folder of their own. The commits
+named in this section are those of the main line, whose views scripts and
+recipe are the same as those that ran.
 
 * ``scripts/signoff_layout.py`` accepts a DEF or GDS only as the ``[files]``
   entry of the run's own configuration (``VIEWS_SIGNOFF_CONFIG``, or the
@@ -712,7 +714,7 @@ New rows of the table above:
        646f25d7aeb9); the run lists it as
        build/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def, which
        is not its def``
-     - e472d33
+     - a9da7cd
    * - ``scripts/signoff_layout.py``
      - The 1.0 DEF (58081c0aa617) against the 1.1 run
      - ``signoff_layout: FAIL: the run in .../signoff/eco1_full read
@@ -720,7 +722,7 @@ New rows of the table above:
        .../flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
        58081c0aa617); the run lists it as build/flow/final/comino_acq.def,
        which is not its def``
-     - e472d33
+     - a9da7cd
    * - ``scripts/signoff_layout.py --file gds``
      - The 2.0 views' GDS against the 2.1 run, and the 1.0 views' GDS
        against the 1.1 run
@@ -728,7 +730,7 @@ New rows of the table above:
        build/r21/final/comino_acq.gds (sha256 1e4fcb3041bb) as its gds, not
        .../r2/flow/final/views/comino_acq.gds (sha256 a7dada214e3e)``, and
        the same line with 65e3538233f6 and e1a9d6aa0926
-     - e472d33, 20fd3ae
+     - a9da7cd, 92e9f8e
    * - ``scripts/check_views.py --netlist``
      - The 2.0 final netlist against the 2.1 export, and the 1.0 one against
        the 1.1 export
@@ -736,17 +738,17 @@ New rows of the table above:
        (38273 instances and ports), not that of the layout sign-off read
        (ffa2b734783e, 39327)``, and ``02f96e2f20da (34725 ...), not ...
        (ca3a5b125dbf, 34744)``
-     - 09f3b34
+     - 241e9b3
    * - ``scripts/check_views.py --spares``
      - The 2.1 list without the row of ``spare_c37_nand2_0``
      - ``check views: FAIL: spares_missing.csv: spare_c37_nand2_0
        (sg13g2_nand2_1) is placed in the DEF and not listed``
-     - 09f3b34
+     - 241e9b3
    * - ``scripts/check_views.py --spares``
      - The 2.1 list with an added row ``spare_c74_nand2_0``
      - ``check views: FAIL: spares_extra.csv: spare_c74_nand2_0 is listed and
        is no spare or stepping tie of the DEF``
-     - 09f3b34
+     - 241e9b3
    * - ``scripts/scan_trace.py``
      - The 2.1 chain description with positions 400 and 401 of chain 7
        swapped
@@ -754,20 +756,20 @@ New rows of the table above:
        733: u_metric.nc_wr_addr_q[5]$_DFF_PN0_ in the netlist,
        u_metric.cell_2_q[1]$_DFF_PN0_ in the description``, and the same
        line for ``comino_acq_scan.v``
-     - 201fd0a
+     - 8bfed7f
    * - ``scripts/scan_trace.py``
      - The 2.1 chain description without position 400 of chain 7 (732
        flops, later positions renumbered)
      - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
        732: ...``, as above
-     - 201fd0a
+     - 8bfed7f
    * - ``scripts/check_timing_model.py``
      - The fast-corner model of the 2.1 fast mode renamed as the slow one
      - ``timing model check: comino_acq_fast_slow_1p08V_125C.lib: FAIL: the
        model's clock-to-output arcs are 0.399 times the slow corner's
        arrivals (limits 0.85 to 1.15), so the model is not of that corner``,
        with the arc (-63.1%) and input check (0.817 ns) failures
-     - e0151d5
+     - 49c3ecb
    * - ``scripts/check_timing_model.py``
      - The typical-corner model of the 2.1 fast mode renamed as the fast one,
        the nearest pair
@@ -776,11 +778,11 @@ New rows of the table above:
        ``an arc is +61.9% off the reference (limit 20%): early rise at
        reg_ack, 1.902 ns in the model, 1.175 ns in the reference`` and ``an
        input check is 0.314 ns off the reference``
-     - e0151d5
+     - 49c3ecb
    * - ``scripts/check_timing_model.py``
      - The other 28 renamed models of the derivation above
      - Each failed on all three counts
-     - e0151d5
+     - 49c3ecb
 
 The bad inputs were run with the scripts as the recipe calls them, outside
 the recipe. The bad files stay in the build folder and are not committed.
