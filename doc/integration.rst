@@ -207,28 +207,25 @@ crossing points within the second row for the sum to stay within 3% of
      - 0.227 mW
    * - of which leakage
      - 0.0784 mW
-   * - Standard cells, no search queued and capture stopped (idle-power check)
-     - 1.503 mW, 4.37% of the 34.383 mW that the same check gives for the
-       search window (limit 15%), the search figure from run V10
+   * - Every cell of the layout, no search queued and capture stopped
+       (idle-power check)
+     - 1.570 mW, 4.56% of the 34.450 mW that the same check gives for the
+       search window (limit 15%), run V12
 
-The spare cells and the stepping ties are in the final netlist, so their
-leakage is in both figures. The review of 2.1 put the spares' leakage at
-about 2% of the idle leakage of 2.0 (the Comino-ACQ design review, section
-"Revision 2.1"). Glitch power is in neither figure, because the activity
-comes from a simulation without cell delays.
+Both figures hold the leakage of every cell of the layout, the spare cells,
+the stepping ties and the 88,572 decap cells among them. Glitch power is in
+neither figure, because the activity comes from a simulation without cell
+delays.
 
-Whether the sign-off figure holds the leakage of the decap cells is not
-settled. Earlier versions of these notes said that neither figure holds it,
-because the final netlist leaves out physical-only cells. Two figures point
-the other way. The record of the base-layer stage explains the fall of
-leakage from 2.0 to 2.1 by the 1,142 decap cells that the spares displaced
-(the run record "Revision 2.1 base-layer stage", section "Figures of 2.0
-against 2.1"), and sign-off's 0.0784 mW of leakage is about nine times the
-0.0084 mW that the idle-power check, which reads the final netlist, gives for
-the same search window (run V10). The difference, 0.070 mW, is close to the
-72 uW that Fill and decap gives for the decap cells of release 1.0. No run
-has compared the two directly. Until one does, add the decap leakage to the
-sign-off figure where your budget needs an upper bound.
+Of sign-off's 0.0784 mW of leakage, the decap cells draw 0.0675 mW, the
+cells of the netlist 0.0084 mW and the SRAMs 0.0025 mW (run P2). A power
+session on sign-off's database of 2.1 with the physical-only cells removed
+gave 0.0109 mW of leakage and 33.869 mW in all, against 0.0784 mW and
+33.937 mW with them, at the same corner, parasitics and activity (the run
+record "Idle power", section "Sign-off's power and the decap"). The decap
+leakage is the Liberty's value and was not measured otherwise. The
+idle-power figures of earlier releases, 4.37% for 2.1 among them, count the
+cells of the final netlist only (the Comino-ACQ release notes).
 
 Clocks
 ------
@@ -892,9 +889,9 @@ and 17.9 fF for each ``sg13g2_decap_4`` (the run record "Decap in the fill").
 That puts the decap of 2.1 near 3.03 nF between VDD and VSS, against
 3.24 nF for the 94,166 decap cells of release 1.0 (run V11). By the kit's Liberty the decap
 cells of release run V2 leak about 72 uW at the typical corner (the run
-record "Release 1.0 measurements", section "Idle power"). The decap leakage
-of 2.1 was not computed, and whether the power figures hold it is open (see
-Power). The block adds no metal fill of its own.
+record "Release 1.0 measurements", section "Idle power"), and those of 2.1
+0.0675 mW, which both power figures hold (run P2, see Power). The block
+adds no metal fill of its own.
 
 Spare cells
 -----------
@@ -1102,8 +1099,7 @@ What the block was not checked for
      - Run K2 simulated the slow and fast corners without derates.
    * - Decap capacitance and leakage
      - The kit gives no capacitance for its decap cells, so the capacitance
-       is an ngspice estimate, and whether the sign-off power holds the
-       decap leakage is open (see Power).
+       is an ngspice estimate, and the decap leakage is the Liberty's value.
    * - Crossings inside the SRAMs
      - The crossing check does not look inside the two-port macros, which
        take unrelated clocks on their ports. The snapshot crosses from
@@ -1143,60 +1139,59 @@ What the block was not checked for
 How the views are checked
 -------------------------
 
-``make views``, and ``make r21-views`` by its recipe, check each view as it
-is written, and fail on the first fault:
+``make views``, and ``make eco1-views``, ``make r2-views`` and ``make
+r21-views`` by its recipe, check each view as it is written, and fail on the
+first fault. Since release 2.1.1 each view is compared with a file that the
+session writing it did not make:
 
-* the sign-off run read the same DEF as the views (by its recorded digest),
-* each chain is traced from ``scan_out`` to ``scan_in`` in both databases, no
-  flop sits on two chains, every flop off the chains matches a scan rule, and
-  the two orders agree,
-* the abstract has the die's size, every signal pin on its edge of the port
+* The DEF must be the ``def`` entry of the level's own sign-off
+  configuration, by the digest that its sign-off run recorded, and the GDS
+  of the views must be the ``gds`` entry, byte for byte. Any other DEF that
+  the run read, such as the 2.0 start of the frozen check of 2.1, fails.
+* The final netlist, and for 1.1 and 2.1 the scan netlist, must equal
+  sign-off's own export of the DEF that it read, compared as the sorted set
+  of instances, masters, pin nets and ports, with fill and decap left out.
+* Each chain is traced from ``scan_out`` to ``scan_in`` in both databases,
+  no flop sits on two chains, every flop off the chains matches a scan
+  rule, and the two orders agree. The chain description must then match,
+  member by member, the chains traced in the final DEF and in the scan
+  netlist, with the lockup latch and the flops off the chains.
+* The spare-cell list of 2.1 must hold exactly the spare and stepping tie
+  cells placed in the DEF that sign-off read, each absent from the 2.0
+  layout, with its cell, place, orientation and pins, in 74 clusters of the
+  planned mix (1,044 rows).
+* The abstract has the die's size, every signal pin on its edge of the port
   table on Metal2 to Metal5, supply pins on TopMetal1 alone, whole-die
-  obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2,
-* each of the nine timing models holds every port, and its arcs to
-  ``clk_core_out`` and to ``reg_ack`` from the mode's source of ``clk_core``
-  lie between 0.75 times the early and 1.25 times the late arrival that the
-  session timed at the port,
-* each constraint file reads into a fresh OpenSTA session on the final netlist
+  obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2.
+* Each of the nine timing models holds every port, its library name,
+  ``nom_voltage`` and ``nom_temperature`` agree with the corner in its file
+  name, and its arcs are compared with a separate OpenSTA session that
+  loads that corner's Liberty, the hand-off netlist and sign-off's
+  parasitics of that corner. The median ratio of the clock-to-output arcs
+  from the mode's source of ``clk_core`` to that session's arrivals must lie
+  between 0.85 and 1.15, no arc may lie more than 20% off, and no input's
+  setup or hold more than 20% (at least 0.20 ns). Good models lie at 0.967
+  to 0.988, and a model of the nearest other corner at 1.48 or more.
+* Each constraint file reads into a fresh OpenSTA session on the final netlist
   and one corner's SPEF with no error and no warning.
 
-For 2.1 both databases of the chain check are the final one, so the check
-compares that database with itself. The scan shift run of the own checks
-traces the chains in the final netlist on its own and shifts through each.
-The spare-cell list is not checked by the views. The spare check of the own
-checks reads the same DEF (counts, ties, distance, stepping value and held
-wiring), and it passed on the V8 layout (the run record "Own checks for
-revision 2.1: gating names, listed misses by figure, spare cells", section
-"Results on the recorded layouts").
+Each of these checks was run on the good input of all four layouts and
+failed on its bad inputs (the run record "Hand-off views of the four
+layouts", sections "Seen to fail" and "Checks against independent
+sources"). Among the bad inputs were the 2.0 DEF against the 2.1 sign-off
+run, the 1.0 DEF against the 1.1 run, a GDS and a netlist of another
+layout, a spare list with a row missing or added, a chain description with
+two flops swapped or one dropped, and 30 timing models written at one
+corner and named as another. Release run V12 ran them all on the four
+layouts of the release.
 
-Each check was run on the 2.1 layout of run V11 once on its good input and
-once or more on a bad one (the run record "Hand-off views of the four
-layouts", section "Seen to fail"). Constraints with ``reg_req`` or
-``reg_wdata[*]`` misspelt, a model with the pin group of ``reg_ack``
-deleted, a slow-mode model written from the fast constraints, an abstract
-with a TopMetal2 obstruction or with ``rst_n`` moved off its edge, a
-database with one SCD pin cut, and a DEF with one digit changed each failed.
-Two bad inputs passed, and you must check for them yourself:
-
-* A model written wholly at the wrong corner passes, because the model
-  check compares the model only with the session that wrote it, which
-  loads one corner. Check that the ``nom_voltage`` and ``nom_temperature``
-  of each Liberty file are those of the corner in its name (1.08 V and
-  125 C for ``slow_1p08V_125C``, 1.20 V and 25 C for ``typ_1p20V_25C``,
-  1.32 V and -40 C for ``fast_1p32V_m40C``).
-* The digest check accepts any DEF that the sign-off run lists among its
-  inputs, and the sign-off run of 2.1 also lists the 2.0 DEF as the start of
-  its frozen check. Check that the line ``signoff_layout: ... read this
-  layout as build/r21/final/comino_acq.def, sha256 f7de6fd1c365`` names the
-  2.1 DEF.
-
-An earlier text of these notes gave a fast model written from the slow
-corner as failing the model check, with ``clk_pll to clk_core_out is 1.810
-ns in the model, against 0.722 to 0.831 ns`` on the layout of run S5 (commit
-97a03f0). No record keeps that run or says how its session was set up, and
-the present script cannot give that failure, since it times the model's own
-corner only. The comparison of the scan database's chains with the
-final database's had no bad input, since for 2.1 both are the same database.
+The model check compares the clock-to-output arcs and the input checks at
+no input slew and 10 fF only. It leaves out the arcs from ``clk_adc``, the
+reset inputs and the minimum period and pulse width groups, and it reads the
+model constraints and netlist that the views wrote, so a fault shared by
+those and the model would not show. The spares are found by their names.
+The scan netlists of 1.0 and 2.0 come from global placement and are checked
+through their chains only.
 
 Earlier revisions
 -----------------
@@ -1234,7 +1229,7 @@ rebuilt the layout of run V6 (commit cb9c333) byte for byte.
    * - Leakage in the sign-off power check
      - 0.0793 mW
      - 0.0784 mW
-   * - Idle against search, standard cells (runs V6 and V8)
+   * - Idle against search, final netlist cells only (runs V6 and V8)
      - 4.37% (1.503 against 34.377 mW)
      - 4.37%
    * - Static drop, worst rail
@@ -1313,7 +1308,7 @@ the fast mode only. The views that ``make views`` writes now hold all nine.
      - 0.945 mV (0.079%) / 0.750 mV (0.0625%)
    * - Power, workload, typical corner (clock network, SRAMs)
      - 31.4 mW (8.4 mW, 0.22 mW)
-   * - Idle against search, standard cells
+   * - Idle against search, final netlist cells only
      - 4.65% (1.466 against 31.539 mW)
    * - Scan chains
      - 674, 673, 674, 673, 674, 673, 674 and 673 flops, 20 flops off the
