@@ -523,9 +523,9 @@ wrong corner agrees with its own session, so the check cannot see it. The
 model of that run is named ``comino_acq_fast_fast_1p32V_m40C`` but holds
 ``nom_voltage : 1.08`` and ``nom_temperature : 125.0``, and its
 ``clk_pll`` to ``clk_core_out`` arc is 1.999 ns against 0.877 ns in the good
-fast model. The failure on a fast model from the slow corner that the
-Comino-ACQ integration notes give in section "How the views are checked"
-(1.810 ns against 0.722 to 0.831 ns) needs a session at another corner than
+fast model. The failure on a fast model from the slow corner that an
+earlier text of the Comino-ACQ integration notes gave in section "How the
+views are checked" (1.810 ns against 0.722 to 0.831 ns) needs a session at another corner than
 the model's, and the present ``flow/timing_model.tcl`` loads only the
 model's corner.
 
@@ -543,6 +543,98 @@ Not tested:
   cut SCD pin the recipe stops at the trace before the comparison.
 * The spare-cell list, the netlists and the GDS copy have no check in the
   recipe and were not run.
+
+Rows added in release 2.1.1, for the checks of section "Checks against
+independent sources" (run W1), with the commit that changed each check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 40 12
+
+   * - Check
+     - Bad input
+     - Result
+     - Commit
+   * - ``scripts/signoff_layout.py``
+     - The 2.0 DEF (``r2/.../6_final.def``, 646f25d7aeb9) against the 2.1 run
+     - ``signoff_layout: FAIL: the run in .../signoff/r21_full read
+       build/r21/final/comino_acq.def (sha256 f7de6fd1c365) as its def, not
+       .../r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
+       646f25d7aeb9); the run lists it as
+       build/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def, which
+       is not its def``
+     - a9da7cd
+   * - ``scripts/signoff_layout.py``
+     - The 1.0 DEF (58081c0aa617) against the 1.1 run
+     - ``signoff_layout: FAIL: the run in .../signoff/eco1_full read
+       build/eco1/final/comino_acq.def (sha256 c3cc1b2cb4d0) as its def, not
+       .../flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
+       58081c0aa617); the run lists it as build/flow/final/comino_acq.def,
+       which is not its def``
+     - a9da7cd
+   * - ``scripts/signoff_layout.py --file gds``
+     - The 2.0 views' GDS against the 2.1 run, and the 1.0 views' GDS
+       against the 1.1 run
+     - ``signoff_layout: FAIL: the run in .../signoff/r21_full read
+       build/r21/final/comino_acq.gds (sha256 1e4fcb3041bb) as its gds, not
+       .../r2/flow/final/views/comino_acq.gds (sha256 a7dada214e3e)``, and
+       the same line with 65e3538233f6 and e1a9d6aa0926
+     - a9da7cd, 92e9f8e
+   * - ``scripts/check_views.py --netlist``
+     - The 2.0 final netlist against the 2.1 export, and the 1.0 one against
+       the 1.1 export
+     - ``check views: FAIL: comino_acq.v: canonical sha256 203d2ae221fb
+       (38273 instances and ports), not that of the layout sign-off read
+       (ffa2b734783e, 39327)``, and ``02f96e2f20da (34725 ...), not ...
+       (ca3a5b125dbf, 34744)``
+     - 241e9b3
+   * - ``scripts/check_views.py --spares``
+     - The 2.1 list without the row of ``spare_c37_nand2_0``
+     - ``check views: FAIL: spares_missing.csv: spare_c37_nand2_0
+       (sg13g2_nand2_1) is placed in the DEF and not listed``
+     - 241e9b3
+   * - ``scripts/check_views.py --spares``
+     - The 2.1 list with an added row ``spare_c74_nand2_0``
+     - ``check views: FAIL: spares_extra.csv: spare_c74_nand2_0 is listed and
+       is no spare or stepping tie of the DEF``
+     - 241e9b3
+   * - ``scripts/scan_trace.py``
+     - The 2.1 chain description with positions 400 and 401 of chain 7
+       swapped
+     - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
+       733: u_metric.nc_wr_addr_q[5]$_DFF_PN0_ in the netlist,
+       u_metric.cell_2_q[1]$_DFF_PN0_ in the description``, and the same
+       line for ``comino_acq_scan.v``
+     - 8bfed7f
+   * - ``scripts/scan_trace.py``
+     - The 2.1 chain description without position 400 of chain 7 (732
+       flops, later positions renumbered)
+     - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
+       732: ...``, as above
+     - 8bfed7f
+   * - ``scripts/check_timing_model.py``
+     - The fast-corner model of the 2.1 fast mode renamed as the slow one
+     - ``timing model check: comino_acq_fast_slow_1p08V_125C.lib: FAIL: the
+       model's clock-to-output arcs are 0.399 times the slow corner's
+       arrivals (limits 0.85 to 1.15), so the model is not of that corner``,
+       with the arc (-63.1%) and input check (0.817 ns) failures
+     - 49c3ecb
+   * - ``scripts/check_timing_model.py``
+     - The typical-corner model of the 2.1 fast mode renamed as the fast one,
+       the nearest pair
+     - ``... comino_acq_fast_fast_1p32V_m40C.lib: FAIL: the model's
+       clock-to-output arcs are 1.487 times the fast corner's arrivals``,
+       ``an arc is +61.9% off the reference (limit 20%): early rise at
+       reg_ack, 1.902 ns in the model, 1.175 ns in the reference`` and ``an
+       input check is 0.314 ns off the reference``
+     - 49c3ecb
+   * - ``scripts/check_timing_model.py``
+     - The other 28 renamed models of the derivation above
+     - Each failed on all three counts
+     - 49c3ecb
+
+The bad inputs were run with the scripts as the recipe calls them, outside
+the recipe. The bad files stay in the build folder and are not committed.
 
 Checks against independent sources
 ----------------------------------
@@ -695,97 +787,6 @@ library and structure records. The GDS that sign-off read is kept in
 neither build folder, so the hand-off GDS of 1.0 and 2.0 was not compared
 with it. The views recipe lists the fault and fails at its end, after the
 other views are written.
-
-New rows of the table above:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 40 12
-
-   * - Check
-     - Bad input
-     - Result
-     - Commit
-   * - ``scripts/signoff_layout.py``
-     - The 2.0 DEF (``r2/.../6_final.def``, 646f25d7aeb9) against the 2.1 run
-     - ``signoff_layout: FAIL: the run in .../signoff/r21_full read
-       build/r21/final/comino_acq.def (sha256 f7de6fd1c365) as its def, not
-       .../r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
-       646f25d7aeb9); the run lists it as
-       build/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def, which
-       is not its def``
-     - a9da7cd
-   * - ``scripts/signoff_layout.py``
-     - The 1.0 DEF (58081c0aa617) against the 1.1 run
-     - ``signoff_layout: FAIL: the run in .../signoff/eco1_full read
-       build/eco1/final/comino_acq.def (sha256 c3cc1b2cb4d0) as its def, not
-       .../flow/results/ihp-sg13g2/comino_acq/base/6_final.def (sha256
-       58081c0aa617); the run lists it as build/flow/final/comino_acq.def,
-       which is not its def``
-     - a9da7cd
-   * - ``scripts/signoff_layout.py --file gds``
-     - The 2.0 views' GDS against the 2.1 run, and the 1.0 views' GDS
-       against the 1.1 run
-     - ``signoff_layout: FAIL: the run in .../signoff/r21_full read
-       build/r21/final/comino_acq.gds (sha256 1e4fcb3041bb) as its gds, not
-       .../r2/flow/final/views/comino_acq.gds (sha256 a7dada214e3e)``, and
-       the same line with 65e3538233f6 and e1a9d6aa0926
-     - a9da7cd, 92e9f8e
-   * - ``scripts/check_views.py --netlist``
-     - The 2.0 final netlist against the 2.1 export, and the 1.0 one against
-       the 1.1 export
-     - ``check views: FAIL: comino_acq.v: canonical sha256 203d2ae221fb
-       (38273 instances and ports), not that of the layout sign-off read
-       (ffa2b734783e, 39327)``, and ``02f96e2f20da (34725 ...), not ...
-       (ca3a5b125dbf, 34744)``
-     - 241e9b3
-   * - ``scripts/check_views.py --spares``
-     - The 2.1 list without the row of ``spare_c37_nand2_0``
-     - ``check views: FAIL: spares_missing.csv: spare_c37_nand2_0
-       (sg13g2_nand2_1) is placed in the DEF and not listed``
-     - 241e9b3
-   * - ``scripts/check_views.py --spares``
-     - The 2.1 list with an added row ``spare_c74_nand2_0``
-     - ``check views: FAIL: spares_extra.csv: spare_c74_nand2_0 is listed and
-       is no spare or stepping tie of the DEF``
-     - 241e9b3
-   * - ``scripts/scan_trace.py``
-     - The 2.1 chain description with positions 400 and 401 of chain 7
-       swapped
-     - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
-       733: u_metric.nc_wr_addr_q[5]$_DFF_PN0_ in the netlist,
-       u_metric.cell_2_q[1]$_DFF_PN0_ in the description``, and the same
-       line for ``comino_acq_scan.v``
-     - 8bfed7f
-   * - ``scripts/scan_trace.py``
-     - The 2.1 chain description without position 400 of chain 7 (732
-       flops, later positions renumbered)
-     - ``scan trace: comino_acq.def: FAIL: chain 7 differs at member 400 of
-       732: ...``, as above
-     - 8bfed7f
-   * - ``scripts/check_timing_model.py``
-     - The fast-corner model of the 2.1 fast mode renamed as the slow one
-     - ``timing model check: comino_acq_fast_slow_1p08V_125C.lib: FAIL: the
-       model's clock-to-output arcs are 0.399 times the slow corner's
-       arrivals (limits 0.85 to 1.15), so the model is not of that corner``,
-       with the arc (-63.1%) and input check (0.817 ns) failures
-     - 49c3ecb
-   * - ``scripts/check_timing_model.py``
-     - The typical-corner model of the 2.1 fast mode renamed as the fast one,
-       the nearest pair
-     - ``... comino_acq_fast_fast_1p32V_m40C.lib: FAIL: the model's
-       clock-to-output arcs are 1.487 times the fast corner's arrivals``,
-       ``an arc is +61.9% off the reference (limit 20%): early rise at
-       reg_ack, 1.902 ns in the model, 1.175 ns in the reference`` and ``an
-       input check is 0.314 ns off the reference``
-     - 49c3ecb
-   * - ``scripts/check_timing_model.py``
-     - The other 28 renamed models of the derivation above
-     - Each failed on all three counts
-     - 49c3ecb
-
-The bad inputs were run with the scripts as the recipe calls them, outside
-the recipe. The bad files stay in the build folder and are not committed.
 
 Not checked:
 
