@@ -389,7 +389,8 @@ The figures are from run V6 (commit cb9c333), which release run V7 (commit
    * - Static IR drop at the TopMetal2 crossings
      - 3% per rail
      - 0.104%
-   * - Idle standard-cell power against search, fast mode, typical corner
+   * - Idle standard-cell power against search, fast mode, typical corner,
+       final netlist cells only
      - 15%
      - 4.37% (1.503 against 34.377 mW)
    * - Clock switch in one dwell: narrowest clk_core pulse, peak reports
@@ -565,7 +566,8 @@ the specification's.
    * - Static IR drop at the TopMetal2 crossings
      - 3% per rail
      - 0.079%
-   * - Idle standard-cell power against search, fast mode, typical corner
+   * - Idle standard-cell power against search, fast mode, typical corner,
+       final netlist cells only
      - 15%
      - 4.71% (1.488 against 31.562 mW)
    * - Clock switch in one dwell: narrowest clk_core pulse, peak reports
@@ -666,7 +668,9 @@ Open items of 1.0
   section "Idle power"), is not in the power figures (the run record "Decap
   in the fill", section "Not checked"). The capacitance was not computed
   again for the release layout of 1.0 or for a later revision, and the
-  leakage not for 2.0 or 2.1.
+  leakage not for 2.0 or 2.1. Run P2 of release 2.1.1 later showed that
+  sign-off's power figure holds the decap leakage, and the idle-power check
+  counts it since then (section "Release 2.1.1").
 * The release 1.0 views held timing models of the fast mode only. The views
   of every later revision hold a model of each mode at each corner.
 * Not checked on the block: the DRC density rules with the chip's fill, the
@@ -724,7 +728,8 @@ corner (run V6, on the same DEF). Each limit is the specification's.
    * - Static IR drop at the TopMetal2 crossings
      - 3% per rail
      - 0.079%
-   * - Idle standard-cell power against search, fast mode, typical corner
+   * - Idle standard-cell power against search, fast mode, typical corner,
+       final netlist cells only
      - 15%
      - 4.65% (1.466 against 31.539 mW)
    * - Clock switch in one dwell: narrowest clk_core pulse, peak reports
