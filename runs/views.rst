@@ -416,9 +416,9 @@ Seen to fail
 Each check of ``make r21-views`` was run again on the 2.1 layout of run V11
 (commit 2d6dd28), once on the good input and once or more on a bad one. The
 sessions were started as the recipe in ``tools/flow.mk`` starts them, with the
-same environment variables, outside the build folder: ``laypnr -threads 4
--exit`` for ``flow/scan_chains.tcl``, ``flow/abstract.tcl`` and
-``flow/timing_model.tcl``, ``sta -no_init -no_splash -exit
+same environment variables, outside the build folder: layout tool
+sessions with four threads for ``flow/scan_chains.tcl``,
+``flow/abstract.tcl`` and ``flow/timing_model.tcl``, ``sta -no_init -no_splash -exit
 scripts/check_handoff_sdc.tcl`` for the constraints, and ``python3
 scripts/signoff_layout.py build/signoff/r21_full DEF`` for the digest. The
 good inputs are the files of that build: the database and DEF in
@@ -426,7 +426,7 @@ good inputs are the files of that build: the database and DEF in
 ``build/r21/final/views``, the model constraints in
 ``build/r21/final/views_logs`` and the sign-off run ``build/signoff/r21_full``.
 Each bad input is a copy of one of them with a single fault. The broken
-database was written by a laypnr session that disconnected one SCD pin. A
+database was written by a layout tool session that disconnected one SCD pin. A
 timing model or an abstract can only be spoiled after the script writes it,
 so for those a copy of the script made the change between writing the file
 and reading it back, and the checks that follow ran as they are.
