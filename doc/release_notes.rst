@@ -1,13 +1,14 @@
 Comino-ACQ release notes
 ========================
 
-The acquisition engine ``comino_acq`` has had four releases, all in the
+The acquisition engine ``comino_acq`` has had five releases, all in the
 outline and pin plan of release 1.0 and all built from one checkout. Release
 1.0 was laid out from its RTL. Revision 1.1 is a functional ECO on the routed
 1.0 database, revision 2.0 a new layout at 32 taps, and revision 2.1 a
 base-layer stage on the routed 2.0 database that prepares the block for
-fixes in its metal masks alone. ``make signoff`` rebuilds and signs off all
-four. The newest release comes first.
+fixes in its metal masks alone. Release 2.1.1 keeps the layout of 2.1 and
+adds checks. ``make signoff`` rebuilds and signs off the four layouts. The
+newest release comes first.
 
 Every figure below comes from the sign-off command or from the project's own
 scripts on the layout of its release, and each section names the runs. The
@@ -19,6 +20,117 @@ record "Revision 2.1 base-layer stage" the idle ratio of 2.1. The run record
 "Sign-off runs" gives the worst paths of each mode and the router's
 congestion for 1.0 (run V2) and 2.0 (run V6). No record keeps the worst paths
 of 2.1.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 (commit 550b64c) is revision 2.1 with the same RTL, the same
+four layouts byte for byte and ``STEPPING`` at 1, since the silicon is the
+same. It adds checks that a chip team wants before it takes the views, and
+its idle-power figure counts every cell of the layout.
+
+* The 2.1 testbench checks the ``clk_core`` cycle in which ``reg_irq``
+  follows each of its causes, as the Comino-ACQ interface, section
+  "Registers", now states it, and every ``IRQ_STATUS`` read against
+  ``reg_irq``. The redwell run also runs a new case, ``redwell_edges``, with
+  candidates at the first and last code phase of a 32-tap block across the
+  code's wrap and two just outside it. Both checks are in
+  ``eco/tb_irq_edges.patch``, which ``make`` applies after
+  ``eco/tb_stepping.patch``, so every file of releases 1.0 to 2.1 stays as
+  released. Both pass on the 2.1 RTL and on the rehearsal's, and were seen
+  to fail on five faulty copies of the RTL and an edited case (run B1, the run record "Testbench checks of
+  release 2.1.1").
+* Each hand-off view is compared with a file that the session writing it
+  did not make: the DEF and GDS with the entries of the level's own sign-off
+  configuration, the netlists with sign-off's export of the DEF it read, the
+  chain description with the chains traced in that DEF and in the scan
+  netlist, the spare-cell list of 2.1 with the spare cells placed in the
+  DEF, and each timing model with a separate timing session at the corner
+  of its name (the Comino-ACQ integration notes, section "How the views are
+  checked"). The two bad inputs that passed in release 2.1, a model written
+  wholly at another corner and the 2.0 DEF against the 2.1 sign-off run, now
+  fail, as do the other bad inputs of the new checks (run W1, the run
+  record "Hand-off views of the four layouts", section "Seen to fail").
+* The idle-power check times the routed DEF instead of the final netlist,
+  so the decap, fill and antenna cells count in both windows, and it fails
+  when its cell count differs from the DEF's. On 2.1 it gives 4.56% (1.570
+  against 34.450 mW), where the final netlist cells alone give 4.37% (run
+  V12; run P1 gave the same on the V11 layouts, the run record "Idle
+  power").
+* Sign-off's power figure holds the decap leakage: 0.0675 mW of its
+  0.0784 mW (run P2, the run record "Idle power", section "Sign-off's power
+  and the decap").
+* The finish stage of 1.0 and 2.0 runs only when its GDS is missing or out
+  of date. It used to merge the GDS again at every call, and in run V11 it
+  did so after sign-off had read it, so the hand-off GDS of 1.0 and 2.0 in
+  V11 differed from the signed-off one in its time stamps (run W1). The DEFs
+  were never touched.
+
+The new bench checks move none of the figures that ``runs/signoff.csv``
+records for 2.1 (run B1 gave the same workload figures, and V12 compared
+them), so the record of 2.1 stays that of run V8.
+
+Sign-off of 2.1.1
+~~~~~~~~~~~~~~~~~
+
+On a clean clone of commit 550b64c with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` rebuilt the four layouts
+byte for byte (DEF sha256 58081c0aa617 for 1.0, c3cc1b2cb4d0 for 1.1,
+646f25d7aeb9 for 2.0 and f7de6fd1c365 for 2.1), compared every figure with
+the record and ended in four SIGNOFF PASS lines, ``SIGNOFF PASS
+comino_acq_r21: 31 passed`` among them. The own scripts passed 10 of 11 on
+2.1, 9 of 9 on 2.0 and 8 of 9 on 1.0 and 1.1, each failure a listed miss,
+and the views of all four layouts passed every check of the recipe. The
+make target ended with exit 0 after 63 minutes. This is run V12 (the run
+record "Sign-off runs", section "Run V12: release 2.1.1 compared with its
+record", and the run record "Hand-off views of the four layouts", section
+"Run V12"). Coverage and mutants of 2.1 with the new testbench equal those
+of the record (lines 99.33%, branches 98.73%, mutants 96.7% and control
+mutants 100%). ``.ci/run`` passed on a clean clone of 550b64c with an empty
+home folder (14 passed, 0 failed, in 11 minutes). The commits after 550b64c
+change documents and records only.
+
+Closed in 2.1.1
+~~~~~~~~~~~~~~~
+
+* The cycle of ``reg_irq`` after each cause is stated in the interface and
+  checked by the testbench of 2.1 and of the rehearsal.
+* A re-dwell case at the edges of a 32-tap window.
+* The two view checks that passed a bad input, and checks for the views
+  that had none: the GDS, the netlists, the spare-cell list and, for 2.1,
+  the chain description.
+* The idle-power figure with every cell of the layout, and the question
+  whether sign-off's power figure holds the decap leakage.
+* The hand-off GDS of 1.0 and 2.0 is again the file that sign-off read.
+
+Open items of 2.1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The open items of 2.1 below still hold, except the two view checks that
+  passed a bad input, the unchecked ``reg_irq`` cycle, the re-dwell case at
+  a window edge and the decap leakage question, which 2.1.1 closes.
+* ``CAPTURE_DONE`` is set on ``clk_adc``, so its cycle differs from run to
+  run, and the testbench places ``reg_irq`` for that cause only within a
+  window of three cycles. The delay of each cause from the engine's own
+  event (a report push, the end of a search, ``adc_rst_n``) is not checked,
+  since the interface gives none.
+* Mutant ``u_clock_switch.pll_por_meta_q`` stuck at 1 still survives. It
+  changes ``pll_por_q`` only between the first two falling edges of
+  ``clk_pll`` after ``por_n``, while the select still holds its reset value,
+  so only a start without ``por_n`` would show it, which the interface rules
+  out (``tb/README.rst``).
+* The model check compares the clock-to-output arcs and input checks at no
+  input slew and 10 fF, and leaves out the arcs from ``clk_adc``, the reset
+  inputs and the minimum period and pulse width groups. It reads the model
+  constraints and netlist that the views wrote, so a fault shared by those
+  and the model would not show.
+* The spare-cell check finds the spares by their names. The scan netlists of
+  1.0 and 2.0 come from global placement and are checked through their
+  chains only. The GDS is compared by digest, not by geometry.
+* The idle-power check compares its cell count with the DEF's in total, not
+  master by master, and takes the decap leakage from the Liberty. Its clock
+  column now holds the physical-only cells too, 0.067 mW on 2.1 (the run
+  record "Idle power", section "Every cell of the layout (release 2.1.1)").
 
 Release 2.1
 -----------

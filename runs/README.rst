@@ -380,6 +380,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 699,311 (2.1)
      - views
+   * - V12, release 2.1.1 compared, views checked on all four
+     - 550b64c
+     - sign-off, 1.0, 1.1, 2.0 and 2.1
+     - +1.042 (2.1)
+     - 0
+     - +0.090 (2.1)
+     - 1 (2.0 route)
+     - 0
+     - 699,311 (2.1)
+     - signoff, views
    * - K1, clock switch at gate level, 2.0
      - before e6714f8
      - routed netlist, both corners

@@ -609,3 +609,89 @@ this is a release of over 10,000 cells", where V8, a recorded run, ran 862
 rules with the extra ones. The GDS's sha256 differs from V8's, since the GDS
 header carries the time it was written (21:05 on the day of the run); the
 DEF is the file compared byte for byte.
+
+Run V12: release 2.1.1 compared with its record
+-----------------------------------------------
+
+On commit 550b64c, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` and
+``SIGNOFF_JOBS=2`` ran from a clean clone with an empty build folder and
+ended with exit 0 after 63 minutes. The commit adds the testbench patch
+``eco/tb_irq_edges.patch`` to 2.1 and its rehearsal, the idle-power check
+with every cell of the layout, the view checks against independent
+sources, and the finish stage that merges the GDS only when it is out of
+date. It changes no layout input, and the run rebuilt the four layouts byte
+for byte (DEF sha256 58081c0aa617, c3cc1b2cb4d0, 646f25d7aeb9 and
+f7de6fd1c365 for 1.0, 1.1, 2.0 and 2.1) and compared every figure with the
+record:
+
+.. code-block:: text
+
+   SIGNOFF PASS comino_acq_r2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS comino_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS comino_acq_r21: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS comino_acq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: comino_acq_r2: 9 of 9 passed
+   own-checks: comino_acq: 8 of 9 passed, listed miss: check-size
+   own-checks: comino_acq_eco1: 8 of 9 passed, listed miss: check-size
+   own-checks: comino_acq_r21: 10 of 11 passed, listed miss: clock-switch-gates
+
+The record check of 2.1 passed 23 of 23 items with the new testbench, so
+its figures stay those of run V8. Coverage and mutants of 2.1 are those of
+the record: lines 99.331% (1,188 of 1,196), branches 98.734% (468 of 474),
+mutants 96.667% (29 of 30) and control mutants 100% (20 of 20), with the
+same survivor, ``u_clock_switch.pll_por_meta_q`` stuck at 1. Sign-off's DRC
+ran without the kit's extra rules, as in V9 to V11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 2.0
+     - 2.1
+   * - Setup slack, slow corner (ns)
+     - +1.081
+     - +1.081
+     - +1.042
+     - +1.042
+   * - Hold slack (ns)
+     - +0.081
+     - +0.081
+     - +0.090
+     - +0.090
+   * - Power, workload, typical corner (mW)
+     - 31.376
+     - 31.398
+     - 33.933
+     - 33.937
+   * - Leakage in that figure (mW)
+     - 0.0825
+     - 0.0825
+     - 0.0793
+     - 0.0784
+   * - Idle against search, every cell of the layout
+     - 4.87%
+     - 4.93%
+     - 4.56%
+     - 4.56%
+   * - Idle against search, final netlist cells only
+     - 4.65%
+     - 4.71%
+     - 4.37%
+     - 4.37%
+
+The idle figures are those of run P1 on the V11 layouts, to the last digit
+(the run record "Idle power"). On 2.1 the idle-power check counted 143,969
+cells against the DEF's 143,969 components, 104,899 of them physical-only
+with 0.0675 mW of leakage, and gave 1.570 against 34.450 mW. The views of
+all four layouts passed every check of the recipe (the run record "Hand-off
+views of the four layouts", section "Run V12"). The other own-script
+figures of 2.1 equal those of V10 and V11: clock gate enable slacks of
++2.644 ns (setup, slow corner) and +0.311 ns (hold, fast corner) on 50
+gates, eight chains of 734 or 733 flops with the 74 spare flops off them,
+and the narrowest RTL ``clk_core`` pulse of 4,167 ps high and 4,166 ps low
+with seven identical peak reports.
+
+Not run: the rehearsal, which ``make signoff`` leaves out. Its bench with
+the new patch passed in CI and in run B1.

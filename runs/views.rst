@@ -807,6 +807,73 @@ Not checked:
   the hand-off netlist that the views wrote, so a fault shared by those and
   the model would not show.
 
+Run V12
+-------
+
+The GDS of 1.0 and 2.0 failed in run W1 because the stock finish target
+merges the GDS again at every call, since one of its prerequisites is a
+target that is never up to date. ``make signoff`` calls ``make final`` and
+``make r2-final`` again after the layouts are built, as prerequisites of
+later targets, and the default layout target of ``make views`` is
+``finish``, so the merge ran again after sign-off had read the GDS. Only
+the time stamps changed. Commit 31f39e2 runs the finish stage of 1.0 and 2.0
+only when ``6_final.gds`` is missing or older than the filled database, as
+the stages of 1.1 and 2.1 already did. On a copy of the 1.0 flow folder, a
+second ``make final`` left ``6_final.gds`` and its copy unchanged (sha256
+b5313006e11a) and the DEF at 58081c0aa617.
+
+Release run V12 (commit 550b64c, the run record "Sign-off runs", section
+"Run V12: release 2.1.1 compared with its record") then ran the views of
+the four layouts with every check of the recipe, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 2.1
+     - 2.0
+     - 1.1
+     - 1.0
+   * - DEF as the configuration's entry
+     - f7de6fd1c365
+     - 646f25d7aeb9
+     - c3cc1b2cb4d0
+     - 58081c0aa617
+   * - Views' GDS as the configuration's entry
+     - 80ec76afc33d
+     - 43f079d45306
+     - 6980cb7fb424
+     - 5790371907ac
+   * - Final netlist, canonical, against sign-off's export
+     - equal (ffa2b734783e)
+     - equal (203d2ae221fb)
+     - equal (ca3a5b125dbf)
+     - equal (02f96e2f20da)
+   * - Chains traced in the final DEF and the scan netlist
+     - 8 chains, 5,868 flops, 94 off
+     - 8 chains, 5,868 flops, 20 off
+     - 8 chains, 5,388 flops, 20 off
+     - 8 chains, 5,388 flops, 20 off
+   * - Spare list
+     - 1,044 rows, 1,044 cells, 74 clusters
+     - none
+     - none
+     - none
+   * - Timing models against their corner
+     - 9 PASS
+     - 9 PASS
+     - 9 PASS
+     - 9 PASS
+   * - Constraint files, one corner a session
+     - 9 PASS
+     - 9 PASS
+     - 9 PASS
+     - 9 PASS
+
+The GDS digests differ from those of W1 because each build writes its own
+time stamps. Within V12 each hand-off GDS is the file that its sign-off run
+read.
+
 Not kept
 --------
 
