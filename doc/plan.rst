@@ -2236,8 +2236,9 @@ checks for revision 2.1: gating names, listed misses by figure, spare cells",
 section "Listed misses by figure"). On the layouts of run V8, and again in
 release run V9, 2.1 passed 10 of 11 with the gate-level run's ``half_period``
 figure a listed miss (see Clock switch), and the rehearsal passed 10 of 10.
-The idle ratio of 2.1 is 4.37% (1.503 mW idle, run V8), against the limit of
-15%.
+The idle ratio of 2.1 is 4.56% with every cell of the layout (1.570 mW idle,
+release run V12), against the limit of 15%, and 4.37% with the cells of the
+final netlist alone (1.503 mW idle, run V8).
 
 ``scripts/check_spares.py`` reads a final DEF and the plan's numbers in
 ``scripts/check_spares.toml``, counts the spares by cluster and type, checks
@@ -2368,7 +2369,7 @@ of 2.1:
 
 Setup (+1.042 / +6.057 / +3.013 ns in the fast, slow and shift modes), hold
 (+0.090 ns), insertion, the SRAM clock leads, the static drop and the idle
-ratio (4.37%) are the same. On the RTL the clock-switch run of 2.0 gave the
+ratio (4.37%, final netlist cells only) are the same. On the RTL the clock-switch run of 2.0 gave the
 narrowest pulses of 4,167 ps high and 4,166 ps low and seven identical reports
 of two blocks (the run record "Release 1.0 measurements", which holds the
 measurements of 1.0, 1.1 and 2.0).

@@ -123,7 +123,7 @@ Figures of 2.0 against 2.1
    * - SRAM clock pins ahead of their branch, slow corner (ns)
      - 0.306 to 0.446
      - 0.306 to 0.446
-   * - idle against search power, typical corner
+   * - idle against search power, typical corner, final netlist cells only
      - 4.37%
      - 4.37% (1.503 mW)
 
