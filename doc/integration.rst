@@ -15,8 +15,10 @@ the Comino-ACQ interface. These notes tell you how to place the block, feed
 it, clock it, constrain it and test it on the chip, and how to make a
 metal-only fix.
 
-Release 2.1 is commit b50a54f. Its final DEF has sha256 f7de6fd1c365, and
-every figure below names the run that made it:
+Release 2.1.1 (commit 550b64c) hands off the layout of release 2.1 (commit
+b50a54f) byte for byte, with more checks of its views and testbench. Its
+final DEF has sha256 f7de6fd1c365, and every figure below names the run that
+made it:
 
 * run V8, the recorded sign-off run of 2.1 on a clean clone of commit
   11464c7, which built that DEF,
@@ -29,9 +31,14 @@ every figure below names the run that made it:
   2.1 held,
 * run V11, a second confirming release run of commit 2d6dd28, with the same
   layout inputs, whose record keeps the figures of the hand-off views of
-  all four revisions (the run record "Hand-off views of the four layouts").
+  all four revisions (the run record "Hand-off views of the four layouts"),
+* run V12, the release run of 2.1.1 on commit 550b64c, which rebuilt the
+  same DEF, passed the same sign-off, and wrote the views with the checks of
+  section "How the views are checked",
+* runs P1 and P2, the idle-power check with every cell and the power
+  sessions with and without the decap cells (the run record "Idle power").
 
-Runs V10 and V11 ended with exit 0. Each rebuilt the 2.1 DEF byte for byte
+Runs V10, V11 and V12 ended with exit 0. Each rebuilt the 2.1 DEF byte for byte
 (sha256 f7de6fd1c365), passed sign-off with ``--release`` on all four
 revisions (``SIGNOFF PASS comino_acq_r21: 31 passed``), and passed 10 of 11
 own checks of 2.1 with the same listed miss as V9. Their figures below equal
@@ -46,10 +53,10 @@ Hand-off files
 ``build/r21/final/views_logs``. It reads the routed 2.1 database that ``make
 r21-final`` builds and the parasitics of the sign-off run on the same layout,
 which ``make r21-signoff`` writes to ``build/signoff/r21_full``. It stops if
-that run read another DEF, so you must run sign-off before the views, but it
-does not tell the 2.0 DEF from the 2.1 DEF (see How the views are checked).
-``make r21-signoff`` runs the sign-off command, the own checks and then the views,
-and ``make signoff`` does the same for all four revisions. Runs V8 to V11
+that run read another DEF or GDS than the files of its configuration, so you
+must run sign-off before the views (see How the views are checked). ``make
+r21-signoff`` runs the sign-off command, the own checks and then the views,
+and ``make signoff`` does the same for all four revisions. Runs V8 to V12
 wrote the views of 2.1 this way.
 
 .. list-table::
