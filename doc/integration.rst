@@ -690,7 +690,8 @@ corner of your analysis, the one that the chip runs the block in.
 The table gives one clock-to-output arc of each model at no input slew and
 10 fF (run V11), with the early and late arrival that the model's own session
 timed at the port. The arcs to ``clk_core_out`` are in the latency table
-under Clocks.
+under Clocks. Each model is also compared with a separate session at the
+corner of its name (see How the views are checked).
 
 .. list-table::
    :header-rows: 1
