@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff-releases signoff-r2-lane r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean check-docs
+.PHONY: report-figures signoff-releases signoff-r2-lane r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean check-docs
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
@@ -173,6 +173,27 @@ eco1-signoff: eco1-sources eco1-final
 signoff-excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/full $(FLOW_BUILD)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
 	    $(SIGNOFF_OUT)/excerpt.txt
+
+# Figures and console lines of each sign-off run in build/signoff for runs/,
+# with the build folder shortened to build/; RECORD_RUN and RECORD_COMMIT
+# name the run and the commit that it signed off
+RECORD_DIR ?= runs
+REPORT_RUNS = full: eco1_full:eco1_ r2_full:r2_ r21_full:r21_ r21m_full:r21_metal_
+
+report-figures:
+	@test -n "$(RECORD_RUN)" && test -n "$(RECORD_COMMIT)" || { echo "report-figures: FAIL: set RECORD_RUN and RECORD_COMMIT"; exit 1; }
+	status=0; found=0; root=$$(cd build && pwd -P); \
+	for pair in $(REPORT_RUNS); do \
+	    run=$${pair%%:*}; name=signoff_$${pair#*:}; \
+	    if [ ! -f $(SIGNOFF_OUT)/$$run/report.json ]; then echo "report-figures: no run in $(SIGNOFF_OUT)/$$run, left out"; continue; fi; \
+	    found=1; \
+	    $(PYTHON) scripts/report_figures.py $(SIGNOFF_OUT)/$$run/report.json $(RECORD_DIR)/$${name}figures.json \
+	        --run $(RECORD_RUN) --commit $(RECORD_COMMIT) --build-root $$root || status=1; \
+	    $(PYTHON) scripts/report_figures.py $(SIGNOFF_OUT)/$$run.log $(RECORD_DIR)/$${name}report.txt \
+	        --build-root $$root || status=1; \
+	done; \
+	[ $$found = 1 ] || { echo "report-figures: FAIL: no sign-off run in $(SIGNOFF_OUT)"; status=1; }; \
+	exit $$status
 
 # Placement coloured by unit, with each unit's cell count and centre
 unit-picture: place
