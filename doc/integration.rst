@@ -624,7 +624,7 @@ a little from those of sign-off:
      - +3.575 / +0.071
 
 The table is that of the run record "Hand-off views of the four layouts", section "Constraint sessions". Sign-off's
-report of run V8 on the same layout (``runs/signoff_r21_report.json``) gives each of these nine
+report of run V8 on the same layout (``runs/signoff_r21_figures.json``) gives each of these nine
 combinations. Against it, these sessions read 0.007 to 0.077 ns less setup
 slack, the most in the fast mode at the typical corner (+2.869 ns here,
 +2.946 ns at sign-off), and 0.014 to 0.019 ns less hold slack. Their least
@@ -1264,8 +1264,8 @@ the revision that you take. The latencies, means and reference registers of
 2.0 are those of run V11, whose views of 2.0 put ``clk_core_out`` within
 0.0012 ns of 2.1 and the means within 0.001 ns (the run record "Hand-off views of the four layouts", section "Clock
 arrivals and budget references"). The SRAM power of both revisions is that
-of sign-off's reports of runs V6 and V8 (``runs/signoff_r2_report.json``,
-``runs/signoff_r21_report.json``).
+of sign-off's reports of runs V6 and V8 (``runs/signoff_r2_figures.json``,
+``runs/signoff_r21_figures.json``).
 
 Revision 1.1
 ~~~~~~~~~~~~
@@ -1335,7 +1335,7 @@ the fast mode only. The views that ``make views`` writes now hold all nine.
 
 The chain lengths are those of the run record "Revision 1.1 ECO", the idle
 ratio that of the run record "Release 1.0 measurements", and the drop, power
-and proof those of sign-off's report of run V2 (``runs/signoff_report.json``,
+and proof those of sign-off's report of run V2 (``runs/signoff_figures.json``,
 ``runs/signoff_report.txt``). The decap split, the fill count, the flops
 off the chains, the scan-enable pins, the shift cycles and the reference
 registers are those of run V11 on the same layout (the run record "Hand-off views of the four layouts"), and the 3.2 nF

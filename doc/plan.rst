@@ -2167,7 +2167,7 @@ the bench, coverage and mutant bars are the same, and its goal holds the
 bench's tap figure at exactly 32. In run V8 all twelve runs passed, lines were
 99.33% covered (1,188 of 1,196) and branches 98.73% (468 of 474), and 29 of 30
 mutants were caught, 20 of 20 in control logic
-(``runs/signoff_r21_report.json``). The survivor is the stuck
+(``runs/signoff_r21_figures.json``). The survivor is the stuck
 ``u_clock_switch.pll_por_meta_q`` (``runs/signoff_r21_report.txt``), which no
 port can show in a run that starts with ``por_n`` low.
 

@@ -322,7 +322,7 @@ Open items of 2.1
   the largest register clock edge is 173 ps at the slow corner (the run
   record "Rehearsal of a metal-only revision", section "Clock leaves") and
   107 ps at the typical corner
-  (``clock_slew_ps`` in ``runs/signoff_r21_report.json``), both from run V8.
+  (``clock_slew_ps`` in ``runs/signoff_r21_figures.json``), both from run V8.
 
 Release 2.0
 -----------

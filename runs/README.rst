@@ -502,3 +502,42 @@ The run record "Sign-off runs" gives 629,800 um2 for the cell area of V2,
 where its row, the run record "Revision 1.1 ECO" and ``runs/signoff.csv`` give
 629,802 um2. Run V11 gave 629,801.8 um2 on the same DEF (the run record
 "Hand-off views of the four layouts").
+
+Sign-off reports
+----------------
+
+Each record run of the sign-off command left two files here. The console
+lines (``signoff_*_report.txt``) are the run's output, whole. The figures
+(``signoff_*_figures.json``) are an excerpt of the run's ``report.json``
+with the figures and check lines that the documents cite. Both show the
+build folder as ``build/``, relative to the checkout, and nothing else in
+them was changed (the run record "Sign-off runs", section "Report
+excerpts").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Console lines
+     - Figures
+     - Run, commit
+   * - ``comino_acq``
+     - ``signoff_report.txt``
+     - ``signoff_figures.json``
+     - V2, 6b9a32a
+   * - ``comino_acq_eco1``
+     - ``signoff_eco1_report.txt``
+     - ``signoff_eco1_figures.json``
+     - V4, f978e37
+   * - ``comino_acq_r2``
+     - ``signoff_r2_report.txt``
+     - ``signoff_r2_figures.json``
+     - V6, cb9c333
+   * - ``comino_acq_r21``
+     - ``signoff_r21_report.txt``
+     - ``signoff_r21_figures.json``
+     - V8, 11464c7
+   * - ``comino_acq_r21_metal``
+     - ``signoff_r21_metal_report.txt``
+     - ``signoff_r21_metal_figures.json``
+     - V8, 11464c7

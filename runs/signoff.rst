@@ -205,7 +205,7 @@ since a release run compares with the record and cannot write it.
      - 96.7% / 100%
      - 96.7% / 100%
 
-``runs/signoff.csv``, ``signoff_report.txt`` and ``signoff_report.json`` now
+``runs/signoff.csv``, ``signoff_report.txt`` and ``signoff_figures.json`` now
 hold V2. Its worst paths and the global router's congestion, from
 ``make signoff-excerpt``:
 
@@ -344,8 +344,8 @@ f978e37 with an empty build folder and ``--record``:
    PASS  goals        12 of 12 items passed, 0 s
    SIGNOFF PASS comino_acq_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The revision's whole report is in ``runs/signoff_eco1_report.txt`` and
-``runs/signoff_eco1_report.json``. Its worst-path excerpt is the same, line
+The revision's console lines are in ``runs/signoff_eco1_report.txt`` and
+the figures that the documents cite in ``runs/signoff_eco1_figures.json``. Its worst-path excerpt is the same, line
 for line, as that of the 1.0 layout in the same run, and as that of run V2
 above: the worst setup and hold paths of every mode are 1.0 paths, which the
 ECO did not touch. The excerpt's congestion table is the 1.0 global route's,
@@ -430,8 +430,9 @@ the working folder from the same settings.
 The revision's frozen check compared its ports, pins, pin order and outline
 with the 1.0 layout's and found them equal, and its goals include the tap
 figure at 32, the dwell overhead (16,382 against 16,392) and the die area.
-The whole report of 2.0 is kept beside this record as its console lines
-(``signoff_r2_report.txt``) and its figures (``signoff_r2_report.json``).
+The report of 2.0 is kept beside this record as its console lines
+(``signoff_r2_report.txt``) and the figures that the documents cite
+(``signoff_r2_figures.json``).
 
 The project's own scripts passed 9 of 9 on 2.0, and 8 of 9 on 1.0 and on
 1.1, with the size check a listed miss on both. The views of the three
@@ -695,3 +696,61 @@ with seven identical peak reports.
 
 Not run: the rehearsal, which ``make signoff`` leaves out. Its bench with
 the new patch passed in CI and in run B1.
+
+Report excerpts
+---------------
+
+The whole ``report.json`` of each record run (about 85 KB each) was kept here
+until release 2.1.1, and three of the reports carried the build machine's
+absolute build folders. They were replaced by excerpts of the figures and
+check lines that the documents cite, written by
+``scripts/report_figures.py`` from the whole reports as commit c8f392d
+holds them:
+
+.. code-block:: text
+
+   python3 scripts/report_figures.py signoff_r21_report.json runs/signoff_r21_figures.json \
+       --run V8 --commit 11464c7 --build-root <build folder of run V8>
+   report figures: signoff_r21_report.json -> runs/signoff_r21_figures.json, 54 figures, 15 line groups, verdict PASS
+
+The same script shortened the console lines of the three runs whose output
+named the absolute build folder (V2, and V8 for both configurations). Only
+the build folder changed, to ``build/``, in the first line's log folder and,
+in V8, the mutant survivor's source file. The console lines of V4 and V6 already
+named ``build/`` and are unchanged. The excerpt of 1.0 has 49 figures and
+the others 54, since the frozen check does not apply to 1.0. It keeps the
+slack of each mode and corner, the clock, power, drop, coverage, mutant,
+size, placement, routing, DRC and frozen figures, the status of every
+check, and the lines of the coverage, mutant, equivalence, drop and power
+checks. ``make report-figures RECORD_RUN=... RECORD_COMMIT=...`` writes
+both files for every run in ``build/signoff`` after a later record run.
+On the V12 build, writing to a scratch folder, it wrote the four
+configurations' files and named the rehearsal as left out, since V12 does
+not sign it off.
+
+The script was seen to fail on each of these inputs, with exit 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Message
+   * - The V8 report without ``--build-root``
+     - still holds a path outside build/ after shortening
+   * - The V8 report with the V2 build folder
+     - still holds a path outside build/ after shortening
+   * - The V8 console lines without ``--build-root``
+     - still holds a path outside build/ after shortening
+   * - The V8 report without ``clock_slew_ps``
+     - check 'clocks' is pass but the figure clock_slew_ps is missing
+   * - The V8 report without the drop line of VSS
+     - check 'ir' has no line 'drop/VSS'
+   * - The V6 report without its slack check
+     - has no check 'slack'
+   * - The V6 report cut at 40,000 characters
+     - cannot parse
+   * - The V6 console lines cut at 30 lines
+     - has no SIGNOFF verdict line
+   * - A report without ``--run`` and ``--commit``
+     - a report.json needs --run and --commit
