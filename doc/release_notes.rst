@@ -90,6 +90,73 @@ mutants 100%). ``.ci/run`` passed on a clean clone of 550b64c with an empty
 home folder (14 passed, 0 failed, in 11 minutes). The commits after 550b64c
 change documents and records only.
 
+A layout is signed off only when its configuration ends in SIGNOFF PASS and
+its own scripts pass or fail only on a listed miss. Each row of
+``signoff/pending`` covers one figure of one check, and any other failure of
+that check still fails (the run record "Own checks for revision 2.1: gating
+names, listed misses by figure, spare cells", section "Listed misses by
+figure"). Since release 2.1.1 the sign-off reports under ``runs/`` are kept
+as console lines and an excerpt of the figures that the documents cite,
+with the build folder shown as ``build/`` (the run record "Sign-off runs",
+section "Report excerpts").
+
+Building 2.1.1
+~~~~~~~~~~~~~~
+
+Release 2.1.1 builds with the targets of 2.1. Each target rebuilds what it
+needs from the committed files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The CI steps in turn, ending in ``N passed, M failed``: the document
+       check, the benches of 1.0, 1.1 and the rehearsal, bench, coverage
+       and mutants of 2.0 and 2.1, the 2.0 flow through placement with the
+       floorplan check and equivalence proof, the size and gating checks,
+       the early sign-off, the placed checks, and the scan shift, clock
+       switch and four-state runs. ``.ci/run`` installs the packages, then
+       calls it.
+   * - ``make signoff``
+     - Builds the four layouts, then signs off 1.0 then 1.1 in one lane and
+       2.0 then 2.1 in the other (side by side with ``SIGNOFF_JOBS=2``):
+       the sign-off command, the own scripts and the views of each, with
+       each run's lines in a log in ``build/signoff``.
+       ``SIGNOFF_FLAGS=--record`` writes the figures to
+       ``runs/signoff.csv``, and ``--release`` compares them with it.
+   * - ``make report-figures``
+     - After a record run, writes each configuration's console lines and
+       figures excerpt to ``runs/``, with ``RECORD_RUN`` and
+       ``RECORD_COMMIT`` naming the run and its commit.
+   * - ``make r2-final``, then ``make r21-final``
+     - The 2.0 layout, then the 2.1 base-layer stage on it, with cluster
+       centres from ``scripts/spare_sites.py``, and the DEF, GDS, netlist
+       and stage record in ``build/r21/final``.
+   * - ``make r21-signoff``
+     - Sign-off of 2.1 alone, its 11 own scripts and its views.
+   * - ``make r21-views``
+     - The hand-off views of 2.1 in ``build/r21/final/views``, from its last
+       sign-off run: GDS, abstract LEF and pin table, netlists, scan chain
+       description, SPEF and Liberty of each mode at each corner, the
+       constraints of the three modes and the spare-cell list
+       ``comino_acq_spares.csv`` (instance, cell, place, cluster, pins).
+   * - ``make r21-bench``, ``make r21-mutants``
+     - The 2.1 testbench on the patched RTL, and coverage and mutants.
+   * - ``make r21m-final``, ``make r21m-signoff``
+     - The rehearsal of a metal-only fix from ``eco/rehearsal.change`` (or
+       the file that ``R21M_CHANGE`` names) in ``build/r21m/final``, and its
+       sign-off, which ``make signoff`` leaves out.
+   * - ``make``
+     - The five layouts, those of 1.0, 1.1, 2.0, 2.1 and the rehearsal.
+   * - ``make check-docs``, ``make picture``
+     - The document check, and the layout picture ``doc/layout.png``.
+
+The commands of the earlier releases are in the sections "Building 2.0",
+"Building 1.1" and "Building 1.0" below.
+
 Closed in 2.1.1
 ~~~~~~~~~~~~~~~
 
@@ -127,6 +194,8 @@ Open items of 2.1.1
 * The spare-cell check finds the spares by their names. The scan netlists of
   1.0 and 2.0 come from global placement and are checked through their
   chains only. The GDS is compared by digest, not by geometry.
+* The release run V12, like V9 to V11, ran sign-off's DRC without the kit's
+  extra rules, which sign-off leaves out of a release run of this size.
 * The idle-power check compares its cell count with the DEF's in total, not
   master by master, and takes the decap leakage from the Liberty. Its clock
   column now holds the physical-only cells too, 0.067 mW on 2.1 (the run
