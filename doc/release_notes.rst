@@ -88,7 +88,9 @@ record", and the run record "Hand-off views of the four layouts", section
 of the record (lines 99.33%, branches 98.73%, mutants 96.7% and control
 mutants 100%). ``.ci/run`` passed on a clean clone of 550b64c with an empty
 home folder (14 passed, 0 failed, in 11 minutes). The commits after 550b64c
-change documents and records only.
+change no layout input. They change documents and records, and add
+``scripts/report_figures.py`` with the target ``make report-figures``,
+which write the report excerpts under ``runs/``.
 
 A layout is signed off only when its configuration ends in SIGNOFF PASS and
 its own scripts pass or fail only on a listed miss. Each row of
@@ -103,8 +105,9 @@ section "Report excerpts").
 Building 2.1.1
 ~~~~~~~~~~~~~~
 
-Release 2.1.1 builds with the targets of 2.1. Each target rebuilds what it
-needs from the committed files.
+Release 2.1.1 builds with the targets of 2.1. ``make r21-final`` needs the
+2.0 layout, so run ``make r2-final`` first; ``make signoff`` and ``make``
+build every layout that they need.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +177,13 @@ Open items of 2.1.1
 ~~~~~~~~~~~~~~~~~~~
 
 * The open items of 2.1 below still hold, except the two view checks that
-  passed a bad input, the unchecked ``reg_irq`` cycle, the re-dwell case at
-  a window edge and the decap leakage question, which 2.1.1 closes.
+  passed a bad input, the unchecked ``reg_irq`` cycle and the decap leakage
+  question, which 2.1.1 closes. It also adds the re-dwell case at the edges
+  of a 32-tap window that the open items of 2.0 ask for.
+* The open items of 1.1 still hold for the 1.1 layout, which 2.1.1 signs off
+  again, except the chain comparison, which now traces the chains in the DEF
+  that sign-off read (the run record "Hand-off views of the four layouts",
+  section "Run V12").
 * ``CAPTURE_DONE`` is set on ``clk_adc``, so its cycle differs from run to
   run, and the testbench places ``reg_irq`` for that cause only within a
   window of three cycles. The delay of each cause from the engine's own

@@ -468,10 +468,9 @@ maximum-capacitance violations. Runs G1, G2 and P give the flow's own
 extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
 ``signoff.csv`` holds the figures of run V6 for the three configurations
 of 1.0, 1.1 and 2.0 and those of run V8 for ``comino_acq_r21`` and
-``comino_acq_r21_metal``. Of V6's three,
-``comino_acq`` and ``comino_acq_eco1`` (equal to those of V4 and V2, since
-their layouts are the same byte for byte) and ``comino_acq_r2``, which later
-runs are compared with. E1 and R1 are the first sign-off runs of the
+``comino_acq_r21_metal``, and later runs are compared with them. V6's
+figures of ``comino_acq`` and ``comino_acq_eco1`` equal those of V2 and V4,
+since their layouts are the same byte for byte. E1 and R1 are the first sign-off runs of the
 revision 1.1 and 2.0 layouts. Each failed only its record check, because no
 figures of the revision were recorded yet; R1's own clock check also failed
 on two SRAM clock taps (``runs/signoff.rst``). The 2.0 rows give the

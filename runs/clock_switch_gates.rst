@@ -152,7 +152,7 @@ Run K2: revision 2.1
 
 ``make r21-own-checks`` runs the same target on the 2.1 layout (final DEF
 sha256 f7de6fd1c365) with the parasitics of its recorded sign-off run V8.
-It ran on the V8 layouts after commit b50a54f, whose SDF writer counts apart
+It ran on the V8 layouts with the scripts of commit b50a54f, whose SDF writer counts apart
 the reader's complaints about the spare clusters' tie nets: their SPEF
 reaches the spare diodes, which the netlist leaves out like the layout's
 other antenna diodes (83 diodes and 27 tie nets). The first run on V8 had

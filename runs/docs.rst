@@ -127,3 +127,68 @@ placeholders.
 
 The dry run shows that the targets and their inputs exist. It does not show
 that the recipes succeed, which the sign-off runs and CI show.
+
+README of release 2.1.1
+-----------------------
+
+The README was cut from 239 to about 125 lines for release 2.1.1, and the
+full command table, the sign-off rule and the V12 DRC item moved to the
+release notes, section "Release 2.1.1". The short README was then tried on
+a clone of commit d255c54 in a session that had no part in writing it,
+starting from the README alone and following only its pointers. The trial
+had to find how to build and sign off 2.1.1, what is signed off and what is
+open, and compared each open item of the README with the release notes. Only ``make
+check-docs`` was run there (PASS, 310 citations). No build was started from
+the README. Run V12 is the evidence that ``make signoff`` works from a
+clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Found
+     - Change
+   * - "Run V8 signed off revision 2.1", where V8 recorded it and its own
+       scripts failed until later commits
+     - V8 named as the run that recorded the figures
+   * - "The commits after 550b64c change documents and records only",
+       while they add the report excerpt script and its make target
+     - stated in the README and the release notes
+   * - ``make r21-final`` alone fails on an empty build folder, since no
+       rule of it builds the 2.0 layout
+     - ``make r2-final r21-final r21-signoff`` in the README, and the
+       order stated in the release notes
+   * - ``make r21-views`` reads a sign-off run that it does not make
+     - the README names ``make r21-signoff``, which writes the views
+   * - ``$FLOW_HOME``, ``$PDK_ROOT``, ``patch`` and the sign-off command's
+       constraint procedures not described
+     - described
+   * - "about 1 GB" for the build folder, backed by no run
+     - 11 GB, the size of the V12 build folder
+   * - no run time and no pass criterion for ``make signoff``
+     - about an hour, exit 0 with four SIGNOFF PASS lines and only the
+       listed misses
+   * - the 173 ps clock edge read as a violation of the 150 ps limit
+     - the corner of the limit named
+   * - cells added given as 1,054 from V8, where sign-off counts 976
+     - both counts named
+   * - the skew of 0.254 ns is the own clock check's, not sign-off's
+       ``clock_skew_ns`` (0.346 ns over every clock)
+     - the row names the clock check
+   * - "5 root and 45 leaf gates" credited to V12, whose record gives
+       50 gates
+     - 50 gates
+   * - open items of the release notes not in the README: spares by name,
+       scan netlists through their chains, GDS by digest, idle count in
+       total, cause delays, model groups, row F-7, the open items of 1.1
+     - each given a line in the README, and the items of 1.1 chained in
+       the release notes
+   * - the re-dwell item of 2.0 named as an item of 2.1
+     - corrected
+   * - an unfinished sentence in the run table's notes, and an unclear
+       commit of run K2
+     - rewritten
+
+Not changed: the rule that the README's open items take one line each
+leaves their reasons to the release notes, so a reader still needs one hop
+for each reason.
