@@ -418,8 +418,8 @@ RTL patch was not changed by the review.
      - A ``START`` accepted with the FIFO full of the last block's reports is
        right only if ``BUSY`` falls no earlier than the last push.
      - low
-     - ``BUSY`` falls two edges after the last push. The plan and the
-       interface give the edges.
+     - ``BUSY`` falls at least two edges after the last push. The plan and
+       the interface give the edges.
      - backpressure (four reports held, next ``START`` accepted, head keeps
        the old count)
    * - E-8

@@ -461,9 +461,9 @@ of the Comino-ACQ interface, section "Clocks and the clock switch":
 * Never assert ``por_n`` while the register host or the allocator runs on
   ``clk_core_out``, because it stops the clock at once.
 
-A change of ``clk_sel`` takes effect within about three falling edges of each
-source. ``clk_sel`` is synchronized inside on the falling edges of both
-sources, so it needs no timing relation to either.
+``clk_sel`` needs no timing relation to either source. The edges at which a
+change takes effect are given in the Comino-ACQ interface, section "Clocks
+and the clock switch".
 
 Power-up
 ~~~~~~~~
@@ -474,15 +474,15 @@ Power-up
    ``test_mode`` at 0.
 #. Set ``clk_sel`` to a source that runs: 1 for ``clk_tcxo`` while the PLL is
    not yet locked, or 0 for ``clk_pll``.
-#. Release ``por_n``. The selected branch is enabled on the third falling edge
-   of its source, and ``clk_core`` and ``clk_core_out`` start at the next
-   rising edge of that source.
-#. Release ``rst_n``. The core leaves reset at the second rising edge of
-   ``clk_core`` after ``rst_n`` rises. ``reg_ack`` and ``peak_valid`` stay low
-   until then, and a request held across the release is acknowledged at the
-   fourth rising edge.
-#. Release ``adc_rst_n`` once ``clk_adc`` runs. Its synchronizer needs two
-   ``clk_adc`` edges.
+#. Release ``por_n``. ``clk_core`` and ``clk_core_out`` start from the
+   selected source at the edge that the Comino-ACQ interface, section
+   "Clocks and the clock switch", gives.
+#. Release ``rst_n``. The edges at which the core leaves reset and first
+   acknowledges a request are given in the Comino-ACQ interface, section
+   "Resets".
+#. Release ``adc_rst_n`` once ``clk_adc`` runs. The strobe at which the
+   sample counter starts is given in the Comino-ACQ interface, section
+   "Front end and capture".
 #. Read ``STATUS`` before the first change of ``clk_sel``. To move from
    ``clk_tcxo`` to ``clk_pll``, wait until the PLL is locked, set ``clk_sel``
    to 0 and wait for ``STATUS.PLL_ACTIVE``.

@@ -152,10 +152,16 @@ Clocks and the clock switch
 ``clk_core`` runs from ``clk_pll`` while ``clk_sel`` is 0 and from
 ``clk_tcxo`` while it is 1. The switch is glitch-free. A branch is enabled on
 a falling edge of its own source, and only after the other branch has been
-seen off on falling edges of that source. A change of ``clk_sel`` therefore
-takes effect within about three falling edges of each source.
-``STATUS.PLL_ACTIVE`` and ``STATUS.TCXO_ACTIVE`` show which branch is
-enabled.
+seen off on falling edges of that source. ``STATUS.PLL_ACTIVE`` and
+``STATUS.TCXO_ACTIVE`` show which branch is enabled.
+
+After a change of ``clk_sel``, the old branch is disabled on the third
+falling edge of its source, and the new branch is enabled on the third
+falling edge of the new source after that. ``clk_core`` then runs from the
+next rising edge of the new source. Each count starts at the first falling
+edge that meets the setup time of the switch's synchronizers, so a change
+just before a falling edge can move either by one edge. ``clk_sel`` needs no
+timing relation to either source.
 
 You must keep to these rules:
 
@@ -262,14 +268,28 @@ After ``adc_rst_n``:
   with ``USE_HELD`` is then refused until a new capture ends.
 * A capture that was under way is aborted, and it is requested again once
   the capture domain is out of reset and the event is acknowledged.
-* A search block that still has a capture to take, or whose capture was
-  under way, restarts from its first snapshot once the capture domain is out
-  of reset, because the sample counter has lost its phase. The restart
-  empties the best-peak list and always captures, whatever ``CTRL.USE_HELD``
-  said. It is not a new ``START``, so the block count does not step.
-* A search whose remaining passes all replay the held snapshot goes on
-  unchanged, because the snapshot memory is not written. Its reports equal
-  those of an undisturbed run.
+  ``CAPTURING`` stays 1 until the capture requested again ends.
+* A search block restarts from its first snapshot, because the sample
+  counter has lost its phase, if the core sees the event while the block
+  takes or waits for a capture, at any time in the search snapshots of a
+  block with ``NC_COUNT`` above 1, or in a re-dwell snapshot other than the
+  last. It restarts in the last search snapshot too, even where the list
+  then ends empty and no capture would follow. The restart takes place once
+  the passes under way have ended. It empties the best-peak list and always captures, whatever
+  ``CTRL.USE_HELD`` said, and its capture waits until the capture domain is
+  out of reset. It is not a new ``START``, so the block count does not step.
+* A block that sees the event at any other time (after its capture in a
+  block with ``NC_COUNT`` at 1, after the capture of its last re-dwell
+  snapshot, or while its reports are judged) goes on unchanged, because its remaining passes replay the held snapshot and
+  the snapshot memory is not written. Its reports equal those of an
+  undisturbed run.
+* A block with ``NC_COUNT`` above 1 whose list is empty after its last
+  search pass, and which ends at the edge at which the core sees the event,
+  keeps the restart for the next ``START``. ``IRQ_STATUS.DONE`` and
+  ``IRQ_STATUS.SNAP_LOST`` are then set by the same edge. The next block
+  restarts once before its first pass and captures its first snapshot even
+  with ``USE_HELD`` set. This is a fault of the RTL, listed in the
+  Comino-ACQ release notes, section "Open items of 2.1.1".
 * A capture-domain reset that begins before the core has seen the previous
   event end, a few ``clk_adc`` and ``clk_core`` cycles after its release, can
   be merged with it into one event. The core takes no capture between the
@@ -300,16 +320,40 @@ strobe in every cycle, which the short test runs use.
      - -3
 
 A sample counter in the capture domain counts every strobe modulo 16,368,
-whether or not a capture is under way. It is 0 at the first strobe after
-``adc_rst_n`` is released. Every capture starts at a strobe on which the
-counter is 0, so every snapshot taken between two capture-domain resets
-starts at the same code phase of a periodic signal. A capture stores
+whether or not a capture is under way. Strobes at the first two rising edges
+of ``clk_adc`` after ``adc_rst_n`` rises are ignored, and the counter is 0 at
+the first strobe sampled from the third edge on. The count starts at the
+first edge that meets the recovery time of the capture domain's reset
+synchronizer, so a release just before a rising edge can move it by one
+edge. Every capture starts at a strobe on which the counter is 0, so every
+snapshot taken between two capture-domain resets starts at the same code
+phase of a periodic signal. A capture stores
 ``SNAP_LEN`` words of 8 consecutive strobed samples. Sample ``n`` of the
 snapshot sits in word ``n / 8``, at bits ``4 * (n mod 8) + 3`` down to
 ``4 * (n mod 8)``, as ``{fe_i, fe_q}``.
 
 A capture takes ``8 * SNAP_LEN`` strobes after its start, plus up to 16,368
 strobes of wait for the counter to reach 0.
+
+The request of a capture passes to ``clk_adc`` and its end passes back to
+``clk_core``, as follows:
+
+* The request rises one ``clk_core`` cycle after ``CAPTURING``. Right after
+  a capture, it waits until the capture side is idle again, which takes
+  three ``clk_adc`` edges after ``CAPTURING`` falls, and then rises at the
+  third ``clk_core`` edge after the third of them. After a capture-domain
+  reset it rises at the third ``clk_core`` edge after the capture side
+  clears the event, which it does at the fifth ``clk_adc`` edge after
+  ``adc_rst_n`` rises once the core has acknowledged the event.
+* The capture takes the first strobe at counter 0 sampled from the third
+  rising edge of ``clk_adc`` after the request rises.
+* ``CAPTURING`` falls, and ``SNAP_VALID`` rises, at the third ``clk_core``
+  edge after the second ``clk_adc`` edge that follows the last strobe.
+
+Each crossing can add one edge of the receiving clock. A capture requested
+again after a capture-domain reset is therefore armed after the first
+counter 0, and with a strobe in every fourth cycle it starts 16,368 strobes
+later.
 
 Register port
 -------------
@@ -319,10 +363,10 @@ and holds them until ``reg_ack``. ``reg_ack`` is high for exactly one cycle,
 and ``reg_rdata`` carries the read data in that cycle and is zero in every
 other cycle. A register access is acknowledged in the second cycle after
 ``reg_req`` is first sampled high. A ``MEM_DATA`` access is acknowledged
-within 56 cycles (TAPS + 24). The port ignores ``reg_req`` in the cycle
-after ``reg_ack``, because the host sees the acknowledge only at that edge,
-so each request is served once. The host may raise the next request in that
-cycle.
+within 56 cycles (TAPS + 24) of the edge that first samples ``reg_req`` high.
+The port ignores ``reg_req`` in the cycle after ``reg_ack``, because the host
+sees the acknowledge only at that edge, so each request is served once. The
+host may raise the next request in that cycle.
 
 Reads of undefined addresses (0x13 to 0xFF) return zero. Writes to them and
 to read-only registers are acknowledged and have no effect.
@@ -440,7 +484,9 @@ Addresses are word addresses on ``reg_addr``.
      - ``STEPPING``
      - RO
      - 0x0000_0001, fixed
-     - [3:0] ``STEPPING``, the mask set, [31:4] read 0
+     - [3:0] ``STEPPING``, the mask set
+
+Bits that no field names read 0, and writes to them are ignored.
 
 ``ID`` [15:8] is the interface revision. It reads 0x02 from revision 1.1 on,
 when the block count was added. Revision 2.0 changed only the tap count and
@@ -520,29 +566,41 @@ value leaves it as it is.
 
 ``STATUS.CODE_BANK`` is the code bank that the search reads, and the host
 loads the other bank. ``STATUS.PS_BANK`` is the partial-sum bank that the
-host reads. ``STATUS.SNAPSHOT`` and ``STATUS.BIN`` give the snapshot and bin
-of the pass under way (0 to 15 for ``BIN``), and ``STATUS.CANDIDATES`` the
-entries of the best-peak list. Between the snapshots of a block,
-``STATUS.SNAPSHOT`` already gives the next snapshot one cycle before
-``CAPTURING`` rises for its capture, while ``STATUS.BIN`` still gives the
-last bin of the snapshot before. To wait for a snapshot's passes, you should
+host reads. ``STATUS.FIFO_LEVEL`` counts the reports in the peak FIFO, 0 to
+4, the one offered on ``peak_data`` included, each from its push until the
+allocator takes it. ``STATUS.CANDIDATES`` gives the entries of the
+best-peak list, and ``STATUS.BLOCK`` the block count (see Block count).
+
+``STATUS.SNAPSHOT`` and ``STATUS.BIN`` give the snapshot and bin of the pass
+under way (0 to 15 for ``BIN``). ``BIN`` changes only when a pass starts, so
+it keeps the bin of the last pass between passes and after a block (0 after
+``rst_n``). From ``START`` to the first pass of a block ``SNAPSHOT`` reads 0,
+and ``BIN`` can lie above the new ``BIN_COUNT - 1``. In re-dwell
+``SNAPSHOT`` counts the re-dwell snapshots from 0, and ``BIN`` gives the bin
+of the candidate under test. When a capture-domain reset restarts a block,
+``SNAPSHOT`` becomes 0 once the passes under way have ended. After a block
+it keeps its last value until the next ``START``. Between the snapshots of
+a block, ``SNAPSHOT`` already gives the next snapshot one cycle before
+``CAPTURING`` rises for its capture, while ``BIN`` still gives the last bin
+of the snapshot before. To wait for a snapshot's passes, you should
 therefore wait for ``CAPTURING`` to rise and fall, or for ``SNAP_VALID``,
-rather than for ``SNAPSHOT`` and ``BIN`` alone. ``STATUS.BLOCK`` is the block
-count (see Block count).
+rather than for ``SNAPSHOT`` and ``BIN`` alone.
 
 Commands
 ~~~~~~~~
 
 A write to ``CTRL`` with ``START`` set starts a search block, whatever
 ``CAPTURE`` says in the same write. With ``CAPTURE`` set and ``START`` clear
-it starts a standalone capture. A command is refused, with
+it starts a standalone capture. A ``CTRL`` write with neither ``START`` nor
+``CAPTURE`` set has no effect. A command is refused, with
 ``IRQ_STATUS.CMD_ERROR`` set and nothing else changed, when:
 
 * ``BUSY`` or ``CAPTURING`` is 1 (a ``START`` during a search, or a capture
   during replay),
 * ``SNAP_LEN`` is 0 or above 2046, ``NC_COUNT`` is 0, ``BIN_COUNT`` is 0 or
   above 16 (BINS_MAX), or ``WINDOW`` is above 16,367,
-* ``USE_HELD`` is set and ``SNAP_VALID`` is 0.
+* ``USE_HELD`` is set and ``SNAP_VALID`` is 0, for ``CAPTURE`` as for
+  ``START``.
 
 ``BIN_COUNT`` has six bits, so a write of 17 to 63 outside a search is
 stored and reads back. While it holds such a value, every ``START`` and every
@@ -551,7 +609,8 @@ stored and reads back. While it holds such a value, every ``START`` and every
 A standalone capture sets ``CAPTURING`` at once, and ``CAPTURING`` stays 1
 while the request waits for the capture side to return to idle and for the
 counter to reach 0. When the capture ends it sets ``SNAP_VALID`` and
-``IRQ_STATUS.CAPTURE_DONE``.
+``IRQ_STATUS.CAPTURE_DONE``. A block's own captures do not set
+``CAPTURE_DONE``.
 
 Memory access
 ~~~~~~~~~~~~~
@@ -566,8 +625,8 @@ Memory access
      - Access
    * - 0
      - code, the bank that the search does not read
-     - [7:0] word
-     - [15:0] chips 16w to 16w + 15, chip 16w in bit 0
+     - [7:0] word, [9:8] ignored
+     - [15:0] chips 16w to 16w + 15, chip 16w in bit 0, [31:16] read 0
      - RW
    * - 1
      - partial sums, bank ``PS_BANK``
@@ -576,7 +635,7 @@ Memory access
      - RO
    * - 2
      - non-coherent sums
-     - [8:0] cell
+     - [8:0] cell, [9] ignored
      - [31:0] sum
      - RO
    * - 3
@@ -585,9 +644,11 @@ Memory access
      - reads 0
      - RO
 
-Writes to a read-only region are acknowledged, have no effect and set
-``IRQ_STATUS.CMD_ERROR``. ``INDEX`` wraps at 1,024. The cell of each bin and
-tap is given under Search block.
+Writes to a read-only region are acknowledged, have no effect on the memory
+and set ``IRQ_STATUS.CMD_ERROR``. ``INDEX`` wraps at 1,024. Region 0 stores
+all 16 bits of every word, word 255 included, although the search ignores
+bits 15:12 of that word. The cell of each bin and tap is given under Search
+block.
 
 Stepping
 ~~~~~~~~
@@ -784,7 +845,12 @@ held last snapshot and then ``NC_COUNT - 1`` new captures. In each snapshot
 every candidate, in list order, gets one re-dwell pass at its bin with
 window ``(phase - 16) mod 16368`` (``TAPS / 2`` below the phase), so the
 candidate sits at tap 16. A re-dwell pass writes neither the partial sums
-nor the non-coherent sums. The metrics of taps 14 to 18 (``TAPS / 2 - 2`` to
+nor the non-coherent sums, and re-dwell snapshots do not swap the
+partial-sum banks. After a block without a restart, ``PS_BANK`` is therefore
+its value at ``START`` toggled ``NC_COUNT`` times. A restart does not undo
+the swaps of the search snapshots that ended before it, so each of them
+adds one toggle. A block whose best-peak list is empty after its last search
+pass takes no re-dwell capture and ends there. The metrics of taps 14 to 18 (``TAPS / 2 - 2`` to
 ``TAPS / 2 + 2``) are added, with 32-bit saturation, into five sums ``S0``
 to ``S4`` of the candidate.
 
@@ -795,8 +861,8 @@ A candidate is reported when its centre sum ``S2``
 * and ``S0`` and ``S4``, the cells half a chip either side, are each at most
   ``S2 >> SIDE_SHIFT``.
 
-Reports leave in list order. Then ``BUSY`` falls and ``IRQ_STATUS.DONE`` is
-set, once every report is in the peak FIFO.
+Reports leave in list order. Once every report is in the peak FIFO,
+``BUSY`` falls, and ``IRQ_STATUS.DONE`` is set one edge later.
 
 Peak report link
 ----------------
@@ -827,9 +893,10 @@ with it. Each report pushed sets ``IRQ_STATUS.REPORT``.
      - block count of the report
 
 The block count lets the channel allocator tell the reports of one search
-block from those of the next. A ``START`` is accepted as soon as the last
-report of a block is in the peak FIFO, so reports of block N can still wait
-in the FIFO, or in the allocator's own queue, when block N + 1 starts.
+block from those of the next. A ``START`` is accepted once ``BUSY`` has
+fallen, which needs the last report of a block only in the peak FIFO, so
+reports of block N can still wait in the FIFO, or in the allocator's own
+queue, when block N + 1 starts.
 
 Block count
 ~~~~~~~~~~~
@@ -862,7 +929,8 @@ it reaches ``peak_data``, so none takes a tag by another way.
 ``peak_data`` is zero in every cycle in which ``peak_valid`` is low, bits
 63:61 included.
 
-``BUSY`` falls two edges after the last report of a block is pushed, and a
+``BUSY`` falls at least two edges after the last report of a block is
+pushed (exactly two when the last candidate of the list is reported), and a
 ``START`` is refused while ``BUSY`` is 1. Every report of block N therefore
 carries block N's count, even when it leaves after block N + 1 has started,
 and even when the FIFO is full of block N's reports at that ``START``. A
@@ -908,11 +976,11 @@ Requests that meet
    * - Host read of partial sums during a search
      - Served at once from bank ``PS_BANK``, in any order with the search's
        writes to the other bank. The banks swap after the last pass of each
-       snapshot, and an access after the swap reads the newer sums.
+       search snapshot, and an access after the swap reads the newer sums.
    * - Host read of non-coherent sums during a dump
      - The non-coherent read-modify-write goes first. The host read is
-       served in the first cycle that the dump leaves the memory free, within
-       56 cycles (TAPS + 24).
+       served in the first cycle that the dump leaves the memory free, and
+       acknowledged within the bound given under Register port.
    * - Peak FIFO full at a report
      - The report waits, and ``DONE`` with it. No report is lost.
    * - ``START`` during a search, ``CAPTURE`` during a capture or a search

@@ -144,13 +144,15 @@ reads it. ``acq_report`` takes ``block_count`` into bits 63:61 of each FIFO
 entry at the push, in place of the report word's bits 63:61, and
 ``comino_acq`` wires it from ``acq_regs`` to ``acq_report``. The scheduler
 raises ``busy_q`` on the edge after ``start_q``, and its restart after a
-capture-domain reset event does not pass through ``start_q``. ``busy_q`` falls
-two edges after the last push of a block (the push, ``judge_done`` from
-``acq_validate``, then ``busy_q``), so no ``START`` can step the count while a
-report of the block is still to be pushed. Nothing reads ``acq_validate``'s
-report bits 63:61, so synthesis removes those three flops as dead logic. What
-the host and the allocator see of the count is given in the
-Comino-ACQ interface, section "Block count".
+capture-domain reset event does not pass through ``start_q``. After the last
+push of a block, ``acq_validate`` takes two edges (compare, then decide) for
+each later entry of the list that it does not report, then raises
+``judge_done``, and ``busy_q`` falls at the next edge. ``busy_q`` therefore
+falls at least two edges after the last push, so no ``START`` can step the
+count while a report of the block is still to be pushed. Nothing reads
+``acq_validate``'s report bits 63:61, so synthesis removes those three flops
+as dead logic. What the host and the allocator see of the count is given in
+the Comino-ACQ interface, section "Block count".
 
 Tap count
 ---------

@@ -189,6 +189,14 @@ Open items of 2.1.1
   window of three cycles. The delay of each cause from the engine's own
   event (a report push, the end of a search, ``adc_rst_n``) is not checked,
   since the interface gives none.
+* A capture-domain reset event that the core sees at the edge at which a
+  block with ``NC_COUNT`` above 1 ends with an empty list leaves the block's
+  restart pending. The next ``START`` then restarts once and captures its
+  first snapshot even with ``USE_HELD`` set (the Comino-ACQ interface,
+  section "Resets"). The fault lies in the scheduler of every revision, and
+  2.1.1 does not change the RTL. It was seen in run D2, whose probe test is
+  not part of the testbench (the run record "Document check", section
+  "Interface of release 2.1.1"). No committed test covers the case.
 * Mutant ``u_clock_switch.pll_por_meta_q`` stuck at 1 still survives. It
   changes ``pll_por_q`` only between the first two falling edges of
   ``clk_pll`` after ``por_n``, while the select still holds its reset value,

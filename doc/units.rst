@@ -486,10 +486,10 @@ The scheduler raises ``cap_req`` only while the synchronized ``cap_ack``,
 ``cap_busy`` and ``cap_lost`` are 0, and acts on ``cap_ack`` only while
 ``cap_req`` is high. A rise of the synchronized ``cap_lost`` is the
 capture-domain reset event. On it the scheduler drops ``cap_req``, clears
-``SNAP_VALID``, sets ``SNAP_LOST``, restarts a block that still has a
-capture ahead, and requests the capture again once ``cap_lost`` and
-``cap_busy`` are low. ``snap_len_changed`` from ``acq_regs`` also clears
-``SNAP_VALID``.
+``SNAP_VALID``, sets ``SNAP_LOST``, restarts a block in the cases that the
+Comino-ACQ interface, section "Resets", gives (``capture_ahead``), and
+requests the capture again once ``cap_lost`` and ``cap_busy`` are low.
+``snap_len_changed`` from ``acq_regs`` also clears ``SNAP_VALID``.
 
 SRAM wrappers
 -------------

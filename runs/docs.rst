@@ -192,3 +192,68 @@ clean clone.
 Not changed: the rule that the README's open items take one line each
 leaves their reasons to the release notes, so a reader still needs one hop
 for each reason.
+
+Interface of release 2.1.1
+--------------------------
+
+The Comino-ACQ interface was read against the RTL of 2.1 for rules that it
+left open, gave in two ways or gave wrongly. Fifteen such points were
+found. Each was settled from the RTL, which did not change, and the
+interface now gives each rule once. The integration notes, the plan and the
+units document point to it where they had repeated a rule.
+
+Two runs in the simulator checked the new rules on copies of the 2.1
+sources of commit ecefc50. Their scratch testbenches and probes are not part
+of the repository or of CI.
+
+* Run D1 measured the edge counts of the sample counter, the capture
+  crossing and the clock switch in a small testbench of its own, in 60 runs
+  with clock periods of 8.334, 38.46 and 61.09 ns and five sets of clock
+  phases (one with ``clk_core`` on ``clk_tcxo``, one with periods of 8.6,
+  39.4 and 58.222 ns). Every count was as the interface now gives it, and
+  none depended on the phases. The cases one edge later, where an edge
+  misses a synchronizer's setup or recovery time, cannot show in a
+  zero-delay simulation and rest on reading the RTL.
+* Run D2 ran the 12 runs of the testbench with print-only probes added to a
+  copy of the RTL, and all passed. It added three scratch tests and two
+  scratch cases, one whose best-peak list stays empty and one in which only
+  the first of four candidates is reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Point
+     - Settled by
+   * - ``CTRL`` write with neither ``START`` nor ``CAPTURE``, ``CAPTURE``
+       with ``USE_HELD``, bits that no field names, ``CAPTURE_DONE`` only
+       from a standalone capture, memory indices and bits, origin of the
+       ``MEM_DATA`` bound
+     - reading ``acq_regs``, ``acq_scheduler``, ``acq_replica`` and
+       ``acq_metric``
+   * - ``FIFO_LEVEL``, ``SNAPSHOT`` and ``BIN`` outside the passes, no
+       re-dwell after an empty list, ``PS_BANK`` toggles, ``DONE`` one edge
+       after ``BUSY``
+     - D2, and reading for a restart in re-dwell
+   * - ``BUSY`` falls 2 + 2k edges after the last push, where k is the
+       number of list entries after the last one reported
+     - D2 for k of 0, 1 and 3, reading for k of 2
+   * - ``CAPTURING`` through an aborted capture, origin of the sample
+       counter, crossing times of a capture, edge counts of the clock switch
+     - D1, and reading for the later snapshots of a block
+
+Two more points came out of run D2:
+
+* The interface said that a block restarts after a capture-domain reset
+  only when it still has a capture to take. The RTL restarts a block with
+  ``NC_COUNT`` above 1 at any time in its search snapshots, the last one
+  included, even where the list then ends empty. The interface, section
+  "Resets", now gives the cases as the RTL has them.
+* An event that the core sees at the edge at which such a block ends with an
+  empty list leaves the restart pending, and the next ``START`` then
+  captures its first snapshot even with ``USE_HELD`` set. D2 placed the
+  event at six successive edges around the end of a block, and one of them
+  showed the fault. With the event one edge earlier the block restarted at
+  once, and one edge later nothing followed.
+  The fault is listed in the release notes, section "Open items of 2.1.1",
+  and no committed test covers it.
