@@ -159,9 +159,10 @@ After a change of ``clk_sel``, the old branch is disabled on the third
 falling edge of its source, and the new branch is enabled on the third
 falling edge of the new source after that. ``clk_core`` then runs from the
 next rising edge of the new source. Each count starts at the first falling
-edge that meets the setup time of the switch's synchronizers, so a change
-just before a falling edge can move either by one edge. ``clk_sel`` needs no
-timing relation to either source.
+edge that meets the setup time of the switch's synchronizers. A change of
+``clk_sel`` just before a falling edge of the old source, or the disable of
+the old branch just before a falling edge of the new source, can therefore
+move a count by one edge.
 
 You must keep to these rules:
 
@@ -254,11 +255,11 @@ capture domain at the third rising edge of ``clk_core`` after ``rst_n``
 rises, as it does a request, so ``SNAP_LOST`` is not set for a
 capture-domain reset that began before that edge.
 
-A capture requested after ``rst_n``, or right after a capture ends, waits
-until the capture side has seen the request low and returned to idle.
-``CAPTURE_DONE`` and ``SNAP_VALID`` follow only a capture that started after
-its request, so a short ``rst_n`` in mid-capture never hands the capture
-from before the reset to the next request.
+A capture requested after ``rst_n`` waits until the capture side has seen
+the request low and returned to idle (Front end and capture gives the
+edges). ``CAPTURE_DONE`` and ``SNAP_VALID`` follow only a capture that
+started after its request, so a short ``rst_n`` in mid-capture never hands
+the capture from before the reset to the next request.
 
 After ``adc_rst_n``:
 
@@ -273,23 +274,33 @@ After ``adc_rst_n``:
   counter has lost its phase, if the core sees the event while the block
   takes or waits for a capture, at any time in the search snapshots of a
   block with ``NC_COUNT`` above 1, or in a re-dwell snapshot other than the
-  last. It restarts in the last search snapshot too, even where the list
-  then ends empty and no capture would follow. The restart takes place once
-  the passes under way have ended. It empties the best-peak list and always captures, whatever
-  ``CTRL.USE_HELD`` said, and its capture waits until the capture domain is
-  out of reset. It is not a new ``START``, so the block count does not step.
-* A block that sees the event at any other time (after its capture in a
-  block with ``NC_COUNT`` at 1, after the capture of its last re-dwell
-  snapshot, or while its reports are judged) goes on unchanged, because its remaining passes replay the held snapshot and
-  the snapshot memory is not written. Its reports equal those of an
-  undisturbed run.
-* A block with ``NC_COUNT`` above 1 whose list is empty after its last
-  search pass, and which ends at the edge at which the core sees the event,
-  keeps the restart for the next ``START``. ``IRQ_STATUS.DONE`` and
-  ``IRQ_STATUS.SNAP_LOST`` are then set by the same edge. The next block
-  restarts once before its first pass and captures its first snapshot even
-  with ``USE_HELD`` set. This is a fault of the RTL, listed in the
-  Comino-ACQ release notes, section "Open items of 2.1.1".
+  last. With ``NC_COUNT`` above 1 this includes the last search snapshot,
+  even where the list then ends empty. The restart takes place once the
+  passes under way have ended. It empties the best-peak list and always
+  captures, whatever ``CTRL.USE_HELD`` said. It is not a new ``START``, so
+  the block count does not step.
+* A block that sees the event at any other time goes on unchanged: with
+  ``NC_COUNT`` at 1, after its capture or at any time if it uses the held
+  snapshot, and with ``NC_COUNT`` above 1, after the capture of its last
+  re-dwell snapshot. Its remaining passes replay the held snapshot, which is
+  not written, so its reports equal those of an undisturbed run.
+* Two cases depart from these rules, and both are faults of the RTL, listed
+  in the Comino-ACQ release notes, section "Open items of 2.1.1":
+
+  * An event that the core sees at the edge that raises ``reg_ack`` for an
+    accepted ``START``, or at the next edge, which raises ``BUSY``, does not
+    restart the block. ``IRQ_STATUS.SNAP_LOST`` is then set at the edge that
+    raises ``BUSY`` or at the next. A block started so with ``USE_HELD`` and
+    ``NC_COUNT`` above 1 searches the snapshot held from before the reset
+    first and new captures after it, which start at another code phase.
+  * A block with ``NC_COUNT`` above 1 whose list is empty after its last
+    search pass, and which ends at the edge at which the core sees the
+    event, keeps the restart for the next ``START``. ``IRQ_STATUS.DONE`` and
+    ``IRQ_STATUS.SNAP_LOST`` are then set together, one edge after ``BUSY``
+    falls. The next block restarts once before its first pass and captures
+    its first snapshot even with ``USE_HELD`` set. ``rst_n`` clears the
+    pending restart.
+
 * A capture-domain reset that begins before the core has seen the previous
   event end, a few ``clk_adc`` and ``clk_core`` cycles after its release, can
   be merged with it into one event. The core takes no capture between the
@@ -327,10 +338,10 @@ first edge that meets the recovery time of the capture domain's reset
 synchronizer, so a release just before a rising edge can move it by one
 edge. Every capture starts at a strobe on which the counter is 0, so every
 snapshot taken between two capture-domain resets starts at the same code
-phase of a periodic signal. A capture stores
-``SNAP_LEN`` words of 8 consecutive strobed samples. Sample ``n`` of the
-snapshot sits in word ``n / 8``, at bits ``4 * (n mod 8) + 3`` down to
-``4 * (n mod 8)``, as ``{fe_i, fe_q}``.
+phase of a periodic signal. A capture stores ``SNAP_LEN`` words of 8
+consecutive strobed samples. Sample ``n`` of the snapshot sits in word
+``n / 8``, at bits ``4 * (n mod 8) + 3`` down to ``4 * (n mod 8)``, as
+``{fe_i, fe_q}``.
 
 A capture takes ``8 * SNAP_LEN`` strobes after its start, plus up to 16,368
 strobes of wait for the counter to reach 0.
@@ -338,22 +349,28 @@ strobes of wait for the counter to reach 0.
 The request of a capture passes to ``clk_adc`` and its end passes back to
 ``clk_core``, as follows:
 
-* The request rises one ``clk_core`` cycle after ``CAPTURING``. Right after
-  a capture, it waits until the capture side is idle again, which takes
-  three ``clk_adc`` edges after ``CAPTURING`` falls, and then rises at the
-  third ``clk_core`` edge after the third of them. After a capture-domain
-  reset it rises at the third ``clk_core`` edge after the capture side
-  clears the event, which it does at the fifth ``clk_adc`` edge after
-  ``adc_rst_n`` rises once the core has acknowledged the event.
+* The request rises one ``clk_core`` cycle after ``CAPTURING`` while the
+  capture side is idle. Otherwise it rises at the third ``clk_core`` edge
+  after the capture side returns to idle, which it does
+
+  * right after a capture, at the third ``clk_adc`` edge after ``CAPTURING``
+    falls,
+  * after ``rst_n``, no earlier than the third ``clk_adc`` edge after
+    ``rst_n`` rises,
+  * after a capture-domain reset, at the third ``clk_adc`` edge after the
+    core acknowledges the event, and no earlier than the fifth ``clk_adc``
+    edge after ``adc_rst_n`` rises. The core acknowledges the event one
+    ``clk_core`` edge before it sets ``IRQ_STATUS.SNAP_LOST``.
+
 * The capture takes the first strobe at counter 0 sampled from the third
   rising edge of ``clk_adc`` after the request rises.
 * ``CAPTURING`` falls, and ``SNAP_VALID`` rises, at the third ``clk_core``
   edge after the second ``clk_adc`` edge that follows the last strobe.
 
 Each crossing can add one edge of the receiving clock. A capture requested
-again after a capture-domain reset is therefore armed after the first
-counter 0, and with a strobe in every fourth cycle it starts 16,368 strobes
-later.
+again after a capture-domain reset is therefore armed only after the first
+counter 0 that follows the release. With a strobe in every fourth cycle it
+starts at the second counter 0, 16,368 strobes after the first.
 
 Register port
 -------------
@@ -393,7 +410,7 @@ Addresses are word addresses on ``reg_addr``.
      - ``CTRL``
      - WO, reads 0
      - 0
-     - [0] ``START``, [1] ``CAPTURE``, [3] ``USE_HELD`` (qualifies ``START``)
+     - [0] ``START``, [1] ``CAPTURE``, [3] ``USE_HELD`` (see Commands)
    * - 0x02
      - ``STATUS``
      - RO
@@ -578,7 +595,7 @@ it keeps the bin of the last pass between passes and after a block (0 after
 and ``BIN`` can lie above the new ``BIN_COUNT - 1``. In re-dwell
 ``SNAPSHOT`` counts the re-dwell snapshots from 0, and ``BIN`` gives the bin
 of the candidate under test. When a capture-domain reset restarts a block,
-``SNAPSHOT`` becomes 0 once the passes under way have ended. After a block
+``SNAPSHOT`` becomes 0 at the restart (see Resets). After a block
 it keeps its last value until the next ``START``. Between the snapshots of
 a block, ``SNAPSHOT`` already gives the next snapshot one cycle before
 ``CAPTURING`` rises for its capture, while ``BIN`` still gives the last bin
@@ -591,8 +608,9 @@ Commands
 
 A write to ``CTRL`` with ``START`` set starts a search block, whatever
 ``CAPTURE`` says in the same write. With ``CAPTURE`` set and ``START`` clear
-it starts a standalone capture. A ``CTRL`` write with neither ``START`` nor
-``CAPTURE`` set has no effect. A command is refused, with
+it starts a standalone capture. ``USE_HELD`` makes a ``START`` search the
+held snapshot first (see Search block). A ``CTRL`` write with neither
+``START`` nor ``CAPTURE`` set has no effect. A command is refused, with
 ``IRQ_STATUS.CMD_ERROR`` set and nothing else changed, when:
 
 * ``BUSY`` or ``CAPTURING`` is 1 (a ``START`` during a search, or a capture
@@ -844,15 +862,17 @@ Each candidate is then dwelled again over ``NC_COUNT`` snapshots, first the
 held last snapshot and then ``NC_COUNT - 1`` new captures. In each snapshot
 every candidate, in list order, gets one re-dwell pass at its bin with
 window ``(phase - 16) mod 16368`` (``TAPS / 2`` below the phase), so the
-candidate sits at tap 16. A re-dwell pass writes neither the partial sums
-nor the non-coherent sums, and re-dwell snapshots do not swap the
-partial-sum banks. After a block without a restart, ``PS_BANK`` is therefore
-its value at ``START`` toggled ``NC_COUNT`` times. A restart does not undo
-the swaps of the search snapshots that ended before it, so each of them
-adds one toggle. A block whose best-peak list is empty after its last search
-pass takes no re-dwell capture and ends there. The metrics of taps 14 to 18 (``TAPS / 2 - 2`` to
-``TAPS / 2 + 2``) are added, with 32-bit saturation, into five sums ``S0``
-to ``S4`` of the candidate.
+candidate sits at tap 16. The metrics of taps 14 to 18 (``TAPS / 2 - 2``
+to ``TAPS / 2 + 2``) are added, with 32-bit saturation, into five sums
+``S0`` to ``S4`` of the candidate.
+
+A re-dwell pass writes neither the partial sums nor the non-coherent sums,
+and re-dwell snapshots do not swap the partial-sum banks. After a block
+without a restart, ``PS_BANK`` is therefore its value at ``START`` toggled
+``NC_COUNT`` times. A restart keeps the swaps of the search snapshots that
+ended before it, and the snapshot in which the core sees the event does not
+swap the banks. A block whose best-peak list is empty after its last search
+pass takes no re-dwell capture and ends there.
 
 A candidate is reported when its centre sum ``S2``
 
@@ -861,8 +881,9 @@ A candidate is reported when its centre sum ``S2``
 * and ``S0`` and ``S4``, the cells half a chip either side, are each at most
   ``S2 >> SIDE_SHIFT``.
 
-Reports leave in list order. Once every report is in the peak FIFO,
-``BUSY`` falls, and ``IRQ_STATUS.DONE`` is set one edge later.
+Reports leave in list order. After the last report is in the peak FIFO,
+``BUSY`` falls (Tags gives the edges from the last push), and
+``IRQ_STATUS.DONE`` is set one edge after ``BUSY`` falls.
 
 Peak report link
 ----------------
@@ -893,10 +914,9 @@ with it. Each report pushed sets ``IRQ_STATUS.REPORT``.
      - block count of the report
 
 The block count lets the channel allocator tell the reports of one search
-block from those of the next. A ``START`` is accepted once ``BUSY`` has
-fallen, which needs the last report of a block only in the peak FIFO, so
-reports of block N can still wait in the FIFO, or in the allocator's own
-queue, when block N + 1 starts.
+block from those of the next. ``BUSY`` falls without waiting for the
+allocator to take the reports, so reports of block N can still wait in the
+FIFO, or in the allocator's own queue, when block N + 1 starts.
 
 Block count
 ~~~~~~~~~~~
@@ -976,7 +996,7 @@ Requests that meet
    * - Host read of partial sums during a search
      - Served at once from bank ``PS_BANK``, in any order with the search's
        writes to the other bank. The banks swap after the last pass of each
-       search snapshot, and an access after the swap reads the newer sums.
+       search snapshot that ends without a restart, and an access after the swap reads the newer sums.
    * - Host read of non-coherent sums during a dump
      - The non-coherent read-modify-write goes first. The host read is
        served in the first cycle that the dump leaves the memory free, and
@@ -1004,8 +1024,10 @@ Requests that meet
        ``CMD_ERROR`` set.
    * - ``CAPTURE`` right after a capture ends, or in the first access after
        ``rst_n``
-     - Accepted. The request waits until the capture side is idle, and the
-       capture starts at the next counter 0.
+     - Accepted unless ``USE_HELD`` is set while ``SNAP_VALID`` is 0, as it
+       is after ``rst_n``. The request waits until the capture side is idle
+       (Front end and capture gives the edges), and the capture starts at the
+       next counter 0.
    * - Capture-domain reset during a search, or while ``clk_core`` is
        stopped by a clock switch
      - As in Resets. The event is held until the core sees it.

@@ -189,14 +189,18 @@ Open items of 2.1.1
   window of three cycles. The delay of each cause from the engine's own
   event (a report push, the end of a search, ``adc_rst_n``) is not checked,
   since the interface gives none.
-* A capture-domain reset event that the core sees at the edge at which a
-  block with ``NC_COUNT`` above 1 ends with an empty list leaves the block's
-  restart pending. The next ``START`` then restarts once and captures its
-  first snapshot even with ``USE_HELD`` set (the Comino-ACQ interface,
-  section "Resets"). The fault lies in the scheduler of every revision, and
-  2.1.1 does not change the RTL. It was seen in run D2, whose probe test is
-  not part of the testbench (the run record "Document check", section
-  "Interface of release 2.1.1"). No committed test covers the case.
+* Two faults of the scheduler at a capture-domain reset, both with
+  ``NC_COUNT`` above 1, are given in the Comino-ACQ interface, section
+  "Resets". An event that the core sees at the edge at which a block ends
+  with an empty list leaves the restart pending, so the next ``START``
+  captures its first snapshot even with ``USE_HELD`` set (run D2). An event
+  that the core sees at the edge that acknowledges an accepted ``START``, or
+  at the next, does not restart the block, so a block started with
+  ``USE_HELD`` mixes the snapshot held from before the reset with captures
+  after it (run D3). The scheduler is the same in every revision, and 2.1.1
+  does not change the RTL. Runs D2 and D3 used scratch tests that are not
+  part of the testbench (the run record "Document check", section
+  "Interface of release 2.1.1"), and no committed test covers either case.
 * Mutant ``u_clock_switch.pll_por_meta_q`` stuck at 1 still survives. It
   changes ``pll_por_q`` only between the first two falling edges of
   ``clk_pll`` after ``por_n``, while the select still holds its reset value,

@@ -199,10 +199,10 @@ Interface of release 2.1.1
 The Comino-ACQ interface was read against the RTL of 2.1 for rules that it
 left open, gave in two ways or gave wrongly. Fifteen such points were
 found. Each was settled from the RTL, which did not change, and the
-interface now gives each rule once. The integration notes, the plan and the
+interface now gives each of these rules once. The integration notes, the plan and the
 units document point to it where they had repeated a rule.
 
-Two runs in the simulator checked the new rules on copies of the 2.1
+Three runs in the simulator checked the new rules on copies of the 2.1
 sources of commit ecefc50. Their scratch testbenches and probes are not part
 of the repository or of CI.
 
@@ -218,6 +218,10 @@ of the repository or of CI.
   copy of the RTL, and all passed. It added three scratch tests and two
   scratch cases, one whose best-peak list stays empty and one in which only
   the first of four candidates is reported.
+* Run D3 read the changed interface against the RTL once more and placed a
+  capture-domain reset at four edges around an accepted ``START`` with
+  ``USE_HELD``, in a small testbench of its own with ``SNAP_LEN`` at 1,
+  ``NC_COUNT`` at 2 and ``BIN_COUNT`` at 1.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +244,10 @@ of the repository or of CI.
      - D2 for k of 0, 1 and 3, reading for k of 2
    * - ``CAPTURING`` through an aborted capture, origin of the sample
        counter, crossing times of a capture, edge counts of the clock switch
-     - D1, and reading for the later snapshots of a block
+     - D1, and reading for the later snapshots of a block and for the
+       request after ``rst_n``
 
-Two more points came out of run D2:
+Three more points came out of runs D2 and D3:
 
 * The interface said that a block restarts after a capture-domain reset
   only when it still has a capture to take. The RTL restarts a block with
@@ -257,3 +262,16 @@ Two more points came out of run D2:
   once, and one edge later nothing followed.
   The fault is listed in the release notes, section "Open items of 2.1.1",
   and no committed test covers it.
+* An event that the core sees at the edge that acknowledges an accepted
+  ``START``, or at the next edge, does not restart the block, because the
+  scheduler arms a restart only while ``BUSY`` is 1. In D3 the event one
+  edge before the acknowledge got the ``START`` refused, the two edges
+  above gave a block with one capture, taken after its held first snapshot,
+  and one edge later gave a restart with two captures. The fault is listed
+  with the one above, and no committed test covers it.
+
+Run D3 also found sentences of the first change that were ambiguous or
+gave a rule twice (the restart cases, the crossing after a capture-domain
+reset, ``USE_HELD`` with ``CAPTURE`` in the register table and in Requests
+that meet, the bank swap at a restart, the order of the last push and
+``BUSY``), and these were rewritten.
