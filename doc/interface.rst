@@ -589,9 +589,9 @@ allocator takes it. ``STATUS.CANDIDATES`` gives the entries of the
 best-peak list, and ``STATUS.BLOCK`` the block count (see Block count).
 
 ``STATUS.SNAPSHOT`` and ``STATUS.BIN`` give the snapshot and bin of the pass
-under way (0 to 15 for ``BIN``). ``BIN`` changes only when a pass starts, so
-it keeps the bin of the last pass between passes and after a block (0 after
-``rst_n``). From ``START`` to the first pass of a block ``SNAPSHOT`` reads 0,
+under way (0 to 15 for ``BIN``). ``BIN`` takes the bin of a pass at the edge
+at which ``PASS_COUNT`` steps for that pass, so it keeps the bin of the last
+pass between passes and after a block (0 after ``rst_n``). From ``START`` to the first pass of a block ``SNAPSHOT`` reads 0,
 and ``BIN`` can lie above the new ``BIN_COUNT - 1``. In re-dwell
 ``SNAPSHOT`` counts the re-dwell snapshots from 0, and ``BIN`` gives the bin
 of the candidate under test. When a capture-domain reset restarts a block,
@@ -820,7 +820,10 @@ count and sets ``BUSY``. For each snapshot ``s`` from 0 to ``NC_COUNT - 1``:
    The metric goes to the same cell of the non-coherent sums. It is written
    for ``s = 0`` and added with 32-bit saturation for later snapshots.
 3. After the last pass of the snapshot the partial-sum banks swap, so the
-   host reads the sums of the snapshot just finished.
+   host reads the sums of the snapshot just finished. A swap due at the edge
+   at which the core sees a capture-domain reset event that restarts the
+   block still takes place, and no later swap takes place until the restart
+   (see Resets).
 
 With ``BIN_COUNT`` at 16 a block writes all 512 cells of each memory. Cells
 from ``32 * BIN_COUNT`` up are not written by the block. You reach the cells
@@ -869,10 +872,8 @@ to ``TAPS / 2 + 2``) are added, with 32-bit saturation, into five sums
 A re-dwell pass writes neither the partial sums nor the non-coherent sums,
 and re-dwell snapshots do not swap the partial-sum banks. After a block
 without a restart, ``PS_BANK`` is therefore its value at ``START`` toggled
-``NC_COUNT`` times. A restart keeps the swaps of the search snapshots that
-ended before it, and the snapshot in which the core sees the event does not
-swap the banks. A block whose best-peak list is empty after its last search
-pass takes no re-dwell capture and ends there.
+``NC_COUNT`` times. A block whose best-peak list is empty after its last
+search pass takes no re-dwell capture and ends there.
 
 A candidate is reported when its centre sum ``S2``
 
@@ -914,9 +915,10 @@ with it. Each report pushed sets ``IRQ_STATUS.REPORT``.
      - block count of the report
 
 The block count lets the channel allocator tell the reports of one search
-block from those of the next. ``BUSY`` falls without waiting for the
-allocator to take the reports, so reports of block N can still wait in the
-FIFO, or in the allocator's own queue, when block N + 1 starts.
+block from those of the next. ``BUSY`` falls after the last report of a
+block is in the peak FIFO (see Tags), and does not wait for the allocator
+to take it, so reports of block N can still wait in the FIFO, or in the
+allocator's own queue, when block N + 1 starts.
 
 Block count
 ~~~~~~~~~~~
@@ -996,7 +998,8 @@ Requests that meet
    * - Host read of partial sums during a search
      - Served at once from bank ``PS_BANK``, in any order with the search's
        writes to the other bank. The banks swap after the last pass of each
-       search snapshot that ends without a restart, and an access after the swap reads the newer sums.
+       search snapshot, as Search block gives, and an access after the swap
+       reads the newer sums.
    * - Host read of non-coherent sums during a dump
      - The non-coherent read-modify-write goes first. The host read is
        served in the first cycle that the dump leaves the memory free, and

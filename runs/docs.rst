@@ -275,3 +275,9 @@ gave a rule twice (the restart cases, the crossing after a capture-domain
 reset, ``USE_HELD`` with ``CAPTURE`` in the register table and in Requests
 that meet, the bank swap at a restart, the order of the last push and
 ``BUSY``), and these were rewritten.
+
+A third reading of the interface against the RTL, without a simulation,
+found three more sentences that could be read two ways (the swap at the
+edge at which the core sees the event, ``BUSY`` with a full FIFO, and the
+edge at which ``BIN`` changes), and these were made exact. It found no
+wrong edge count and confirmed both faults by reading.
