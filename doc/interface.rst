@@ -355,8 +355,10 @@ The request of a capture passes to ``clk_adc`` and its end passes back to
 
   * right after a capture, at the third ``clk_adc`` edge after ``CAPTURING``
     falls,
-  * after ``rst_n``, no earlier than the third ``clk_adc`` edge after
-    ``rst_n`` rises,
+  * after ``rst_n``, at the third ``clk_adc`` edge after ``rst_n`` rises,
+    one edge later if the release misses the recovery time of its
+    synchronizer, and as after a capture-domain reset while the core has
+    still to acknowledge an event,
   * after a capture-domain reset, at the third ``clk_adc`` edge after the
     core acknowledges the event, and no earlier than the fifth ``clk_adc``
     edge after ``adc_rst_n`` rises. The core acknowledges the event one

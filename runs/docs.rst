@@ -281,3 +281,17 @@ found three more sentences that could be read two ways (the swap at the
 edge at which the core sees the event, ``BUSY`` with a full FIFO, and the
 edge at which ``BIN`` changes), and these were made exact. It found no
 wrong edge count and confirmed both faults by reading.
+
+A fourth reading, of the return of the capture side to idle after
+``rst_n``, replaced "no earlier than the third ``clk_adc`` edge" by the
+edge itself. The capture side's busy level is set by ``rst_n`` through a
+two-flop synchronizer on ``clk_adc`` (``u_core_capture_reset_sync``), so it
+is held at 1 through the first two ``clk_adc`` edges after the release and
+takes its own next state from the third, or from the fourth where the
+release misses the synchronizer's recovery time. A capture cut by ``rst_n``
+has its request low from the fall of ``rst_n``, and the capture side's
+request synchronizer has seen it low by the second of those edges, so the
+armed, capturing, finishing and acknowledge terms are all 0 at the third.
+Only the term of a capture-domain reset event can then hold the level,
+until the core's acknowledge is seen. This was read from the RTL of 2.1
+and not simulated.
