@@ -4,11 +4,11 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/comino_acq.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: report-figures signoff-releases signoff-r2-lane r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean check-docs
+.PHONY: report-figures signoff-releases signoff-r2-lane r22-sources r22-bench r22-mutants r22-signoff r22-own-checks r22-views r21-signoff r21-own-checks r21-views r21m-signoff r21m-own-checks check-spares r21-sources r21-bench r21-mutants r21m-sources r21m-bench r2-sources cases-r2 r2-bench r2-mutants r2-signoff r2-own-checks r2-views r2-check-size r2-check-gating r2-clock-switch r2-four-state r2-early r2-placed-check r2-scan-shift-placed eco1-signoff cases-eco1 eco1-sources eco1-bench eco1-mutants eco1-views eco1-own-checks own-checks-run check-gating check-gating-final scan-shift-placed signoff-excerpt unit-picture all picture own-checks check-size idle-power cases bench mutants early placed-check sources clock-switch four-state scan-shift ci signoff clean check-docs
 
 # The hand-off views need the sign-off run of the same layout: make signoff
 # writes them after it.
-all: final eco1-final r2-final r21-final r21m-final
+all: final eco1-final r2-final r21-final r22-final
 
 include tools/flow.mk
 
@@ -87,11 +87,11 @@ check-docs:
 
 # The test command: every CI step in turn, counted, so that one failure
 # does not hide the next
-# Revision 2.0 is the layout in work; 1.0 and 1.1 keep only their bench
-# runs here, since make signoff rebuilds and signs off both. Revision 2.1 and
-# its rehearsal add their patched sources with the lock, design and bench
-# checks, and 2.1 its coverage and mutants.
-CI_STEPS = check-docs bench eco1-bench r2-mutants r21-mutants r21m-bench r2-flow-ci r2-check-size r2-check-gating r2-early \
+# Revision 2.0 is the last layout with a placement of its own; 1.0 and 1.1
+# keep only their bench runs here, since make signoff rebuilds and signs off
+# both. Revisions 2.1 and 2.2 add their patched sources with the lock,
+# design and bench checks, and 2.2 its coverage and mutants.
+CI_STEPS = check-docs bench eco1-bench r2-mutants r21-bench r22-mutants r2-flow-ci r2-check-size r2-check-gating r2-early \
     r2-placed-check r2-scan-shift-placed r2-clock-switch r2-four-state
 
 ci:
@@ -127,23 +127,24 @@ SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG = signoff/comino_acq_eco1.toml
 
 signoff:
-	$(MAKE) --no-print-directory final eco1-final r2-final r21-synth r21-final
+	$(MAKE) --no-print-directory final eco1-final r2-final r21-synth r21-final r22-synth r22-final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-releases signoff-r2-lane || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; fi; \
 	exit $$status
 
 # Release 1.0 and its ECO revision 1.1, one after the other, and beside them
-# with SIGNOFF_JOBS=2 revision 2.0 and its base-layer revision 2.1, one after
-# the other; 2.0 only reads the 1.0 layout's final DEF. The four layouts are
-# built first, one after the other, since each revision starts from the
-# layout before it.
+# with SIGNOFF_JOBS=2 revision 2.0, its base-layer revision 2.1 and the
+# metal-only revision 2.2, one after the other; 2.0 only reads the 1.0
+# layout's final DEF. The five layouts are built first, one after the other,
+# since each revision starts from the layout before it.
 SIGNOFF_JOBS ?= 1
 
-signoff-r2-lane: r2-final r21-final
+signoff-r2-lane: r2-final r21-final r22-final
 	status=0; \
 	$(MAKE) --no-print-directory r2-signoff || status=1; \
 	$(MAKE) --no-print-directory r21-signoff || status=1; \
+	$(MAKE) --no-print-directory r22-signoff || status=1; \
 	exit $$status
 
 signoff-releases: final
@@ -178,7 +179,7 @@ signoff-excerpt:
 # with the build folder shortened to build/; RECORD_RUN and RECORD_COMMIT
 # name the run and the commit that it signed off
 RECORD_DIR ?= runs
-REPORT_RUNS = full: eco1_full:eco1_ r2_full:r2_ r21_full:r21_ r21m_full:r21_metal_
+REPORT_RUNS = full: eco1_full:eco1_ r2_full:r2_ r21_full:r21_ r21m_full:r21_metal_ r22_full:r22_
 
 report-figures:
 	@test -n "$(RECORD_RUN)" && test -n "$(RECORD_COMMIT)" || { echo "report-figures: FAIL: set RECORD_RUN and RECORD_COMMIT"; exit 1; }
@@ -471,7 +472,8 @@ r21-bench: r21-sources
 r21-mutants: r21-sources
 	signoff run $(R21_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/r21_mutants
 
-# Sources of the rehearsal, which is not released
+# Sources of the rehearsal, which is not released and which neither make
+# nor CI runs since revision 2.2 took its place
 r21m-sources: $(R21M_SRC)/applied
 
 $(R21M_SRC)/applied: $(R21M_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
@@ -541,7 +543,7 @@ r21-views:
 	    --def $(VIEWS_FROM)/r21/final/comino_acq.def --start $(VIEWS_FROM)/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def \
 	    --clusters $(R21_CLUSTERS)
 
-# The rehearsal of a metal-only revision, outside make signoff: its stage on
+# The rehearsal of a metal-only revision, outside make and CI: its stage on
 # the 2.1 layout, the sign-off command, and the own checks of 2.1 with the
 # spares that the change file uses
 R21M_FLOW_DIR = $(R21M)/flow
@@ -569,6 +571,79 @@ r21m-own-checks: r21m-final
 	    CLOCK_CHECK_DIR=$(abspath $(R21M_CHECKS))/clock_check CLOCK_CHECK_STAGE= \
 	    SPARE_CLUSTERS=$(R21_CLUSTERS) SPARE_STEPPING=2 SPARE_USED=$(R21M)/final/used.txt
 
+# Revision 2.2: the 2.1 sources with the scheduler's restart mended, in a
+# copy under build/, and its metal-only stage on the 2.1 layout
+R22 = build/r22
+R22_SRC = $(R22)/src
+R22_CONFIG = signoff/comino_acq_r22.toml
+R22_PATCHES = $(R21_PATCHES) eco/restart.patch eco/tb_restart.patch
+
+r22-sources: $(R22_SRC)/applied
+
+$(R22_SRC)/applied: $(R22_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(R22_SRC)
+	mkdir -p $(R22_SRC)
+	cp -r rtl tb $(R22_SRC)/
+	for patch in $(R22_PATCHES); do \
+	    echo "r22-sources: applying $$patch"; \
+	    patch -p1 -F0 --no-backup-if-mismatch -d $(R22_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Revision 2.2 testbench on its patched RTL, with the lock and design checks
+r22-bench: r22-sources
+	signoff run $(R22_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/r22_bench
+
+# Coverage and mutants on the patched RTL
+r22-mutants: r22-sources
+	signoff run $(R22_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/r22_mutants
+
+# The sign-off command on revision 2.2, then the own checks of 2.1 with the
+# spares that the change file uses, and the views with the spare list
+R22_FLOW_DIR = $(R22)/flow
+R22_RESULTS_DIR = $(R22_FLOW_DIR)/results/ihp-sg13g2/comino_acq/base
+R22_CHECKS = $(R22)/checks
+
+r22-signoff: r22-sources r22-synth r22-final
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(R22_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r22_full > $(SIGNOFF_OUT)/r22_full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/r22_full.log; \
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_OUT)/r22_full $(R2_FLOW_DIR)/logs/ihp-sg13g2/comino_acq/base/5_1_grt.log \
+	    $(SIGNOFF_OUT)/r22_excerpt.txt || status=1; \
+	$(MAKE) r22-own-checks || status=1; \
+	$(MAKE) r22-views || status=1; \
+	exit $$status
+
+r22-own-checks: r22-final
+	$(MAKE) --no-print-directory own-checks-run OWN_NAME=comino_acq_r22 OWN_CHECKS="$(R21_OWN_CHECKS)" \
+	    OWN_RTL_DIR=$(R22_SRC)/rtl OWN_BENCH=$(R22_SRC)/tb/comino_acq_tb.sv \
+	    OWN_SYNTH=$(R22)/synth/comino_acq.v OWN_NETLIST=$(R22)/final/comino_acq.v \
+	    OWN_DEF=$(R22)/final/comino_acq.def OWN_OUT=$(R22_CHECKS) OWN_SYNTH_STAGE= OWN_FINAL_STAGE= \
+	    FLOORPLAN_DEF=$(abspath $(R2_RESULTS_DIR))/3_place.def FLOORPLAN_STAGE= \
+	    CLOCK_CHECK_DB=$(abspath $(R22_RESULTS_DIR))/6_final.odb CLOCK_CHECK_DEF=$(abspath $(R22_RESULTS_DIR))/6_final.def \
+	    CLOCK_CHECK_SIGNOFF=$(abspath $(SIGNOFF_OUT)/r22_full) \
+	    CLOCK_CHECK_DIR=$(abspath $(R22_CHECKS))/clock_check CLOCK_CHECK_STAGE= \
+	    SPARE_CLUSTERS=$(R21_CLUSTERS) SPARE_STEPPING=2 SPARE_USED=$(R22)/final/used.txt \
+	    GLS_NETLIST=$(R22)/final/comino_acq.v GLS_SPEF_DIR=$(SIGNOFF_OUT)/r22_full/parasitics \
+	    GLS_OUT=$(R22_CHECKS)/clock_switch_gates
+
+# Hand-off views of revision 2.2, by the recipe of make views, and the list
+# of spare cells with those that the change uses
+R22_VIEWS_RESULTS = $(VIEWS_FROM)/r22/flow/results/ihp-sg13g2/comino_acq/base
+R22_VIEWS_DIR = $(VIEWS_TO)/r22/final/views
+
+r22-views:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_TARGET= \
+	    VIEWS_RESULTS=$(R22_VIEWS_RESULTS) VIEWS_SCAN_DB=$(R22_VIEWS_RESULTS)/6_final.odb \
+	    VIEWS_DIR=$(R22_VIEWS_DIR) VIEWS_LOGS=$(VIEWS_TO)/r22/final/views_logs \
+	    VIEWS_SIGNOFF=$(VIEWS_FROM)/signoff/r22_full VIEWS_SIGNOFF_CONFIG=$(R22_CONFIG) \
+	    VIEWS_LABEL="of revision 2.2 with DEF sha256 $$(sha256sum $(R22_VIEWS_RESULTS)/6_final.def 2>/dev/null | cut -c1-12)"
+	$(PYTHON) scripts/signoff_layout.py $(VIEWS_FROM)/signoff/r22_full $(VIEWS_FROM)/r22/final/comino_acq.def --config $(R22_CONFIG)
+	$(PYTHON) scripts/spare_list.py $(VIEWS_FROM)/r22/final/comino_acq.def --out $(R22_VIEWS_DIR)/comino_acq_spares.csv
+	$(PYTHON) scripts/check_views.py --spares $(R22_VIEWS_DIR)/comino_acq_spares.csv \
+	    --def $(VIEWS_FROM)/r22/final/comino_acq.def --start $(VIEWS_FROM)/r2/flow/results/ihp-sg13g2/comino_acq/base/6_final.def \
+	    --clusters $(R21_CLUSTERS)
+
 # Spare cells and stepping ties in the final DEF of revision 2.1 and its
 # rehearsal. SPARE_USED names the spares that a metal-only change uses.
 SPARE_CLUSTERS ?=
@@ -581,4 +656,4 @@ check-spares: $(OWN_FINAL_STAGE)
 
 
 clean:
-	rm -rf build/flow build/signoff build/eco1 build/r2 build/r21 build/r21m build/gls
+	rm -rf build/flow build/signoff build/eco1 build/r2 build/r21 build/r21m build/r22 build/gls
