@@ -655,3 +655,78 @@ r21m-leaf:
 	        echo "$$layout: $$(grep '^leaf report: $(R21M_LEAF)' $(R21M_FINAL)/leaf/$${layout}_$$corner.log)"; \
 	    done; \
 	done; exit $$status
+
+# Revision 2.2: the metal-only change of eco/restart.change made on the
+# final 2.1 database by the rehearsal's stage, with the 2.2 RTL synthesized
+# as its reference netlist
+R22_SRC_DIR = build/r22/src
+R22_SYNTH = $(FLOW_PROJECT)/build/r22/synth
+R22_BUILD = $(FLOW_PROJECT)/build/r22/flow
+R22_RESULTS = $(R22_BUILD)/results/ihp-sg13g2/comino_acq/base
+R22_REPORTS = $(R22_BUILD)/reports/ihp-sg13g2/comino_acq/base
+R22_FINAL = $(FLOW_PROJECT)/build/r22/final
+R22_CHANGE = $(FLOW_PROJECT)/eco/restart.change
+R22_TOP_LAYER = Metal4
+ORFS_R22 = test -n "$(FLOW_LAYPNR)" || { echo "flow: laypnr is not installed"; exit 1; }; \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config_r2.mk WORK_HOME=$(R22_BUILD) FLOW_BUILD=$(R22_BUILD) \
+    OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS)
+R22_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_common.tcl eco1_common.tcl metal_eco.tcl metal_route.tcl metal_load.tcl)
+
+.PHONY: r22-synth r22 r22-finish r22-final
+
+r22-synth: $(R22_SYNTH)/comino_acq.v
+
+$(R22_SYNTH)/comino_acq.v: $(R22_SRC_DIR)/applied $(FLOW_PROJECT)/constraints/fast.sdc $(FLOW_PROJECT)/tools/synth.tcl
+	@mkdir -p $(R22_SYNTH)
+	@echo "r22-synth: gatesyn on the 2.2 sources, log in $(R22_SYNTH)/synth.log"
+	cd $(FLOW_PROJECT) && gatesyn tools/synth.tcl $(R22_SYNTH) $$(ls $(R22_SRC_DIR)/rtl/*.sv | sort) \
+	    > $(R22_SYNTH)/synth.log 2>&1 || { tail -30 $(R22_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|^worst slack" $(R22_SYNTH)/synth.log
+	cp $(FLOW_PROJECT)/constraints/fast.sdc $(R22_SYNTH)/comino_acq.sdc
+
+r22: $(R22_RESULTS)/6_1_fill.odb
+
+$(R22_RESULTS)/6_1_fill.odb: $(R21_RESULTS)/6_final.def $(R22_CHANGE) $(R22_SCRIPTS) $(FLOW_PROJECT)/scripts/metal_route.py
+	@mkdir -p $(R22_RESULTS) $(R22_REPORTS)
+	rm -f $(R22_REPORTS)/5_4_eco.txt $(R22_RESULTS)/6_* $(R22_RESULTS)/r22_*
+	$(PYTHON) $(FLOW_PROJECT)/scripts/metal_route.py held $(R21_RESULTS)/6_final.def --out $(R22_RESULTS)/r22_0_held.txt
+	$(ORFS_R22) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=r22_1_change \
+	    ECO_HELD=$(R22_RESULTS)/r22_0_held.txt \
+	    ECO_IN=$(R21_RESULTS)/6_final.odb ECO_OUT=$(R22_RESULTS)/r22_1_change.odb ECO_CHANGE=$(R22_CHANGE) \
+	    ECO_DEF=$(R22_RESULTS)/r22_1_change.def ECO_NETS=$(R22_RESULTS)/r22_1_nets.txt \
+	    ECO_USED=$(R22_REPORTS)/metal_eco_used.txt > /dev/null \
+	    || { tail -20 $(R22_BUILD)/logs/ihp-sg13g2/comino_acq/base/r22_1_change.log; exit 1; }
+	$(PYTHON) $(FLOW_PROJECT)/scripts/metal_route.py hold $(R22_RESULTS)/r22_1_change.def \
+	    $(R22_RESULTS)/r22_1_nets.txt --out $(R22_RESULTS)/r22_2_scratch.def
+	$(ORFS_R22) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_route.tcl RUN_LOG_NAME_STEM=r22_2_route \
+	    ECO_SCRATCH=$(R22_RESULTS)/r22_2_scratch.def ECO_ROUTED=$(R22_RESULTS)/r22_2_routed.def \
+	    ECO_TOP_LAYER=$(R22_TOP_LAYER) > /dev/null \
+	    || { tail -20 $(R22_BUILD)/logs/ihp-sg13g2/comino_acq/base/r22_2_route.log; exit 1; }
+	$(PYTHON) $(FLOW_PROJECT)/scripts/metal_route.py splice $(R22_RESULTS)/r22_1_change.def \
+	    $(R22_RESULTS)/r22_2_routed.def $(R22_RESULTS)/r22_1_nets.txt --held $(R22_RESULTS)/r22_0_held.txt \
+	    --drc $(R22_REPORTS)/metal_eco_drc.rpt --out $(R22_RESULTS)/r22_3_spliced.def
+	$(ORFS_R22) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_load.tcl RUN_LOG_NAME_STEM=r22_3_load \
+	    ECO_SPLICED=$(R22_RESULTS)/r22_3_spliced.def ECO_OUT=$(R22_RESULTS)/6_1_fill.odb.tmp > /dev/null \
+	    || { tail -20 $(R22_BUILD)/logs/ihp-sg13g2/comino_acq/base/r22_3_load.log; exit 1; }
+	cp $(R21_RESULTS)/6_1_fill.sdc $(R22_RESULTS)/6_1_fill.sdc
+	mv $(R22_RESULTS)/6_1_fill.odb.tmp $@
+	@cat $(R22_REPORTS)/5_4_eco.txt
+	@grep -E "violations|ANT-000" $(R22_BUILD)/logs/ihp-sg13g2/comino_acq/base/r22_2_route.log \
+	    $(R22_BUILD)/logs/ihp-sg13g2/comino_acq/base/r22_3_load.log | tail -4
+
+r22-finish: $(R22_RESULTS)/6_final.def
+
+$(R22_RESULTS)/6_final.def: $(R22_RESULTS)/6_1_fill.odb
+	$(ORFS_R22) do-6_report do-gds
+
+r22-final: r22-finish
+	@mkdir -p $(R22_FINAL)
+	cp $(R22_RESULTS)/6_final.def $(R22_FINAL)/comino_acq.def
+	cp $(R22_RESULTS)/6_final.gds $(R22_FINAL)/comino_acq.gds
+	cp $(R22_RESULTS)/6_final.v $(R22_FINAL)/comino_acq.v
+	cp $(R22_REPORTS)/5_4_eco.txt $(R22_FINAL)/eco.txt
+	cp $(R22_REPORTS)/metal_eco_used.txt $(R22_FINAL)/used.txt
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-image FLOW_FINAL=$(R22_FINAL)
+	@ls -l $(R22_FINAL)
+
