@@ -4,17 +4,17 @@ Comino-ACQ interface
 ``comino_acq`` captures a snapshot of front-end samples, replays it on the
 core clock once for each Doppler bin of a search block, and sends the
 candidates that pass its checks to the channel allocator. This document gives
-what you see at its ports and registers in revision 2.1, the released
-revision (commit b50a54f), and is written to be verified from. Every number
+what you see at its ports and registers in revision 2.2, the released
+revision, and is written to be verified from. Every number
 that a test needs is given once. The units behind the ports are described in
 the Comino-ACQ plan, section "Units", and the signals that pass between them
 in the Comino-ACQ units and their interfaces, section "Datapath links".
 
 ``TAPS`` is the number of correlator taps. It is a parameter fixed at
-synthesis, 32 in revision 2.1, and ``ID`` [7:0] reads it back. ``BINS_MAX``
+synthesis, 32 in revision 2.2, and ``ID`` [7:0] reads it back. ``BINS_MAX``
 is floor(512 / TAPS), which is 16. Where a rule below depends on TAPS, it
-gives the value at 32 taps and the rule in parentheses. Revisions 1.0, 1.1
-and 2.0 read differently in a few places, which the closing section, Earlier
+gives the value at 32 taps and the rule in parentheses. Revisions 1.0 to 2.1
+read differently in a few places, which the closing section, Earlier
 revisions, gives in full.
 
 Ports
@@ -284,23 +284,20 @@ After ``adc_rst_n``:
   snapshot, and with ``NC_COUNT`` above 1, after the capture of its last
   re-dwell snapshot. Its remaining passes replay the held snapshot, which is
   not written, so its reports equal those of an undisturbed run.
-* Two cases depart from these rules, and both are faults of the RTL, listed
-  in the Comino-ACQ release notes, section "Open items of 2.1.1":
-
-  * An event that the core sees at the edge that raises ``reg_ack`` for an
-    accepted ``START``, or at the next edge, which raises ``BUSY``, does not
-    restart the block. ``IRQ_STATUS.SNAP_LOST`` is then set at the edge that
-    raises ``BUSY`` or at the next. A block started so with ``USE_HELD`` and
-    ``NC_COUNT`` above 1 searches the snapshot held from before the reset
-    first and new captures after it, which start at another code phase.
-  * A block with ``NC_COUNT`` above 1 whose list is empty after its last
-    search pass, and which ends at the edge at which the core sees the
-    event, keeps the restart for the next ``START``. ``IRQ_STATUS.DONE`` and
-    ``IRQ_STATUS.SNAP_LOST`` are then set together, one edge after ``BUSY``
-    falls. The next block restarts once before its first pass and captures
-    its first snapshot even with ``USE_HELD`` set. ``rst_n`` clears the
-    pending restart.
-
+* A block's time begins at the edge that raises ``reg_ack`` for its
+  ``START``. An event that the core sees at that edge or at the next, which
+  raises ``BUSY``, came too late to get the ``START`` refused, and counts as
+  seen before the block's first pass. The block restarts by the rules above,
+  so with ``USE_HELD`` and ``NC_COUNT`` above 1 it captures every snapshot,
+  and with ``USE_HELD`` and ``NC_COUNT`` at 1 it goes on unchanged.
+  ``IRQ_STATUS.SNAP_LOST`` is set at the edge that raises ``BUSY`` or at the
+  next. An event seen one edge earlier clears ``SNAP_VALID`` in time to get
+  a ``START`` with ``USE_HELD`` refused.
+* A block's time ends at the edge at which ``BUSY`` falls. An event that the
+  core sees at that edge lets the block end, and ``IRQ_STATUS.DONE`` and
+  ``IRQ_STATUS.SNAP_LOST`` are then set together, one edge after ``BUSY``
+  falls. A restart never reaches the next block, which starts as after any
+  other idle time.
 * A capture-domain reset that begins before the core has seen the previous
   event end, a few ``clk_adc`` and ``clk_core`` cycles after its release, can
   be merged with it into one event. The core takes no capture between the
@@ -502,14 +499,15 @@ Addresses are word addresses on ``reg_addr``.
    * - 0x12
      - ``STEPPING``
      - RO
-     - 0x0000_0001, fixed
+     - 0x0000_0002, fixed
      - [3:0] ``STEPPING``, the mask set
 
 Bits that no field names read 0, and writes to them are ignored.
 
 ``ID`` [15:8] is the interface revision. It reads 0x02 from revision 1.1 on,
-when the block count was added. Revision 2.0 changed only the tap count and
-revision 2.1 added only ``STEPPING``, and both kept it. You should take TAPS from ``ID`` [7:0] rather
+when the block count was added. Revision 2.0 changed only the tap count,
+revision 2.1 added only ``STEPPING`` and revision 2.2 only mended two restart
+cases, and all three kept it. You should take TAPS from ``ID`` [7:0] rather
 than assume it, because it sets the number of bins in a block, the cells of
 each bin in the sum memories and the re-dwell window.
 
@@ -673,8 +671,8 @@ block.
 Stepping
 ~~~~~~~~
 
-``STEPPING`` tells one mask set of the block from the next. It reads 1 in
-revision 2.1, and a later revision that changes only the metal masks steps
+``STEPPING`` tells one mask set of the block from the next. It reads 2 in
+revision 2.2, and a later revision that changes only the metal masks steps
 it and leaves ``ID`` as it is. You read it like every other register, and it
 is acknowledged in the second cycle after ``reg_req`` is first sampled high.
 Its value is fixed by the layout, so it does not depend on ``rst_n`` or on
@@ -691,6 +689,8 @@ sets no ``IRQ_STATUS`` bit, as for the other read-only registers.
      - 0, because 0x12 is an undefined address there
    * - 2.1
      - 0x0000_0001
+   * - 2.2, the first metal-only revision of 2.1
+     - 0x0000_0002
    * - each later metal-only revision of 2.1
      - one more in [3:0] than the revision before it
 
@@ -699,7 +699,7 @@ interface revision and TAPS, and then ``STEPPING``. Because every undefined
 address reads 0, a ``STEPPING`` of 0 means revision 2.0 or earlier.
 
 The four bits hold the values 1 to 15 on the base layers of 2.1, which are
-revision 2.1 and up to 14 metal-only revisions after it. A metal-only
+revision 2.1, revision 2.2 and up to 13 metal-only revisions after it. A metal-only
 revision that would need the value 16 cannot step the field in the metal
 masks. That revision, like any revision that changes the base layers, sets
 the field anew, and the plan of that revision says how. The tie cells that
@@ -711,7 +711,9 @@ Rehearsal
 
 The rehearsal of a metal-only revision (the Comino-ACQ plan, section
 "Rehearsal", and the run record "Rehearsal of a metal-only revision") builds
-a layout that is not released and is not part of revision 2.1. In the
+a layout on 2.1 that was not released, and that neither make nor CI has
+built since revision 2.2 took its place. Its ``STEPPING`` value of 2 is
+therefore that of 2.2 as well, and only bit 8 tells the two apart. In the
 rehearsal ``STEPPING`` [3:0] reads 2, bit 8 reads ``CMD_ERROR_SEEN``, and
 bits 7:4 and 31:9 read 0. ``CMD_ERROR_SEEN`` behaves as follows:
 
@@ -1083,8 +1085,9 @@ runs", section "Run V9: release 2.1 compared with its record").
 Earlier revisions
 -----------------
 
-Revisions 1.0, 1.1 and 2.0 behave as the sections above describe, except
-for the items in this table. Their testbenches verify against it.
+Revisions 1.0 to 2.1 behave as the sections above describe, except for the
+items in this table and the two restart cases of the subsection Restart
+cases before 2.2. Their testbenches verify against it.
 
 .. list-table::
    :header-rows: 1
@@ -1201,6 +1204,29 @@ for the items in this table. Their testbenches verify against it.
 The measured figures are those of the record in ``runs/signoff.csv``. Run V6
 recorded 1.0, 1.1 and 2.0 and run V8 recorded 2.1, and run V9 compared all
 four with that record.
+
+Restart cases before 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions 1.0 to 2.1 share one scheduler, which departs from Resets at two
+edges of a capture-domain reset event:
+
+* An event that the core sees at the edge that raises ``reg_ack`` for an
+  accepted ``START``, or at the next edge, does not restart the block. A
+  block started so with ``USE_HELD`` and ``NC_COUNT`` above 1 searches the
+  snapshot held from before the reset first and new captures after it,
+  which start at another code phase.
+* A block with ``NC_COUNT`` above 1 whose list is empty after its last
+  search pass, and which ends at the edge at which the core sees the event,
+  keeps the restart for the next ``START``. That block restarts once before
+  its first pass and captures its first snapshot even with ``USE_HELD``
+  set. ``rst_n`` clears the pending restart.
+
+Revision 2.1
+~~~~~~~~~~~~
+
+Revision 2.1 differs from 2.2 in ``STEPPING``, which reads 1, and in the
+restart cases above.
 
 Revision 2.0
 ~~~~~~~~~~~~

@@ -104,3 +104,24 @@ comino_acq_r21_metal,setup_slack_ns,1.04232
 comino_acq_r21_metal,synth_cells,30902
 comino_acq_r21_metal,timed_endpoints,59746
 comino_acq_r21_metal,wire_length_um,2.11967e+06
+comino_acq_r22,bench_capture_cycles,480044
+comino_acq_r22,bench_dwell_cycles,16414
+comino_acq_r22,bench_idle_end_ns,5.30703e+06
+comino_acq_r22,bench_idle_start_ns,5.27369e+06
+comino_acq_r22,bench_search_end_ns,5.27336e+06
+comino_acq_r22,bench_search_start_ns,4.04225e+06
+comino_acq_r22,bench_taps,32
+comino_acq_r22,cell_area_um2,699311
+comino_acq_r22,core_area_um2,3.23338e+06
+comino_acq_r22,die_area_um2,3.31273e+06
+comino_acq_r22,dwell_overhead_cycles,16382
+comino_acq_r22,excepted_endpoints,224
+comino_acq_r22,exceptions,43
+comino_acq_r22,hold_slack_ns,0.089262
+comino_acq_r22,max_delays_ns,8.333
+comino_acq_r22,period_ns,8.333
+comino_acq_r22,power_mw,33.9383
+comino_acq_r22,setup_slack_ns,1.04232
+comino_acq_r22,synth_cells,30849
+comino_acq_r22,timed_endpoints,59740
+comino_acq_r22,wire_length_um,2.12055e+06
