@@ -112,12 +112,13 @@ ci:
 sources:
 	$(PYTHON) scripts/power_sources.py build/flow/final/comino_acq.def signoff/comino_acq.sources.toml
 
-# Small layout picture for the README, of the revision 2.1 layout with its
-# spare clusters marked
-picture: r21-final
-	cd build/r21/final && QT_QPA_PLATFORM=offscreen FINAL_DIR=$(CURDIR)/build/r21/final IMAGE_FILE=$(CURDIR)/build/r21/final/die.png \
+# Small layout picture for the README, of the revision 2.2 layout with its
+# spare clusters marked, those that the change uses in red
+picture: r22-final
+	cd build/r22/final && QT_QPA_PLATFORM=offscreen FINAL_DIR=$(CURDIR)/build/r22/final IMAGE_FILE=$(CURDIR)/build/r22/final/die.png \
 	    openroad -no_init -exit $(CURDIR)/flow/spare_image.tcl > spare_image.log 2>&1 || { tail -20 spare_image.log; exit 1; }
-	$(PYTHON) scripts/spare_picture.py build/r21/final/die.png build/r21/final/comino_acq.def doc/layout.png
+	$(PYTHON) scripts/spare_picture.py build/r22/final/die.png build/r22/final/comino_acq.def doc/layout.png \
+	    --used build/r22/final/used.txt
 
 # Every check of the sign-off command on the routed design, then the
 # project's own scripts on the same layout (SIGNOFF_FLAGS="--release --record"

@@ -460,6 +460,26 @@ without fill. The records beside this table give the paths and reports.
      -
      -
      - views
+   * - B2, restart edges in the testbench of 2.2
+     - dccb7f4
+     - bench of 2.2 on the 2.1 and 2.2 RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - r22
+   * - V13, revision 2.2 recorded
+     - 3b258d1
+     - sign-off, 2.2
+     - +1.042
+     - 0
+     - +0.089
+     - 0 (changed nets)
+     - 0
+     - 699,311
+     - r22
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
@@ -467,8 +487,9 @@ nothing (``drc_violations`` 0). Run D stopped at global placement on 78
 maximum-capacitance violations. Runs G1, G2 and P give the flow's own
 extraction after the ECO stage; run S6 was stopped (``runs/signoff.rst``).
 ``signoff.csv`` holds the figures of run V6 for the three configurations
-of 1.0, 1.1 and 2.0 and those of run V8 for ``comino_acq_r21`` and
-``comino_acq_r21_metal``, and later runs are compared with them. V6's
+of 1.0, 1.1 and 2.0, those of run V8 for ``comino_acq_r21`` and
+``comino_acq_r21_metal``, and those of run V13 for ``comino_acq_r22``, and
+later runs are compared with them. V6's
 figures of ``comino_acq`` and ``comino_acq_eco1`` equal those of V2 and V4,
 since their layouts are the same byte for byte. E1 and R1 are the first sign-off runs of the
 revision 1.1 and 2.0 layouts. Each failed only its record check, because no
