@@ -1,7 +1,7 @@
 Comino-ACQ integration notes
 ============================
 
-Comino-ACQ revision 2.1 is delivered as one hard block, ``comino_acq``, in
+Comino-ACQ revision 2.2 is delivered as one hard block, ``comino_acq``, in
 IHP SG13G2. The die is 2,148.00 by 1,542.24 um (run V8). The standard cells
 and the nine SRAM macros use Metal1 to Metal5, the supply grid is on
 TopMetal1, and TopMetal2 is left entirely to the chip. The core runs at 120 MHz from
@@ -10,15 +10,49 @@ TopMetal1, and TopMetal2 is left entirely to the chip. The core runs at 120 MHz 
 ``scan_clk`` (shift mode). The correlator has 32 taps. Revision 2.1 is the
 routed layout of revision 2.0 with a stepping field and 74 clusters of spare
 cells added in its free sites, so that a later fix can be made in the metal
-masks alone. What the block does at its ports and registers is specified in
-the Comino-ACQ interface. These notes tell you how to place the block, feed
+masks alone. Revision 2.2 is the first such fix. It changes Metal1 to Metal4
+and Via1 to Via3 of the 2.1 layout to mend two restart cases of the search
+scheduler at a capture-domain reset. What the block does at its ports and registers is
+specified in the Comino-ACQ interface, whose section "Resets" gives the
+restart rule. These notes tell you how to place the block, feed
 it, clock it, constrain it and test it on the chip, and how to make a
 metal-only fix.
 
-Release 2.1.1 (commit 550b64c) hands off the layout of release 2.1 (commit
-b50a54f) byte for byte, with more checks of its views and testbench. Its
-final DEF has sha256 f7de6fd1c365, and every figure below names the run that
-made it:
+Release 2.2 (commit 52a1db9) hands off the layout of revision 2.2, whose
+final DEF has sha256 52257ddae06e. Run V13, the recorded sign-off run of 2.2
+(``make r22-signoff SIGNOFF_FLAGS=--record`` at commit 3b258d1), built that
+DEF and gave ``SIGNOFF PASS comino_acq_r22: 30 passed``. Revision 2.2 keeps
+every cell, the clock tree and the layers Via4 to TopMetal2 of 2.1 (see
+Placement and pins), so the figures below are those of the 2.1 layout, each
+with the run that made it. Wherever run V13 measured one of them on 2.2,
+in sign-off or the own checks, it gave the same figure, except here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 2.1
+     - 2.2, run V13
+   * - Worst hold slack over every mode and corner (2.1: run V8)
+     - +0.090 ns
+     - +0.089 ns
+   * - Power of the workload, and of its clock network (2.1: run V8)
+     - 33.937 mW, 7.439 mW
+     - 33.938 mW, 7.440 mW
+   * - Idle-power check with every cell (2.1: run V12)
+     - 1.570 against 34.450 mW, 4.56%
+     - 1.571 against 34.451 mW, 4.56%
+
+The figures of the views, in the tables of latency, timing models and
+constraint sessions, are those of the 2.1 views of run V11. The constraint
+files of 2.2 name a budget reference of their own (see Port budgets). The
+release run of 2.2, run V14, repeats the build and sign-off on a clean clone
+of commit 52a1db9 and compares the figures with the record of V13 (the
+Comino-ACQ release notes, section "Release 2.2").
+
+The 2.1 layout (final DEF sha256 f7de6fd1c365) and its figures come from
+these runs:
 
 * run V8, the recorded sign-off run of 2.1 on a clean clone of commit
   11464c7, which built that DEF,
@@ -48,16 +82,17 @@ gave the figures that the views of V10 had printed.
 Hand-off files
 --------------
 
-``make r21-views`` writes the hand-off files of 2.1 to
-``build/r21/final/views`` and the logs of their sessions to
-``build/r21/final/views_logs``. It reads the routed 2.1 database that ``make
-r21-final`` builds and the parasitics of the sign-off run on the same layout,
-which ``make r21-signoff`` writes to ``build/signoff/r21_full``. It stops if
+``make r22-views`` writes the hand-off files of 2.2 to
+``build/r22/final/views`` and the logs of their sessions to
+``build/r22/final/views_logs``. It reads the routed 2.2 database that ``make
+r22-final`` builds and the parasitics of the sign-off run on the same layout,
+which ``make r22-signoff`` writes to ``build/signoff/r22_full``. It stops if
 that run read another DEF or GDS than the files of its configuration, so you
 must run sign-off before the views (see How the views are checked). ``make
-r21-signoff`` runs the sign-off command, the own checks and then the views,
-and ``make signoff`` does the same for all four revisions. Runs V8 to V12
-wrote the views of 2.1 this way.
+r22-signoff`` runs the sign-off command, the own checks and then the views,
+and ``make signoff`` does the same for all five revisions. Run V13 wrote the
+views of 2.2 this way, and runs V8 to V12 wrote those of 2.1 with ``make
+r21-views``.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +122,10 @@ wrote the views of 2.1 this way.
    * - ``comino_acq_spares.csv``
      - the spare-cell list (see below)
 
-Revision 2.1 has no placement stage of its own, so its scan netlist and
-chain description come from the final database, like the final netlist. Use
-the final netlist for timing and layout checks, and the scan netlist with
-its chain description for test generation.
+Revisions 2.2 and 2.1 have no placement stage of their own, so their scan
+netlist and chain description come from the final database, like the final
+netlist. Use the final netlist for timing and layout checks, and the scan
+netlist with its chain description for test generation.
 
 The three SPEF files are the sign-off command's own extraction of the routed
 layout. The kit's extraction rules are nominal only, so sign-off takes the
@@ -103,8 +138,8 @@ The spare-cell list
 ``scripts/spare_list.py`` writes ``comino_acq_spares.csv`` from the final DEF,
 with one row for each spare cell and each stepping tie cell. In run V9 the
 list held 1,044 cells, the 1,036 spares and the 8 stepping ties. Runs V10 and
-V11 wrote the same 1,044 rows. Rows are sorted by cluster, and a comment line at the top
-names the DEF.
+V11 wrote the same 1,044 rows, and run V13 wrote the same cells for 2.2.
+Rows are sorted by cluster, and a comment line at the top names the DEF.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +161,9 @@ names the DEF.
      - each connected pin with its net (``PIN=NET``), which for an unused
        spare is a tie net of its cluster
 
-The same script writes the list from the final DEF of a fix, with the new
-nets of the spares that the fix used.
+The list of a fix is written from the fix's final DEF, so it gives the
+spares that the fix uses with their new nets, as the list of 2.2 does for
+its nine (see Spare cells).
 
 Placement and pins
 ------------------
@@ -139,10 +175,13 @@ that these edges face them. A mirrored placement swaps the edges, and the
 east edge has no pins. Every signal pin is 0.20 um wide and reaches 0.72 um
 into the block. The west pins are on Metal3 and the others on Metal4.
 
-Sign-off's frozen check held the 2.1 layout to the 2.0 layout in every port,
-pin shape and pin order and in the outline (runs V8 and V9), and held the 2.0
-layout to the 1.0 layout in the same way (runs V6 and V7). Revision 2.1
-therefore drops into the slot of 2.0 and 1.0 without a change on your side.
+Sign-off's frozen check held the 2.2 layout to the 2.1 layout in every port,
+pin shape and pin order, in the outline, the base layers and the clock tree,
+and in the layers Via4 to TopMetal2 (run V13). It held the 2.1 layout to the
+2.0 layout in every port, pin shape and pin order and in the outline (runs
+V8 and V9), and the 2.0 layout to the 1.0 layout in the same way (runs V6
+and V7). Revision 2.2 therefore drops into the slot of 2.1, 2.0 and 1.0
+without a change on your side.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so you
 route over the block on TopMetal2 only. It has no shape on TopMetal2 or
@@ -277,9 +316,9 @@ your tree to it.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The clock tree of 2.1 is that of 2.0, which sign-off's frozen check held in
-place (the 74 spare flops, whose clocks are tied off, excepted). The project's
-clock check read the parasitics of run V8 at each corner.
+The clock tree of 2.2 and 2.1 is that of 2.0, which sign-off's frozen check
+held in place (the 74 spare flops, whose clocks are tied off, excepted). The
+project's clock check read the parasitics of run V8 at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +483,8 @@ identical to the unswitched run's at both corners. The requirement that no
 pulse be narrower than half a ``clk_pll`` period does not hold on the routed
 netlist, switched or not, because of the distortion above. It stands in
 ``signoff/pending`` as the listed miss
-``comino_acq_r21/clock-switch-gates/half_period``.
+``comino_acq_r21/clock-switch-gates/half_period``, and as
+``comino_acq_r22/clock-switch-gates/half_period`` for 2.2.
 
 Clock switch rules
 ~~~~~~~~~~~~~~~~~~
@@ -486,8 +526,8 @@ Power-up
 #. Read ``STATUS`` before the first change of ``clk_sel``. To move from
    ``clk_tcxo`` to ``clk_pll``, wait until the PLL is locked, set ``clk_sel``
    to 0 and wait for ``STATUS.PLL_ACTIVE``.
-#. Read ``STEPPING`` (address 0x12) to tell the mask set. It reads 1 on 2.1
-   and one more on each metal-only revision after it (the Comino-ACQ
+#. Read ``STEPPING`` (address 0x12) to tell the mask set. It reads 2 on 2.2,
+   1 on 2.1 and one more on each later metal-only revision (the Comino-ACQ
    interface, section "Stepping"). Record the value with each mask set that
    you release.
 
@@ -513,7 +553,10 @@ count from ``u_capture.wr_en_q[3]$_DFF_PN0_``, within 0.063 ns of the mean
 over 133 registers, and in the shift mode those of ``scan_clk`` from
 ``u_capture.word_q[9]$_DFF_PN0_``, within 0.058 ns (the run record "Hand-off views of the four layouts", section "Clock
 arrivals and budget references"). The constraint files name these
-pins, so a file written for another layout does not fit 2.1.
+pins, so a file written for another layout does not fit 2.1. The hand-off
+constraints of 2.2 that run V13 wrote count the ``clk_core`` budgets from
+``u_scheduler.calc_step_q[9]$_DFFE_PN0P_`` instead, so take the constraint
+files of 2.2 for 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -843,9 +886,11 @@ Test patterns
 The project generated no test patterns. Generate them from the scan netlist
 and the chain description of the revision that you release. The stepping
 decode changed the capture logic of ``rdata_q[3:0]``, so patterns made for
-2.0 do not fit 2.1.
+2.0 do not fit 2.1. Revision 2.2 changes the capture logic of ``restart_q``
+and, through the stepping ties, of ``rdata_q[1:0]``, so patterns made for
+2.1 do not fit 2.2.
 
-A metal-only fix changes the capture logic again. A spare flop that a fix
+Every metal-only fix changes the capture logic again. A spare flop that a fix
 uses stays off the chains, with ``SCE`` and ``SCD`` tied low, but it is
 clocked from a leaf of the tree, which carries ``scan_clk`` in test mode. It
 therefore captures in every scan capture cycle, and its state is unknown to
@@ -965,17 +1010,27 @@ An unused spare has every input, the diode's pin and the flop's ``CLK``,
 ``RESET_B`` tied high, and every output open. Its state is unknown after
 power-up and after any reset, and no cell reads it.
 
+Revision 2.2 uses nine spares. Cluster c45, beside the core's synchronizer
+of ``cap_lost``, gives ``spare_c45_inv_0`` and ``spare_c45_nor2_0``. Cluster
+c46, beside the scheduler, gives ``spare_c46_nor2_0``, ``spare_c46_xnor2_0``,
+``spare_c46_nand2_0``, ``spare_c46_mux2_0`` and ``spare_c46_a22oi_0``, and
+cluster c42 gives ``spare_c42_inv_0`` and ``spare_c42_inv_1``. The other
+1,027 spares are unused. The Comino-ACQ plan, section "Revision 2.2", gives
+the logic that the nine make.
+
 The stepping field has one tie pair for each bit, ``step_bit<k>_hi`` and
 ``step_bit<k>_lo``, placed beside the read logic of ``rdata_q``. The bit's net
 is on one cell of the pair, and a later revision steps the field by moving
-that net to the other cell, in the metal masks only. The Comino-ACQ plan,
-section "Stepping field", gives the decode.
+that net to the other cell, in the metal masks only. Revision 2.2 moved
+bits 0 and 1 to their other cells, so the field reads 2, and the next fix
+steps it to 3. The Comino-ACQ plan, section "Stepping field", gives the
+decode.
 
 The stage marked every spare and every tie cell dont_touch while it ran, but
 the mark does not stay in the final database. No optimizer runs on 2.1
-after the stage. If your flow runs one over the block's database, mark the
-spares and the stepping ties dont_touch first, or it may remove them as
-unused logic.
+after the stage, and the metal-only stage of 2.2 runs none. If your flow
+runs one over the block's database, mark the spares and the stepping ties
+dont_touch first, or it may remove them as unused logic.
 
 Metal-only fixes
 ----------------
@@ -986,7 +1041,8 @@ and TopMetal2 stay as in 2.1, because the grid's straps and the long routes
 lie on the upper layers. The rehearsal, a metal-only revision built once on
 the 2.1 layout and not released, changed only Metal1 to Metal4 and Via1 to
 Via3 by sign-off's frozen check (run V8, the run record "Rehearsal of a
-metal-only revision", section "Masks and frozen figures (V8)").
+metal-only revision", section "Masks and frozen figures (V8)"), and so did
+revision 2.2 (run V13, see Placement and pins).
 
 A net with wiring on Via4 or Metal5 (a held net) can neither gain nor lose a
 pin in a fix, because the metal-only stage routes every changed net again from
@@ -995,31 +1051,52 @@ the start, below Metal5. On the 2.1 layout 2,202 of the 38,937 nets are held
 flops ``rdata_q[4]`` and ``rdata_q[5]`` (the run record "Rehearsal of a
 metal-only revision", section "What it changes"). In the first build of 2.1
 the inputs of 11 of the 32 read-data flops were held (the Comino-ACQ plan,
-section "Masks of a metal-only fix"). The stage writes the held nets of its
-starting layout to
-``build/r21m/flow/results/ihp-sg13g2/comino_acq/base/r21m_0_held.txt``
-(``scripts/metal_route.py held``). Check the nets of a fix against this list
-before you write the change file. A fix that needs a held net, or a route on
+section "Masks of a metal-only fix"). The stage lists the held nets of its
+starting layout with ``scripts/metal_route.py held``. For 2.2 it wrote those
+of the 2.1 layout to
+``build/r22/flow/results/ihp-sg13g2/comino_acq/base/r22_0_held.txt``. Check
+the nets of a fix against the list of the layout that it starts from before
+you write the change file.
+
+A fix that must read a held net can compute its value again from nets that
+are not held, with spares of the cluster beside its source. Revision 2.2
+reads ``lost_event``, whose net is held, and computes it again in cluster
+c45. A fix that must connect a pin to a held net, or that needs a route on
 Metal5, is not metal-only. Its masks are then for the chip to decide.
+
+Held wiring can also shut in a spare's pins. In the first build of 2.2 the
+router found no access to the outputs of the two inverters of cluster c46
+under the held wiring above them, so the change uses the cluster's
+``sg13g2_xnor2_1`` as an inverter, with one input left on its tie-low net,
+and the two inverters of cluster c42 (the run record "Revision 2.2", section
+"Change file"). When the stage stops on a pin without access, take another
+spare that makes the same function.
 
 The spares near a register are in its nearest cluster. A fix that needs more
 cells of a kind than one cluster has takes a second cluster, which lay up to
 505 um from a register in the first build of 2.1, far beyond the distance
 whose delay the plan derived. Such a
 fix must be timed on its own layout before it is taken (the Comino-ACQ plan,
-section "Distance to a cluster").
+section "Distance to a cluster"). Revision 2.2 takes cells from three
+clusters and was timed so, with 4.030 ns of setup slack left on its latest
+new path (run V13, the Comino-ACQ plan, section "Revision 2.2").
 
 Metal-only procedure
 ~~~~~~~~~~~~~~~~~~~~
 
 A fix is made in the steps below. The rehearsal went through them once on the
-2.1 layout.
+2.1 layout, and revision 2.2 was made by them. Since 2.2 neither make nor
+CI builds the rehearsal (configuration ``comino_acq_r21_metal``,
+``eco/rehearsal.change``), but its files stay in the tree.
 
 #. Write the fix as an RTL patch and a testbench patch on the sources of
-   2.1, with a check that fails on 2.1 and passes on the fix. Synthesis of
-   the patched sources is the reference of the equivalence check.
-#. Step ``STEPPING`` by one in the RTL patch, and check the new value in
-   the testbench patch.
+   the revision that it starts from, with a check that fails on that
+   revision and passes on the fix. The sources of 2.2 are those of 2.1 with
+   ``eco/restart.patch`` and ``eco/tb_restart.patch``, which ``make
+   r22-sources`` applies to a copy under ``build/r22/src``. Synthesis of the
+   patched sources is the reference of the equivalence check.
+#. Step ``STEPPING`` by one in the RTL patch, to 3 for the next fix, and
+   check the new value in the testbench patch.
 #. Choose the spares from the spare-cell list, nearest the logic that the
    fix changes, and check their nets against the held-net list. Clock a
    spare flop from the nearest leaf of its domain's root with room and no
@@ -1029,34 +1106,39 @@ A fix is made in the steps below. The rehearsal went through them once on the
    that runs far to a small input. A fix that takes cells from a second
    cluster must be timed on its own layout before it is taken.
 #. Write the change file. Its statements (``stepping``, ``net``, ``new`` and
-   ``connect``) are given in the same section of the plan, and
-   ``eco/rehearsal.change`` is an example, with these lines among others:
+   ``connect``) are given in the same section of the plan.
+   ``eco/restart.change``, the change file of 2.2, is an example, with these
+   lines among others:
 
    .. code-block:: text
 
       stepping 2
 
-      net error reg:u_regs.irq_status_q[4]/Q
-      new seen spare_c50_flop_0/Q
-      connect spare_c50_flop_0/CLK leaf:u_regs.start_q
+      net done_next reg:u_scheduler.done_q/D
+      new done_n spare_c42_inv_0/Y
+      connect spare_c42_inv_0/A done_next
 
-#. Run the stage with ``make r21m-final R21M_CHANGE=`` and the absolute
-   path of the change file, or by the same recipe with another build
-   folder. Read its record (``eco.txt``) for the leaf that each spare flop
-   took and its distance, the used spares (``used.txt``), the routed and
-   moved nets, and the antenna report. The stage fails on a net left with
-   more than eight loads and on a changed net with held wiring.
-#. Sign off with a configuration like ``signoff/comino_acq_r21_metal.toml``.
+   ``eco/rehearsal.change`` also clocks a spare flop from a leaf
+   (``leaf:``).
+#. Run the stage by the recipe of ``make r22-final``, in a build folder of
+   its own, on the final database of the revision that the fix starts from
+   and with the new change file. ``make r22-final`` itself starts from the
+   final 2.1 database with ``eco/restart.change``. Read the stage's record
+   (``eco.txt``) for the leaf that each spare flop took and its distance,
+   the used spares (``used.txt``), the routed and moved nets, and the
+   antenna report. The stage fails on a net left with more than eight loads
+   and on a changed net with held wiring.
+#. Sign off with a configuration like ``signoff/comino_acq_r22.toml``.
    Its ``[frozen]`` start is the final DEF of the released layout, it keeps
    the ports, pins, pin order, outline, base layers and clock tree (except
    the spares that the fix puts on the tree), and its ``layers`` are the
    held masks. Run the own checks on the new layout as ``make
-   r21m-own-checks`` does, with the spare check given the used spares and
-   the new ``STEPPING``, and the clock check for the load and skew of the
+   r22-own-checks`` does, with the spare check given the used spares and
+   the new ``STEPPING``, and the clock check for the load and skew of any
    leaf that changed.
 #. Generate the test patterns again from the new netlist, and measure their
    coverage (see Scan).
-#. Write the views of the new layout as ``make r21-views`` does, and time
+#. Write the views of the new layout as ``make r22-views`` does, and time
    the chip with its timing models, SPEF and constraints.
 #. Release the changed masks, Metal1 to Metal4 and Via1 to Via3, with the
    new ``STEPPING`` value. Run the chip's metal fill and LVS over the block
@@ -1139,24 +1221,25 @@ What the block was not checked for
        of slack (the run record "Revision 2.1 base-layer stage", sections
        "Figures of 2.0 against 2.1" and "Not checked").
    * - Test patterns
-     - None were generated, for 2.1 or for the rehearsal (see Scan).
-   * - A fix that needs Metal5, or a second cluster
-     - No such fix was built. Either must be decided and timed on its own
+     - None were generated, for 2.2, 2.1 or the rehearsal (see Scan).
+   * - A fix that needs Metal5
+     - No such fix was built. It must be decided and timed on its own
        layout.
 
 How the views are checked
 -------------------------
 
-``make views``, and ``make eco1-views``, ``make r2-views`` and ``make
-r21-views`` by its recipe, check each view as it is written, and fail on the
-first fault. Since release 2.1.1 each view is compared with a file that the
-session writing it did not make:
+``make views``, and ``make eco1-views``, ``make r2-views``, ``make
+r21-views`` and ``make r22-views`` by its recipe, check each view as it is
+written, and fail on the first fault. Since release 2.1.1 each view is
+compared with a file that the session writing it did not make:
 
 * The DEF must be the ``def`` entry of the level's own sign-off
   configuration, by the digest that its sign-off run recorded, and the GDS
   of the views must be the ``gds`` entry, byte for byte. Any other DEF that
-  the run read, such as the 2.0 start of the frozen check of 2.1, fails.
-* The final netlist, and for 1.1 and 2.1 the scan netlist, must equal
+  the run read, such as the 2.0 start of the frozen check of 2.1 or the 2.1
+  start of that of 2.2, fails.
+* The final netlist, and for 1.1, 2.1 and 2.2 the scan netlist, must equal
   sign-off's own export of the DEF that it read, compared as the sorted set
   of instances, masters, pin nets and ports, with fill and decap left out.
 * Each chain is traced from ``scan_out`` to ``scan_in`` in both databases,
@@ -1164,10 +1247,10 @@ session writing it did not make:
   rule, and the two orders agree. The chain description must then match,
   member by member, the chains traced in the final DEF and in the scan
   netlist, with the lockup latch and the flops off the chains.
-* The spare-cell list of 2.1 must hold exactly the spare and stepping tie
-  cells placed in the DEF that sign-off read, each absent from the 2.0
-  layout, with its cell, place, orientation and pins, in 74 clusters of the
-  planned mix (1,044 rows).
+* The spare-cell list of 2.1 and of 2.2 must hold exactly the spare and
+  stepping tie cells placed in the DEF that sign-off read, each absent from
+  the 2.0 layout, with its cell, place, orientation and pins, in 74 clusters
+  of the planned mix (1,044 rows).
 * The abstract has the die's size, every signal pin on its edge of the port
   table on Metal2 to Metal5, supply pins on TopMetal1 alone, whole-die
   obstructions on Metal1 to Metal5 and nothing on TopMetal2 or TopVia2.
@@ -1191,7 +1274,8 @@ run, the 1.0 DEF against the 1.1 run, a GDS and a netlist of another
 layout, a spare list with a row missing or added, a chain description with
 two flops swapped or one dropped, and 30 timing models written at one
 corner and named as another. Release run V12 ran them all on the four
-layouts of the release.
+layouts of the release, and the views of 2.2 passed them all in run V13 (the
+run record "Revision 2.2").
 
 The model check compares the clock-to-output arcs and the input checks at
 no input slew and 10 fF only. It leaves out the arcs from ``clk_adc``, the
@@ -1204,13 +1288,24 @@ through their chains only.
 Earlier revisions
 -----------------
 
-Revisions 2.0, 1.1 and 1.0 take the same slot, with the same ports, pin
+Revisions 2.1, 2.0, 1.1 and 1.0 take the same slot, with the same ports, pin
 shapes, pin order, outline, supply pins, power grid and feed points, mode
-constraints and port budgets as 2.1. The rules for the clock switch,
+constraints and port budgets as 2.2. The rules for the clock switch,
 power-up, the SRAM test and the views hold for all of them. What differs is
 below. The history of each release, with its sign-off runs and open items,
-is in the Comino-ACQ release notes, section "Release 2.0" and the sections
+is in the Comino-ACQ release notes, section "Release 2.1.1" and the sections
 after it.
+
+Revision 2.1
+~~~~~~~~~~~~
+
+Revision 2.1 (release commit b50a54f) behaves as 2.2 except in the two
+restart cases of the scheduler (the Comino-ACQ interface, section
+"Restart cases before 2.2") and in ``STEPPING``, which reads 1. Its layout
+is the one that 2.2 starts from, with the same figures but those in the
+table at the top. Release 2.1.1 (commit 550b64c) handed off that layout byte for byte,
+with more checks of its views and testbench. ``make r21-signoff`` signs it
+off, and ``make r21-views`` writes its views to ``build/r21/final/views``.
 
 Revision 2.0
 ~~~~~~~~~~~~

@@ -18,15 +18,16 @@ the peak link to the channel allocator. Each report carries the count of the
 search block that found it. A host controls the block through a request and
 acknowledge register port.
 
-This plan specifies revision 2.1, the released revision (commit b50a54f). The
-design is one flat level, ``comino_acq``, with nine SRAM macros in IHP SG13G2.
-Its RTL synthesizes to 30,853 cells at 32 taps (run V8), and the layout adds
-1,054 cells for a stepping field that tells one mask set from the next and for
-74 clusters of spare cells, so that a fault found after tape-out can be fixed
-in the metal masks alone. The block runs at 120 MHz from ``clk_pll`` at the
-slow corner (1.08 V, 125 C) in the fast mode, at 26 MHz from ``clk_tcxo`` with
-the PLL stopped in the slow mode, and from ``scan_clk`` in the shift mode, all
-on one layout. A flat layout of this size takes minutes, whereas a hardened
+This plan specifies revision 2.2, the released revision (commit 52a1db9),
+which is revision 2.1 with a fix of the search scheduler made in the metal
+masks alone. The design is one flat level, ``comino_acq``, with nine SRAM
+macros in IHP SG13G2. The RTL of 2.1 synthesizes to 30,853 cells at 32 taps
+(run V8), and the layout adds 1,054 cells for a stepping field that tells
+one mask set from the next and for 74 clusters of spare cells, so that a
+fault found after tape-out can be fixed in the metal masks alone. The block
+runs at 120 MHz from ``clk_pll`` at the slow corner (1.08 V, 125 C) in the
+fast mode, at 26 MHz from ``clk_tcxo`` with the PLL stopped in the slow
+mode, and from ``scan_clk`` in the shift mode, all on one layout. A flat layout of this size takes minutes, whereas a hardened
 correlator would add abstracts, boundary antenna work and an IR budget split
 between levels, for no gain.
 
@@ -39,11 +40,24 @@ figures of 2.1, and release run V9 rebuilt the layout byte for byte and signed
 it off against that record (the run record "Sign-off runs", section "Run V9:
 release 2.1 compared with its record").
 
+The layout of 2.2 is the final 2.1 layout with nine spare cells and two
+stepping bits reconnected in Metal1 to Metal4 by the metal-only stage (final
+DEF sha256 52257ddae06e), as given under Revision 2.2. It adds, removes,
+moves or resizes no cell, so what this plan says of the layout of 2.1 holds
+for 2.2 outside the nets that the change routes. Run V13 recorded the
+figures of 2.2 (the run record "Revision 2.2"). The timing, clock, power,
+drop and scan figures of 2.2 are those of 2.1 except the worst hold slack,
++0.089 ns against +0.090 ns, the workload's power, 33.938 mW against 33.937
+mW, of which the clock network 7.440 mW against 7.439 mW, and the idle power
+given under Verification. The release run of 2.2, run V14, repeats the build and
+sign-off on a clean clone of commit 52a1db9 and compares the figures with
+the record of V13.
+
 The behaviour at the ports and registers is specified in the
 Comino-ACQ interface, and the signals between units in the
 Comino-ACQ units and their interfaces. Where this plan differs from those two
-documents, they are right. What revisions 2.0 and 1.1 and release 1.0 do
-differently is given in the last section, Earlier revisions.
+documents, they are right. What revisions 2.1, 2.0 and 1.1 and release 1.0
+do differently is given in the last section, Earlier revisions.
 
 Units
 -----
@@ -143,8 +157,14 @@ steps on the edge that raises ``reg_ack`` for the write. ``STATUS`` [30:28]
 reads it. ``acq_report`` takes ``block_count`` into bits 63:61 of each FIFO
 entry at the push, in place of the report word's bits 63:61, and
 ``comino_acq`` wires it from ``acq_regs`` to ``acq_report``. The scheduler
-raises ``busy_q`` on the edge after ``start_q``, and its restart after a
-capture-domain reset event does not pass through ``start_q``. After the last
+raises ``busy_q`` on the edge after ``start_q``. Its restart after a
+capture-domain reset event does not pass through ``start_q``, so it does not
+step the count. Besides the restart that it arms while ``busy_q`` is set,
+the scheduler of 2.2 arms ``restart_q`` when ``start_cmd`` meets the event of
+that cycle or of the cycle before (``lost_event`` or ``snap_lost_q``),
+unless ``use_held`` is set with ``nc_count`` at 1, and clears ``restart_q``
+on the branches that end a block, those that set ``done_q``. The
+Comino-ACQ interface, section "Resets", gives the rule. After the last
 push of a block, ``acq_validate`` takes two edges (compare, then decide) for
 each later entry of the list that it does not report, then raises
 ``judge_done``, and ``busy_q`` falls at the next edge. ``busy_q`` therefore
@@ -1406,9 +1426,9 @@ Stepping field
 --------------
 
 ``STEPPING`` at address 0x12 reads the mask set of the block in bits 3:0,
-which is 1 in revision 2.1 (the Comino-ACQ interface, section "Stepping"). In
-the RTL it is a constant in the read multiplexer of ``acq_regs``. In the
-layout each bit ``k`` of the field has its own pair of tie cells,
+which is 2 in revision 2.2 and 1 in revision 2.1 (the Comino-ACQ interface,
+section "Stepping"). In the RTL it is a constant in the read multiplexer of
+``acq_regs``. In the layout each bit ``k`` of the field has its own pair of tie cells,
 ``step_bit<k>_hi`` (``sg13g2_tiehi``) and ``step_bit<k>_lo``
 (``sg13g2_tielo``), placed side by side next to the gate that reads the bit.
 The bit's net ``step_bit<k>`` is on one cell of the pair, and the output of
@@ -1416,8 +1436,10 @@ the other cell stays open. Revision 2.1 puts bit 0 on its tie-high cell and
 bits 1 to 3 on their tie-low cells, so the field reads 1. A later revision
 steps the field by moving the net of each bit that changes to the other cell
 of its pair. That moves one short connection beside the pair, in the metal
-masks only, and no cell. The four bits hold 2.1 and up to 14 metal-only
-revisions after it.
+masks only, and no cell. Revision 2.2 moves ``step_bit0`` to its tie-low
+cell and ``step_bit1`` to its tie-high cell, so the field reads 2. The four
+bits hold 2.1, 2.2 and up to 13 later metal-only revisions, the next of
+which reads 3.
 
 The base-layer stage builds the register's read logic in front of the inputs
 of ``rdata_q[3:0]``, from the read-word branch of ``rdata_q`` in the RTL. The
@@ -1706,14 +1728,15 @@ being ``u_nc_ram.dout_q[31]`` to cluster c12
 The bound of 150 um holds for the nearest cluster only. A cluster has one cell
 of most kinds, so a fix that needs more cells of a kind than a cluster has, or
 a register and a read path, takes cells from a second cluster, as the
-rehearsal takes c50 and c70. In the first build the second cluster lay up to
-505.2 um from a register (``u_nc_ram.dout_q[31]``), with a median of 134.9 um,
-and 1,854 registers lay farther than 150 um from their second cluster (the
-Comino-ACQ design review, row F-2). By the table above 400 um alone costs
+rehearsal takes c50 and c70 and revision 2.2 takes c45, c46 and c42. In the
+first build the second cluster lay up to 505.2 um from a register
+(``u_nc_ram.dout_q[31]``), with a median of 134.9 um, and 1,854 registers
+lay farther than 150 um from their second cluster (the Comino-ACQ design
+review, row F-2). By the table above 400 um alone costs
 about the worst setup slack of 2.0. The estimate therefore does not cover a
 fix that reaches a second cluster, and such a fix must be timed with the
-sign-off timing of its own layout before it is taken, as the rehearsal was.
-This stays a limit of 2.1.
+sign-off timing of its own layout before it is taken, as the rehearsal and
+2.2 were. This stays a limit of 2.1 and 2.2.
 
 Sources and layout
 ------------------
@@ -1740,6 +1763,13 @@ files stops the build. Synthesis of these sources folds the constant into the
 read logic of ``rdata_q``, and that netlist is the reference of the
 equivalence check for the 2.1 layout.
 
+``make r22-sources`` writes the sources of 2.2 to ``build/r22/src`` in the
+same way. It applies the patches of 2.1 and then ``eco/restart.patch``,
+which mends the scheduler's restart as given under Units and sets
+``STEPPING`` to 2, and ``eco/tb_restart.patch``, the testbench's checks of
+the restart edges (see Verification). Synthesis of these sources is the
+reference of the equivalence check for the 2.2 layout.
+
 Layout
 ~~~~~~
 
@@ -1751,6 +1781,8 @@ patches), with the settings of ``flow/config_r2.mk``. That file includes
 the tree and the tap session ``flow/eco_taps_r2.tcl`` of the ECO stage. Every
 flow target has an ``r2-`` twin that runs it in ``build/r2/flow``. The second
 step is the base-layer stage below, on the final database of the first.
+The layout of 2.2 takes a third step, the metal-only stage with
+``eco/restart.change`` on the final 2.1 database (see Revision 2.2).
 
 Because 2.1 is built on the routed 2.0 database and not from its own
 synthesis, the layout holds the cells of the 2.0 netlist and the 1,054 cells
@@ -1880,23 +1912,31 @@ A net with wiring on Via4 or Metal5 (a held net) may neither gain nor lose a
 pin in a fix, because the stage routes every changed net again from the start,
 and the stage fails on that change. ``scripts/metal_route.py`` with its
 command ``held`` lists the held nets of the stage's starting DEF, and the
-stage writes the list to ``r21m_0_held.txt`` among its results. On the 2.1
-layout 2,202 of the 38,937 nets are held
+stage writes the list to ``r22_0_held.txt`` among its results
+(``r21m_0_held.txt`` in the rehearsal). On the 2.1 layout 2,202 of the
+38,937 nets are held
 (the run record "Rehearsal of a metal-only revision", section "Stage"). In the
 first build, of the registers, clock gates and latches of 2.0, 466 had a held
 ``D`` net, 726 a held ``Q`` net and 1,495 a held clock leaf, and the inputs of
 11 of the 32 read-data flops (``rdata_q`` bits 4, 5, 11, 12, 13, 15, 19, 20,
 23, 24 and 27) were held (the Comino-ACQ design review, row F-3). On the
-released layout the rehearsal found the inputs of bits 4 and 5 held again, and
+2.1 layout the rehearsal found the inputs of bits 4 and 5 held again, and
 the other counts were not taken again. A fix on such a pin has no metal-only
-path in 2.1. Keeping a changed net's held wiring and routing again only its
-part on Metal1 to Metal4 would open most of them, and that is not built.
+path in 2.1 or 2.2. Keeping a changed net's held wiring and routing again
+only its part on Metal1 to Metal4 would open most of them, and that is not
+built. A fix that only reads a held net can compute its value again in spare
+cells from nets that are not held, as 2.2 does for ``lost_event``.
 
 When a fix's route needs Metal5, you first choose another spare, another clock
 leaf or another read-data bit whose nets are not held. If none serves, the fix
 is no longer metal-only on Metal1 to Metal4. Its configuration must then name
 the masks that it changes, a full metal set for a route on Metal5, and that is
-a decision for the chip.
+a decision for the chip. Held wiring over a spare can also leave its output
+pin without an access point, and the stage then stops in its scratch route.
+Another spare that makes the same function serves. In 2.2 both inverters of
+cluster c46 were shut in, so the change uses the cluster's
+``sg13g2_xnor2_1`` as an inverter and the inverters of cluster c42 (the run
+record "Revision 2.2", section "Change file").
 
 In the stage's scratch route the held nets are fixed wiring without their
 non-default rule, so a new wire may pass a clock trunk at the LEF's spacing
@@ -2001,10 +2041,10 @@ sign-off's antenna check judge the result.
      - Writes the reports, the final views and the used spares
        (``used.txt``).
 
-Each fix is signed off by a configuration of its own, as the rehearsal's
-below. Its ``[frozen]`` table starts from the released layout's final DEF and
-keeps the ports, pins, pin order, outline, base layers and clock tree, and its
-``layers`` are the held masks. The clock-tree item excepts only the spare
+Each fix is signed off by a configuration of its own, as 2.2 and the
+rehearsal are below. Its ``[frozen]`` table starts from the released
+layout's final DEF and keeps the ports, pins, pin order, outline, base
+layers and clock tree, and its ``layers`` are the held masks. The clock-tree item excepts only the spare
 flops and buffers that the fix puts on the tree and the registers that a split
 leaf moves behind its buffer, with that reason.
 
@@ -2021,13 +2061,73 @@ capture function of the scan flops that a fix touches also changes. The test
 patterns of 2.1 must therefore be generated again from the netlist of each
 metal-only revision, and their coverage measured again (the
 Comino-ACQ design review, row F-5). The scan shift run of the own checks runs
-on the rehearsal's netlist, whose chains are those of 2.1.
+on the netlist of each metal-only revision, 2.2 and the rehearsal, whose
+chains are those of 2.1.
+
+Revision 2.2
+~~~~~~~~~~~~
+
+``make r22-final`` applies ``eco/restart.change`` to the final 2.1
+database by the stage above and writes the layout of 2.2
+(``comino_acq_r22``) to ``build/r22/final``. The change file steps the field
+to 2 (see Stepping field) and builds the new next state of ``restart_q``
+from nine spares:
+
+.. code-block:: text
+
+   (start_q & ~(use_held_q & NC_COUNT == 1) & (lost_event | snap_lost_q))
+   | (restart_next & ~done_next)
+
+where ``restart_next`` and ``done_next`` are the inputs that 2.1 gives
+``restart_q`` and ``done_q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Part of the change
+     - Connections
+   * - ``lost_event`` again
+     - ``spare_c45_inv_0`` and ``spare_c45_nor2_0`` of cluster c45, beside
+       the core's synchronizer of ``cap_lost``, from that synchronizer's
+       output and ``lost_ack_q``
+   * - the event of this cycle or the last, the ``USE_HELD`` exception and
+       the ``START`` term
+     - ``spare_c46_nor2_0``, ``spare_c46_xnor2_0`` (an inverter, with its
+       second input on the cluster's tie-low net), ``spare_c46_nand2_0``
+       with the ``NC_COUNT == 1`` decode that ``capture_ahead`` already
+       has, and ``spare_c46_mux2_0``, of cluster c46 beside the scheduler
+   * - the new next state
+     - ``spare_c46_a22oi_0``, with ``spare_c42_inv_0`` for the inverse of
+       ``done_q``'s input and ``spare_c42_inv_1`` into ``restart_q``'s
+       ``D``, both of cluster c42
+
+The 25 nets that the stage routes anew on Metal1 to Metal4 are the 9 new
+ones, the 2 stepping bits, the 8 nets that the change reads and the 6 tie
+nets that the spares leave. The router moved no neighbouring net, and no
+register joins the clock tree (run V13). The worst setup path into
+``restart_q``, in a timing session of its own with the parasitics of run V13
+(fast mode, slow corner, no derates), runs through ``done_q``'s next state
+and three spare cells with 4.030 ns of slack, and the hold slack into
+``restart_q`` at the fast corner is 0.394 ns (the run record "Revision 2.2",
+section "Timing of the new logic").
+
+Its configuration ``signoff/comino_acq_r22.toml`` starts its ``[frozen]``
+table from the 2.1 final DEF as the router wrote it, keeps the ports, pins,
+pin order, outline, base layers and the whole clock tree, and holds the
+layers Via4 to TopMetal2. It bounds ``cells_moved`` and ``cells_resized`` at
+0 and ``nets_rerouted`` at 31, the 25 nets and a quarter more, and holds
+``cells_added`` and ``cells_removed`` at exactly 2 each, for the tie cells
+of the two stepping bits, as in the rehearsal. Run V13 passed every item.
+``make r22-signoff`` signs off 2.2 and runs its own checks and views, and
+``make signoff`` includes it.
 
 Rehearsal
 ~~~~~~~~~
 
 The rehearsal ``comino_acq_r21_metal`` applies ``eco/rehearsal.change`` to the
-2.1 layout once, to prove the metal-only stage. It is not released. Its
+2.1 layout once, to prove the metal-only stage. It is not released, and since
+2.2 neither make nor CI builds it, but its files stay in the tree. Its
 sources in ``build/r21m/src`` are those of 2.1 with ``eco/rehearsal.patch``,
 which sets ``STEPPING`` to 2 and adds ``CMD_ERROR_SEEN`` at ``STEPPING[8]``,
 and ``eco/tb_rehearsal.patch``, whose checks expect both, so they fail on 2.1.
@@ -2120,7 +2220,10 @@ steps one cycle before ``CAPTURING`` rises, and a poll in that cycle would
 start the reads too early. It reads ``STEPPING`` after power-up and after
 every reset, and again across writes to it. The
 Comino-ACQ testbench, section "Revision 2.1", gives each check and the fault
-that it was seen to fail on.
+that it was seen to fail on. The testbench of 2.2 adds
+``eco/tb_restart.patch``, whose checks of ``STEPPING`` 2 and of the restart
+edges in the reset_adc run (below) fail on 2.1 (the Comino-ACQ testbench,
+section "Revision 2.2").
 
 .. list-table::
    :header-rows: 1
@@ -2139,7 +2242,9 @@ that it was seen to fail on.
        replaying, a 3 ns ``rst_n`` in mid-capture at the 61 ns ``clk_adc``
        rate with ``CAPTURE`` in the first access, ``CAPTURE``, ``SNAP_LEN``
        and ``CAPTURE`` back to back, and the first ``STATUS`` and
-       ``IRQ_STATUS`` reads after ``rst_n``
+       ``IRQ_STATUS`` reads after ``rst_n``, and in 2.2 ``adc_rst_n`` swept
+       over the edges around the acknowledge of a ``START`` with
+       ``USE_HELD`` and around the end of a block with an empty list
    * - peaks, list
      - peaks planted at taps 0, 1, TAPS - 2, TAPS - 1 and the centre, a
        window across the code wrap, ``NC_COUNT`` of 4, list order and ties
@@ -2171,7 +2276,11 @@ bench's tap figure at exactly 32. In run V8 all twelve runs passed, lines were
 mutants were caught, 20 of 20 in control logic
 (``runs/signoff_r21_figures.json``). The survivor is the stuck
 ``u_clock_switch.pll_por_meta_q`` (``runs/signoff_r21_report.txt``), which no
-port can show in a run that starts with ``por_n`` low.
+port can show in a run that starts with ``por_n`` low. ``make r22-bench``
+and ``make r22-mutants`` do the same on ``comino_acq_r22`` with the
+testbench of 2.2. In run V13 lines were 99.67% covered and branches 99.16%,
+and 29 of 30 mutants were caught, 20 of 20 in control logic, with the same
+survivor.
 
 The project's own scripts cover what the sign-off command does not measure.
 
@@ -2228,19 +2337,24 @@ The trial clock tree is a stage of the flow (``make cts-trial``). The other
 scripts are the eleven own checks of 2.1, the gating check counting once for
 the synthesized and once for the routed netlist, and ``make r21-own-checks``
 runs them on the 2.1 layout after the sign-off run whose extraction the clock
-check and the gate-level run read. 2.1 has no placement of its own, so its
-floorplan check reads the placed DEF of 2.0. ``make r21m-own-checks`` runs the
-same checks but the gate-level run on the rehearsal. A failed check is a
-listed miss only when each of its FAIL lines names a figure that has a row in
-``signoff/pending``, keyed by the configuration, the check and the figure
+check and the gate-level run read. ``make r22-own-checks`` runs them on the
+2.2 layout in the same way. 2.1 and 2.2 have no placement of their own, so
+their floorplan check reads the placed DEF of 2.0. ``make r21m-own-checks``
+runs the same checks but the gate-level run on the rehearsal. A failed check
+is a listed miss only when each of its FAIL lines names a figure that has a
+row in ``signoff/pending``, keyed by the configuration, the check and the figure
 joined by slashes, and any other failure fails the run (the run record "Own
 checks for revision 2.1: gating names, listed misses by figure, spare cells",
 section "Listed misses by figure"). On the layouts of run V8, and again in
 release run V9, 2.1 passed 10 of 11 with the gate-level run's ``half_period``
 figure a listed miss (see Clock switch), and the rehearsal passed 10 of 10.
+In run V13, 2.2 passed 10 of 11, the gate-level run failing only on its
+``half_period`` figure, which ``signoff/pending`` lists for 2.2 as for 2.1.
 The idle ratio of 2.1 is 4.56% with every cell of the layout (1.570 mW idle,
 release run V12), against the limit of 15%, and 4.37% with the cells of the
-final netlist alone (1.503 mW idle, run V8).
+final netlist alone (1.503 mW idle, run V8). That of 2.2 is 4.56% (1.571
+against 34.451 mW) and 4.37% with the cells of the final netlist alone (run
+V13).
 
 ``scripts/check_spares.py`` reads a final DEF and the plan's numbers in
 ``scripts/check_spares.toml``, counts the spares by cluster and type, checks
@@ -2253,36 +2367,37 @@ on:
 * a tie-low cell with more than 8 loads, or an unused spare that is not tied
   as above or whose output drives a net (``ties``),
 * a register farther than 150 um from a cluster (``distance``),
-* a stepping value other than the revision's, 1 for 2.1 and 2 for the
-  rehearsal (``stepping``),
+* a stepping value other than the revision's, 1 for 2.1, and 2 for 2.2 and
+  the rehearsal (``stepping``),
 * a spare named as used that does not exist (``used``),
 * a spare's tie net or a ``step_bit<k>`` net with wiring on Metal5 or above
   (``held``).
 
-On the rehearsal it is given the spares that the change used. On 2.1 it passed
-with a largest distance of 144.9 um, and none of its 300 tie and stepping nets
+On 2.2 and the rehearsal it is given the spares that the change used. On
+2.1 it passed with a largest distance of 144.9 um, and none of its 300 tie and stepping nets
 has held wiring (run V8). A copy of the rehearsal's DEF with a Via4 added to
 ``step_bit0`` failed on ``held``. Its other failures on bad inputs are in
 the run record "Own checks for revision 2.1: gating names, listed misses by
 figure, spare cells", section "Spare-cell check".
 
-CI runs on every landing and checks the documents, the benches of 1.0 and 1.1,
-the bench, coverage and mutants of 2.0 and 2.1, and the rehearsal's bench. It
+CI runs on every landing and checks the documents, the benches of 1.0, 1.1
+and 2.1, and the bench, coverage and mutants of 2.0 and 2.2. It
 then runs the flow of 2.0 through global placement with the equivalence proof,
 and the size, gating, early sign-off, floorplan and grid, scan-shift,
 clock-switch and four-state checks on 2.0 (``make ci``). The base-layer stage
-runs only after routing, so CI has no placed design of 2.1 of its own.
+runs only after routing, so CI has no placed design of 2.1 or 2.2 of its own.
 
 Earlier revisions
 -----------------
 
-Release 1.0 and revisions 1.1 and 2.0 stay buildable from the same checkout.
-Their sources, patches and layout settings are frozen, ``make final``,
-``make eco1-final`` and ``make r2-final`` build their layouts byte for byte as
-released, and ``make signoff`` signs off all four revisions. Each revision
-below is described by what differs from the one after it. What the earlier
-revisions read differently at the ports and registers is given in the
-Comino-ACQ interface, section "Earlier revisions".
+Release 1.0 and revisions 1.1, 2.0 and 2.1 stay buildable from the same
+checkout. Their sources, patches and layout settings are frozen, ``make
+final``, ``make eco1-final``, ``make r2-final`` and ``make r21-final`` build
+their layouts byte for byte as released, and ``make signoff`` signs off all
+five revisions. Each revision below is described by what differs from the
+one after it. What the earlier revisions read differently at the ports and
+registers is given in the Comino-ACQ interface, section
+"Earlier revisions".
 
 .. list-table::
    :header-rows: 1
@@ -2292,6 +2407,10 @@ Comino-ACQ interface, section "Earlier revisions".
      - Commit
      - Runs
      - Layout
+   * - 2.2
+     - 52a1db9
+     - V13 (record)
+     - the 2.1 layout with ``eco/restart.change`` (metal-only stage)
    * - 2.1
      - b50a54f
      - V8 (record), V9 (release)
@@ -2308,6 +2427,15 @@ Comino-ACQ interface, section "Earlier revisions".
      - 6b9a32a
      - V2 (record and release), V3
      - built from RTL
+
+Revision 2.1
+~~~~~~~~~~~~
+
+Revision 2.1 behaves as 2.2 except in the scheduler's two restart cases
+(the Comino-ACQ interface, section "Restart cases before 2.2") and reads 1
+in ``STEPPING``. Its layout is the one that 2.2 starts from, and its sources
+are those of 2.2 without ``eco/restart.patch`` and ``eco/tb_restart.patch``
+(``make r21-sources`` writes them to ``build/r21/src``).
 
 Revision 2.0
 ~~~~~~~~~~~~

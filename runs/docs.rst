@@ -270,6 +270,9 @@ Three more points came out of runs D2 and D3:
   and one edge later gave a restart with two captures. The fault is listed
   with the one above, and no committed test covers it.
 
+Revision 2.2 mends both faults, and its testbench covers both (the run
+record "Revision 2.2"). Both items left the open items with it.
+
 Run D3 also found sentences of the first change that were ambiguous or
 gave a rule twice (the restart cases, the crossing after a capture-domain
 reset, ``USE_HELD`` with ``CAPTURE`` in the register table and in Requests

@@ -180,7 +180,9 @@ through the eight chains, clock switch, four-state, idle power (4.56%) and
 the spare check with the nine spares as used. The gate-level clock switch
 failed on its half_period figure exactly as on 2.1 (4,105 ps low at the
 clk_core root at the slow corner), since the change leaves the clock tree
-whole, and is listed in ``signoff/pending``. The views of 2.2 were written
+whole. V13 ran before ``signoff/pending`` listed that figure for 2.2,
+which it does since commit 52a1db9, so ``make r22-signoff`` ended with exit
+2 on that check alone. The views of 2.2 were written
 and passed every check of the recipe.
 
 Not checked
