@@ -1,14 +1,15 @@
 Comino-ACQ release notes
 ========================
 
-The acquisition engine ``comino_acq`` has had five releases, all in the
+The acquisition engine ``comino_acq`` has had six releases, all in the
 outline and pin plan of release 1.0 and all built from one checkout. Release
 1.0 was laid out from its RTL. Revision 1.1 is a functional ECO on the routed
 1.0 database, revision 2.0 a new layout at 32 taps, and revision 2.1 a
 base-layer stage on the routed 2.0 database that prepares the block for
 fixes in its metal masks alone. Release 2.1.1 keeps the layout of 2.1 and
-adds checks. ``make signoff`` rebuilds and signs off the four layouts. The
-newest release comes first.
+adds checks, and revision 2.2 is the first fix made in the metal masks of
+2.1. ``make signoff`` rebuilds and signs off the five layouts. The newest
+release comes first.
 
 Every figure below comes from the sign-off command or from the project's own
 scripts on the layout of its release, and each section names the runs. The
@@ -19,7 +20,119 @@ clock switch and idle-power runs of releases 1.0, 1.1 and 2.0, and the run
 record "Revision 2.1 base-layer stage" the idle ratio of 2.1. The run record
 "Sign-off runs" gives the worst paths of each mode and the router's
 congestion for 1.0 (run V2) and 2.0 (run V6). No record keeps the worst paths
-of 2.1.
+of 2.1, and the run record "Revision 2.2" keeps only those into the changed
+register of 2.2.
+
+Release 2.2
+-----------
+
+Release 2.2 (commit 52a1db9) mends two restart cases of the search
+scheduler at a capture-domain reset, and is made in the metal masks of 2.1
+alone. An event that the core sees at the edge that acknowledges an accepted
+``START``, or at the next, now restarts the block by the usual rules, and a
+restart armed at the edge at which a block ends is dropped with it. Before,
+a block started with ``USE_HELD`` and ``NC_COUNT`` above 1 could search the
+snapshot held from before the reset with captures from after it, and a
+restart could pass to the next block and capture its first snapshot despite
+``USE_HELD``. The Comino-ACQ interface, section "Resets", gives the rule,
+and its closing section, Earlier revisions, the behaviour of 1.0 to 2.1,
+which share the scheduler. ``STEPPING`` reads 2.
+
+* The RTL change is ``eco/restart.patch`` on the 2.1 sources, and the
+  layout change is ``eco/restart.change``, which the metal-only stage of the
+  rehearsal makes on the final 2.1 database. Nine spare cells of clusters
+  c42, c45 and c46 build the new next state of ``restart_q``, and 25 nets
+  are routed anew on Metal1 to Metal4. No cell is added, moved or resized,
+  and Via4 to TopMetal2 and the clock tree are those of 2.1 (the run record
+  "Revision 2.2").
+* The testbench of 2.2 (``eco/tb_restart.patch``) sweeps ``adc_rst_n`` over
+  the edges around the acknowledge of a ``START`` with ``USE_HELD`` and
+  around the end of a block with an empty list, in the reset_adc run. It
+  fails on the 2.1 RTL at exactly the faulty edges and passes on 2.2 (run
+  B2, ``tb/README.rst``, section "Revision 2.2").
+* CI runs the bench, coverage and mutants of 2.2 in place of those of 2.1,
+  and the bench of 2.1. The rehearsal of a metal-only revision, which 2.2
+  replaces, stays in the tree, and neither ``make`` nor CI builds it. Its
+  targets ran last in the build and CI at commit e6c0551.
+
+Sign-off of 2.2
+~~~~~~~~~~~~~~~
+
+Run V13 (``make r22-signoff SIGNOFF_FLAGS=--record`` at commit 3b258d1)
+gave ``SIGNOFF PASS comino_acq_r22: 30 passed`` on the 2.2 layout (DEF
+sha256 52257ddae06e) and recorded its figures. They are those of 2.1 but for
+the worst hold slack, +0.089 ns against +0.090 ns, and the power, 33.938 mW
+against 33.937 mW. The own checks passed 10 of 11. The eleventh, the gate-level
+clock switch, failed only on its half_period figure, which is that of 2.1,
+and ``signoff/pending`` lists it for 2.2 since commit 52a1db9. The views
+passed every check of their recipe. Coverage of
+2.2 is 99.67% of the lines and 99.16% of the branches, with 29 of 30 mutants
+and 20 of 20 in control logic caught.
+
+On a clean clone of commit 52a1db9 with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` rebuilt the five layouts
+byte for byte (DEF sha256 58081c0aa617 for 1.0, c3cc1b2cb4d0 for 1.1,
+646f25d7aeb9 for 2.0, f7de6fd1c365 for 2.1 and 52257ddae06e for 2.2),
+compared every figure with the record and ended in five SIGNOFF PASS lines,
+``SIGNOFF PASS comino_acq_r22: 31 passed`` among them, with its record check
+at 23 of 23. The own checks passed 10 of 11 on 2.2 and 2.1, 9 of 9 on 2.0
+and 8 of 9 on 1.0 and 1.1, each failure a listed miss, and the views of all
+five layouts passed every check of the recipe. The make target ended with
+exit 0 after 91 minutes and took 14 GB of build folder. This is run V14. Like
+V9 to V12, it ran sign-off's DRC without the kit's extra rules, which
+sign-off leaves out of a release run of this size. The sign-off lines and
+figures of 2.2 are kept in ``runs/signoff_r22_report.txt`` and
+``runs/signoff_r22_figures.json``.
+
+A layout is signed off only when its configuration ends in SIGNOFF PASS and
+its own scripts pass or fail only on a listed miss, as for 2.1.1 below.
+
+Building 2.2
+~~~~~~~~~~~~
+
+Revision 2.2 builds on the 2.1 layout, so ``make r22-final`` needs ``make
+r2-final`` and ``make r21-final`` first. ``make signoff`` and ``make`` build
+every layout that they need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make r22-final``
+     - The change of ``eco/restart.change`` on the final 2.1 database, and
+       the DEF, GDS, netlist, stage record and list of used spares in
+       ``build/r22/final``
+   * - ``make r22-signoff``
+     - Sign-off of 2.2 alone, its 11 own checks and its views
+   * - ``make r22-views``
+     - The hand-off views of 2.2 in ``build/r22/final/views``, from its last
+       sign-off run, with the spare-cell list
+   * - ``make r22-bench``, ``make r22-mutants``
+     - The 2.2 testbench on the patched RTL, and coverage and mutants
+   * - ``make picture``
+     - The layout picture ``doc/layout.png`` of 2.2, with the clusters whose
+       spares the change uses in red (``scripts/spare_picture.py --used``,
+       which fails on a name that is no spare of the DEF)
+
+The other targets are those of 2.1.1 below.
+
+Closed in 2.2
+~~~~~~~~~~~~~
+
+* The two faults of the scheduler at a capture-domain reset with
+  ``NC_COUNT`` above 1, each with a test that fails on 2.1.
+
+Open items of 2.2
+~~~~~~~~~~~~~~~~~
+
+* The open items of 2.1.1 below still hold for 2.2.
+* The new logic has no test patterns, like the rest of the block.
+* The release run V14 ran sign-off's DRC without the kit's extra rules.
+* No make target starts the metal-only stage from the 2.2 database. The
+  next fix needs one, in a build folder of its own, built like
+  ``make r22-final``.
 
 Release 2.1.1
 -------------
@@ -189,18 +302,6 @@ Open items of 2.1.1
   window of three cycles. The delay of each cause from the engine's own
   event (a report push, the end of a search, ``adc_rst_n``) is not checked,
   since the interface gives none.
-* Two faults of the scheduler at a capture-domain reset, both with
-  ``NC_COUNT`` above 1, are given in the Comino-ACQ interface, section
-  "Resets". An event that the core sees at the edge at which a block ends
-  with an empty list leaves the restart pending, so the next ``START``
-  captures its first snapshot even with ``USE_HELD`` set (run D2). An event
-  that the core sees at the edge that acknowledges an accepted ``START``, or
-  at the next, does not restart the block, so a block started with
-  ``USE_HELD`` mixes the snapshot held from before the reset with captures
-  after it (run D3). The scheduler is the same in every revision, and 2.1.1
-  does not change the RTL. Runs D2 and D3 used scratch tests that are not
-  part of the testbench (the run record "Document check", section
-  "Interface of release 2.1.1"), and no committed test covers either case.
 * Mutant ``u_clock_switch.pll_por_meta_q`` stuck at 1 still survives. It
   changes ``pll_por_q`` only between the first two falling edges of
   ``clk_pll`` after ``por_n``, while the select still holds its reset value,

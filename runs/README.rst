@@ -480,6 +480,16 @@ without fill. The records beside this table give the paths and reports.
      - 0
      - 699,311
      - r22
+   * - V14, release 2.2 compared, views checked on all five
+     - 52a1db9
+     - sign-off, 1.0, 1.1, 2.0, 2.1 and 2.2
+     - +1.042 (2.2)
+     - 0
+     - +0.089 (2.2)
+     - 1 (2.0 route)
+     - 0
+     - 699,311 (2.2)
+     - r22
 
 Overflow is the global router's, and DRC is the router's own count after
 detailed routing; the sign-off runs add the kit's KLayout deck, which found
@@ -561,3 +571,7 @@ excerpts").
      - ``signoff_r21_metal_report.txt``
      - ``signoff_r21_metal_figures.json``
      - V8, 11464c7
+   * - ``comino_acq_r22``
+     - ``signoff_r22_report.txt``
+     - ``signoff_r22_figures.json``
+     - V14, 52a1db9

@@ -185,6 +185,24 @@ which it does since commit 52a1db9, so ``make r22-signoff`` ended with exit
 2 on that check alone. The views of 2.2 were written
 and passed every check of the recipe.
 
+Release run (V14)
+-----------------
+
+Run V14 (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` on a clean
+clone of commit 52a1db9, 91 minutes, exit 0) rebuilt the 2.2 DEF byte for
+byte (52257ddae06e) with the four earlier layouts and compared the figures
+of 2.2 with the record of V13:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS comino_acq_r22: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: comino_acq_r22: 10 of 11 passed, listed miss: clock-switch-gates
+
+The views of 2.2 passed every check of the recipe, the spare list among them
+(1,044 spare and stepping tie cells in 74 clusters). Its DRC ran without the
+kit's extra rules, which sign-off leaves out of a release run of this size.
+
 Not checked
 -----------
 
